@@ -13,7 +13,8 @@ Conventions
 ``clk`` runs at 117.5 MHz (8.51 ns). Every ``clk`` cycle carries one sample.
 Cycle numbers below count rising edges of ``clk``. A value "arrives in cycle
 t" when it is sampled by the rising edge t. ``ring_clk`` runs at 40 MHz and is
-asynchronous to ``clk``. Its frequency must not exceed that of ``clk``.
+asynchronous to ``clk``. Its frequency must lie between 30 MHz and that of
+``clk``.
 Multi-byte ring values are sent most significant byte first. Every counter
 wraps unless its row says that it saturates.
 
@@ -122,7 +123,9 @@ unchanged and otherwise ignored.
   dropped (no write). Operations 00 and 11 are forwarded and ignored.
 
 Consecutive frames may follow each other with no gap, except that two commit
-frames must be at least 32 ``ring_clk`` cycles apart (see Commit).
+frames must be at least 32 ``ring_clk`` cycles apart (see Commit). A
+broadcast write reaches every node at its address, so a broadcast write to
+0x04 is both a commit and a ``CODE_PHASE`` write.
 
 Top node, address 0
 ~~~~~~~~~~~~~~~~~~~
@@ -136,7 +139,7 @@ Address                    Access  Content
                                    over 131,072 cycles, [11:8] history filled, one
                                    bit per channel. Bits 1 to 4 are sticky until
                                    ``rst_n``.
-0x02 ``EPOCH_COUNT``       RO      accepted epochs since ``rst_n``
+0x02 ``EPOCH_COUNT``       RO      accepted epochs since ``rst_n``, 32 bits
 0x03 ``EPOCH_IGNORED``     RO      [15:0] strobes ignored, saturating
 0x04 ``COMMIT``            RW      [31:28] channel mask (bit c names channel c),
                                    [27:0] target epoch number
@@ -222,8 +225,9 @@ the target. The committed set of channel c is its channel node's registers
 3. When the commit arrives in the ``clk`` domain, it is accepted if its target
    is ahead of the epoch count, that is if (target - EPOCH_COUNT) mod 2^28 lies
    in 1 to 2^27 - 1. Otherwise it is rejected and ``STATUS`` [1] (late) is
-   set. An accepted commit replaces a pending one and then sets ``STATUS``
-   [2] (replaced). The top pulses ``cfg_stage`` to the named channels, which
+   set. An accepted commit replaces a pending one, and in that case sets
+   ``STATUS`` [2] (replaced). A commit with an empty mask is accepted and
+   loads nothing. The top pulses ``cfg_stage`` to the named channels, which
    copy their staged set into their pending set, and ``STATUS`` [0] is set.
 4. At the accepted epoch whose number equals the target, the top's model loads
    the pending coefficients and delays of the named channels, and each named
@@ -389,7 +393,11 @@ at least 8 ``ring_clk`` cycles. Let edge 0 be the first rising edge of a clock
 at which its reset is sampled high. The top's logic then leaves reset at edge
 3: samples, residuals, epoch strobes and ``rdo_ready`` are first taken at edge
 3 of ``clk``, and the first frame taken starts with its header at edge 3 of
-``ring_clk``.
+``ring_clk``. The partitions leave reset one cycle later than the top, all
+four in the same cycle, which no port can see because every path from the top
+to a partition is registered. A commit in the first frame taken must not be
+lost: a node holds a commit that its crossing cannot yet take and starts it
+when the crossing runs.
 
 Where requests meet
 -------------------

@@ -1,0 +1,177 @@
+Katahdin-OLC design review
+==========================
+
+Before design work the plan was given, with the requirements only, to
+reviewers who had no part in it. They worked concrete cases through it and
+reported the faults that they could show, each with its failing case. The
+plan was then fixed. Findings R1 to R15 are those of the plan's review record.
+C1 to C4 are further cases that held for the plan and are fixed in the
+interface specification. Every finding of high or medium severity has a
+bench run or flow run that covers it. Later work that changes the
+architecture gets the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - When the top drops a registered ready, the partition still sees it
+       high and sends a word that the top never takes, and the held word is
+       taken twice when ready returns.
+     - high
+     - Credit flow control on ``rd_*`` with a receive FIFO of 8 per channel,
+       deeper than the round trip, and ``rd_last`` framing.
+     - ``+test=backpressure``, ``+test=workload``
+   * - R2
+     - With one-epoch slots, a sweep tagged with the new slot shifts every
+       record by one epoch, and a slot released at the strobe has lags 0 and
+       1 read before their writes.
+     - high
+     - The token carries the closing slot, and a slot is released only after
+       the last lag's write.
+     - ``+test=slots``
+   * - R3
+     - With one LSB of 2^-48 for r, d and a, a is always 0 and a Doppler rate
+       of 75 Hz/s rounds to two steps of d, an 11.6-cycle error over 1,024
+       epochs, and a code rate cut to 32 bits drifts about three lags per
+       second.
+     - high
+     - Model tick of 1,024 cycles, a common LSB of 2^-68 and widths derived
+       from the stated dynamics, rates rounded to 40 bits, 40-bit NCOs.
+     - model dynamics check (0.01 cycle and 0.001 chip over 1 s),
+       ``+test=replay``
+   * - R4
+     - A ring write to address 2 is taken by all four identical partitions or
+       by none, and every header carries the same channel.
+     - medium
+     - ``chan_id[1:0]`` is tied in the top for each instance.
+     - ``+test=ring``
+   * - R5
+     - A commit that arrives within about two cycles of a strobe loads at
+       either epoch without notice, and the model's time origin slips by
+       1 ms.
+     - medium
+     - A commit carries a target epoch, compared with a readable epoch count,
+       and a late commit is rejected and flagged.
+     - ``+test=commit``
+   * - R6
+     - After an odd number of transfers ``ring_rst_n`` alone clears the
+       request toggle, so the ``clk`` side copies the defaults and disables
+       the channels.
+     - high
+     - A hold register that loads only while the handshake is idle. The
+       re-arm rule first chosen was replaced by the fix of C2.
+     - ``+test=reset_ring``, ``+test=reset_both``, ``+test=reset_clk``
+   * - R7
+     - Coefficient writes between a commit and its epoch load a mix of new
+       low and old high halves of a 48-bit value, with no flag.
+     - high
+     - The commit copies the named shadows into a ``clk``-side pending set,
+       loads happen at accepted epochs only, and pending and replaced flags
+       are readable.
+     - ``+test=commit``
+   * - R8
+     - An enable that arrives 20 cycles into a sweep makes lags 0 to 19 add
+       onto stale memory data while the other lags write fresh values.
+     - high
+     - Changes only at ``cfg_load`` epochs, one strobe for all named
+       channels, a token with store bit, slot and first-epoch bit, a first
+       sweep that only clears, and a slot count that closes on a bound it
+       cannot pass.
+     - ``+test=commit``
+   * - R9
+     - After any reset the replica's offset is arbitrary over 1,023 chips
+       while the lags span 0.56 chip, so the reflection is in the window with
+       a probability of about 0.05%.
+     - high
+     - Carrier phase, code NCO phase and LFSR states are in the committed set
+       and load at the target epoch, and every header reports the code phase.
+     - ``+test=commit`` (correlation peak on the expected lag)
+   * - R10
+     - Lag words are lost under backpressure at the partition boundary, by
+       the same cause as R1.
+     - high
+     - As R1.
+     - ``+test=backpressure``
+   * - R11
+     - Four 900 um partitions and three 20 um channels need 3,660 um against
+       a 3,600 um die.
+     - high
+     - The outline is derived, w = h/2 + 180 um for c = 20 um, m = 10 um and
+       s = 380 um, with h from the partition's measured area.
+     - floorplan script's outline derivation, ``make check-floorplan``
+   * - R12
+     - Without a full-adder cell or complex gates a lag needs at least 285
+       cells, so 64 lags need 18,400 cells and the planned core is too
+       small.
+     - high
+     - Estimate corrected, LAGS set within 48 to 64 nearest 17,000 cells at
+       the first synthesis, area taken from the first placement.
+     - first synthesis cell count, recorded in ``runs/``
+   * - R13
+     - The 352 row-end dump bits and the record words need 209 to 242 tracks
+       on each side of memory A against 168 usable.
+     - high
+     - Cross-row dump stage in a band above memory A so that only 44 bits go
+       down, an RMW channel of at least 80 um, halos set in the floorplan
+       script.
+     - planned: partition global route, with no overflow in the corridors
+   * - R14
+     - The memory hold figures were the smallest-slew entries, while at 0.1
+       to 0.2 ns clock slew the data-in hold is about 1.0 ns at the slow
+       corner and 0.37 ns at the fast corner.
+     - medium
+     - Figures corrected. About two hold buffers per memory input remain
+       (about 750), within the 8% budget.
+     - planned: hold-buffer share of cell area measured after routing, at
+       both levels
+   * - R15
+     - The size check allows 1.5 times the locked cell count, so 51,000 cells
+       per partition would pass.
+     - none
+     - Not changed. The locked count is a ceiling against gross growth, set
+       at twice each level's estimate because synthesis settings alone move
+       the count by half. The size itself is held by the LAGS rule, and the
+       measured counts are reported against 17,000 and 11,000.
+     - none, since nothing was changed
+   * - C1
+     - The partitions and the top took the same commit at different times,
+       because the top checked the target alone, ``u_chan3`` saw the frame 8
+       ``ring_clk`` cycles after the top, and a late commit rejected by the
+       top had already been copied by the partitions.
+     - high
+     - Each named channel copies its shadows into a hold register as the
+       frame passes, the top starts its own transfer 12 ``ring_clk`` cycles
+       later, only an accepted commit pulses ``cfg_stage`` (staged set to
+       pending set), and ``cfg_load`` loads at the target epoch.
+     - ``+test=commit``
+   * - C2
+     - The plan's handshake re-arm rule formed a loop of six flops with no
+       reset value and could create false transfers after either reset
+       alone.
+     - high
+     - Each reset is synchronized into the other domain, both halves are
+       held at zero while either is active, a half restarts only when it has
+       seen both releases, and no reset creates a transfer.
+     - ``+test=reset_ring``, ``+test=reset_both``
+   * - C3
+     - The commit left out the code's reload states, taps, length and chip
+       index and the residual delay, so a code change took effect at the next
+       wrap and ``rst_n`` alone left them at their defaults.
+     - high
+     - All of them are in each channel's committed set and load at the target
+       epoch.
+     - ``+test=commit``, ``+test=delays``
+   * - C4
+     - A configuration load during an open slot had no defined result, and a
+       disable could leave slots that were never read out.
+     - high
+     - At a load epoch the closing interval is stored, the open slot closes
+       with its actual count, flagged short, and is read out, also on a
+       disable. The new configuration starts a new slot.
+     - ``+test=slots``, ``+test=commit``

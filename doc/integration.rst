@@ -1,0 +1,140 @@
+Katahdin-OLC integration notes
+==============================
+
+The chip places ``olc_top`` once. It is a hard block on IHP SG13G2 with a 2:1
+outline. It contains four instances of the hardened channel partition
+``olc_chan`` and four 512x32 two-port residual histories, and each partition
+holds two 256x64 single-port lag memories. The ports, registers and resets
+are defined in the interface specification, and the floorplan and clocking
+in the plan.
+
+Hand-off views
+--------------
+
+Every view is built per level by the Makefile.
+
+=========  ==========================================  ===========================================
+View       ``olc_chan``                                ``olc_top``
+=========  ==========================================  ===========================================
+GDS        routed partition                            assembled block, partitions and memories
+                                                       merged
+LEF        abstract with north-edge pins and           abstract with pins on the west, east and
+           TopMetal1 supply straps                     north edges and TopMetal2 supply straps
+Liberty    timing model per corner                     timing model per corner
+netlist    Verilog, synthesized and routed             Verilog, synthesized and routed, with the
+                                                       partitions as instances
+SPEF       extracted from the routed partition         extracted from the routed top
+SDC        one per mode, ``func`` and ``shift``        one per mode, ``func`` and ``shift``
+=========  ==========================================  ===========================================
+
+The corners are slow (1.08 V, 125 C) and fast (1.32 V, -40 C). Each corner's
+Liberty view is written in its own OpenROAD session from the routed database
+with that corner's parasitics. The kit's fast memory view is characterized at
+-55 C, and the fast corner pairs it with the standard cells at -40 C.
+
+The SDC files are sources in the repository, and the synthesized netlists
+exist once synthesis has run. GDS, LEF, Liberty, SPEF and the routed netlists
+exist only after the level has been routed, which ``make signoff`` does for
+every level from a clean checkout. ``runs/`` records each full run and its
+result. The approved-cell script and its audit are part of the hand-off, and
+the audit covers every netlist listed above.
+
+Partitions in the top
+---------------------
+
+The top instantiates ``u_chan0`` to ``u_chan3`` explicitly, with ``chan_id``
+tied to 0 to 3. They are placed in R0 in a row along the south edge, at
+x = m + k (w + c) and y = m for instance k, with m = 10 um and channels of
+c = 20 um. Every partition pin is on its north edge and is reached from the
+strip above.
+
+================================  ===========================================================
+Partition port                    Connection in the top
+================================  ===========================================================
+``smp_*``                         sample path after the capture and strip registers, the same
+                                  latency to every partition
+``cfg_stage``, ``cfg_load``       commit logic, named channels only
+``res_data``, ``res_valid``       read data register of that channel's history
+``car_rate``, ``code_rate``       that channel's model
+``rd_*``, ``rd_credit``           that channel's receive FIFO (8 entries) through one strip
+                                  register each way
+``ring_in_*``, ``ring_out_*``     ring chain: top node, ``u_chan0`` to ``u_chan3``, then
+                                  ``ring_out_*``
+``rst_n``                         the top's distribution register of ``rst_n``
+``ring_rst_n``                    the top's synchronizer of ``ring_rst_n``
+``scan_in``, ``scan_out``         top ports 4k to 4k + 3 for ``u_chan(k-1)``, k = 1 to 4
+``clk``, ``ring_clk``             the top's clock trees, balanced with each partition's
+                                  insertion delay from its Liberty view
+================================  ===========================================================
+
+Supplies
+--------
+
+The supply nets are ``VDD`` and ``VSS``. The memories' array supply is joined
+to ``VDD``. A partition brings its supplies out on vertical TopMetal1 straps.
+The top joins them with horizontal TopMetal2 straps over the whole die, and
+those straps are the block's supply pins. Your grid connects to them from
+above. Where a TopMetal2 line is wider than 5 um and runs beside another for
+more than 50 um, keep 5 um between them (TM2.bR), including your own straps
+next to the block's.
+
+The static IR drop of 3% per rail is shared inside the block, 1.5% in each
+partition and 1.5% in the top, measured from the block's TopMetal2 straps.
+The drop in your grid up to those straps is outside the block's budget.
+
+Clocks, resets and test
+-----------------------
+
+========================  ===============================================================
+Item                      Requirement
+========================  ===============================================================
+``clk``                   117.5 MHz (8.51 ns)
+``ring_clk``              40 MHz, asynchronous to ``clk``, never faster than ``clk``
+shift mode                both clocks at 25 MHz, ``scan_en`` = ``test_mode`` = 1
+functional mode           ``scan_en`` = ``test_mode`` = 0
+``rst_n``                 low for at least 16 ``clk`` cycles
+``ring_rst_n``            low for at least 8 ``ring_clk`` cycles
+first accepted edge       edge 3, where edge 0 is the first rising edge of a clock at
+                          which its reset is sampled high
+========================  ===============================================================
+
+Both resets may be asserted and released asynchronously, because each is
+synchronized inside the block. The logic behind them resets synchronously, so
+both clocks must run while either reset is low. The 16-cycle length of
+``rst_n`` assumes ``ring_clk`` at 40 MHz and holds for a ``ring_clk`` down to
+29.4 MHz. Each reset alone is allowed, and its effect is given in the
+interface specification, section Resets.
+
+The block has 20 scan chains, four per level. Chains 0 to 2 of each level are
+on ``clk`` and chain 3 on ``ring_clk``, so no chain crosses a clock domain or
+a level. ``test_mode`` holds every memory idle during scan test.
+
+Pins and port budgets
+---------------------
+
+Samples and residuals enter on the west edge, and the readout leaves on the
+east edge, both within the height of the strip above the partitions. The ring,
+clocks, resets and test ports are on the north edge.
+
+Port budgets are given against the mean clock arrival at the block's
+registers. The Liberty view carries the block's clock insertion delay.
+
+=============================  ======  ==============================================
+Ports                          Mode    Budget
+=============================  ======  ==============================================
+``smp_*``                      func    input arrives by 3.4 ns
+``res*``                       func    input arrives by 5.5 ns, because tracking
+                                       drives it unregistered
+``rdo_data``, ``rdo_valid``    func    output leaves by 4.3 ns
+``rdo_ready``                  func    input arrives by 4.3 ns
+``ring_*``                     func    input arrives by 10 ns, output leaves by
+                                       10 ns, on ``ring_clk`` (25 ns)
+``scan_*``, ``test_mode``      func    30% of the period, where a functional path
+                                       reaches them
+every port                     shift   input 10 ns and output 10 ns of the 40 ns
+                                       shift period
+=============================  ======  ==============================================
+
+The budgets assume that ``clk`` and ``ring_clk`` are driven as by an
+``sg13g2_buf_8`` and every other input as by an ``sg13g2_buf_2``, and that
+every output drives 20 fF.
