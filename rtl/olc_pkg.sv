@@ -2,7 +2,7 @@
 package olc_pkg;
 
   // lag array
-  localparam int LAGS = 64;
+  localparam int LAGS = 48;
   localparam int LAGS_PER_ROW = 8;
   localparam int ROWS = LAGS / LAGS_PER_ROW;
   localparam int ACC_W = 22;
