@@ -1,0 +1,35 @@
+# Top-level sign-off configuration
+include = "signoff/olc_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/olc_top/1_synth.v"
+odb = "build/olc_top/6_final.odb"
+gds = "build/olc_top/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "olc_chan"
+lef = "build/olc_chan/views/olc_chan.lef"
+gds = "build/olc_chan/6_final.gds"
+lib = { slow = "build/olc_chan/views/olc_chan_slow.lib", typical = "build/olc_chan/views/olc_chan_typ.lib", fast = "build/olc_chan/views/olc_chan_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/olc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/olc_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
