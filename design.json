@@ -25,9 +25,7 @@
     "rtl/olc_model.sv",
     "rtl/olc_model_chan.sv",
     "rtl/olc_out_buffer.sv",
-    "rtl/olc_prefix_and.sv",
     "rtl/olc_readout.sv",
-    "rtl/olc_record_fifo.sv",
     "rtl/olc_reset_sync.sv",
     "rtl/olc_ring_node.sv",
     "rtl/olc_rmw.sv",

@@ -16,9 +16,7 @@
     "rtl/olc_lag_array.sv",
     "rtl/olc_lag_mem.sv",
     "rtl/olc_lag_row.sv",
-    "rtl/olc_prefix_and.sv",
     "rtl/olc_readout.sv",
-    "rtl/olc_record_fifo.sv",
     "rtl/olc_ring_node.sv",
     "rtl/olc_rmw.sv",
     "rtl/olc_rotator.sv",
