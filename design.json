@@ -98,7 +98,8 @@
   "model": "model/olc_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "olc_chan"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -72,7 +72,7 @@ def main():
     rest = below(found, "olc_top") - chan
 
     # write the top
-    top = description("olc_top", ordered(found, chan | rest), BENCH, [LAG_MEMORY, HISTORY_MEMORY], "olc_top")
+    top = description("olc_top", ordered(found, chan | rest), BENCH, [LAG_MEMORY, HISTORY_MEMORY, "olc_chan"], "olc_top")
     (ROOT / "design.json").write_text(json.dumps(top, indent=2) + "\n")
     print(f"design.json: {len(top['files'])} RTL files")
 
