@@ -54,16 +54,18 @@ module olc_commit (
   assign stage = take ? commit_mask : 4'd0;
 
   // Load at the accepted epoch whose number is the target
+  // The count before the target is kept instead of the target, so the test
+  // at each epoch is a plain comparison with the running count.
   logic [3:0]  pending_mask;
-  logic [27:0] pending_target;
+  logic [27:0] pending_before;
   logic        load_all;
-  assign load_all = accept && pending && (pending_target == epoch_count + 28'd1);
+  assign load_all = accept && pending && (pending_before == epoch_count);
   assign load = load_all ? pending_mask : 4'd0;
 
   always_ff @(posedge clk) begin
     if (take) begin
       pending_mask <= commit_mask;
-      pending_target <= commit_target;
+      pending_before <= commit_target - 28'd1;
     end
   end
 

@@ -73,15 +73,18 @@ module olc_history
   end
 
   // Read the address written delay + 1 edges before the read
-  // Since reset the write address has counted the edges out of reset, so a
-  // replay is valid once it reaches delay + 2 or has wrapped.
+  // The load epoch's sample already takes the new delay. Since reset the
+  // write address has counted the edges out of reset, so a replay is valid
+  // once it reaches delay + 2 or has wrapped.
+  logic [8:0]             sample_delay;
   logic [HIST_ADDR_W-1:0] read_addr;
   logic                   filled;
   logic                   read_valid;
   logic                   data_valid;
+  assign sample_delay = load ? pending_delay : delay;
 
   always_ff @(posedge clk) begin
-    read_addr <= write_addr - delay;
+    read_addr <= write_addr - sample_delay;
   end
 
   always_ff @(posedge clk) begin
@@ -90,7 +93,7 @@ module olc_history
       read_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      filled <= wrapped || ({1'b0, write_addr} >= {1'b0, delay} + 10'd2);
+      filled <= wrapped || ({1'b0, write_addr} >= {1'b0, sample_delay} + 10'd2);
       read_valid <= filled;
       data_valid <= read_valid;
     end

@@ -24,9 +24,9 @@ module olc_model_chan
   localparam logic [TICK_W-1:0] PUBLISH = TICK_W'(MODEL_TICK_CYCLES - 1);
 
   // Tick phase, restarted at the load epoch
-  // The load is taken with the epoch's sample three stages before the
-  // partition port, so the phase starts three counts before the publish slot
-  // and the first rate meets the load epoch's sample.
+  // The load arrives with the epoch's sample two stages before the partition
+  // port, so the phase starts two counts before the publish slot and the first
+  // rate meets the load epoch's sample.
   logic              running;
   logic [TICK_W-1:0] phase;
 
@@ -36,7 +36,7 @@ module olc_model_chan
       phase <= '0;
     end else if (load) begin
       running <= 1'b1;
-      phase <= PUBLISH - TICK_W'(2);
+      phase <= PUBLISH - TICK_W'(1);
     end else if (running) begin
       phase <= phase + TICK_W'(1);
     end

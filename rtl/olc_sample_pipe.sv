@@ -10,6 +10,10 @@ module olc_sample_pipe (
   input  logic [3:0] load,
   input  logic [3:0] stage,
 
+  // stage 2 strobes, toward the models and histories
+  output logic [3:0] load_q,
+  output logic [3:0] stage_q,
+
   // stage 4 outputs, toward the strip stages
   output logic [7:0] out_smp_data,
   output logic       out_smp_valid,
@@ -36,6 +40,7 @@ module olc_sample_pipe (
     end
   end
 
+  assign {load_q, stage_q} = strobe_pipe[0][7:0];
   assign out_smp_data = data_pipe[2];
   assign {out_smp_valid, out_epoch, out_load, out_stage} = strobe_pipe[2];
 

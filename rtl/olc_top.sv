@@ -243,6 +243,32 @@ module olc_top
     .dropped      (dropped)
   );
 
+  // Carry samples and strobes along the strip
+  logic [7:0] pipe_smp_data;
+  logic       pipe_smp_valid;
+  logic       pipe_epoch;
+  logic [3:0] pipe_load;
+  logic [3:0] pipe_stage;
+  logic [3:0] load_q;
+  logic [3:0] stage_q;
+
+  olc_sample_pipe u_sample_pipe (
+    .clk           (clk),
+    .rst_n         (rst_n_q),
+    .smp_data      (cap_smp_data),
+    .smp_valid     (cap_smp_valid),
+    .epoch         (accept),
+    .load          (load),
+    .stage         (stage),
+    .load_q        (load_q),
+    .stage_q       (stage_q),
+    .out_smp_data  (pipe_smp_data),
+    .out_smp_valid (pipe_smp_valid),
+    .out_epoch     (pipe_epoch),
+    .out_load      (pipe_load),
+    .out_stage     (pipe_stage)
+  );
+
   // Cross the status to the ring domain whenever idle
   logic [3:0] res_valid;
 
@@ -269,8 +295,8 @@ module olc_top
     .cap_data   (cap_res_data[0]),
     .cap_valid  (cap_res_valid[0]),
     .hold_delay (hold_delay[0]),
-    .stage      (stage[0]),
-    .load       (load[0]),
+    .stage      (stage_q[0]),
+    .load       (load_q[0]),
     .res_data   (res_data[0]),
     .res_valid  (res_valid[0])
   );
@@ -283,8 +309,8 @@ module olc_top
     .cap_data   (cap_res_data[1]),
     .cap_valid  (cap_res_valid[1]),
     .hold_delay (hold_delay[1]),
-    .stage      (stage[1]),
-    .load       (load[1]),
+    .stage      (stage_q[1]),
+    .load       (load_q[1]),
     .res_data   (res_data[1]),
     .res_valid  (res_valid[1])
   );
@@ -297,8 +323,8 @@ module olc_top
     .cap_data   (cap_res_data[2]),
     .cap_valid  (cap_res_valid[2]),
     .hold_delay (hold_delay[2]),
-    .stage      (stage[2]),
-    .load       (load[2]),
+    .stage      (stage_q[2]),
+    .load       (load_q[2]),
     .res_data   (res_data[2]),
     .res_valid  (res_valid[2])
   );
@@ -311,8 +337,8 @@ module olc_top
     .cap_data   (cap_res_data[3]),
     .cap_valid  (cap_res_valid[3]),
     .hold_delay (hold_delay[3]),
-    .stage      (stage[3]),
-    .load       (load[3]),
+    .stage      (stage_q[3]),
+    .load       (load_q[3]),
     .res_data   (res_data[3]),
     .res_valid  (res_valid[3])
   );
@@ -331,8 +357,8 @@ module olc_top
     .hold_code_r (hold_code_r[0]),
     .hold_code_d (hold_code_d[0]),
     .hold_code_a (hold_code_a[0]),
-    .stage       (stage[0]),
-    .load        (load[0]),
+    .stage       (stage_q[0]),
+    .load        (load_q[0]),
     .car_rate    (car_rate[0]),
     .code_rate   (code_rate[0])
   );
@@ -347,8 +373,8 @@ module olc_top
     .hold_code_r (hold_code_r[1]),
     .hold_code_d (hold_code_d[1]),
     .hold_code_a (hold_code_a[1]),
-    .stage       (stage[1]),
-    .load        (load[1]),
+    .stage       (stage_q[1]),
+    .load        (load_q[1]),
     .car_rate    (car_rate[1]),
     .code_rate   (code_rate[1])
   );
@@ -363,8 +389,8 @@ module olc_top
     .hold_code_r (hold_code_r[2]),
     .hold_code_d (hold_code_d[2]),
     .hold_code_a (hold_code_a[2]),
-    .stage       (stage[2]),
-    .load        (load[2]),
+    .stage       (stage_q[2]),
+    .load        (load_q[2]),
     .car_rate    (car_rate[2]),
     .code_rate   (code_rate[2])
   );
@@ -379,32 +405,10 @@ module olc_top
     .hold_code_r (hold_code_r[3]),
     .hold_code_d (hold_code_d[3]),
     .hold_code_a (hold_code_a[3]),
-    .stage       (stage[3]),
-    .load        (load[3]),
+    .stage       (stage_q[3]),
+    .load        (load_q[3]),
     .car_rate    (car_rate[3]),
     .code_rate   (code_rate[3])
-  );
-
-  // Carry samples and strobes along the strip
-  logic [7:0] pipe_smp_data;
-  logic       pipe_smp_valid;
-  logic       pipe_epoch;
-  logic [3:0] pipe_load;
-  logic [3:0] pipe_stage;
-
-  olc_sample_pipe u_sample_pipe (
-    .clk           (clk),
-    .rst_n         (rst_n_q),
-    .smp_data      (cap_smp_data),
-    .smp_valid     (cap_smp_valid),
-    .epoch         (accept),
-    .load          (load),
-    .stage         (stage),
-    .out_smp_data  (pipe_smp_data),
-    .out_smp_valid (pipe_smp_valid),
-    .out_epoch     (pipe_epoch),
-    .out_load      (pipe_load),
-    .out_stage     (pipe_stage)
   );
 
   // Strip stages beside each partition

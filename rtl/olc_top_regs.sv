@@ -218,12 +218,13 @@ module olc_top_regs (
 
   // Start the transfer 12 cycles after the frame
   // The channel nodes see the frame up to 8 cycles later and need two more
-  // for their own hold, so their staged sets reach the clk domain first.
+  // for their own hold, so their staged sets reach the clk domain first. The
+  // request register below takes the last of the 12 cycles.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       commit_wait <= 4'd0;
     end else if (commit_take) begin
-      commit_wait <= 4'(COMMIT_WAIT);
+      commit_wait <= 4'(COMMIT_WAIT - 1);
     end else if (commit_wait != 4'd0) begin
       commit_wait <= commit_wait - 4'd1;
     end
