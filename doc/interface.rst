@@ -193,8 +193,9 @@ Address              Access  Content
 0x0B ``CODE_LEN``    RW      [9:0] chips per code period, 1 to 1023 (0 is stored as 1)
 0x0C ``CHIP_INDEX``  RW      [9:0] chip index at load
 0x10 ``STATUS``      RO      [0] running, [1] stage missed (sticky), [2] residual
-                             invalid seen (sticky), [31:16] overruns, saturating
-0x11 ``RECORDS``     RO      [15:0] records sent since ``rst_n``
+                             invalid inside an open slot (sticky), [31:16]
+                             overruns, saturating
+0x11 ``RECORDS``     RO      [15:0] records whose last word has left, since ``rst_n``
 ===================  ======  ==========================================================
 
 Every RW register of both node types is a shadow. It takes effect only when a
@@ -323,9 +324,11 @@ load epoch L, the sweep at L stores nothing, and the first slot's first
 interval starts at L. A slot closes after its ``SLOT_LEN``-th interval, and the
 next slot opens at the same epoch. At a load epoch of a running channel, the
 interval that ends there is stored into the open slot, the slot closes with
-the intervals it holds (flag short), and if the channel stays enabled a new
+the intervals it holds, and if the channel stays enabled a new
 slot opens at that epoch under the new configuration. A disable closes the
-open slot the same way and opens none.
+open slot the same way and opens none. A slot closed by a load with fewer than
+``SLOT_LEN`` intervals carries the short flag. A load at the epoch where the
+slot would close anyway leaves the flag clear.
 
 A closed slot is sent as one record, and its storage is reused only after its
 record has been read out. If the next slot is still in use when a slot should
@@ -350,7 +353,7 @@ Bits     Content
 39:24    number of the slot's first epoch, bits 15:0
 23:8     code phase at the slot's first epoch: {chip index[9:0], q[39:34]}
 7:4      overruns since the previous record, saturating at 15
-3:0      [0] residual invalid during the slot, [1] short (closed by a load),
+3:0      [0] residual invalid during the slot, [1] short (closed by a load before ``SLOT_LEN`` intervals),
          [3:2] zero
 =======  =============================================================
 
