@@ -1,0 +1,146 @@
+# Katahdin-OLC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/synth.mk
+include flow/ci.mk
+
+THREADS := 6
+OPENROAD ?= openroad
+IMAGE_PYTHON ?= $(PYTHON_EXE)
+STAGE_TIMEOUT ?= 7200
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+CHAN_DIR ?= $(BUILD)/olc_chan
+CHAN_NETLIST ?= $(CHAN_DIR)/1_synth.v
+CHAN_SDC ?= constraints/olc_chan.func.sdc
+TOP_DIR ?= $(BUILD)/olc_top
+TOP_NETLIST ?= $(TOP_DIR)/1_synth.v
+TOP_SDC ?= constraints/olc_top.func.sdc
+CHAN_ABSTRACT_SOURCE ?= 4_place
+ABSTRACT_CORNERS := slow fast typ
+
+FLOW_DEPS := flow/common.tcl $(CELL_LIBS) $(CELLS_DIR)/dont_use.txt
+CHAN_DEPS := $(FLOW_DEPS) flow/olc_chan.cfg.tcl $(CHAN_SDC)
+TOP_DEPS := $(FLOW_DEPS) flow/olc_top.cfg.tcl $(TOP_SDC) $(CHAN_DIR)/olc_chan.lef \
+  $(foreach corner,$(ABSTRACT_CORNERS),$(CHAN_DIR)/olc_chan_$(corner).lib)
+
+.PHONY: floorplan-chan place-chan abstract-chan floorplan-top place-top ci-flow \
+  check-floorplan check-floorplan-top check-floorplan-test flow-check-test flow-times clean
+
+# Run one OpenROAD stage: level, build folder, netlist, constraints, log name,
+# script, extra environment. The log and the time and memory record stay in
+# the level's logs folder.
+define stage
+	@mkdir -p $(2)/logs
+	@echo "== $(1) $(5)"
+	@LEVEL=$(1) BUILD_DIR=$(2) NETLIST=$(3) SDC=$(4) CELLS_DIR=$(CELLS_DIR) PARTITION_DIR=$(CHAN_DIR) \
+	  THREADS=$(THREADS) $(7) /usr/bin/time -f '$(1) $(5): %e s, %M KB peak' -o $(2)/logs/$(5).time \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(6) \
+	  >$(2)/logs/$(5).log 2>&1 || { tail -n 30 $(2)/logs/$(5).log; echo "$(1) $(5) failed, see $(2)/logs/$(5).log"; exit 1; }
+	@cat $(2)/logs/$(5).time
+endef
+
+# Render a placed DEF to a picture: DEF, picture, macro LEFs
+define picture
+	$(IMAGE_PYTHON) flow/layout_image.py $(1) $(2) $(PLATFORM_DIR)/sg13g2.lyp \
+	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(abspath $(3))
+endef
+
+# Partition
+floorplan-chan: $(CHAN_DIR)/2_floorplan.odb
+place-chan: $(CHAN_DIR)/4_place.odb $(CHAN_DIR)/reports/place.png
+abstract-chan: $(CHAN_DIR)/olc_chan.lef
+
+$(CHAN_DIR)/2_floorplan.odb: $(CHAN_NETLIST) flow/floorplan.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),floorplan,flow/floorplan.tcl)
+
+$(CHAN_DIR)/2_scan.odb: $(CHAN_DIR)/2_floorplan.odb flow/scan.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),scan,flow/scan.tcl)
+
+$(CHAN_DIR)/3_pdn.odb: $(CHAN_DIR)/2_scan.odb flow/pdn.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),pdn,flow/pdn.tcl)
+
+$(CHAN_DIR)/4_place_global.odb: $(CHAN_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),place_global,flow/place.tcl,PLACE_STEP=global)
+
+$(CHAN_DIR)/4_place.odb: $(CHAN_DIR)/4_place_global.odb flow/place.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),place,flow/place.tcl,PLACE_STEP=detail)
+
+$(CHAN_DIR)/reports/place.png: $(CHAN_DIR)/4_place.odb flow/layout_image.py
+	$(call picture,$(CHAN_DIR)/4_place.def,$@,$(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+
+# Each timing view is written in a session with its corner alone, since a
+# view written with several corners loaded takes the slow clock-to-output.
+$(CHAN_DIR)/olc_chan_%.lib: $(CHAN_DIR)/$(CHAN_ABSTRACT_SOURCE).odb flow/abstract.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),abstract_$*,flow/abstract.tcl,CORNERS=$* ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE))
+
+$(CHAN_DIR)/olc_chan.lef: $(CHAN_DIR)/olc_chan_slow.lib
+	@test -s $@
+
+# Top
+floorplan-top: $(TOP_DIR)/2_floorplan.odb
+place-top: $(TOP_DIR)/4_place.odb $(TOP_DIR)/reports/place.png
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) flow/floorplan.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),floorplan,flow/floorplan.tcl)
+
+$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/scan.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),scan,flow/scan.tcl)
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb flow/pdn.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),pdn,flow/pdn.tcl)
+
+$(TOP_DIR)/4_place_global.odb: $(TOP_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),place_global,flow/place.tcl,PLACE_STEP=global)
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place_global.odb flow/place.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),place,flow/place.tcl,PLACE_STEP=detail)
+
+$(TOP_DIR)/reports/place.png: $(TOP_DIR)/4_place.odb flow/layout_image.py
+	$(call picture,$(TOP_DIR)/4_place.def,$@,$(SRAM_LEF_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(CHAN_DIR)/olc_chan.lef)
+
+# Continuous integration: the partition through global placement. The stage
+# scripts stop on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply.
+ci-flow: $(CHAN_DIR)/4_place_global.odb
+
+# Floorplan and scan targets on the placed databases and the flow settings
+check-floorplan: $(CHAN_DIR)/4_place_global.odb
+	$(PYTHON3) scripts/check_floorplan.py --level olc_chan --odb $< --limits signoff/olc_chan.limits.toml
+
+check-floorplan-top: $(TOP_DIR)/4_place.odb
+	$(PYTHON3) scripts/check_floorplan.py --level olc_top --odb $< --limits signoff/olc_top.limits.toml
+
+check-floorplan-test:
+	$(PYTHON3) scripts/check_floorplan.py --self-test tests/cases/floorplan
+
+# Each stage check must stop the flow on its bad input: a constraint that
+# matches nothing, a loose macro, an open supply pin.
+FLOW_TEST_DIR := $(BUILD)/flow_test
+FLOW_TEST_ENV := LEVEL=olc_chan NETLIST=$(CHAN_NETLIST) CELLS_DIR=$(CELLS_DIR) THREADS=$(THREADS)
+
+flow-check-test: $(CHAN_DIR)/3_pdn.odb
+	@rm -rf $(FLOW_TEST_DIR) && mkdir -p $(FLOW_TEST_DIR)/unmatched $(FLOW_TEST_DIR)/loose_macro $(FLOW_TEST_DIR)/open_supply
+	cat $(CHAN_SDC) tests/cases/floorplan/unmatched.sdc >$(FLOW_TEST_DIR)/unmatched.sdc
+	! $(FLOW_TEST_ENV) BUILD_DIR=$(FLOW_TEST_DIR)/unmatched SDC=$(FLOW_TEST_DIR)/unmatched.sdc \
+	  timeout 600 $(OPENROAD) -no_init -no_splash -exit flow/floorplan.tcl >$(FLOW_TEST_DIR)/unmatched.log 2>&1
+	grep 'FLW-0003' $(FLOW_TEST_DIR)/unmatched.log
+	for case in loose_macro open_supply; do \
+	  TEST_INPUT=$(CHAN_DIR)/3_pdn.odb TEST_OUTPUT=$(FLOW_TEST_DIR)/$$case/3_pdn.odb \
+	    timeout 600 $(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan/$$case.tcl >$(FLOW_TEST_DIR)/$$case.log 2>&1; \
+	  ! $(FLOW_TEST_ENV) BUILD_DIR=$(FLOW_TEST_DIR)/$$case SDC=$(CHAN_SDC) PLACE_STEP=global \
+	    timeout 1200 $(OPENROAD) -no_init -no_splash -exit flow/place.tcl >>$(FLOW_TEST_DIR)/$$case.log 2>&1; \
+	done
+	grep 'FLW-0041' $(FLOW_TEST_DIR)/loose_macro.log
+	grep 'FLW-0046' $(FLOW_TEST_DIR)/open_supply.log
+	@echo "flow checks stopped every bad input"
+
+flow-times:
+	@cat $(CHAN_DIR)/logs/*.time $(TOP_DIR)/logs/*.time 2>/dev/null || true
+
+clean:
+	rm -rf $(CHAN_DIR) $(TOP_DIR) $(BUILD)/synth $(CELLS_DIR)

@@ -1,0 +1,38 @@
+# Partition abstract and timing view
+
+# The view takes the partition's clock insertion delay from its database, so
+# read the database after the tree once that exists (ABSTRACT_SOURCE).
+set stage_input $::env(BUILD_DIR)/$::env(ABSTRACT_SOURCE).odb
+source flow/common.tcl
+set corner [lindex $corners 0]
+estimate_parasitics -placement
+
+# The top drives the clock ports through its own tree, so take their driving
+# cell out of the view's arcs, and count no source latency.
+set_drive 0 [get_ports {clk ring_clk}]
+set_clock_latency -source 0 [all_clocks]
+
+# write one corner's view, and the outline and pins once
+write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $build_dir/${top_module}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$top_module.lef
+}
+
+# Open the pin strip on the pin layer. The whole-area obstruction covers the
+# north-edge pins, which would leave the top's router no access to them.
+if {$corner eq "slow"} {
+  set die_top [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set lef_file [open $build_dir/$top_module.lef]
+  set lef [read $lef_file]
+  close $lef_file
+  set obs_start [string first "  OBS" $lef]
+  set pattern "(LAYER $pin_layer ;\\s+RECT\\s+\\S+\\s+\\S+\\s+\\S+\\s+)(\\S+)"
+  set obs [string range $lef $obs_start end]
+  if {![regexp $pattern $obs -> head top]} {
+    utl::error FLW 50 "no $pin_layer obstruction in the abstract"
+  }
+  regsub $pattern $obs "\\1[format %.3f [expr {$die_top - 1.0}]]" obs
+  set lef_file [open $build_dir/$top_module.lef w]
+  puts -nonewline $lef_file "[string range $lef 0 [expr {$obs_start - 1}]]$obs"
+  close $lef_file
+}

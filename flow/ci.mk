@@ -1,0 +1,33 @@
+# Test target run by continuous integration
+
+SIGNOFF ?= signoff
+BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: test test-model test-cells test-bench test-flow test-early
+
+test: test-model test-cells test-bench test-flow test-early
+	@echo "make test: every step passed"
+
+# Check the reference model and its committed vectors
+test-model:
+	@echo "== model unit tests"
+	cd model && $(PYTHON3) -m pytest -q -p no:cacheprovider .
+	@echo "== replay vectors against the generator"
+	$(PYTHON3) model/gen_replay.py --check
+
+# Check the cell-list script on good and bad inputs
+test-cells: cell-list-test
+
+# Run the bench on the RTL at both levels
+test-bench:
+	$(SIGNOFF) run signoff/olc_chan.toml --only $(BENCH_CHECKS)
+	$(SIGNOFF) run signoff/olc_top.toml --only $(BENCH_CHECKS)
+
+# Run the partition through global placement and hold it to its targets
+test-flow: ci-flow audit
+	$(MAKE) check-floorplan check-floorplan-test
+
+# Hold each level's constraints to its limits before routing
+test-early: ci-flow synth-top
+	$(SIGNOFF) run signoff/olc_chan.toml --early $(CHAN_DIR)/4_place_global.odb
+	$(SIGNOFF) run signoff/olc_top.toml --early $(TOP_DIR)/1_synth.v

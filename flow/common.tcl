@@ -1,0 +1,93 @@
+# Flow setup for every stage
+
+# locate kit, project and level
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set cells_dir $::env(CELLS_DIR)
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+source flow/$level.cfg.tcl
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+
+# name the Liberty file of one corner, failing if it is missing
+proc corner_liberty {pattern} {
+  set files [lsort [glob -nocomplain $pattern]]
+  if {[llength $files] != 1} {
+    utl::error FLW 1 "expected one Liberty file for $pattern, found [llength $files]"
+  }
+  return [lindex $files 0]
+}
+
+# read corners: filtered cells, memories and hardened partitions
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner [corner_liberty $cells_dir/sg13g2_stdcell_approved_${corner}_*.lib]
+  foreach master $macro_masters {
+    if {[string match RM_IHPSG13_* $master]} {
+      read_liberty -corner $corner [corner_liberty $sram_dir/lib/${master}_${corner}_*.lib]
+    } else {
+      read_liberty -corner $corner [corner_liberty $::env(PARTITION_DIR)/${master}_${corner}.lib]
+    }
+  }
+}
+
+# read technology, cells and macros, then the design
+if {[file extension $stage_input] eq ".odb"} {
+  read_db $stage_input
+} else {
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  foreach master $macro_masters {
+    if {[string match RM_IHPSG13_* $master]} {
+      read_lef $sram_dir/lef/$master.lef
+    } else {
+      read_lef $::env(PARTITION_DIR)/$master.lef
+    }
+  }
+  read_verilog $stage_input
+  link_design $top_module
+}
+
+# restrict cell choices to the approved list
+set dont_use {}
+set dont_use_file [open $cells_dir/dont_use.txt]
+foreach line [split [read $dont_use_file] "\n"] {
+  set name [string trim $line]
+  if {$name ne "" && ![string match "#*" $name]} {
+    lappend dont_use $name
+  }
+}
+close $dont_use_file
+if {[llength $dont_use] == 0} {
+  utl::error FLW 2 "empty dont_use list in $cells_dir/dont_use.txt"
+}
+# The filtered Liberty already lacks most of these cells, so mark those it has.
+set dont_use_present [get_lib_cells -quiet [lmap name $dont_use {string cat */ $name}]]
+if {[llength $dont_use_present] > 0} {
+  set_dont_use $dont_use_present
+}
+
+# set parasitics, and routing layers once tracks exist
+source $platform_dir/setRC.tcl
+if {[file extension $stage_input] eq ".odb"} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+}
+
+# Read the constraints while capturing the log, and stop on any object that
+# matches nothing, because STA only warns and carries on.
+set sdc_log ""
+tee -variable sdc_log [list read_sdc $::env(SDC)]
+set sdc_misses [regexp -all -line -inline {^.*(?:not found|matches no|no valid).*$} $sdc_log]
+if {[llength $sdc_misses] > 0} {
+  puts [join $sdc_misses "\n"]
+  utl::error FLW 3 "constraints in $::env(SDC) match nothing ([llength $sdc_misses] warnings)"
+}
+
+# Free the scan enable and test mode, which the functional constraints hold
+# at 0, so that repair buffers their nets and times the shift paths too.
+unset_case_analysis [get_ports {scan_en test_mode}]

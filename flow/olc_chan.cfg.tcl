@@ -1,0 +1,61 @@
+# Channel partition settings
+
+# design
+set top_module olc_chan
+set lag_memory RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_masters [list $lag_memory]
+set corners {slow fast}
+
+# floorplan: the specification's targets
+set target_utilization 0.52
+set top_channel 20.0
+set top_margin 10.0
+set top_strip 380.0
+
+# floorplan: partition layout
+set core_margin_x 4.80
+set core_margin_y 3.78
+set macro_halo 10.0
+set rmw_channel_min 80.0
+set corridor_min 60.0
+
+# Tree, repair and hold buffers are not in the synthesized netlist. Add 18% of
+# the scanned cell area for them, the middle of the 15 to 20% seen on this kit.
+set growth_allowance 0.18
+
+# pins, west to east: edge, share of the edge, then ports in order
+set pin_layer Metal4
+set pin_layer_horizontal Metal3
+set pin_plan {
+  {north 0.02 0.44 {smp_data smp_valid smp_epoch cfg_stage cfg_load chan_id res_data res_valid car_rate code_rate}}
+  {north 0.44 0.49 {ring_clk ring_rst_n ring_in_frame ring_in_data}}
+  {north 0.49 0.53 {clk rst_n test_mode scan_en scan_in scan_out}}
+  {north 0.53 0.58 {ring_out_frame ring_out_data}}
+  {north 0.58 0.98 {rd_credit rd_valid rd_last rd_data}}
+}
+
+# scan: chains 0 to 2 on clk, chain 3 on ring_clk
+set scan_cell sg13g2_sdfrbpq_1
+set scan_chains {
+  {0 clk}
+  {1 clk}
+  {2 clk}
+  {3 ring_clk}
+}
+set sync_first_stage_pattern {*u_*sync*meta*}
+
+# power grid
+set rail_width 0.44
+set strap5_width 1.6
+set strap5_pitch 30.24
+set macro_strap5_width 2.0
+set macro_strap5_pitch 15.12
+set strap_tm1_width 3.0
+set strap_tm1_pitch 60.0
+set supply_pin_layer TopMetal1
+
+# placement
+set place_density 0.60
+set setup_margin 0.0
+set min_routing_layer Metal2
+set max_routing_layer Metal5

@@ -1,0 +1,61 @@
+# Top level settings
+
+# design
+set top_module olc_top
+set history_memory RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_masters [list $history_memory olc_chan]
+set corners {slow fast}
+
+# floorplan: the specification's targets
+set target_utilization 0.52
+set top_channel 20.0
+set top_margin 10.0
+set top_strip 380.0
+
+# Partitions and memories keep 10 um halos, so the 20 um channels hold no
+# rows and carry supply and fill only.
+set macro_halo 10.0
+
+# pins by edge: edge, share of the edge (of the strip's height on the west
+# and east edges), then ports in order
+set pin_layer Metal4
+set pin_layer_horizontal Metal3
+set pin_plan {
+  {west 0.05 0.25 {smp_data smp_valid smp_epoch}}
+  {west 0.25 0.95 {res0_data res0_valid res1_data res1_valid res2_data res2_valid res3_data res3_valid}}
+  {east 0.20 0.90 {rdo_ready rdo_valid rdo_data}}
+  {north 0.02 0.06 {ring_clk ring_rst_n ring_in_frame ring_in_data}}
+  {north 0.47 0.53 {clk rst_n test_mode scan_en scan_in scan_out}}
+  {north 0.94 0.98 {ring_out_frame ring_out_data}}
+}
+
+# scan: the top's own flops on chains 0 to 3, the partitions' chains pass through
+set scan_cell sg13g2_sdfrbpq_1
+set scan_chains {
+  {0 clk}
+  {1 clk}
+  {2 clk}
+  {3 ring_clk}
+}
+set sync_first_stage_pattern {*u_*sync*meta*}
+
+# power grid
+set rail_width 0.44
+set strap5_width 1.6
+set strap5_pitch 30.24
+set macro_strap5_width 2.0
+set macro_strap5_pitch 15.12
+set strap_tm1_width 3.0
+set strap_tm1_pitch 60.0
+
+# TopMetal2 straps stay at 4 um, under the 5 um width at which the kit's
+# TM2.bR asks 5 um of spacing, and still stand 16 um apart.
+set strap_tm2_width 4.0
+set strap_tm2_pitch 40.0
+set supply_pin_layer TopMetal2
+
+# placement
+set place_density 0.60
+set setup_margin 0.0
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
