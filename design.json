@@ -70,6 +70,7 @@
     "top": "olc_tb",
     "files": [
       "tb/olc_tb_pkg.sv",
+      "tb/olc_ring_pkg.sv",
       "tb/olc_ref.sv",
       "tb/olc_ring_bfm.sv",
       "tb/olc_rdo_sink.sv",
@@ -89,10 +90,11 @@
       "+test=ring",
       "+test=commit",
       "+test=backpressure",
-      "+test=reset_clk",
+      "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_ring",
-      "+test=reset_both"
-    ]
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/olc_model.py",

@@ -9,9 +9,10 @@ import re
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-BENCH = ["tb/olc_tb_pkg.sv", "tb/olc_ref.sv", "tb/olc_ring_bfm.sv", "tb/olc_rdo_sink.sv", "tb/olc_tb.sv"]
-RUNS = ["workload", "replay", "delays", "slots", "epochs", "ring", "commit", "backpressure",
-        "reset_clk", "reset_ring", "reset_both"]
+BENCH = ["tb/olc_tb_pkg.sv", "tb/olc_ring_pkg.sv", "tb/olc_ref.sv", "tb/olc_ring_bfm.sv", "tb/olc_rdo_sink.sv", "tb/olc_tb.sv"]
+RUNS = ["+test=workload", "+test=replay", "+test=delays", "+test=slots", "+test=epochs", "+test=ring",
+        "+test=commit", "+test=backpressure", "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7",
+        "+test=reset_ring", "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11"]
 LAG_MEMORY = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 HISTORY_MEMORY = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -54,7 +55,7 @@ def description(top, files, bench_files, macros, level):
         "reset": {"port": "rst_n", "active": "low", "sync": level == "olc_chan"},
         "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": level == "olc_chan"}],
         "bench": {"top": "olc_tb", "files": bench_files, "inc": [], "data": ["tests/cases/replay"],
-                  "seconds": 40, "plusargs": [f"+test={run}" for run in RUNS]},
+                  "seconds": 40, "plusargs": RUNS, "timescale": "1ns/1ps"},
         "spec": "doc/plan.rst",
         "model": "model/olc_model.py",
         "macros": macros,
