@@ -23,3 +23,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# The top's history memories stand in the bench around the partition.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
