@@ -175,3 +175,9 @@ architecture gets the same review.
        with its actual count, flagged short, and is read out, also on a
        disable. The new configuration starts a new slot.
      - ``+test=slots``, ``+test=commit``
+
+During implementation the crossing's reset scheme of C2 was changed again, to
+the down and echo flags of the plan, section Clocks, resets and crossings,
+because the scheme of C2 gave duplicate transfers when a reset was short
+compared with the other clock, and ``+test=reset_ring`` and
+``+test=reset_both`` cover the change.

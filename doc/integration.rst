@@ -53,7 +53,8 @@ Partition port                    Connection in the top
 ================================  ===========================================================
 ``smp_*``                         sample path after the capture and strip registers, the same
                                   latency to every partition
-``cfg_stage``, ``cfg_load``       commit logic, named channels only
+``cfg_stage``, ``cfg_load``       commit logic through the sample pipe and strip registers,
+                                  named channels only
 ``res_data``, ``res_valid``       read data register of that channel's history
 ``car_rate``, ``code_rate``       that channel's model
 ``rd_*``, ``rd_credit``           that channel's receive FIFO (8 entries) through one strip
@@ -61,7 +62,7 @@ Partition port                    Connection in the top
 ``ring_in_*``, ``ring_out_*``     ring chain: top node, ``u_chan0`` to ``u_chan3``, then
                                   ``ring_out_*``
 ``rst_n``                         the top's distribution register of ``rst_n``
-``ring_rst_n``                    the top's synchronizer of ``ring_rst_n``
+``ring_rst_n``                    the top's distribution register of ``ring_rst_n``
 ``scan_in``, ``scan_out``         top ports 4k to 4k + 3 for ``u_chan(k-1)``, k = 1 to 4
 ``clk``, ``ring_clk``             the top's clock trees, balanced with each partition's
                                   insertion delay from its Liberty view
@@ -100,10 +101,9 @@ first accepted edge       edge 3, where edge 0 is the first rising edge of a clo
 
 Both resets may be asserted and released asynchronously, because each is
 synchronized inside the block. The logic behind them resets synchronously, so
-both clocks must run while either reset is low. The 16-cycle length of
-``rst_n`` assumes ``ring_clk`` at 40 MHz and holds for a ``ring_clk`` down to
-29.4 MHz. Each reset alone is allowed, and its effect is given in the
-interface specification, section Resets.
+both clocks must run while either reset is low. Neither length depends on
+the other clock's frequency. Each reset alone is allowed, and its effect is
+given in the interface specification, section Resets.
 
 The block has 20 scan chains, four per level. Chains 0 to 2 of each level are
 on ``clk`` and chain 3 on ``ring_clk``, so no chain crosses a clock domain or

@@ -13,8 +13,7 @@ Conventions
 ``clk`` runs at 117.5 MHz (8.51 ns). Every ``clk`` cycle carries one sample.
 Cycle numbers below count rising edges of ``clk``. A value "arrives in cycle
 t" when it is sampled by the rising edge t. ``ring_clk`` runs at 40 MHz and is
-asynchronous to ``clk``. Its frequency must lie between 30 MHz and that of
-``clk``.
+asynchronous to ``clk``. Its frequency must not exceed that of ``clk``.
 Multi-byte ring values are sent most significant byte first. Every counter
 wraps unless its row says that it saturates.
 
@@ -396,11 +395,11 @@ at least 8 ``ring_clk`` cycles. Let edge 0 be the first rising edge of a clock
 at which its reset is sampled high. The top's logic then leaves reset at edge
 3: samples, residuals, epoch strobes and ``rdo_ready`` are first taken at edge
 3 of ``clk``, and the first frame taken starts with its header at edge 3 of
-``ring_clk``. The partitions leave reset one cycle later than the top, all
-four in the same cycle, which no port can see because every path from the top
-to a partition is registered. A commit in the first frame taken must not be
-lost: a node holds a commit that its crossing cannot yet take and starts it
-when the crossing runs.
+``ring_clk``. The four partitions leave reset in the same cycle as the top.
+The top node keeps a commit that its crossing cannot yet take and starts it
+when the crossing runs. A channel node whose crossing is still held by a reset
+drops the commit, and the channel then reports stage missed (``STATUS`` [1])
+when the top stages it.
 
 Where requests meet
 -------------------

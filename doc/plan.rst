@@ -25,14 +25,15 @@ Level           Instances                       Contents
                                                 slots and readout, ring node
 ``olc_top``     one per chip                    input capture, epoch filter, four 512x32
                                                 two-port residual histories, model,
-                                                commit, record transport and arbiter,
-                                                ring node 0, reset synchronizers
+                                                commit, strip stages, receive FIFOs,
+                                                arbiter and output buffer, ring node 0,
+                                                reset synchronizers
 ==============  ==============================  =========================================
 
-``LAGS`` is 64 in the plan and is set at the first synthesis (see Sizing).
-Memories, clock gates and synchronizers sit behind wrapper modules
-(``olc_lag_mem``, ``olc_hist_mem``, ``olc_clock_gate``, ``olc_sync`` and
-``olc_reset_sync``).
+``LAGS`` is 48, set at the first synthesis (see Sizing). Memories, clock
+gates and synchronizers sit behind wrapper modules (``olc_lag_mem``,
+``olc_hist_mem``, ``olc_clock_gate``, ``olc_sync`` and ``olc_reset_sync``),
+and every crossing between the clocks uses ``olc_xfer``.
 
 Time base
 ---------
@@ -60,32 +61,43 @@ partition's phase adder register, against the specification's limit of 8.
 Stage  Register                        Location
 =====  ==============================  ==================================
 1      capture register                top, at the west pins
-2      slice register                  top, beside the history macro
+2      residual register (last valid   top, beside the history macro
+       value), history write data
 3      history write                   history macro, port A
 4      history read of that address    history macro, port B
 5      read data register              top, beside the macro
 6      partition input register        partition, north edge
-7      phase adder register (theta)    partition front end
+7      phase adder register (angle)    partition front end
 =====  ==============================  ==================================
 
 The history is written every cycle at an address that increments every cycle.
 The read address is the write address minus D + 1, modulo 512, so a nonzero
 delay D adds exactly D cycles and the latency is otherwise the same for every
 D. D = 511 would read the address being written in the same cycle, which the
-memory does not define, so D stops at 510. Until D + 1 writes have happened
-since reset, the replayed residual is forced to zero and ``res_valid`` is 0.
+memory does not define, so D stops at 510. The load epoch's own sample
+already uses the new D. Until the history is filled as the interface
+specification, section Residual history, defines it, the replayed residual is
+forced to zero and ``res_valid`` is 0.
 
 Sample path
 ~~~~~~~~~~~
 
 The sample path is matched to the residual path. Sample n and its epoch
-strobe pass the capture register (stage 1), four strip registers (stages 2 to
-5), the partition input register (stage 6) and a sample register beside the
-phase adder (stage 7). Sample n therefore enters the rotator together with
-theta(n), which includes the residual that arrived in cycle n - D. The epoch
-filter and the load decision sit in the strip stages. Every channel sees the
-samples with the same latency, because the strip has the same number of
-stages to every partition.
+strobe pass five registers in the top: the capture register (stage 1), the
+three registers of the sample pipe (stages 2 to 4) and the strip stage beside
+each partition (stage 5). The partition input register is stage 6, and a
+sample register beside the phase adder is stage 7, so sample n enters the
+rotator together with the angle of theta(n), which includes the residual that
+arrived in cycle n - D.
+
+The epoch filter and the commit's load decision act on the captured strobe in
+stage 1. The accepted epoch and ``cfg_load`` therefore enter the sample pipe
+with their sample at stage 2 and reach the partition input register with it
+at stage 6. The histories and the models take the load from the pipe's first
+register (stage 2). ``cfg_stage`` passes the same four top registers (the
+pipe and the strip stage) before the partition input register. Every channel
+sees the samples with the same latency, because the strip has the same number
+of stages to every partition.
 
 If you change a stage count on either path, change the other to match and
 keep the residual path at 8 cycles or fewer.
@@ -93,36 +105,60 @@ keep the residual path at 8 cycles or fewer.
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
 
-The table gives the cycle at which each step holds the values of sample n
-(first column of cycles) or of the dump of lag k, where lag k sees the epoch
-token of sample n_e in cycle T_k = 11 + k.
+A sample takes four cycles from the partition's ports to the back end: the
+input register (cycle 6), the angle and the code state (7), the rotator's
+coefficients (8) and the rotated output (9). The table gives the cycle at
+which each step holds the values of sample n, or of the dump of lag k, where
+lag k holds the epoch token of sample n_e in cycle T_k = 12 + k.
 
-====  ==============================================  =======  ===================
-Step  Unit                                            Stages   Cycle
-====  ==============================================  =======  ===================
-1     input registers, no logic before them           1        6
-2     carrier NCO (one-cycle loop) and phase adder    1        7
-3     rotator: table, products, round and saturate    3        8 to 10
-4     sample broadcast, one register bank per row     1        11
-5     code NCO, LFSRs, replica line (one per lag)     1/lag    lag k holds c(n-k)
-                                                               at 11
-6     epoch token line beside the replica line        1/lag    T_k = 11 + k
-7     lag accumulate (one-cycle loop)                 1        12
-8     dump mux: row stage, cross-row stage            2        T_k + 1, T_k + 2
-9     RMW: read, read data, sum, write                4        T_k + 2 to T_k + 5
-10    slot release after the last lag's write                  T_0 + LAGS + 5
-11    ring node (``ring_clk``)                        2        every byte
-====  ==============================================  =======  ===================
+====  ================================================  =======  ========================
+Step  Unit                                              Stages   Cycle
+====  ================================================  =======  ========================
+1     input registers, no logic before them             1        6
+2     carrier NCO and phase adder (angle register),     1        7
+      code NCO and LFSR states
+3     rotator coefficients, registered with the sample  1        8
+4     rotator products and rounding (rotated output)    1        9
+5     back-end input register, a gap as a zero sample   1        10
+6     broadcast root register (sample, chip, token)     1        11
+7     row bank, one per row of eight lags               1        12
+8     replica line, one register per lag                1/lag    lag k holds c(n-k) at 12
+9     epoch token line beside the replica line          1/lag    T_k = 12 + k
+10    lag accumulate (one-cycle loop)                   1        13
+11    dump: row stage, cross-row stage                  2        T_k + 1, T_k + 2
+12    RMW: read on the pins, read data register, sum             T_k to T_k + 3
+      and write on the pins
+13    slot release with the last lag's write                     T_0 + LAGS + 2
+14    ring node (``ring_clk``)                          2        every byte
+====  ================================================  =======  ========================
 
 The carrier phase adds ``car_rate`` every cycle, and the phase adder forms
-theta = p[39:16] + ``res_data``, modulo 2^24. At ``cfg_load`` the NCO phase is
-loaded from the pending set. The rotator looks up C and S from theta[23:19],
-forms the four 4-bit by 6-bit products (radix-4 Booth recoding may be used),
-then adds 8, shifts right by 4 and saturates I' and Q' to -15 to 15. The code
-NCO's carry steps the LFSRs. The chip is delayed so that it meets its sample
-at lag 0, and the replica line then shifts it one lag per cycle. At
-``cfg_load`` the code NCO phase, both LFSR states and the chip index load from
-the pending set.
+theta = p[39:16] + ``res_data``, modulo 2^24, of which the angle register
+keeps theta[23:19]. At ``cfg_load`` the NCO phase is loaded from the pending
+set. The code NCO adds ``code_rate`` every cycle, and its carry steps both
+LFSRs after the sample. The LFSR registers hold the states of sample n in
+cycle 7, and two more registers bring the chip to the rotated output. At
+``cfg_load`` the code NCO phase, both LFSR states and the chip index load
+from the pending set.
+
+Rotator
+~~~~~~~
+
+The angle selects C and S from a 32-entry table, with the values given in the
+interface specification, section Rotator. The table output is registered
+beside the sample in cycle 8, with -S kept as a third coefficient for the Q
+output. Each product of a 4-bit sample and a 6-bit coefficient uses radix-4
+Booth recoding, as in the multiplier of Park and Moon, "A Study on the Design
+of 2-Dimension Convolution with Systolic Array", section III. The sample gives
+two digits in -2 to 2, so a product is the sum of two selected multiples of
+the coefficient, the second shifted left by two bits. The two products of
+each output and the rounding offset of 8 are summed, and bits 8 to 4 of the
+sum are registered as I' and Q' in cycle 9. The rotator thus has three
+register stages, counting the angle register.
+
+With 4-bit samples and this table the result lies within -14 to 15, so the
+saturation to -15 to 15 that the interface specification gives never acts
+and is not built.
 
 Lag array
 ---------
@@ -133,35 +169,67 @@ data shifts from cell to cell while each cell accumulates. Here the code
 replica and the epoch token shift through the lags, and the rotated sample is
 broadcast. Lag k sees the chip of k cycles earlier.
 
-The rotated I', Q' and valid go from the rotator's output register into one
-register bank at the start of each row of eight lags, so that no net drives
-more than one row. The replica line and the token line run in a serpentine
-through the rows, one register per lag.
+The rotated sample enters the back end's input register, where a gap becomes
+a zero sample, and then one root register, which feeds one register bank at
+the start of each row of eight lags, so that no net drives more than one row.
+The chip and the token are registered at the root with the sample. The
+replica line and the token line run in a serpentine through the rows, one
+register per lag.
 
 Lag k computes, for I and likewise for Q::
 
-   acc_I <= (token ? 0 : acc_I) + (valid ? (code ? -sI : sI) : 0)
+   acc_I <= (token ? 0 : acc_I) + (code ? -sI : sI)
 
-in 22-bit two's complement, a one-cycle loop built from approved cells only.
-The token clears the sum as the interval's first sample enters, and the value
-before the clear (the pre-dump value) is the closing interval's sum. I' and Q'
-are bounded at 15, so an interval of N samples sums to at most 15 N in
-magnitude. 131,072 products sum to at most 1,966,080, below the 22-bit limit
-of 2,097,151, and overflow is impossible up to 139,810 samples. An interval of
-more than 131,072 cycles sets a status flag (see Epochs).
+in 22-bit two's complement, where sI is zero for a gap. The token clears the
+sum as the interval's first sample enters, and the value before the clear
+(the pre-dump value) is the closing interval's sum. I' and Q' are bounded at
+15, so an interval of N samples sums to at most 15 N in magnitude. 131,072
+products sum to at most 1,966,080, below the 22-bit limit of 2,097,151, and
+overflow is impossible up to 139,810 samples. An interval of more than
+131,072 cycles sets a status flag (see Epochs).
+
+Lag adder
+~~~~~~~~~
+
+The accumulate is a one-cycle loop through a 22-bit adder with a 5-bit
+addend. The addend is the sample, complemented where the chip is 1, with a
+carry in of 1 in that case, so the negation costs no adder of its own. A gap
+is a zero sample, and its complement plus one is zero again. The low 5 bits
+are added in a ripple-carry adder. The addend's upper 17 bits all equal its
+sign, so the upper 17 bits of the sum move only by the carry out of the low
+part minus that sign, that is by -1, 0 or +1. An increment flips every bit up
+to and including the lowest zero, and a decrement is an increment of the
+complement. The upper bits, XORed with the sign, therefore feed one all-ones
+prefix that serves both. The prefix ripples inside blocks of four bits and
+across the blocks. The token clears the accumulator at the adder's input.
+Each adder maps to 104 cells at synthesis.
+
+Dump and sweep
+~~~~~~~~~~~~~~
 
 The dump mux selects the pre-dump value of the lag that holds the token. The
 token is the select of a one-hot AND-OR over the 44 bits (22 I, 22 Q). A row
-stage at each row's end combines eight lags and is registered (352 bits in
-all), and a cross-row stage in the dump band combines the rows and is
-registered again. Only 44 bits then go down to the RMW channel. At most one
-lag dumps per cycle, because accepted epochs are at least 512 cycles apart and
-a sweep lasts LAGS + 5 cycles.
+stage at each row's end combines eight lags and is registered (264 bits in
+all at LAGS = 48), and a cross-row stage in the dump band combines the rows
+and is registered again. Only 44 bits then go down to the RMW channel. At most
+one lag dumps per cycle, because accepted epochs are at least 512 cycles apart
+and a sweep takes LAGS + 6 cycles from the back end's inputs (cycle 9) to the
+last write (cycle LAGS + 14).
 
-The token carries a store bit, the closing slot's number and a first-epoch
-bit, so that every lag of one sweep is handled alike even when a configuration
-load lands mid-sweep. The first sweep after a channel starts has the store bit
-at 0 and only clears the lags.
+How a sweep is stored is decided once, at its epoch, and held in one sweep
+register per partition instead of travelling with the token. The slot
+controller takes the accepted epoch at the back end's input register (cycle
+10) and loads the sweep register in cycle 11 with the store bit, the number
+of the closing slot and the first-interval bit. The RMW reads that register
+for every lag of the sweep. This is safe because sweeps never overlap. A
+sweep uses the register from cycle 11 until its last lag is summed in cycle
+LAGS + 13, and the next accepted epoch reloads it at least 512 cycles later.
+
+At a load epoch the register is set from the slot state before the load, so
+the closing interval goes into the slot it belongs to, and every lag of one
+sweep is handled alike. The sweep at epoch e holds the interval that ends at
+e. The first sweep after a channel starts has the store bit at 0 and only
+clears the lags.
 
 Lag memories
 ------------
@@ -171,24 +239,28 @@ is stored in memory k mod 2 at address ``j*(LAGS/2) + k/2``, as one word
 {I[31:0], Q[31:0]}. LAGS must be even, and eight slots fit in 256 words only
 while LAGS is 64 or less.
 
-A dump is a read-modify-write (RMW). For lag k, with t = T_k + 2:
+A dump is a read-modify-write (RMW). The RMW issues lag k's read k cycles
+after the sweep starts, so that the read data meets the dump at the adder:
 
-=====  ==================================================================
-Cycle  Step
-=====  ==================================================================
-t      memory samples the read address
-t + 1  read data registered beside the macro, dump word registered in the
-       RMW channel
-t + 2  32-bit sum registered (sign-extended dump alone on a slot's first
-       epoch)
-t + 3  memory samples the write
-=====  ==================================================================
+=========  ==================================================================
+Cycle      Step
+=========  ==================================================================
+T_k - 1    read of lag k issued
+T_k        read address on the memory pins, taken at the end of the cycle
+T_k + 1    read data at the memory output
+T_k + 2    read data registered beside the macro, added to lag k's word from
+           the cross-row dump register
+T_k + 3    32-bit sum registered (the sign-extended dump alone in the slot's
+           first interval) and the write on the memory pins
+=========  ==================================================================
 
 One dump per cycle needs two memory accesses per cycle, one read and one
-write. Consecutive lags go to different memories, so each memory receives one
-dump every other cycle. Because the write follows the read by an odd number
-of cycles, each memory reads in one parity of cycle and writes in the other.
-Two single-port memories therefore carry one dump per cycle with no conflict.
+write. Lag k reads memory k mod 2 in cycle T_k and writes it in T_k + 3.
+Because the write follows the read by an odd number of cycles, each memory
+reads in one parity of cycle and writes in the other, so two single-port
+memories carry one dump per cycle with no conflict. From T_0 + 3 to
+T_(LAGS-1) both memories are busy in every cycle, and the readout takes the
+free cycles between sweeps.
 
 A slot's 32-bit sums cannot overflow. 1,024 intervals of 131,072 products
 bounded at 15 sum to at most 2,013,265,920, below 2^31.
@@ -197,37 +269,63 @@ Slots and readout
 -----------------
 
 The slot rules are those of the interface specification, section Slots.
-Enable, disable and slot length change only at a load epoch. A slot is
-released for readout only after the last lag's write of its last
-sweep, at T_0 + LAGS + 5, and never at the strobe, because with one-epoch
-slots the first lags would otherwise be read before they are written. A load
-epoch of a running channel closes the open slot with the intervals it holds,
-flags it short and reads it out, also on a disable.
+Enable, disable and slot length change only at a load epoch. A load epoch of
+a running channel closes the open slot with the intervals it holds, flags it
+short and reads it out, also on a disable.
 
-The readout engine reads a complete slot's LAGS words in cycles in which the
-RMW does not use that memory, because the RMW always wins. It builds the
-record (header, then one word per lag in lag order) in a small FIFO that feeds
-``rd_*``. A slot is reused only after its record has left.
+A slot is released for readout with the last lag's write of its last sweep.
+That write is on the memory pins in cycle T_0 + LAGS + 2, which is cycle
+LAGS + 14 (62 at LAGS = 48), and the memory takes it at the end of that cycle.
+The release flag is registered in the same cycle, so the readout's first read
+of the slot reaches the memory pins one cycle later at the earliest. A slot is
+never released at the strobe, because with one-epoch slots the first lags
+would then be read before they are written.
+
+The readout engine sends the released slots as records, in the order of their
+release. It sends the header, built from the slot table, once the previous
+record's reads have landed, and then reads the LAGS words in lag order. Each
+read uses a cycle in which the RMW leaves that memory free, because the RMW
+always wins. No record FIFO sits between the memories and ``rd_*``. A read is
+registered onto the memory pins, and its word reaches the ``rd_*`` output
+register exactly three cycles later (memory output, read data register,
+output register), so the words leave in the order of their reads. A slot is
+reused only after its last word has reached ``rd_*``.
 
 Credit link
 ~~~~~~~~~~~
 
-A partition sends a word only against a credit. It starts with 8 credits,
-the depth of the top's receive FIFO for that channel, and each ``rd_credit``
-pulse returns one. A word is never lost or repeated, because the FIFO has an
-entry for every credit. The plan assumes a round trip of 7 cycles:
+A partition sends a word only against a credit. It starts with 8 credits
+after reset, the depth of the top's receive FIFO for that channel, and each
+``rd_credit`` pulse returns one. The partition takes a credit when it commits
+to a word, which is when it sends the header or issues a lag read. It never
+holds more credits than the FIFO has free entries, so a word is never lost or
+repeated, and the FIFO keeps no full flag.
 
-1. partition output register (credit spent),
-2. strip register toward the FIFO,
-3. receive FIFO write,
-4. FIFO read and credit register,
-5. strip register toward the partition,
-6. partition input register,
-7. credit counter.
+With the arbiter popping every word as it arrives, a credit comes back
+through the following registers:
 
-Because the FIFO is deeper than the round trip, a channel can stream a record
-at one word per cycle while the arbiter serves it. The RTL defines the exact
-round trip, which must stay below 8.
+==========================================  =========  ======  ========
+Register                                    Level      Header  Lag word
+==========================================  =========  ======  ========
+read on the memory pins, memory output,     partition          1 to 3
+read data register
+output register (``rd_*``)                  partition  1       4
+strip register toward the FIFO              top        2       5
+receive FIFO entry, popped in its first     top        3       6
+cycle
+credit register at the pop                  top        4       7
+strip register toward the partition         top        5       8
+input register (``rd_credit``)              partition  6       9
+credit counter                              partition  7       10
+==========================================  =========  ======  ========
+
+The loop is therefore 7 cycles for a header and 10 for a lag word, whose
+credit is taken at its read. The 8 entries exceed the header's loop. During
+the lag words a channel sends 8 words in every 10 cycles, so a record of
+LAGS + 1 words leaves in 62 cycles at LAGS = 48 when the memories are free.
+Four such records leave in about 250 cycles, well within the 512 cycles that
+separate accepted epochs, so the readout keeps up with one-epoch slots on
+every channel while ``rdo_ready`` stays high.
 
 The arbiter passes whole records, framed by ``rd_last``, in the round-robin
 order of the interface specification, section Readout, into a two-entry
@@ -264,22 +362,24 @@ their pending set. At the accepted epoch whose number is the target, the top
 loads the model and delays and raises ``cfg_load`` with that epoch, so every
 named channel loads in the same sweep.
 
-The 12 cycles are derived as follows. The top node sees the frame first, and
-``u_chan3`` sees it 8 ``ring_clk`` cycles later, since every node adds two.
-Two more cycles cover the channel node's hold register and request register.
-Both transfers then pass the same kind of handshake, whose latency varies by
-up to two ``clk`` cycles with the synchronizer's phase, and the last two
-``ring_clk`` cycles cover that spread. They do so only while a ``ring_clk``
-cycle is no shorter than a ``clk`` cycle, which is why ``ring_clk`` must be no
-faster than ``clk``. ``cfg_stage`` then passes three more registers (top,
-strip, partition input) before a channel acts on it, which adds margin.
+The 12 cycles are derived as follows. The top node takes the frame's write in
+``ring_clk`` cycle X. ``u_chan3`` takes it 8 cycles later, since every node
+adds two, and toggles its request one cycle after that, at X + 9. The top's
+request toggles at X + 13, after the 12 cycles of wait and its request
+register. Both transfers pass the same kind of crossing, whose latency varies
+by up to two ``clk`` cycles with the synchronizers' phase, and the four
+``ring_clk`` cycles between the two requests cover that spread only while a
+``ring_clk`` cycle is no shorter than a ``clk`` cycle. This is why
+``ring_clk`` must be no faster than ``clk``. The top then holds the arrived
+commit in one register, and ``cfg_stage`` passes four top registers and the
+partition input register before a channel acts on it, so a channel's staged
+set may arrive up to five ``clk`` cycles after the top's commit and is still
+taken.
 
 The top's transfer and its acknowledge are complete about 26 ``ring_clk``
 cycles after a ``COMMIT`` header at most (6 bytes, 12 cycles of wait and one
 handshake round trip), within the 32 cycles that must separate two commit
-frames. The model's first rounded rates of a pending set are computed when
-the commit is accepted, so that they can take effect with the load epoch's
-first sample.
+frames.
 
 Open-loop model
 ---------------
@@ -290,10 +390,26 @@ quadratic in time, by forward differences once per tick::
    r <= r + d
    d <= d + a
 
-and rounds r to the 40-bit NCO rate, (r + 2^27) >> 28. The exact arithmetic
-is in the interface specification, section Model. The additions are done in
-registered slices of at most 32 bits within the 1,024-cycle tick, so no
-multicycle exception is needed.
+and publishes the 40-bit NCO rate (r + 2^27) >> 28. The exact arithmetic is
+in the interface specification, section Model. The bias of 2^27 is added once,
+when the ring-side hold register copies r at a commit. The running sum then
+carries the bias, its top 40 bits are the rounded rate, and the ``clk``
+domain needs no rounding adder.
+
+Both additions are bit-serial. In the first 68 cycles of each 1,024-cycle
+tick, r and d shift LSB first through one-bit adders, one bit of each per
+cycle, while a rotates through its 13 bits and is then sign-extended. Each
+cycle reads the old bit of d before the new one replaces it, so r adds the
+old d, as the recurrence requires. The running d is kept at 68 bits, because
+it can grow past its loaded 37 bits. In the tick's last cycle the rate
+register takes the top 40 bits of the sum and holds them for the next tick,
+so the model needs no adder wider than one bit and no multicycle exception.
+
+The model sees a load epoch at stage 2. The sum then takes the pending r,
+the step takes the pending d, sign-extended, and the tick restarts one cycle
+before its publish cycle. The rate register therefore holds the first rate in
+stage 5, and the partition input register takes it with the load epoch's
+sample in stage 6.
 
 Dynamics and widths
 ~~~~~~~~~~~~~~~~~~~
@@ -340,37 +456,57 @@ Clocks, resets and crossings
 
 ``clk`` (117.5 MHz) and ``ring_clk`` (40 MHz, no faster than ``clk``) are
 unrelated. Configuration lives in ring-domain registers and reaches the
-``clk`` domain through toggle handshakes. Status returns the same way.
+``clk`` domain through toggle handshakes in ``olc_xfer``. Status returns the
+same way, reloaded whenever its crossing is idle.
 
-A handshake has a hold register, loaded only while the handshake is idle,
-that keeps the data stable. The request toggle is synchronized by two flops,
-and the data is a qualified crossing, taken only when the synchronized toggle
-changes. The acknowledge toggle returns the same way. Every crossing path has
-a maximum delay of one ``clk`` period (8.51 ns) instead of a false path, so
-the data settles before the synchronized request can be seen.
+Crossings
+~~~~~~~~~
+
+The source half of a crossing has a hold register, loaded only when the
+crossing runs and is idle, which keeps the data stable until the destination
+has taken it. The request toggle passes a two-flop synchronizer and one more
+register in the destination domain. A change of it copies the hold register
+into a destination register with a one-cycle valid pulse, and the acknowledge
+toggle returns the same way. The source is busy from the load until it sees
+the acknowledge. Every path between the clocks has a maximum delay of one
+``clk`` period (8.51 ns) and no hold check, so the data settles before the
+synchronized request can be seen.
+
+Each half also keeps a down flag and an echo flag, which carry the resets
+across. A half raises both flags in its own reset. Out of reset, its down
+flag stays up until it sees the other half's echo, and its echo follows the
+other half's down flag as its synchronizer sees it. A half runs only when it
+is out of reset, its own down flag is low, and the other half's down flag and
+echo, as synchronized, are both low. While a half does not run, its toggle,
+its last-seen value and its toggle synchronizer are held at zero, and it
+takes no transfer. A reset of either domain therefore stops both halves,
+however short it is compared with the other clock, and both restart only
+after the flags have been exchanged.
+
+The toggle synchronizers have one flop more than the flag synchronizers, so
+a toggle cleared by a reset is never seen before that reset's down flag. A
+reset alone therefore never completes or starts a transfer. A load that the
+source takes within a few cycles of the other domain's reset is dropped,
+since the destination stops before the request reaches it. The destination
+register keeps its last value and is cleared only by its own reset.
+
+The top's commit waits while its crossing is held and is sent when the
+crossing runs, so a commit in the first frame after a reset is not lost. A
+channel node copies a commit into its hold only while its own crossing is
+idle. After ``ring_rst_n`` at 40 MHz the exchange ends at about edge 9 of
+``ring_clk``, while the write of the first frame taken (header at edge 3)
+reaches ``u_chan0`` at edge 11, so every channel's crossing runs by then. A
+commit whose frame passes a channel while ``rst_n`` holds that channel's
+crossing reaches the top but not the channel, which then reports a missed
+stage (channel ``STATUS`` [1]) when the top stages it.
 
 Resets
 ~~~~~~
 
-Both resets are synchronous in the logic. ``rst_n`` and ``ring_rst_n`` are each
-synchronized once in the top by two flops. The top's own logic takes each
-through one distribution register. Each partition takes ``rst_n`` after the
-top's distribution register and ``ring_rst_n`` straight from its synchronizer,
-and registers both at its input. All four partitions therefore leave reset in
-the same cycle, and a partition's ``clk`` logic leaves reset one cycle after
-the top's.
-
-Each reset is also synchronized into the other domain. While either reset is
-active, as seen in a domain, that domain's half of every crossing is held at
-zero (request, acknowledge, last-seen value and synchronizer flops) and takes
-no transfer. A half restarts only when it has seen both resets released, and
-a reset never creates a transfer. In the crossing wrapper a half that is
-reset also raises a down flag and holds it until the other half has echoed
-it, so the other half goes idle however short the reset was. This replaces
-the earlier re-arm rule, in
-which each half copied the other's synchronized toggle. That rule formed a
-loop of six flops with no reset value and could create a false transfer after
-either reset alone.
+Both resets are synchronous in the logic. ``rst_n`` and ``ring_rst_n`` are
+each synchronized in the top by two flops and distributed through one
+register. The top's own logic and all four partitions take that register's
+output, so they leave reset in the same cycle.
 
 The effects of each reset alone are in the interface specification, section
 Resets. Note that after ``ring_rst_n`` alone the ring reads return the
@@ -379,47 +515,32 @@ ring-side defaults while the ``clk`` domain keeps its working values.
 Reset lengths
 ~~~~~~~~~~~~~
 
-Let edge 0 be the first rising edge at which a reset is sampled high. The
+Let edge 0 be the first rising edge at which a reset pin is sampled high. The
 synchronizer takes edges 0 and 1 and the distribution register edge 2, so the
-top's logic leaves reset at edge 3, and no port accepts a transfer before
-that edge. With T_c = 8.51 ns and T_r = 25 ns, the minimum lengths follow from
-the crossings.
+logic of that domain leaves reset at edge 3, and no port accepts a transfer
+before that edge.
 
-The down and echo flags make every crossing safe once a reset has been
-captured, and a two-flop reset synchronizer captures any reset that is low at
-two edges in a row. The lengths below are derived for a crossing without the
-echo, which relies on the reset alone, so that they hold for either form.
+The crossings set no minimum length. A half needs to see its own reset at one
+edge only, and its down flag then holds both halves until the flags have been
+exchanged. The length is set inside each domain instead. Every register with
+a reset clears at one edge of the distributed reset, and datapath registers
+without one are qualified by valid bits that have one. A few control
+registers without a reset take their value from one that has a reset, and
+are flushed at the next edge: the partition's input registers of the sample
+strobes, ``cfg_load``, ``cfg_stage``, ``res_valid`` and ``rd_credit``, and its
+ring input register. The distributed reset must therefore be low at two edges
+in a row. A pin that is low for L periods is sampled cleanly at L - 1 edges at
+least, because only an edge near either end can go metastable, so L = 3
+cycles of each clock are enough. Neither length depends on the other clock's
+period.
 
-For ``rst_n``, the ``clk`` half of a crossing is cleared within three edges.
-The ring half is cleared through the ring-domain synchronizer of the
-distributed reset: up to one T_r to the first ``ring_clk`` edge, one more if
-that edge goes metastable and resolves to the old value, one for the second
-flop and one for the request register, 4 T_r in all. The cleared request must
-then reach the ``clk`` half's synchronizer before the ``clk`` half restarts
-at edge 3. The distributed reset is low for as many cycles L as ``rst_n`` was
-sampled low, from edge 2 - L, so the condition is (L + 1) T_c > 4 T_r, which
-gives L = 11. One more cycle for the asynchronous assertion gives 12 ``clk``
-cycles. A register between the ring-side synchronizer and the request would
-raise this to 15.
+The lag array's token line has no reset either, and a token from before the
+reset can finish its sweep. This is harmless, because after ``rst_n`` a
+channel stores nothing until a new commit has loaded it.
 
-For ``ring_rst_n``, the roles swap, so (L + 1) T_r > 4 T_c, which gives L = 4
-for any ``ring_clk`` no faster than ``clk``, or 5 ``ring_clk`` cycles with the
-asynchronous assertion.
-
-Every other flop with a reset clears in one edge, and datapath registers
-without a reset are qualified by valid bits that have one. The lengths set in
-the interface specification, 16 ``clk`` cycles for ``rst_n`` and 8
-``ring_clk`` cycles for ``ring_rst_n``, therefore hold with margin. Note that
-the ``rst_n`` length depends on the ring period, and 16 cycles cover a
-``ring_clk`` down to 29.4 MHz.
-
-A crossing restarts only after the echo exchange, which ends a few cycles
-after the logic around it leaves reset. After ``ring_rst_n`` at 40 MHz that is
-about edge 9 of ``ring_clk``, and later when ``ring_clk`` is closer to
-``clk``. The first frame after the reset has its header at edge 3 and its last
-byte at edge 8, so a ring node must keep a transfer that its crossing refuses
-and start it when the crossing runs. Otherwise a commit in the first accepted
-frame would be lost.
+The interface specification sets 16 ``clk`` cycles for ``rst_n`` and 8
+``ring_clk`` cycles for ``ring_rst_n``. Both hold with margin, and the
+testbench applies the resets at those lengths.
 
 Scan
 ----
@@ -434,9 +555,9 @@ ports.
 
 Clock gates are ``sg13g2_slgcp_1`` inside ``olc_clock_gate``, with the test
 enable driven by ``scan_en``. They gate register banks that load rarely, such
-as shadows, pending sets and model slices. ``test_mode`` holds every memory
-enable low, so shift patterns never touch a memory. In shift mode both clocks
-run at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
+as shadows, pending sets and the model's registers. ``test_mode`` holds every
+memory enable low, so shift patterns never touch a memory. In shift mode both
+clocks run at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
 
 Memory clocks
 -------------
@@ -488,17 +609,18 @@ The top is 2:1, fixed at RTL freeze. The four partitions stand in a row along
 the south edge, separated by channels of c = 20 um (the specification's limit
 is 25 um). Above them is a strip of height s that holds the four history
 macros at its north edge, with their pins facing south (R0), one centred
-above each partition. The capture registers, ring node, model, slice
-registers and record registers sit in the logic band below the macros. Data
-flows west to east along the strip and down into each partition's north-edge
-pins, so the channels between partitions carry only supply and fill.
+above each partition. The capture registers, ring node, model, sample pipe,
+strip stages, receive FIFOs and arbiter sit in the logic band below the
+macros. Data flows west to east along the strip and down into each
+partition's north-edge pins, so the channels between partitions carry only
+supply and fill.
 
 ::
 
    north: ring_*, clk, rst_n, scan_*, test_mode
    +----------------------------------------------------------------------+
    | [hist0 512x32]      [hist1]             [hist2]           [hist3]    | strip s
-   |  capture, ring node, model, slice and record registers  ----------->  |
+   |  capture, ring node, model, strip stages, receive FIFOs  ---------->  |
    +---------------+--+---------------+--+---------------+--+-------------+
    |   u_chan0     |c |   u_chan1     |c |   u_chan2     |c |   u_chan3   | h
    |   w x h       |  |               |  |               |  |             |
@@ -506,31 +628,65 @@ pins, so the channels between partitions carry only supply and fill.
    west: smp_*, res* (strip height)              east: rdo_* (strip height)
 
 With partition width w and height h, and margin m = 10 um, the top measures
-W = 4w + 3c + 2m by H = h + s + 2m. With s = 380 um, 2:1 (W = 2H) needs
+W = 4w + 3c + 2m by H = h + s + 2m. The 2:1 condition W = 2H gives
 
 ::
 
-   w = h/2 + (2s + 2m - 3c)/4 = h/2 + 180 um
+   w = h/2 + (2s + 2m - 3c)/4 = h/2 + s/2 - 10 um
 
-The partition's core area A is the cell area of the scan-replaced netlist,
-with an allowance for the clock tree and repair, plus the two lag memories,
-divided by 0.52. The floorplan script solves (w - 2e_x)(h - 2e_y) = A together
-with the 2:1 condition, where e_x and e_y are the partition's core margins.
-Without the margins, h = sqrt(180^2 + 2A) - 180 um, so an area of 1.4 mm2
-gives h = 1,503 um and w = 931 um.
-
-Lag memory A spans most of the partition's width and has a halo and a routing
-corridor on each side. That bounds the width from below:
+The strip's height is derived from the top's own cell area, jointly with the
+partition outline, because a strip fixed at 380 um came out at 82.6% placed
+utilization of its rows in the first placement. The partition's core holds
+its cells and memories at u_p = 52%:
 
 ::
 
-   w >= W_mem + 2 (halo + corridor) + 2 e_x = 784.48 + 2 (10 + 60) + 2 e_x um
+   (w - 2e_x)(h - 2e_y) = A_p = (A_c + A_m) / u_p
 
-If the area gives a smaller w, w is held at the bound, h = A/(w - 2e_x) + 2e_y,
-and the strip grows so that the top stays 2:1, s = 2w - h + 20 um. The strip
-must in any case hold the history macro (219.77 um high), its halo and the
-logic band. The measured area and outline of each floorplan run are recorded
-in ``runs/``.
+where A_c is the partition's cell area after scan replacement, tie cells and
+an allowance of 18% for the clock tree and repair, A_m is the area of the two
+lag memories, and e_x and e_y are the core margins. The strip's rows hold the
+top's own cells at u_s = 55%:
+
+::
+
+   R(w, s) = (W - 2x_0)(s + m - y_0 - g) - 4 (W_h + 2g)(H_h + g) >= A_t / u_s
+
+where A_t is the top's own cell area with the same allowances, x_0 and y_0
+are the core origin snapped to sites and rows, g = 10 um is the macro halo,
+and W_h by H_h is the history macro. The strip's target is a little above the
+partition's, because the strip routes on one more layer (TopMetal1), although
+it carries every bus between the levels along its length.
+
+The strip and the outline depend on each other through the 2:1 condition,
+since a taller strip widens the partitions and with them the strip's rows.
+The outline step therefore solves the area equation for h at each s, and
+finds the smallest s that meets the row area by bisection. It then holds w to
+the bound that lag memory A sets (see Partition), snaps the core to sites and
+rows, and widens the partition if the snapped height would squeeze the strip.
+If w is held at the bound, h = A_p / (w - 2e_x) + 2e_y and the strip grows to
+s = 2w - h + 20 um. The strip must in any case hold the history macro
+(219.77 um high), its halo and the logic band.
+
+The outline step gives the following for the synthesized netlists at
+LAGS = 48, and the floorplan run in ``runs/`` records the figures:
+
+==============================================  ================================
+Quantity                                        Value
+==============================================  ================================
+partition cells after repair, A_c               603,978 um2
+lag memories, A_m                               186,361 um2
+partition core at 52%, A_p                      1,519,883 um2
+top's own cells after repair, A_t               769,714 um2
+strip rows at 55%, A_t / u_s                    1,399,481 um2
+history macros and halos                        648,402 um2
+strip from the area                             507.7 um
+partition from the area                         1,008.4 x 1,529.2 um
+width bound                                     935.0 um
+partition outline                               1,009.44 x 1,530.90 um (51.9%)
+top outline                                     4,117.76 x 2,058.88 um
+strip, snapped                                  507.98 um (rows at 54.9%)
+==============================================  ================================
 
 Partition
 ~~~~~~~~~
@@ -544,7 +700,8 @@ following bands:
 Band                                     Height
 =======================================  ======================================
 front end: input registers, NCOs,        about 120 um
-rotator, LFSRs, ring node, record FIFO
+rotator, LFSRs, ring node, record
+output registers
 lag array: rows of eight lags with the   the rest
 serpentine replica and token lines, row
 banks at each row start, row dump stage
@@ -557,9 +714,14 @@ lag memory B, MX, pins facing north,     118.78 um and halo
 flush with the south edge
 =======================================  ======================================
 
-The corridors beside memory A, about 60 um each, carry the 44-bit dump word
-down on one side and the record words up on the other. Halos are 10 um and
-are set in the floorplan script.
+The corridors beside memory A, at least 60 um each, carry the 44-bit dump
+word down on one side and the record words up on the other. Halos are 10 um
+and are set in the floorplan script. Lag memory A, its halos and corridors
+bound the width from below:
+
+::
+
+   w >= W_mem + 2 (halo + corridor) + 2 e_x = 784.48 + 2 (10 + 60) + 2 e_x um
 
 Power grid
 ----------
@@ -590,26 +752,30 @@ Path                                        Plan
 residual input, 5.5 ns outside              2.8 ns inside: input buffer and a flop
                                             beside the pin
 sample input, 3.4 ns outside                flop beside the pin
-lag accumulate loop                         22-bit adder of 2-input gates, under 4.5 ns
-sample broadcast to 128 accumulators        register tree, one bank per row
-dump, 64 to 1                               two registered AND-OR stages
+lag accumulate loop                         5-bit ripple and 17-bit all-ones prefix
+                                            of approved cells, under 4.5 ns
+sample broadcast to 96 accumulators         root register, then one bank per row
+dump, 48 to 1                               two registered AND-OR stages
+rotator                                     table, then Booth products and rounding,
+                                            one register stage each
 history read, up to 6.9 ns                  early memory clock, read data registered
 clock-to-output                             at the macro
-model forward differences, over 48 bits     once per tick, registered slices of 32 bits
-                                            or fewer, no multicycle exception
+model forward differences, 68 bits          bit-serial, one bit per cycle, no
+                                            multicycle exception
 readout out 4.3 ns, ready in 4.3 ns         output buffer registers beside the east
                                             pins
 ring, 10 ns in and out (25 ns period)       flops beside the north pins
-crossings between ``clk`` and ``ring_clk``  maximum delay of 8.51 ns, no false path
+crossings between ``clk`` and ``ring_clk``  maximum delay of 8.51 ns, no hold check
 ==========================================  ==========================================
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every partition input and output is registered at its edge, and the strip
-registers them again on the top's side. The budgets below give the strip its
-share. They are kept in the partition's own sign-off configuration. The top's
-tree counts each partition's insertion delay from its Liberty view.
+Every partition input is registered at its edge, every output leaves a
+register, and the strip registers them again on the top's side. The budgets
+below give the strip its share. They are kept in the partition's own sign-off
+configuration. The top's tree counts each partition's insertion delay from
+its Liberty view.
 
 ==============  =============================  ===============================
 Clock           Inputs arrive by               Outputs leave by
@@ -621,32 +787,41 @@ Clock           Inputs arrive by               Outputs leave by
 Sizing
 ------
 
-The cell counts are estimates until the first synthesis.
+Cells are counted at synthesis, without buffers and ties, on the RTL at
+LAGS = 48.
 
 ======================================================  =====================
-Unit                                                    Cells at LAGS = 64
+Unit                                                    Cells
 ======================================================  =====================
-lag array, at least 285 per lag (44 scan flops, 132     18,400 or more
-adder cells because the kit has no full-adder cell, 44
-clear gates, 44 dump gates, negate and gating)
-front end, code, ring node, RMW, readout                3,000
-partition                                               21,400 or more
-top: model 4,500, ring node and shadows 2,000,          11,000
-histories 1,600, transport 1,500, readout 1,200
+lag array: 48 lags of 254 cells (46 flops and two       15,564
+adders of 104 cells), row banks, dump stages
+back end besides the lags: RMW, slot controller and     2,628
+table, readout
+front end: input registers, NCOs, rotator, code         1,922
+generator
+ring node, registers, configuration sets, crossings     1,793
+partition                                               21,907
+top: models 4,640, ring registers and hold 4,587,       17,509
+receive FIFOs 4,132, histories 1,168, the rest 2,982
 ======================================================  =====================
 
-The partition is planned at about 17,000 cells. Cells are counted at the first
-synthesis, without buffers and ties, and checked again at the first
-placement. LAGS is then set within 48 to 64 to come nearest 17,000, and the
-count and the choice are recorded in ``runs/``. LAGS is a multiple of eight,
-so the array keeps whole rows. It never exceeds 64, because eight slots of
-LAGS/2 words must fit in each 256-word memory. If the count is still off
-17,000 with LAGS at a bound, the planned size is corrected here, and nothing
-is padded or cut.
+The partition was planned at about 17,000 cells and the top at about 11,000.
+At the first synthesis, at 64 lags, a lag cost about 386 cells, because the
+kit has no full-adder cell and the approved list has no complex gates. The
+planned size would then have needed about 26 lags, below the accepted range
+of 48 to 64, so LAGS was set to its lower bound of 48. The top's own logic is
+led by the receive FIFOs, the ring registers with the commit hold, and the
+models. The planned sizes are therefore corrected to the measured ones, about
+22,000 cells for the partition and about 17,500 for the top. Nothing was
+padded or cut. The run record "First synthesis and the lag count" in
+``runs/`` gives the counts and the reasons.
+
+LAGS is a multiple of eight, so the array keeps whole rows. It never exceeds
+64, because eight slots of LAGS/2 words must fit in each 256-word memory.
 
 Partition utilization is (standard-cell area + macro area) / core area on the
-routed partition. The two lag memories take 0.19 mm2. With 0.50 to 0.55 mm2
-of cells after the tree and repair, the core at 52% is about 1.3 to 1.45 mm2.
+routed partition. With 0.60 mm2 of cells after the tree and repair and
+0.19 mm2 of memory, the core at 52% is 1.52 mm2.
 
 Verification
 ------------
