@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
+
 include flow/synth.mk
 include flow/ci.mk
 
@@ -20,16 +22,21 @@ CHAN_SDC ?= constraints/olc_chan.func.sdc
 TOP_DIR ?= $(BUILD)/olc_top
 TOP_NETLIST ?= $(TOP_DIR)/1_synth.v
 TOP_SDC ?= constraints/olc_top.func.sdc
-CHAN_ABSTRACT_SOURCE ?= 4_place
+OUTLINE_DIR ?= $(BUILD)/outline
+CHAN_ABSTRACT_SOURCE ?= 5_cts
 ABSTRACT_CORNERS := slow fast typ
+REPORT_CORNERS := slow fast
 
 FLOW_DEPS := flow/common.tcl $(CELL_LIBS) $(CELLS_DIR)/dont_use.txt
 CHAN_DEPS := $(FLOW_DEPS) flow/olc_chan.cfg.tcl $(CHAN_SDC)
 TOP_DEPS := $(FLOW_DEPS) flow/olc_top.cfg.tcl $(TOP_SDC) $(CHAN_DIR)/olc_chan.lef \
   $(foreach corner,$(ABSTRACT_CORNERS),$(CHAN_DIR)/olc_chan_$(corner).lib)
 
-.PHONY: floorplan-chan place-chan abstract-chan floorplan-top place-top ci-flow \
+.PHONY: all outline floorplan-chan place-chan cts-chan abstract-chan floorplan-top place-top ci-flow \
   check-floorplan check-floorplan-top check-floorplan-test flow-check-test flow-times clean
+
+# Every result of both levels
+all: place-chan cts-chan abstract-chan place-top
 
 # Run one OpenROAD stage: level, build folder, netlist, constraints, log name,
 # script, extra environment. The log and the time and memory record stay in
@@ -37,7 +44,7 @@ TOP_DEPS := $(FLOW_DEPS) flow/olc_top.cfg.tcl $(TOP_SDC) $(CHAN_DIR)/olc_chan.le
 define stage
 	@mkdir -p $(2)/logs
 	@echo "== $(1) $(5)"
-	@LEVEL=$(1) BUILD_DIR=$(2) NETLIST=$(3) SDC=$(4) CELLS_DIR=$(CELLS_DIR) PARTITION_DIR=$(CHAN_DIR) \
+	@LEVEL=$(1) BUILD_DIR=$(2) NETLIST=$(3) SDC=$(4) CELLS_DIR=$(CELLS_DIR) PARTITION_DIR=$(CHAN_DIR) OUTLINE_DIR=$(OUTLINE_DIR) \
 	  THREADS=$(THREADS) $(7) /usr/bin/time -f '$(1) $(5): %e s, %M KB peak' -o $(2)/logs/$(5).time \
 	  timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(6) \
 	  >$(2)/logs/$(5).log 2>&1 || { tail -n 30 $(2)/logs/$(5).log; echo "$(1) $(5) failed, see $(2)/logs/$(5).log"; exit 1; }
@@ -50,12 +57,20 @@ define picture
 	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(abspath $(3))
 endef
 
+# Outline of the partition and the top's strip, from both netlists
+outline: $(OUTLINE_DIR)/outline.tcl
+
+$(OUTLINE_DIR)/outline.tcl: $(CHAN_NETLIST) $(TOP_NETLIST) flow/outline.tcl flow/olc_chan.cfg.tcl flow/olc_top.cfg.tcl
+	$(call stage,outline,$(OUTLINE_DIR),,,outline,flow/outline.tcl,CHAN_NETLIST=$(CHAN_NETLIST) TOP_NETLIST=$(TOP_NETLIST))
+
 # Partition
 floorplan-chan: $(CHAN_DIR)/2_floorplan.odb
-place-chan: $(CHAN_DIR)/4_place.odb $(CHAN_DIR)/reports/place.png
+place-chan: $(CHAN_DIR)/4_place.odb $(CHAN_DIR)/reports/place.png $(CHAN_DIR)/reports/4_place_slow.rpt
+cts-chan: $(CHAN_DIR)/5_cts.odb $(CHAN_DIR)/reports/cts.png \
+  $(foreach corner,$(REPORT_CORNERS),$(CHAN_DIR)/reports/5_cts_$(corner).rpt)
 abstract-chan: $(CHAN_DIR)/olc_chan.lef
 
-$(CHAN_DIR)/2_floorplan.odb: $(CHAN_NETLIST) flow/floorplan.tcl $(CHAN_DEPS)
+$(CHAN_DIR)/2_floorplan.odb: $(CHAN_NETLIST) $(OUTLINE_DIR)/outline.tcl flow/floorplan.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),floorplan,flow/floorplan.tcl)
 
 $(CHAN_DIR)/2_scan.odb: $(CHAN_DIR)/2_floorplan.odb flow/scan.tcl $(CHAN_DEPS)
@@ -73,6 +88,19 @@ $(CHAN_DIR)/4_place.odb: $(CHAN_DIR)/4_place_global.odb flow/place.tcl $(CHAN_DE
 $(CHAN_DIR)/reports/place.png: $(CHAN_DIR)/4_place.odb flow/layout_image.py
 	$(call picture,$(CHAN_DIR)/4_place.def,$@,$(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
+$(CHAN_DIR)/5_cts.odb: $(CHAN_DIR)/4_place.odb flow/cts.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),cts,flow/cts.tcl)
+
+$(CHAN_DIR)/reports/cts.png: $(CHAN_DIR)/5_cts.odb flow/layout_image.py
+	$(call picture,$(CHAN_DIR)/5_cts.def,$@,$(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+
+# Timing reports, one corner a session
+$(CHAN_DIR)/reports/4_place_%.rpt: $(CHAN_DIR)/4_place.odb flow/report.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),report_4_place_$*,flow/report.tcl,CORNERS=$* REPORT_SOURCE=4_place)
+
+$(CHAN_DIR)/reports/5_cts_%.rpt: $(CHAN_DIR)/5_cts.odb flow/report.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),report_5_cts_$*,flow/report.tcl,CORNERS=$* REPORT_SOURCE=5_cts)
+
 # Each timing view is written in a session with its corner alone, since a
 # view written with several corners loaded takes the slow clock-to-output.
 $(CHAN_DIR)/olc_chan_%.lib: $(CHAN_DIR)/$(CHAN_ABSTRACT_SOURCE).odb flow/abstract.tcl $(CHAN_DEPS)
@@ -83,9 +111,10 @@ $(CHAN_DIR)/olc_chan.lef: $(CHAN_DIR)/olc_chan_slow.lib
 
 # Top
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
-place-top: $(TOP_DIR)/4_place.odb $(TOP_DIR)/reports/place.png
+place-top: $(TOP_DIR)/4_place.odb $(TOP_DIR)/reports/place.png \
+  $(foreach corner,$(REPORT_CORNERS),$(TOP_DIR)/reports/4_place_$(corner).rpt)
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) flow/floorplan.tcl $(TOP_DEPS)
+$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(OUTLINE_DIR)/outline.tcl flow/floorplan.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),floorplan,flow/floorplan.tcl)
 
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/scan.tcl $(TOP_DEPS)
@@ -103,6 +132,9 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place_global.odb flow/place.tcl $(TOP_DEPS)
 $(TOP_DIR)/reports/place.png: $(TOP_DIR)/4_place.odb flow/layout_image.py
 	$(call picture,$(TOP_DIR)/4_place.def,$@,$(SRAM_LEF_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(CHAN_DIR)/olc_chan.lef)
 
+$(TOP_DIR)/reports/4_place_%.rpt: $(TOP_DIR)/4_place.odb flow/report.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),report_4_place_$*,flow/report.tcl,CORNERS=$* REPORT_SOURCE=4_place)
+
 # Continuous integration: the partition through global placement. The stage
 # scripts stop on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply.
@@ -110,20 +142,23 @@ ci-flow: $(CHAN_DIR)/4_place_global.odb
 
 # Floorplan and scan targets on the placed databases and the flow settings
 check-floorplan: $(CHAN_DIR)/4_place_global.odb
-	$(PYTHON3) scripts/check_floorplan.py --level olc_chan --odb $< --limits signoff/olc_chan.limits.toml
+	$(PYTHON3) scripts/check_floorplan.py --level olc_chan --odb $< --limits signoff/olc_chan.limits.toml \
+	  --outline $(OUTLINE_DIR)/outline.tcl
 
 check-floorplan-top: $(TOP_DIR)/4_place.odb
-	$(PYTHON3) scripts/check_floorplan.py --level olc_top --odb $< --limits signoff/olc_top.limits.toml
+	$(PYTHON3) scripts/check_floorplan.py --level olc_top --odb $< --limits signoff/olc_top.limits.toml \
+	  --outline $(OUTLINE_DIR)/outline.tcl
 
 check-floorplan-test:
 	$(PYTHON3) scripts/check_floorplan.py --self-test tests/cases/floorplan
 
 # Each stage check must stop the flow on its bad input: a constraint that
-# matches nothing, a loose macro, an open supply pin.
+# matches nothing, a loose macro, an open supply pin, a partition abstract
+# that no longer matches the outline.
 FLOW_TEST_DIR := $(BUILD)/flow_test
-FLOW_TEST_ENV := LEVEL=olc_chan NETLIST=$(CHAN_NETLIST) CELLS_DIR=$(CELLS_DIR) THREADS=$(THREADS)
+FLOW_TEST_ENV := LEVEL=olc_chan NETLIST=$(CHAN_NETLIST) CELLS_DIR=$(CELLS_DIR) OUTLINE_DIR=$(OUTLINE_DIR) THREADS=$(THREADS)
 
-flow-check-test: $(CHAN_DIR)/3_pdn.odb
+flow-check-test: $(CHAN_DIR)/3_pdn.odb $(CHAN_DIR)/olc_chan.lef
 	@rm -rf $(FLOW_TEST_DIR) && mkdir -p $(FLOW_TEST_DIR)/unmatched $(FLOW_TEST_DIR)/loose_macro $(FLOW_TEST_DIR)/open_supply
 	cat $(CHAN_SDC) tests/cases/floorplan/unmatched.sdc >$(FLOW_TEST_DIR)/unmatched.sdc
 	! $(FLOW_TEST_ENV) BUILD_DIR=$(FLOW_TEST_DIR)/unmatched SDC=$(FLOW_TEST_DIR)/unmatched.sdc \
@@ -137,10 +172,17 @@ flow-check-test: $(CHAN_DIR)/3_pdn.odb
 	done
 	grep 'FLW-0041' $(FLOW_TEST_DIR)/loose_macro.log
 	grep 'FLW-0046' $(FLOW_TEST_DIR)/open_supply.log
+	mkdir -p $(FLOW_TEST_DIR)/stale_outline
+	sed 's/^set outline_width .*/set outline_width 900.000/' $(OUTLINE_DIR)/outline.tcl >$(FLOW_TEST_DIR)/stale_outline/outline.tcl
+	cp $(OUTLINE_DIR)/outline.txt $(FLOW_TEST_DIR)/stale_outline/
+	! LEVEL=olc_top NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) CELLS_DIR=$(CELLS_DIR) PARTITION_DIR=$(CHAN_DIR) THREADS=$(THREADS) \
+	  OUTLINE_DIR=$(FLOW_TEST_DIR)/stale_outline BUILD_DIR=$(FLOW_TEST_DIR)/stale_outline \
+	  timeout 600 $(OPENROAD) -no_init -no_splash -exit flow/floorplan.tcl >$(FLOW_TEST_DIR)/stale_outline.log 2>&1
+	grep 'FLW-0015' $(FLOW_TEST_DIR)/stale_outline.log
 	@echo "flow checks stopped every bad input"
 
 flow-times:
-	@cat $(CHAN_DIR)/logs/*.time $(TOP_DIR)/logs/*.time 2>/dev/null || true
+	@cat $(OUTLINE_DIR)/logs/*.time $(CHAN_DIR)/logs/*.time $(TOP_DIR)/logs/*.time 2>/dev/null || true
 
 clean:
-	rm -rf $(CHAN_DIR) $(TOP_DIR) $(BUILD)/synth $(CELLS_DIR)
+	rm -rf $(CHAN_DIR) $(TOP_DIR) $(OUTLINE_DIR) $(BUILD)/synth $(CELLS_DIR)

@@ -1,11 +1,19 @@
 # Partition abstract and timing view
 
 # The view takes the partition's clock insertion delay from its database, so
-# read the database after the tree once that exists (ABSTRACT_SOURCE).
+# read the database after the tree (ABSTRACT_SOURCE). Its port budgets then
+# follow the tree's mean arrival, which needs the parasitics first.
 set stage_input $::env(BUILD_DIR)/$::env(ABSTRACT_SOURCE).odb
+regexp {^(\d+)_} $::env(ABSTRACT_SOURCE) -> stage_number
+if {$stage_number >= 5} {
+  set ::clock_tree_built 1
+}
 source flow/common.tcl
 set corner [lindex $corners 0]
 estimate_parasitics -placement
+if {$stage_number >= 5} {
+  read_constraints
+}
 
 # The top drives the clock ports through its own tree, so take their driving
 # cell out of the view's arcs, and count no source latency.

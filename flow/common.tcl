@@ -79,15 +79,22 @@ if {[file extension $stage_input] eq ".odb"} {
 }
 
 # Read the constraints while capturing the log, and stop on any object that
-# matches nothing, because STA only warns and carries on.
-set sdc_log ""
-tee -variable sdc_log [list read_sdc $::env(SDC)]
-set sdc_misses [regexp -all -line -inline {^.*(?:not found|matches no|no valid).*$} $sdc_log]
-if {[llength $sdc_misses] > 0} {
-  puts [join $sdc_misses "\n"]
-  utl::error FLW 3 "constraints in $::env(SDC) match nothing ([llength $sdc_misses] warnings)"
+# matches nothing, because STA only warns and carries on. Then free the scan
+# enable and test mode, which the functional constraints hold at 0, so that
+# repair buffers their nets and times the shift paths too. Once the tree is
+# built the port budgets follow its mean arrival, so the stage that builds it
+# reads the constraints again.
+proc read_constraints {} {
+  set sdc_log ""
+  tee -variable sdc_log [list read_sdc $::env(SDC)]
+  set sdc_misses [regexp -all -line -inline {^.*(?:not found|matches no|no valid).*$} $sdc_log]
+  if {[llength $sdc_misses] > 0} {
+    puts [join $sdc_misses "\n"]
+    utl::error FLW 3 "constraints in $::env(SDC) match nothing ([llength $sdc_misses] warnings)"
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
-
-# Free the scan enable and test mode, which the functional constraints hold
-# at 0, so that repair buffers their nets and times the shift paths too.
-unset_case_analysis [get_ports {scan_en test_mode}]
+read_constraints

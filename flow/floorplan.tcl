@@ -35,108 +35,42 @@ proc note {text} {
   puts $text
 }
 
+# Take the outline that both levels share. The outline step derived it from
+# both synthesized netlists.
+set outline_dir $::env(OUTLINE_DIR)
+source $outline_dir/outline.tcl
+set handle [open $outline_dir/outline.txt]
+foreach line [split [string trimright [read $handle]] "\n"] {
+  note $line
+}
+close $handle
+
 if {$level eq "olc_chan"} {
 
-  # measure the synthesized netlist
-  set scan_master [$db findMaster $scan_cell]
-  set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
-  set std_area 0.0
-  set macro_area 0.0
-  set flop_count 0
-  set scan_extra 0.0
-  set tie_extra 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
-      continue
-    }
-    set std_area [expr {$std_area + $area}]
-    if {[string match sg13g2_dfrbp* [$master getName]]} {
-      incr flop_count
-      set scan_extra [expr {$scan_extra + $scan_area - $area}]
-    }
-    # Every tied pin gets its own tie cell later, so count the copies.
-    if {[string match sg13g2_tie* [$master getName]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isOutputSignal]} {
-          set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-          set tie_extra [expr {$tie_extra + ($loads - 1) * $area}]
-        }
-      }
-    }
-  }
-  set scanned_area [expr {$std_area + $scan_extra + $tie_extra}]
-  set cell_estimate [expr {$scanned_area * (1.0 + $growth_allowance)}]
-  set core_area [expr {($cell_estimate + $macro_area) / $target_utilization}]
-  note [format "synthesized standard cells  %10.0f um2" $std_area]
-  note [format "scan flops (%d)            %+10.0f um2" $flop_count $scan_extra]
-  note [format "tie cells, one per pin       %+10.0f um2" $tie_extra]
-  note [format "tree and repair (%.0f%%)        %+10.0f um2" [expr {100 * $growth_allowance}] [expr {$cell_estimate - $scanned_area}]]
-  note [format "memories                    %10.0f um2" $macro_area]
-  note [format "core at %.0f%% utilization     %10.0f um2" [expr {100 * $target_utilization}] $core_area]
-
-  # A 2:1 top (4w + 3c + 2m = 2 (h + s + 2m)) needs w = h/2 + (2s + 2m - 3c) / 4.
-  set width_offset [expr {(2 * $top_strip + 2 * $top_margin - 3 * $top_channel) / 4.0}]
-  set low 0.0
-  set high 10000.0
-  for {set step 0} {$step < 60} {incr step} {
-    set h [expr {($low + $high) / 2.0}]
-    set w [expr {$h / 2.0 + $width_offset}]
-    if {($w - 2 * $core_margin_x) * ($h - 2 * $core_margin_y) < $core_area} {
-      set low $h
-    } else {
-      set high $h
-    }
-  }
-  note [format "area-derived outline        %7.1f x %7.1f um (w = h/2 + %.0f)" $w $h $width_offset]
-
-  # hold the width to the memory, its halos and two corridors
-  set memory [$db findMaster $lag_memory]
-  set memory_width [expr {[$memory getWidth] / double($dbu)}]
-  set memory_height [expr {[$memory getHeight] / double($dbu)}]
-  # Two sites more keep both corridors whole once the memory sits on a site.
-  set width_min [expr {$memory_width + 2 * $macro_halo + 2 * $corridor_min + 2 * $core_margin_x + 2 * $site_width}]
-  note [format "width bound                 %7.1f um (memory %.2f, halos, corridors %.0f)" $width_min $memory_width $corridor_min]
-  if {$w < $width_min} {
-    set w $width_min
-    set h [expr {$core_area / ($w - 2 * $core_margin_x) + 2 * $core_margin_y}]
-    note "width held at the bound, height from the area, strip grows"
-  }
-
-  # snap the core to sites and rows, keeping the strip whole
-  set core_width [snap_up [expr {$w - 2 * $core_margin_x}] $site_width]
-  set core_height [snap_up [expr {$h - 2 * $core_margin_y}] $row_height]
-  set h [expr {$core_height + 2 * $core_margin_y}]
-  if {$core_width + 2 * $core_margin_x < $h / 2.0 + $width_offset} {
-    set core_width [snap_up [expr {$h / 2.0 + $width_offset - 2 * $core_margin_x}] $site_width]
-  }
-  set w [expr {$core_width + 2 * $core_margin_x}]
-  set top_width [expr {4 * $w + 3 * $top_channel + 2 * $top_margin}]
-  set strip [expr {$top_width / 2.0 - $h - 2 * $top_margin}]
+  set w $outline_width
+  set h $outline_height
   set die_width $w
   set die_height $h
-  note [format "partition outline           %7.2f x %7.2f um" $w $h]
-  note [format "top outline                 %7.2f x %7.2f um, strip %.1f um" $top_width [expr {$top_width / 2.0}] $strip]
-  note [format "planned utilization         %7.1f %%" [expr {100 * ($cell_estimate + $macro_area) / ($core_width * $core_height)}]]
-
   initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $w $h] \
     -core_area [list $core_margin_x $core_margin_y [expr {$w - $core_margin_x}] [expr {$h - $core_margin_y}]]
 
 } else {
 
-  # take the outline from the partition's abstract
+  # The partition's abstract must match the outline, or it is stale.
   set partition [$db findMaster olc_chan]
   set w [expr {[$partition getWidth] / double($dbu)}]
   set h [expr {[$partition getHeight] / double($dbu)}]
+  if {abs($w - $outline_width) > 0.01 || abs($h - $outline_height) > 0.01} {
+    utl::error FLW 15 [format "partition abstract is %.2f x %.2f um, the outline %.2f x %.2f um" $w $h $outline_width $outline_height]
+  }
   set top_width [expr {4 * $w + 3 * $top_channel + 2 * $top_margin}]
   set top_height [expr {$top_width / 2.0}]
   set strip [expr {$top_height - $h - 2 * $top_margin}]
-  note [format "partition outline           %7.2f x %7.2f um" $w $h]
-  note [format "top outline                 %7.2f x %7.2f um, strip %.1f um" $top_width $top_height $strip]
+  if {$strip < $outline_strip_needed - 0.01} {
+    utl::error FLW 16 [format "strip of %.2f um is under the %.2f um its logic needs" $strip $outline_strip_needed]
+  }
+  note [format "%-38s %7.2f x %7.2f um, strip %.2f um" "top floorplan" $top_width $top_height $strip]
   set die_width $top_width
   set die_height $top_height
   # Round the core outwards to the site and row grid, so that the partitions
@@ -178,6 +112,9 @@ if {$level eq "olc_chan"} {
     utl::error FLW 10 "expected two $lag_memory instances, found [llength $memories]"
   }
   lassign $memories memory_a memory_b
+  set memory [$db findMaster $lag_memory]
+  set memory_width [expr {[$memory getWidth] / double($dbu)}]
+  set memory_height [expr {[$memory getHeight] / double($dbu)}]
   set memory_x [expr {$core_lx + [snap_up [expr {($core_ux - $core_lx - $memory_width) / 2.0}] $site_width]}]
   set channel_bottom [expr {$core_ly + [snap_up [expr {$memory_height + $macro_halo}] $row_height]}]
   set channel_top [expr {$channel_bottom + [snap_up $rmw_channel_min $row_height]}]

@@ -10,7 +10,6 @@ set corners {slow fast}
 set target_utilization 0.52
 set top_channel 20.0
 set top_margin 10.0
-set top_strip 380.0
 
 # floorplan: partition layout
 set core_margin_x 4.80
@@ -22,6 +21,9 @@ set corridor_min 60.0
 # Tree, repair and hold buffers are not in the synthesized netlist. Add 18% of
 # the scanned cell area for them, the middle of the 15 to 20% seen on this kit.
 set growth_allowance 0.18
+
+# The kit's fanout limit of 8 binds tie cells too.
+set tie_fanout 8
 
 # pins, west to east: edge, share of the edge, then ports in order
 set pin_layer Metal4
@@ -59,3 +61,23 @@ set place_density 0.60
 set setup_margin 0.0
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+
+# Clock tree. The kit's fanout limit of 8 binds the tree too, so leaf
+# clusters take 8 sinks at most and no tree net takes a ninth load. Buffers
+# 200 um apart gave 1.58 ns of insertion at the slow corner and 0.23 ns
+# between registers, against 1.94 and 0.31 ns at 100 um.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_buffer_distance 200
+set max_clock_fanout 8
+
+# The lag memories' clock pins lead the register leaves by 0.5 ns at the
+# slow corner, which halves their data-in hold and adds to the read paths.
+set memory_clock_pins {A_CLK B_CLK}
+set memory_clock_lead 0.5
+set memory_clock_tolerance 0.08
+set memory_clock_buffer sg13g2_buf_4
+
+# A hold margin of 0.03 ns was seen to leave nothing at sign-off.
+set hold_margin 0.05

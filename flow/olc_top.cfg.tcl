@@ -7,10 +7,16 @@ set macro_masters [list $history_memory olc_chan]
 set corners {slow fast}
 
 # floorplan: the specification's targets
-set target_utilization 0.52
 set top_channel 20.0
 set top_margin 10.0
-set top_strip 380.0
+
+# The strip's height follows from its own logic. Its rows are sized for 55%
+# after the tree and repair, a little above the partition's free rows,
+# because the strip routes on one more layer but carries every bus between
+# the levels along its length.
+set strip_utilization 0.55
+set growth_allowance 0.18
+set tie_fanout 8
 
 # Partitions and memories keep 10 um halos, so the 20 um channels hold no
 # rows and carry supply and fill only.
@@ -52,6 +58,7 @@ set strap_tm1_pitch 60.0
 # TM2.bR asks 5 um of spacing, and still stand 16 um apart.
 set strap_tm2_width 4.0
 set strap_tm2_pitch 40.0
+set channel_strap_spacing 4.0
 set supply_pin_layer TopMetal2
 
 # placement

@@ -37,6 +37,30 @@ if {$level eq "olc_top"} {
     -offset [expr {$strap_tm2_pitch / 4.0}] -spacing [expr {$strap_tm2_pitch / 2.0 - $strap_tm2_width}] \
     -extend_to_boundary
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+  # Join the TopMetal2 straps over the partitions to those of the strip
+  # with a pair of TopMetal1 straps down each channel. Without them the two
+  # sets meet only through the partitions' own pins, which the grid check
+  # does not follow.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "olc_chan"} {
+      lappend edges [list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]]
+    }
+  }
+  set edges [lsort -real -index 0 $edges]
+  for {set index 1} {$index < [llength $edges]} {incr index} {
+    set gap_start [lindex $edges [expr {$index - 1}] 1]
+    set gap_end [lindex $edges $index 0]
+    set pair_width [expr {2 * $strap_tm1_width + $channel_strap_spacing}]
+    set offset [expr {($gap_start + $gap_end - $pair_width) / 2.0 - $core_x}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -spacing $channel_strap_spacing \
+      -pitch [expr {2 * $pair_width}] -offset $offset -number_of_straps 1
+  }
+
   define_pdn_grid -name partition -macro -cells olc_chan -grid_over_boundary
   add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 }

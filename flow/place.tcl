@@ -28,6 +28,30 @@ proc check_supplies {} {
   }
 }
 
+# centre of a box in database units
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split points {x y object} into a number of groups by cutting across the
+# longer side, with the points shared in proportion to the groups on each
+# side. No group then holds more than the points divided by the groups,
+# rounded up.
+proc split_by_location {points groups} {
+  if {$groups <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set first [expr {$groups / 2}]
+  set count [expr {round([llength $points] * double($first) / $groups)}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$count - 1}]] $first] \
+    [split_by_location [lrange $sorted $count end] [expr {$groups - $first}]]]
+}
+
 if {$place_step eq "global"} {
 
   # Every macro must be fixed inside the core, on the manufacturing grid, in
@@ -74,9 +98,79 @@ if {$place_step eq "global"} {
   # place cells around the fixed macros
   global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 
-  # stitch chains by location, then buffer the ports
+  # stitch chains by location
   set scan_step stitch
   source flow/scan.tcl
+
+  # Share tie cells. The floorplan gave every tied pin its own tie cell, so
+  # that global placement saw no net of thousands of pins. Each kind's pins
+  # are now split by location into groups of at most tie_fanout, and every
+  # group gets one tie cell at its centre, which legalization then moves onto
+  # a site.
+  set ties_report [open $report_dir/ties.txt w]
+  foreach {tie_master tie_pin prefix} {sg13g2_tiehi L_HI tie_hi sg13g2_tielo L_LO tie_lo} {
+    set old_ties {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $tie_master} {
+        lappend old_ties $inst
+      }
+    }
+    set points {}
+    foreach inst $old_ties {
+      set net [[$inst findITerm $tie_pin] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend points [concat [box_centre [$iterm getBBox]] [list $iterm]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend points [concat [box_centre [$bterm getBBox]] [list $bterm]]
+      }
+    }
+    foreach point $points {
+      [lindex $point 2] disconnect
+    }
+    foreach inst $old_ties {
+      set net [[$inst findITerm $tie_pin] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+
+    set master [[ord::get_db] findMaster $tie_master]
+    set half_width [expr {[$master getWidth] / 2}]
+    set half_height [expr {[$master getHeight] / 2}]
+    set group_count [expr {([llength $points] + $tie_fanout - 1) / $tie_fanout}]
+    set index 0
+    foreach group [split_by_location $points $group_count] {
+      set x 0
+      set y 0
+      foreach point $group {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+      }
+      set tie [odb::dbInst_create $block $master ${prefix}_$index]
+      set net [odb::dbNet_create $block ${prefix}_${index}_net]
+      $tie setLocation [expr {$x / [llength $group] - $half_width}] [expr {$y / [llength $group] - $half_height}]
+      $tie setPlacementStatus PLACED
+      [$tie findITerm $tie_pin] connect $net
+      foreach point $group {
+        [lindex $point 2] connect $net
+      }
+      incr index
+    }
+    set line [format "%-13s %5d tied pins: %5d tie cells before, %4d after" \
+      $tie_master [llength $points] [llength $old_ties] $index]
+    puts $line
+    puts $ties_report $line
+  }
+  close $ties_report
+
+  # buffer the ports
   buffer_ports -inputs -outputs
   global_connect
   check_supplies

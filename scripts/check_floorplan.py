@@ -19,8 +19,19 @@ import tempfile
 UTILIZATION_BELOW = 7.0
 UTILIZATION_ABOVE = 1.0
 
+# Placed utilization window for the top's strip rows. They are sized for
+# their target after the tree and repair, with the same 18% allowance, and
+# hold no macro, so the placed figure sits up to 0.18 / 1.18 of the target
+# (8.4 points at 55%) below it. Buffers of repair_design and the rounding of
+# the outline take about one point back.
+STRIP_UTILIZATION_BELOW = 8.5
+STRIP_UTILIZATION_ABOVE = 1.0
+
 # Lengths in um are compared to this tolerance, the size of a few grid steps.
 TOLERANCE = 0.05
+
+# The kit's fanout limit, which binds tie cells too
+TIE_FANOUT = 8
 
 # Side pin rules of the top, by port name
 TOP_PIN_SIDES = [
@@ -39,12 +50,16 @@ def tcl_value(design, name):
     return design.evalTclString(f"set {name}").strip()
 
 
-def read_settings(design, level):
-    """Source the level's flow settings and return those the targets need."""
+def read_settings(design, level, outline):
+    """Source the level's flow settings and the shared outline, and return
+    those the targets need."""
     design.evalTclString(f"source flow/{level}.cfg.tcl")
-    numbers = ["target_utilization", "macro_halo", "top_channel", "top_margin", "top_strip"]
+    design.evalTclString(f"source {outline}")
+    numbers = ["macro_halo", "top_channel", "top_margin", "outline_strip_needed"]
     if level == "olc_chan":
-        numbers += ["rmw_channel_min", "corridor_min", "core_margin_x", "core_margin_y"]
+        numbers += ["target_utilization", "rmw_channel_min", "corridor_min", "core_margin_x", "core_margin_y"]
+    else:
+        numbers += ["strip_utilization"]
     settings = {name: float(tcl_value(design, name)) for name in numbers}
     for name in ["pin_layer", "pin_layer_horizontal", "min_routing_layer", "max_routing_layer",
                  "supply_pin_layer", "scan_cell", "sync_first_stage_pattern"]:
@@ -88,7 +103,7 @@ def clock_port(iterm):
     return ""
 
 
-def dump(odb_path, level, limits_path):
+def dump(odb_path, level, limits_path, outline):
     """Collect the facts of one placed database (runs inside OpenROAD)."""
     import tomllib
     from openroad import Design, Tech
@@ -102,7 +117,7 @@ def dump(odb_path, level, limits_path):
     def rect(box):
         return [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
 
-    settings = read_settings(design, level)
+    settings = read_settings(design, level, outline)
     with open(limits_path, "rb") as handle:
         limits = tomllib.load(handle)
     facts = {
@@ -140,6 +155,30 @@ def dump(odb_path, level, limits_path):
             latches.append(inst.getName())
     facts.update({"std_cell_area": std_area, "macro_area": macro_area,
                   "unplaced": unplaced, "macros": macros, "latches": latches})
+
+    # the top's strip: rows and cells above the partitions
+    if level == "olc_top":
+        partition_tops = [m["box"][3] for m in macros if m["master"] == "olc_chan"]
+        strip_bottom = max(partition_tops) if partition_tops else 0.0
+        strip_rows = sum((row[2] - row[0]) * (row[3] - row[1])
+                         for row in facts["rows"] if row[1] >= strip_bottom - TOLERANCE)
+        strip_cells = 0.0
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"):
+                continue
+            if inst.getBBox().yMin() / dbu >= strip_bottom - TOLERANCE:
+                strip_cells += master.getWidth() * master.getHeight() / dbu / dbu
+        facts.update({"strip_row_area": strip_rows, "strip_cell_area": strip_cells})
+
+    # loads of each tie cell
+    tie_loads = []
+    for inst in block.getInsts():
+        if inst.getMaster().getName() in ("sg13g2_tiehi", "sg13g2_tielo"):
+            net = inst.findITerm("L_HI" if inst.getMaster().getName() == "sg13g2_tiehi" else "L_LO").getNet()
+            tie_loads.append(0 if net is None else len(net.getITerms()) + len(net.getBTerms()) - 1)
+    facts["tie_cells"] = len(tie_loads)
+    facts["tie_loads_max"] = max(tie_loads, default=0)
 
     # signal and supply pins
     pins = []
@@ -359,6 +398,8 @@ def check_common(facts, report):
     report.check("resets_tied", not facts["reset_untied"],
                  "every flop's reset pin on a tie-high cell" + (f", not: {facts['reset_untied'][:5]}" if facts["reset_untied"] else ""))
     report.check("no_lockups", not facts["latches"], f"latches other than clock gates: {facts['latches'][:5]}")
+    report.check("tie_fanout", facts["tie_loads_max"] <= TIE_FANOUT,
+                 f"{facts['tie_cells']} tie cells, at most {facts['tie_loads_max']} loads each, limit {TIE_FANOUT}")
     for chain in facts["chains"]:
         if chain["scan_in"] in planned:
             continue
@@ -383,11 +424,11 @@ def check_partition(facts, report):
                  f"{utilization:.1f}% of the core, target {target:.0f}% "
                  f"(-{UTILIZATION_BELOW:g}/+{UTILIZATION_ABOVE:g} at placement)")
 
-    # outline that gives a 2:1 top
+    # outline that gives a 2:1 top with the strip its logic needs
     strip = (4 * width + 3 * settings["top_channel"] + 2 * settings["top_margin"]) / 2 - height - 2 * settings["top_margin"]
-    report.check("outline", strip >= settings["top_strip"] - 1.0,
+    report.check("outline", strip >= settings["outline_strip_needed"] - TOLERANCE,
                  f"{width:.2f} x {height:.2f} um leaves a {strip:.1f} um strip in a 2:1 top "
-                 f"(plan {settings['top_strip']:g})")
+                 f"(needed {settings['outline_strip_needed']:.1f})")
 
     # memories: A over the channel in R0, B in MX flush with the south edge
     memories = sorted((m for m in facts["macros"] if m["master"] == settings["memory_master"]),
@@ -439,6 +480,14 @@ def check_top(facts, report):
     margin = settings["top_margin"]
 
     report.check("aspect", abs(width / height - 2.0) < 0.001, f"{width:.2f} x {height:.2f} um")
+
+    # strip rows at their target after the tree and repair
+    utilization = 100 * facts["strip_cell_area"] / facts["strip_row_area"] if facts["strip_row_area"] else 100.0
+    target = 100 * settings["strip_utilization"]
+    report.check("strip_utilization",
+                 target - STRIP_UTILIZATION_BELOW <= utilization <= target + STRIP_UTILIZATION_ABOVE,
+                 f"{utilization:.1f}% of the strip's rows, target {target:.0f}% "
+                 f"(-{STRIP_UTILIZATION_BELOW:g}/+{STRIP_UTILIZATION_ABOVE:g} at placement)")
     partitions = sorted((m for m in facts["macros"] if m["master"] == "olc_chan"), key=lambda m: m["box"][0])
     if len(partitions) != 4:
         report.check("partitions", False, f"{len(partitions)} partitions, planned 4")
@@ -586,13 +635,14 @@ def main():
     parser.add_argument("--level", choices=["olc_chan", "olc_top"])
     parser.add_argument("--odb")
     parser.add_argument("--limits")
+    parser.add_argument("--outline", help="the outline that both floorplans read")
     parser.add_argument("--facts", help="check a facts file instead of a database")
     parser.add_argument("--dump", help="write the facts of --odb to this file (inside OpenROAD)")
     parser.add_argument("--self-test", help="folder of cases")
     args = parser.parse_args()
 
     if args.dump:
-        facts = dump(args.odb, args.level, args.limits)
+        facts = dump(args.odb, args.level, args.limits, args.outline)
         with open(args.dump, "w") as handle:
             json.dump(facts, handle, indent=1)
         return 0
@@ -602,8 +652,8 @@ def main():
         with open(args.facts) as handle:
             facts = json.load(handle)
         return 0 if run_checks(facts) else 1
-    if not (args.level and args.odb and args.limits):
-        parser.error("give --level, --odb and --limits, or --facts, or --self-test")
+    if not (args.level and args.odb and args.limits and args.outline):
+        parser.error("give --level, --odb, --limits and --outline, or --facts, or --self-test")
     if not os.path.exists(args.odb):
         print(f"FAIL database {args.odb} is missing")
         return 1
@@ -615,7 +665,7 @@ def main():
         os.remove(facts_path)
     print(f"reading {args.odb}")
     command = ["openroad", "-python", "-exit", os.path.abspath(__file__), "--level", args.level,
-               "--odb", args.odb, "--limits", args.limits, "--dump", facts_path]
+               "--odb", args.odb, "--limits", args.limits, "--outline", args.outline, "--dump", facts_path]
     with tempfile.TemporaryFile(mode="w+") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=1800)
         if result.returncode != 0 or not os.path.exists(facts_path):

@@ -1,0 +1,260 @@
+# Clock tree
+
+set stage_input $::env(BUILD_DIR)/4_place.odb
+source flow/common.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slow [lindex $corners 0]
+
+# Take the memories' clock pins off the tree. The tree builder would give
+# them the registers' latency, and they must lead it instead.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name $memory_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend memory_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "took [llength $memory_clocks] memory clock pins off the tree"
+
+# build the trees of clk and ring_clk
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# seconds to ns
+proc ns {seconds} {
+  return [expr {$seconds * 1e9}]
+}
+
+# mean latency of a pin's rising clock at one corner, in ns
+proc pin_latency {pin_name clock corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[lindex [get_pins $pin_name] 0] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [ns [dict get $times $clock $corner]]
+}
+
+# mean register latency of a clock at one corner, in ns
+proc register_latency {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [ns [dict get $means $corner]]
+}
+
+# location of an instance terminal's pins, in database units
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find the tree's leaf net nearest a point, ahead of any clock gate, and
+# return it with its ancestors up to the root, leaf first.
+proc tree_path {port x y} {
+  global block
+  set best ""
+  set pending [list [[$block findBTerm $port] getNet]]
+  set parent [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          dict set parent [$output getName] $net
+          lappend pending $output
+        }
+      } elseif {[$inst findITerm SCD] ne "NULL"} {
+        lassign [pin_location $iterm] sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $net]
+        }
+      }
+    }
+  }
+  set path {}
+  set net [lindex $best 1]
+  while {1} {
+    lappend path $net
+    if {![dict exists $parent [$net getName]]} {
+      break
+    }
+    set net [dict get $parent [$net getName]]
+  }
+  return $path
+}
+
+# Hang each memory clock pin on the register tree through a buffer of its
+# own, so that the memory's clock leads the mean register clock by
+# memory_clock_lead at the slow corner. The buffer sits at a node on the path
+# from the root to the leaf nearest the memory, and nodes are tried in the
+# order of their predicted lead until one lands within the tolerance.
+set register_mean [register_latency clk $slow]
+set target [expr {$register_mean - $memory_clock_lead}]
+puts [format "clk registers at %.3f ns (%s), memory clock target %.3f ns" $register_mean $slow $target]
+set hang_master [[ord::get_db] findMaster $memory_clock_buffer]
+set hang_report {}
+set index 0
+foreach entry $memory_clocks {
+  lassign $entry iterm old_net
+  set memory [$iterm getInst]
+  set pin_name "[$memory getName]/[[$iterm getMTerm] getName]"
+  lassign [pin_location $iterm] pin_x pin_y
+
+  # Rank the nodes on the path by predicted lead. The buffer and its wire
+  # start at a guess of 0.15 ns, and each try measures them again.
+  set hang_delay 0.15
+  set nodes {}
+  foreach net [tree_path clk $pin_x $pin_y] {
+    set driver [$net getFirstOutput]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$driver eq "NULL" || $loads >= $max_clock_fanout} {
+      continue
+    }
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    lappend nodes [concat [list $net $driver_name [pin_latency $driver_name clk $slow]] [pin_location $driver]]
+  }
+
+  set buffer [odb::dbInst_create $block $hang_master memory_clock_buffer_$index]
+  set memory_net [odb::dbNet_create $block memory_clock_$index]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm X] connect $memory_net
+  $iterm connect $memory_net
+  set best ""
+  set tried {}
+  for {set try 0} {$try < [llength $nodes]} {incr try} {
+    set ranked {}
+    foreach node $nodes {
+      if {[lindex $node 1] ni $tried} {
+        lappend ranked [concat [list [expr {abs([lindex $node 2] + $hang_delay - $target)}]] $node]
+      }
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] miss net driver arrival x y
+    lappend tried $driver
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [expr {$x - [$hang_master getWidth] / 2}] [expr {$y - [$hang_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set latency [pin_latency $pin_name clk $slow]
+    set error [expr {abs($latency - $target)}]
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    puts [format "  %s from %s at %.3f ns, %.0f um away: %.3f ns, %.3f ns off" $pin_name $driver $arrival $distance $latency $error]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net $driver $x $y $distance]
+    }
+    set hang_delay [expr {$latency - $arrival}]
+    if {$error <= $memory_clock_tolerance} {
+      break
+    }
+  }
+  lassign $best error net driver x y distance
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $buffer setLocation [expr {$x - [$hang_master getWidth] / 2}] [expr {$y - [$hang_master getHeight] / 2}]
+  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
+  lappend hang_report [list $pin_name $driver $distance]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again, so that the port budgets follow the mean
+# register arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# repair setup, then hold with buffers, since no delay cell is approved
+repair_timing -setup -setup_margin $setup_margin
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before_hold [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+
+# legalize and check
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# report timing at both corners, the hold buffers and the clock tree
+set report [open $report_dir/cts.txt w]
+foreach corner $corners {
+  foreach {side label} {max setup min hold} {
+    set line [format "%-5s %-5s WNS %8.3f ns  TNS %9.3f ns" $corner $label \
+      [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+    puts $line
+    puts $report $line
+  }
+}
+set line [format "hold buffers  %d cells, %.0f um2, %.2f%% of %.0f um2 of cell area" \
+  $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+puts $line
+puts $report $line
+foreach clock [list clk ring_clk] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach corner $corners {
+    set values {}
+    dict for {pin times} $pins {
+      lappend values [ns [dict get $times $corner]]
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set line [format "%-8s %-5s %5d registers, latency %.3f to %.3f ns, mean %.3f, spread %.3f ns" \
+      $clock $corner [llength $values] $low $high [ns [dict get $means $corner]] [expr {$high - $low}]]
+    puts $line
+    puts $report $line
+  }
+}
+foreach entry $hang_report {
+  lassign $entry pin_name driver distance
+  foreach corner $corners {
+    set latency [pin_latency $pin_name clk $corner]
+    set line [format "%-40s %-5s %.3f ns, %.3f ns ahead of the registers (from %s, %.0f um)" $pin_name $corner \
+      $latency [expr {[register_latency clk $corner] - $latency}] $driver $distance]
+    puts $line
+    puts $report $line
+  }
+}
+close $report
+report_design_area
+
+write_db $build_dir/5_cts.odb
+write_def $build_dir/5_cts.def
