@@ -107,8 +107,7 @@
   "flow": {
     "config": "flow/olc_top.cfg.tcl",
     "sdc": [
-      "constraints/olc_top.func.sdc",
-      "constraints/olc_top.shift.sdc"
+      "constraints/olc_top.func.sdc"
     ]
   },
   "goal": {

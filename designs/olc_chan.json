@@ -106,8 +106,7 @@
   "flow": {
     "config": "flow/olc_chan.cfg.tcl",
     "sdc": [
-      "constraints/olc_chan.func.sdc",
-      "constraints/olc_chan.shift.sdc"
+      "constraints/olc_chan.func.sdc"
     ]
   },
   "goal": {

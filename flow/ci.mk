@@ -1,7 +1,7 @@
 # Test target run by continuous integration
 
 SIGNOFF ?= signoff
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: test test-model test-cells test-bench test-flow test-early
 
@@ -18,7 +18,7 @@ test-model:
 # Check the cell-list script on good and bad inputs
 test-cells: cell-list-test
 
-# Run the bench on the RTL at both levels
+# Run the bench and its mutants on the RTL at both levels
 test-bench:
 	$(SIGNOFF) run signoff/olc_chan.toml --only $(BENCH_CHECKS)
 	$(SIGNOFF) run signoff/olc_top.toml --only $(BENCH_CHECKS)

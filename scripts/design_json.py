@@ -61,7 +61,7 @@ def description(top, files, bench_files, macros, level):
         "macros": macros,
         "platform": "ihp-sg13g2",
         "flow": {"config": f"flow/{level}.cfg.tcl",
-                 "sdc": [f"constraints/{level}.func.sdc", f"constraints/{level}.shift.sdc"]},
+                 "sdc": [f"constraints/{level}.func.sdc"]},
         "goal": {"figure": "bench_sample_rate_msps", "claimed": 117.5},
         "lineage": {"kind": "own", "documents": []},
     }

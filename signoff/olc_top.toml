@@ -16,9 +16,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "olc_chan"
-lef = "build/olc_chan/views/olc_chan.lef"
+lef = "build/olc_chan/olc_chan.lef"
 gds = "build/olc_chan/6_final.gds"
-lib = { slow = "build/olc_chan/views/olc_chan_slow.lib", typical = "build/olc_chan/views/olc_chan_typ.lib", fast = "build/olc_chan/views/olc_chan_fast.lib" }
+lib = { slow = "build/olc_chan/olc_chan_slow.lib", typical = "build/olc_chan/olc_chan_typ.lib", fast = "build/olc_chan/olc_chan_fast.lib" }
 
 [[mode]]
 name = "func"
