@@ -27,3 +27,11 @@ reason = "scan chains are stitched after global placement"
 # The top's history memories stand in the bench around the partition.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The cell audit must fail on a netlist that holds a removed cell.
+[[fault]]
+name = "audit_planted_cell"
+build = "sed -i 's/^endmodule$/  sg13g2_a21oi_1 planted_cell ();\\nendmodule/' build/olc_chan/1_synth.v"
+command = "python3 scripts/audit.py build/olc_chan/1_synth.v"
+says = "sg13g2_a21oi_1, which is not approved"
+needs = ["build/olc_chan/1_synth.v"]
