@@ -221,7 +221,8 @@ if {[llength $unplaced] > 0} {
   utl::error FLW 14 "ports left out of the pin plan: $unplaced"
 }
 
-# give every tied pin its own tie cell
+# Give every tied pin its own tie cell for global placement, which then
+# places each one beside its pin. Placement shares them out afterwards.
 foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   set lib_cell [lindex [get_lib_cells [file dirname $tie]] 0]
   set library [get_name [get_property $lib_cell library]]
