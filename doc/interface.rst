@@ -20,30 +20,30 @@ wraps unless its row says that it saturates.
 Top ports
 ---------
 
-=====================  =====  ===========  ==================================================
-Port                   Dir    Clock        Meaning
-=====================  =====  ===========  ==================================================
-``clk``                in                  sample clock
-``rst_n``              in     async        reset of the ``clk`` domain, active low
-``smp_data[7:0]``      in     clk          {I[3:0], Q[3:0]}, two's complement
-``smp_valid``          in     clk          1 = the sample is present, 0 = gap
-``smp_epoch``          in     clk          epoch strobe, marks the first sample of an interval
-``resN_data[23:0]``    in     clk          direct residual of channel N, units of 2^-24 cycle
-``resN_valid``         in     clk          1 = ``resN_data`` is a new residual
-``rdo_data[63:0]``     out    clk          record word
-``rdo_valid``          out    clk          word is offered
-``rdo_ready``          in     clk          DMA takes the word when both are 1
-``ring_clk``           in                  register ring clock
-``ring_rst_n``         in     async        reset of the ring domain, active low
-``ring_in_data[7:0]``  in     ring_clk     ring byte in
-``ring_in_frame``      in     ring_clk     1 on the header byte of a frame
-``ring_out_data[7:0]`` out    ring_clk     ring byte out
-``ring_out_frame``     out    ring_clk     1 on the header byte of a frame
-``scan_en``            in                  scan shift enable
-``test_mode``          in                  scan test, holds every memory idle
-``scan_in[19:0]``      in                  scan chain inputs
-``scan_out[19:0]``     out                 scan chain outputs
-=====================  =====  ===========  ==================================================
+=======================  =====  ===========  ==================================================
+Port                     Dir    Clock        Meaning
+=======================  =====  ===========  ==================================================
+``clk``                  in                  sample clock
+``rst_n``                in     async        reset of the ``clk`` domain, active low
+``smp_data[7:0]``        in     clk          {I[3:0], Q[3:0]}, two's complement
+``smp_valid``            in     clk          1 = the sample is present, 0 = gap
+``smp_epoch``            in     clk          epoch strobe, marks the first sample of an interval
+``resN_data[23:0]``      in     clk          direct residual of channel N, units of 2^-24 cycle
+``resN_valid``           in     clk          1 = ``resN_data`` is a new residual
+``rdo_data[63:0]``       out    clk          record word
+``rdo_valid``            out    clk          word is offered
+``rdo_ready``            in     clk          DMA takes the word when both are 1
+``ring_clk``             in                  register ring clock
+``ring_rst_n``           in     async        reset of the ring domain, active low
+``ring_in_data[7:0]``    in     ring_clk     ring byte in
+``ring_in_frame``        in     ring_clk     1 on the header byte of a frame
+``ring_out_data[7:0]``   out    ring_clk     ring byte out
+``ring_out_frame``       out    ring_clk     1 on the header byte of a frame
+``scan_en``              in                  scan shift enable
+``test_mode``            in                  scan test, holds every memory idle
+``scan_in[19:0]``        in                  scan chain inputs
+``scan_out[19:0]``       out                 scan chain outputs
+=======================  =====  ===========  ==================================================
 
 Chains 0 to 2 of each level are on ``clk`` and chain 3 on ``ring_clk``. Chains
 0 to 3 of the top ports belong to the top itself, chains 4k to 4k+3 to
@@ -57,31 +57,31 @@ The partition ``olc_chan`` is placed four times, as ``u_chan0`` to
 ``u_chan3``. Its ports carry the same names as the top's where the signal is
 the same. Every input is registered at the partition's edge.
 
-=====================  =====  ===========  ==================================================
-Port                   Dir    Clock        Meaning
-=====================  =====  ===========  ==================================================
-``clk``, ``ring_clk``  in                  clocks
-``rst_n``              in     clk          reset, already synchronized and registered by the top
-``ring_rst_n``         in     ring_clk     ring reset, already synchronized by the top
-``chan_id[1:0]``       in     static       channel number, tied in the top
-``smp_data[7:0]``      in     clk          sample, delayed by the top
-``smp_valid``          in     clk          sample present
-``smp_epoch``          in     clk          accepted epoch (the top filters strobes)
-``cfg_stage``          in     clk          copy the staged configuration into the pending set
-``cfg_load``           in     clk          with ``smp_epoch``: load the pending set at this epoch
-``res_data[23:0]``     in     clk          replayed residual, already delayed by D
-``res_valid``          in     clk          0 = history not yet filled, residual is zero
-``car_rate[39:0]``     in     clk          carrier NCO rate from the model
-``code_rate[39:0]``    in     clk          code NCO rate from the model
-``rd_data[63:0]``      out    clk          record word
-``rd_valid``           out    clk          word sent in this cycle
-``rd_last``            out    clk          last word of a record
-``rd_credit``          in     clk          one receive FIFO entry was freed
-``ring_in_*``          in     ring_clk     ring from the previous node
-``ring_out_*``         out    ring_clk     ring to the next node
-``scan_*``             in/out              four chains, see above
-``test_mode``          in                  scan test
-=====================  =====  ===========  ==================================================
+=====================  ======  ===========  ==================================================
+Port                   Dir     Clock        Meaning
+=====================  ======  ===========  ==================================================
+``clk``, ``ring_clk``  in                   clocks
+``rst_n``              in      clk          reset, already synchronized and registered by the top
+``ring_rst_n``         in      ring_clk     ring reset, already synchronized by the top
+``chan_id[1:0]``       in      static       channel number, tied in the top
+``smp_data[7:0]``      in      clk          sample, delayed by the top
+``smp_valid``          in      clk          sample present
+``smp_epoch``          in      clk          accepted epoch (the top filters strobes)
+``cfg_stage``          in      clk          copy the staged configuration into the pending set
+``cfg_load``           in      clk          with ``smp_epoch``: load the pending set at this epoch
+``res_data[23:0]``     in      clk          replayed residual, already delayed by D
+``res_valid``          in      clk          0 = history not yet filled, residual is zero
+``car_rate[39:0]``     in      clk          carrier NCO rate from the model
+``code_rate[39:0]``    in      clk          code NCO rate from the model
+``rd_data[63:0]``      out     clk          record word
+``rd_valid``           out     clk          word sent in this cycle
+``rd_last``            out     clk          last word of a record
+``rd_credit``          in      clk          one receive FIFO entry was freed
+``ring_in_*``          in      ring_clk     ring from the previous node
+``ring_out_*``         out     ring_clk     ring to the next node
+``scan_*``             in/out               four chains, see above
+``test_mode``          in                   scan test
+=====================  ======  ===========  ==================================================
 
 A partition sends a word only against a credit. It starts with 8 credits
 after reset, which is the depth of the top's receive FIFO for that channel,

@@ -1,0 +1,25 @@
+Runs
+====
+
+One row per run that reached a stage of the flow. Timing is setup slack at
+slow_1p08V_125C with 5% derates and 0.25 ns uncertainty, and hold at the
+corner named, both from the flow's own reports (no extracted parasitics yet).
+Area is the placed standard-cell area reported by OpenROAD. Overflow and DRC
+are blank until a run reaches global and detailed routing. The place-1
+partition figure is the flow's own, with ``scan_en`` left free, and the
+place-2 figure is the functional mode's, with ``scan_en`` held at 0.
+
+=============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
+Run            Level     Stage reached     WNS (ns)    TNS (ns)   Hold WNS (ns)   Overflow  DRC    Area (um2), utilization
+=============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
+synth-1-lags   olc_chan  synthesis         n/a         n/a        n/a                                31,495 cells at 64 lags
+place-1        olc_chan  detailed place    -0.027      -0.437     -0.489 (ideal)                     798,140, 46%
+place-1        olc_top   detailed place    -4.070      -167.929   -4.640 (ideal)                     strip at 82.6%
+place-2        olc_chan  clock tree        +0.026      0.000      +0.023 slow,                       760,127, 49.9%
+                                                                  +0.036 fast
+place-2        olc_top   detailed place    -0.022      -0.024     -0.601 (ideal)                     strip rows at 49.2%
+=============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
+
+Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
+placement, strip too full), ``place-2.rst`` (derived strip, shared ties,
+partition clock tree).
