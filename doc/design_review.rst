@@ -24,8 +24,13 @@ architecture gets the same review.
        high and sends a word that the top never takes, and the held word is
        taken twice when ready returns.
      - high
-     - Credit flow control on ``rd_*`` with a receive FIFO of 8 per channel,
-       deeper than the round trip, and ``rd_last`` framing.
+     - Credit flow control on ``rd_*`` with a receive FIFO of 8 per channel
+       and ``rd_last`` framing. No word is lost or repeated at any depth.
+       The credit loop is 7 cycles for a header and 10 for a lag word, so
+       one channel alone sends 8 lag words in 10 cycles. This is listed as a
+       weakness against the plan's "deeper than the round trip", and costs
+       nothing while two or more channels share the one-word-per-cycle
+       output.
      - ``+test=backpressure``, ``+test=workload``
    * - R2
      - With one-epoch slots, a sweep tagged with the new slot shifts every
