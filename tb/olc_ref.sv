@@ -122,7 +122,9 @@ module olc_ref
     st_long_interval = 0;
     st_filled = 0;
     st_running = 0;
+    st_stage_missed = 0;
     st_stage_unknown = 0;
+    st_res_invalid = 0;
     for (int c = 0; c < 4; c++) begin
       pending_model[c] = '0;
       pending_chan[c] = '0;
@@ -184,7 +186,8 @@ module olc_ref
     end
   endfunction
 
-  // Apply an accepted commit.
+  // Apply an accepted commit. The channels named by a commit that the top held through rst_n have dropped
+  // it, so they miss the stage and keep their pending sets.
   function automatic void take_commit(commit_t post, bit after_clk_reset);
     if (st_pending) st_replaced = 1;
     st_pending = 1;
@@ -193,7 +196,8 @@ module olc_ref
     for (int c = 0; c < 4; c++) begin
       if (post.mask[c]) begin
         pending_model[c] = post.model[c];
-        pending_chan[c] = post.chan[c];
+        if (post.held) st_stage_missed[c] = 1;
+        else pending_chan[c] = post.chan[c];
         if (after_clk_reset) st_stage_unknown[c] = 1;
       end
     end
@@ -216,7 +220,9 @@ module olc_ref
       bench_fault("a pending commit loads inside the next commit's arrival window");
     if (ahead_late) take_commit(post, 0);
     else st_late = 1;
-    if (ahead_late) $display("[%t] reference: commit (mask %b, epoch %0d) accepted", $realtime, post.mask, post.target);
+    if (ahead_late && post.held)
+      $display("[%t] reference: commit (mask %b, epoch %0d) held through rst_n, accepted", $realtime, post.mask, post.target);
+    else if (ahead_late) $display("[%t] reference: commit (mask %b, epoch %0d) accepted", $realtime, post.mask, post.target);
     else $display("[%t] reference: commit (mask %b, epoch %0d) late", $realtime, post.mask, post.target);
   endfunction
 
@@ -413,13 +419,15 @@ module olc_ref
     chip_now[c] = chip;
     chip_history[c][n & 127] = chip;
 
-    // residual invalid marks
+    // residual invalid marks, kept in STATUS [2] until rst_n
     if (invalid) begin
       if (cur_store[c] && slot_open[c] && open_desc[c].slot == cur_slot[c]) open_desc[c].invalid = 1;
       if (sweep_active[c] && sweep_store[c] && sweep_close[c] && (n - sweep_start[c]) < LAGS - 1)
         sweep_desc[c].invalid = 1;
       else if (sweep_active[c] && sweep_store[c] && !sweep_close[c] && slot_open[c] && (n - sweep_start[c]) < LAGS - 1)
         open_desc[c].invalid = 1;
+      if ((slot_open[c] && open_desc[c].invalid) || (sweep_active[c] && sweep_close[c] && sweep_desc[c].invalid))
+        st_res_invalid[c] = 1;
     end
 
     // lags
@@ -496,16 +504,35 @@ module olc_ref
       end
     end
 
-    // A reset cuts every commit still in transfer.
+    // A reset cuts every commit still in transfer. One whose header comes well inside rst_n is kept for now.
     if (!clk_active) begin
-      foreach (commit_posts[i]) unresolved.push_back(commit_posts[i]);
-      commit_posts.delete();
+      commit_t kept [$];
+      kept.delete();
+      foreach (commit_posts[i]) begin
+        if (!commit_posts[i].cut && commit_posts[i].post_edge >= clk_reset_fall_edge + HELD_AFTER_FALL)
+          kept.push_back(commit_posts[i]);
+        else
+          unresolved.push_back(commit_posts[i]);
+      end
+      commit_posts = kept;
     end
 
     if (clk_active) begin
       bit accepted;
       bit load;
       n = clk_edge;
+
+      // Commits kept through rst_n: the top holds one that passed every node well before the release and sends
+      // it once its crossing runs, so its arrival window starts now.
+      if (n == clk_t0_edge) begin
+        foreach (commit_posts[i]) begin
+          if (!commit_posts[i].cut && commit_posts[i].post_edge < clk_t0_edge &&
+              commit_posts[i].post_edge + HELD_BEFORE_RUN <= clk_t0_edge) begin
+            commit_posts[i].held = 1;
+            commit_posts[i].post_edge = clk_t0_edge;
+          end
+        end
+      end
 
       // commit arrival windows
       while (commit_posts.size() > 0 && (commit_posts[0].cut || commit_posts[0].post_edge < clk_t0_edge)) begin

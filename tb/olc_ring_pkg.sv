@@ -70,8 +70,9 @@ package olc_ring_pkg;
         case (addr)
           CHAN_ID: value = {22'd0, 2'(node - 1), 8'(LAGS)};
           CHAN_STATUS: begin
-            value = {st_overruns[node - 1], 15'd0, st_running[node - 1]};
-            care = 32'hFFFF_FFF9;
+            value = {st_overruns[node - 1], 13'd0, st_res_invalid[node - 1], st_stage_missed[node - 1],
+                     st_running[node - 1]};
+            care = 32'hFFFF_FFFD;
             if (!st_stage_unknown[node - 1]) care[1] = 1;
           end
           CHAN_RECORDS: value = {16'd0, st_records[node - 1]};
@@ -108,6 +109,7 @@ package olc_ring_pkg;
       commit = 0;
       post.dropped = 0;
       post.cut = 0;
+      post.held = 0;
 
       if (op == OP_WRITE && (node < NODES || node == BROADCAST)) acknowledge = 1;
       if (op == OP_READ && node < NODES) begin

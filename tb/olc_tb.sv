@@ -213,6 +213,7 @@ module olc_tb;
       for (int c = 0; c < 4; c++) begin
         res_valid[c] = $urandom_range(99) < residual_percent[c];
         if (residual_span[c] >= 24) res_data[c] = 24'($urandom);
+        else if (residual_span[c] == 0) res_data[c] = 0;
         else res_data[c] = 24'($signed(24'($urandom) >>> (24 - residual_span[c])));
       end
       while (residual_pokes.size() > 0 && residual_pokes[0] < edge_next) void'(residual_pokes.pop_front());
@@ -336,6 +337,24 @@ module olc_tb;
     cfg.code_a = 13'($urandom);
     cfg.delay = 9'(delay);
     return cfg;
+  endfunction
+
+  // Coefficients whose rounded rate stays at one value for six ticks. At ticks 2 and 3 the sum r_j + 2^27 sits
+  // exactly on a rounding step (low) or one below the next step (high), so that an error of any size in r, d or
+  // a, downwards for low and upwards for high, changes the rate there by at least one LSB.
+  function automatic void boundary_rate(logic [39:0] rate, bit high, int change, output logic [67:0] r,
+                                        output logic [36:0] d, output logic [12:0] a);
+    logic [67:0] base;
+    base = {rate, 28'd0} - 68'h800_0000;
+    if (high) begin
+      r = base + 68'hFFF_FFFF - 68'(3 * change);
+      d = 37'(2 * change);
+      a = -13'(change);
+    end else begin
+      r = base + 68'(3 * change);
+      d = -37'(2 * change);
+      a = 13'(change);
+    end
   endfunction
 
   // Write a channel's registers and its model registers.
@@ -802,8 +821,46 @@ module olc_tb;
     end
     check_status();
 
-    // rst_n alone keeps the shadows; a commit right after it loads with the histories not yet filled
+    // Code rate 2^38 and carrier rate 2^35 on zero residuals, so chips change every fourth sample and the rotator
+    // index every sample. A phase of 0 puts every step exactly on the grid, where a rate one LSB low delays it at
+    // once. A phase of 0xFFFFFFFF puts it 256 below, where a rate one LSB high moves it within 256 samples.
+    $display("[%t] delays: model rates at rounding steps", $realtime);
+    epochs_every(300, 950, 1050);
+    residual_span = '{0, 0, 0, 0};
+    residual_percent = '{100, 100, 100, 100};
+    for (int phase = 0; phase < 2; phase++) begin
+      int changes [4] = '{1000, 1500, 2034, 3001};
+      for (int c = 0; c < 4; c++) begin
+        chan_cfg_t cfg;
+        model_cfg_t model;
+        cfg = random_chan(1);
+        cfg.code_len = 1023;
+        cfg.g1_taps = 10'h204;
+        cfg.g2_taps = 10'h3A6;
+        cfg.code_phase = (phase == 0) ? 32'h0 : 32'hFFFF_FFFF;
+        cfg.car_phase = (phase == 0) ? 32'hFFFF_FFFF : 32'h0;
+        model = model_setup[c];
+        boundary_rate(40'h40_0000_0000, phase == 1, changes[c], model.code_r, model.code_d, model.code_a);
+        boundary_rate(40'h08_0000_0000, phase == 0, changes[3 - c], model.car_r, model.car_d, model.car_a);
+        write_setup(c, cfg, model);
+      end
+      // Load at least five epochs after the previous load, so ticks 2 and 3 end inside its slots.
+      while (phase == 1 && st_epoch_count < 32'(target) + 3) tick();
+      commit(4'hF, 2);
+      target = 28'(st_epoch_count + 2);
+      wait_load(target);
+      $display("[%t] delays: boundary rates loaded, %s", $realtime,
+               (phase == 0) ? "code low, carrier high" : "code high, carrier low");
+    end
+    wait_epochs(5);
+    epochs_off();
+    drain();
+    residual_span = '{24, 24, 24, 24};
+    residual_percent = '{95, 95, 95, 95};
+
+    // rst_n alone keeps the shadows; a commit right after it loads with every history not yet filled
     $display("[%t] delays: rst_n alone, then a commit before the histories fill", $realtime);
+    for (int c = 0; c < 4; c++) u_ring.write(0, TOP_MODEL + 16 * c + MODEL_DELAY, 32'(510 - 50 * c));
     epochs_off();
     clk_reset();
     while (!clk_active) tick();
@@ -1202,10 +1259,12 @@ module olc_tb;
     check_status();
     wait_epochs(3);
 
-    // writes between a commit and its epoch do not reach that commit
+    // Writes between a commit and its epoch do not reach that commit. A broadcast write of CAR_PHASE runs right
+    // behind the COMMIT frame, so it reaches each channel node before the top stages the commit.
     $display("[%t] commit: writes between a commit and its epoch", $realtime);
     write_setup(3, random_chan(1), random_model(100));
-    commit(4'h8, 2);
+    commit(4'hF, 2);
+    u_ring.write(BROADCAST, CHAN_CAR_PHASE, $urandom);
     write_setup(3, random_chan(3), random_model(200));
     wait_epochs(3);
     commit(4'h8, 2);
@@ -1315,6 +1374,22 @@ module olc_tb;
     if (clk_t0_edge != release_edge + 3) bench_fault("cycle 3 bookkeeping is off");
     commit(4'hF, 1);
     epochs_every(400, 950, 1050);
+    wait_epochs(3);
+    check_status();
+
+    // A COMMIT frame inside a long rst_n: the top holds it, the channel nodes drop it and then miss the stage.
+    $display("[%t] reset_clk: a COMMIT frame while rst_n is low", $realtime);
+    epochs_off();
+    @(posedge clk);
+    #0.5;
+    rst_n = 0;
+    wait_cycles(HELD_AFTER_FALL + 20);
+    commit(4'hF, 2, 1);
+    u_ring.wait_idle();
+    wait_cycles(HELD_BEFORE_RUN + 60);
+    rst_n = 1;
+    while (!clk_active) tick();
+    epochs_every(300, 950, 1050);
     wait_epochs(3);
     check_status();
 

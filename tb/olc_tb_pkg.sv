@@ -40,6 +40,11 @@ package olc_tb_pkg;
   // A COMMIT frame reaches the clk domain within this many clk cycles of its header.
   localparam int COMMIT_LATE = 150;
 
+  // A COMMIT header this many clk cycles inside rst_n finds every channel crossing held, and one this many
+  // cycles before the clk domain runs again has passed every node.
+  localparam int HELD_AFTER_FALL = 60;
+  localparam int HELD_BEFORE_RUN = 120;
+
   // committed sets
   typedef struct packed {
     logic        enable;
@@ -76,6 +81,7 @@ package olc_tb_pkg;
     model_cfg_t  model [4];
     bit          dropped;
     bit          cut;
+    bit          held;
   } commit_t;
 
   // expected record bookkeeping
@@ -126,7 +132,9 @@ package olc_tb_pkg;
   logic [3:0]  st_running = 0;
   logic [15:0] st_overruns [4] = '{default: 0};
   logic [15:0] st_records [4] = '{default: 0};
+  logic [3:0]  st_stage_missed = 0;
   logic [3:0]  st_stage_unknown = 0;
+  logic [3:0]  st_res_invalid = 0;
 
   // commits posted by the ring model, taken by the reference
   commit_t commit_posts [$];

@@ -4,10 +4,14 @@
 # Usage: tb/run_bench.sh [RUN ...]     (no RUN: every run)
 #        JOBS=4 PERIOD_NS=8.51 tb/run_bench.sh workload replay
 #        NO_BUILD=1 tb/run_bench.sh ring       (reuse the last build)
+#        BUILD_DIR=build/tb_copy RTL_DIR=build/tb_copy/rtl tb/run_bench.sh commit   (another RTL tree)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
+build=${BUILD_DIR:-$root/build/tb}
+rtl_dir=${RTL_DIR:-$root/rtl}
+case $build in /*) ;; *) build=$PWD/$build ;; esac
+case $rtl_dir in /*) ;; *) rtl_dir=$PWD/$rtl_dir ;; esac
 jobs=${JOBS:-4}
 period=${PERIOD_NS:-8.51}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
@@ -34,9 +38,9 @@ for run in "${runs[@]}"; do
 done
 
 # Collect the sources: the package first, then the rest of the RTL, the memory and cell models, the bench.
-rtl=("$root/rtl/olc_pkg.sv")
-for file in "$root"/rtl/*.sv; do
-  [ "$file" = "$root/rtl/olc_pkg.sv" ] || rtl+=("$file")
+rtl=("$rtl_dir/olc_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
+  [ "$file" = "$rtl_dir/olc_pkg.sv" ] || rtl+=("$file")
 done
 models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
