@@ -6,7 +6,7 @@ BENCH_CHECKS ?= lock,design,bench,mutants
 .PHONY: test test-model test-cells test-bench test-flow test-early
 
 test: test-model test-cells test-bench test-flow test-early
-	@echo "make test: every step passed"
+	@echo "test: 5 passed, 0 failed"
 
 # Check the reference model and its committed vectors
 test-model:
