@@ -109,6 +109,45 @@ $(CHAN_DIR)/olc_chan_%.lib: $(CHAN_DIR)/$(CHAN_ABSTRACT_SOURCE).odb flow/abstrac
 $(CHAN_DIR)/olc_chan.lef: $(CHAN_DIR)/olc_chan_slow.lib
 	@test -s $@
 
+# Partition routing
+ROUTE_CORNERS := slow fast
+
+.PHONY: grt-chan route-chan final-chan
+grt-chan: $(CHAN_DIR)/6_grt.odb $(foreach corner,$(ROUTE_CORNERS),$(CHAN_DIR)/reports/6_grt_$(corner).rpt)
+route-chan: $(CHAN_DIR)/7_route.odb $(foreach corner,$(ROUTE_CORNERS),$(CHAN_DIR)/reports/7_route_$(corner).rpt)
+final-chan: $(CHAN_DIR)/9_final.gds $(CHAN_DIR)/6_final.gds
+
+$(CHAN_DIR)/6_grt.odb: $(CHAN_DIR)/5_cts.odb flow/grt.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),grt,flow/grt.tcl)
+
+$(CHAN_DIR)/7_route.odb: $(CHAN_DIR)/6_grt.odb flow/drt.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),route,flow/drt.tcl)
+
+$(CHAN_DIR)/8_fill.odb: $(CHAN_DIR)/7_route.odb flow/fill.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),fill,flow/fill.tcl)
+
+$(CHAN_DIR)/9_final.odb: $(CHAN_DIR)/8_fill.odb flow/final.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),final,flow/final.tcl)
+
+$(CHAN_DIR)/9_final.gds: $(CHAN_DIR)/9_final.odb flow/stream.py
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	  timeout 1800 klayout -b -r flow/stream.py -rd def_file=$(CHAN_DIR)/9_final.def -rd top=olc_chan \
+	  -rd out=$@ >$(CHAN_DIR)/logs/stream.log 2>&1 || { tail -n 30 $(CHAN_DIR)/logs/stream.log; exit 1; }
+
+# The sign-off configuration reads the final views under these names.
+$(CHAN_DIR)/6_final.odb: $(CHAN_DIR)/9_final.odb
+	cp $< $@
+
+$(CHAN_DIR)/6_final.gds: $(CHAN_DIR)/9_final.gds $(CHAN_DIR)/6_final.odb
+	cp $< $@
+
+# Timing of a routed stage, one corner a session
+$(CHAN_DIR)/reports/6_grt_%.rpt: $(CHAN_DIR)/6_grt.odb flow/route_report.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),report_6_grt_$*,flow/route_report.tcl,CORNERS=$* REPORT_SOURCE=6_grt)
+
+$(CHAN_DIR)/reports/7_route_%.rpt: $(CHAN_DIR)/7_route.odb flow/route_report.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),report_7_route_$*,flow/route_report.tcl,CORNERS=$* REPORT_SOURCE=7_route)
+
 # Top
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top: $(TOP_DIR)/4_place.odb $(TOP_DIR)/reports/place.png \

@@ -81,3 +81,15 @@ set memory_clock_buffer sg13g2_buf_4
 
 # A hold margin of 0.03 ns was seen to leave nothing at sign-off.
 set hold_margin 0.05
+
+# Global routing. Metal2 and Metal3 carry most of the pin access, so they
+# keep the most capacity in reserve.
+set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 100
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+set antenna_iterations 5
+
+# detailed routing and fill
+set route_end_iteration 64
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

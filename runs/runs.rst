@@ -18,8 +18,11 @@ place-1        olc_top   detailed place    -4.070      -167.929   -4.640 (ideal)
 place-2        olc_chan  clock tree        +0.026      0.000      +0.023 slow,                       760,127, 49.9%
                                                                   +0.036 fast
 place-2        olc_top   detailed place    -0.022      -0.024     -0.601 (ideal)                     strip rows at 49.2%
+route-1        olc_chan  detailed route    +1.338      0.000      -0.302 slow,      0         0      fill 50%
+                                                                  -0.118 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
 placement, strip too full), ``place-2.rst`` (derived strip, shared ties,
-partition clock tree).
+partition clock tree), ``route-1.rst`` (first route of the partition, hold
+misses at the lag memories).

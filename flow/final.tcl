@@ -1,0 +1,10 @@
+# Final views
+
+set stage_input $::env(BUILD_DIR)/8_fill.odb
+set ::clock_tree_built 1
+source flow/common.tcl
+
+# write the database, the DEF and the netlist without fill
+write_db $build_dir/9_final.odb
+write_def $build_dir/9_final.def
+write_verilog -remove_cells $fill_cells $build_dir/9_final.v

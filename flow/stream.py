@@ -1,0 +1,58 @@
+# Stream the final layout to GDS
+
+import os
+import sys
+
+import pya
+
+platform_dir = os.environ["PLATFORM_DIR"]
+sram_dir = os.environ["SRAM_DIR"]
+top_name = top
+cell_gds = [
+    os.path.join(platform_dir, "gds", "sg13g2_stdcell.gds"),
+    os.path.join(sram_dir, "gds", "RM_IHPSG13_1P_256x64_c2_bm_bist.gds"),
+]
+
+# Name every LEF by its full path and read none from the DEF's folder, which
+# holds the partition's own abstract under the same name as the top cell.
+technology = pya.Technology()
+technology.load(os.path.join(platform_dir, "sg13g2.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.map_file = os.path.join(platform_dir, "sg13g2.map")
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.lef_files = [
+    os.path.join(platform_dir, "lef", "sg13g2_tech.lef"),
+    os.path.join(platform_dir, "lef", "sg13g2_stdcell.lef"),
+    os.path.join(sram_dir, "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
+]
+
+# read the DEF, then empty the cells that the kit's GDS fills in
+print(f"reading {def_file}")
+layout = pya.Layout()
+layout.read(def_file, options)
+top_index = layout.cell(top_name).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in cell_gds:
+    print(f"merging {path}")
+    layout.read(path)
+
+# copy the top cell's tree alone and check that no cell is empty
+result = pya.Layout()
+result.dbu = layout.dbu
+result_top = result.create_cell(top_name)
+result_top.copy_tree(layout.cell(top_name))
+errors = 0
+for cell in result.each_cell():
+    if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT_16x2_"):
+        print(f"error: cell {cell.name} has no layout")
+        errors += 1
+    if cell.name != top_name and cell.parent_cells() == 0:
+        print(f"error: cell {cell.name} is not placed")
+        errors += 1
+if errors:
+    sys.exit(1)
+
+result.write(out)
+print(f"wrote {out}")

@@ -17,9 +17,11 @@ histories, the model, the register ring's first node and the readout.
 
 The design is **not signed off**. It is at the trial-netlist stage: RTL, bench
 and model are complete at full size, and both levels are placed on the designed
-floorplan. Routing, GDS and the sign-off run (`make signoff`) have not been
-done yet, so every layout and timing figure below is from placement or the
-partition's clock tree, not from extracted parasitics.
+floorplan. A first route of the partition (run route-1) reached GDS with no
+router markers and no antenna violations, but misses hold by 0.302 ns at the
+lag memories' data inputs after extraction. The top is not routed, and the
+sign-off run (`make signoff`) has not been done, so the figures below are from
+placement or the partition's clock tree unless they name route-1.
 
 Figures come from the runs named in the table, whose records in `runs/` give
 the commit of each (place-2 is commit 8e50a18).
