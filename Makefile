@@ -14,7 +14,10 @@ OPENROAD ?= openroad
 IMAGE_PYTHON ?= $(PYTHON_EXE)
 STAGE_TIMEOUT ?= 7200
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_LEF_DIR := $(SRAM_DIR)/lef
+LAG_MEMORY := RM_IHPSG13_1P_256x64_c2_bm_bist
+HISTORY_MEMORY := RM_IHPSG13_2P_512x32_c2_bm_bist
 
 CHAN_DIR ?= $(BUILD)/olc_chan
 CHAN_NETLIST ?= $(CHAN_DIR)/1_synth.v
@@ -23,7 +26,7 @@ TOP_DIR ?= $(BUILD)/olc_top
 TOP_NETLIST ?= $(TOP_DIR)/1_synth.v
 TOP_SDC ?= constraints/olc_top.func.sdc
 OUTLINE_DIR ?= $(BUILD)/outline
-CHAN_ABSTRACT_SOURCE ?= 5_cts
+CHAN_ABSTRACT_SOURCE ?= 9_final
 ABSTRACT_CORNERS := slow fast typ
 REPORT_CORNERS := slow fast
 
@@ -36,7 +39,7 @@ TOP_DEPS := $(FLOW_DEPS) flow/olc_top.cfg.tcl $(TOP_SDC) $(CHAN_DIR)/olc_chan.le
   check-floorplan check-floorplan-top check-floorplan-test flow-check-test flow-times clean
 
 # Every result of both levels
-all: place-chan cts-chan abstract-chan place-top
+all: final-chan abstract-chan final-top
 
 # Run one OpenROAD stage: level, build folder, netlist, constraints, log name,
 # script, extra environment. The log and the time and memory record stay in
@@ -112,9 +115,10 @@ $(CHAN_DIR)/olc_chan.lef: $(CHAN_DIR)/olc_chan_slow.lib
 # Partition routing
 ROUTE_CORNERS := slow fast
 
-.PHONY: grt-chan route-chan final-chan
+.PHONY: grt-chan route-chan eco-chan final-chan
 grt-chan: $(CHAN_DIR)/6_grt.odb $(foreach corner,$(ROUTE_CORNERS),$(CHAN_DIR)/reports/6_grt_$(corner).rpt)
 route-chan: $(CHAN_DIR)/7_route.odb $(foreach corner,$(ROUTE_CORNERS),$(CHAN_DIR)/reports/7_route_$(corner).rpt)
+eco-chan: $(CHAN_DIR)/7_eco.odb $(foreach corner,$(ROUTE_CORNERS),$(CHAN_DIR)/reports/7_eco_$(corner).rpt)
 final-chan: $(CHAN_DIR)/9_final.gds $(CHAN_DIR)/6_final.gds
 
 $(CHAN_DIR)/6_grt.odb: $(CHAN_DIR)/5_cts.odb flow/grt.tcl $(CHAN_DEPS)
@@ -123,15 +127,22 @@ $(CHAN_DIR)/6_grt.odb: $(CHAN_DIR)/5_cts.odb flow/grt.tcl $(CHAN_DEPS)
 $(CHAN_DIR)/7_route.odb: $(CHAN_DIR)/6_grt.odb flow/drt.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),route,flow/drt.tcl)
 
-$(CHAN_DIR)/8_fill.odb: $(CHAN_DIR)/7_route.odb flow/fill.tcl $(CHAN_DEPS)
+# Hold ECO on the extracted routed database
+$(CHAN_DIR)/7_route.spef: $(CHAN_DIR)/7_route.odb flow/extract.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),extract,flow/extract.tcl,EXTRACT_SOURCE=7_route)
+
+$(CHAN_DIR)/7_eco.odb: $(CHAN_DIR)/7_route.odb $(CHAN_DIR)/7_route.spef flow/eco.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),eco,flow/eco.tcl)
+
+$(CHAN_DIR)/8_fill.odb: $(CHAN_DIR)/7_eco.odb flow/fill.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),fill,flow/fill.tcl)
 
 $(CHAN_DIR)/9_final.odb: $(CHAN_DIR)/8_fill.odb flow/final.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),final,flow/final.tcl)
 
 $(CHAN_DIR)/9_final.gds: $(CHAN_DIR)/9_final.odb flow/stream.py
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
-	  timeout 1800 klayout -b -r flow/stream.py -rd def_file=$(CHAN_DIR)/9_final.def -rd top=olc_chan \
+	PLATFORM_DIR=$(PLATFORM_DIR) timeout 1800 klayout -b -r flow/stream.py -rd def_file=$(CHAN_DIR)/9_final.def \
+	  -rd top=olc_chan -rd macro_lefs="$(SRAM_DIR)/lef/$(LAG_MEMORY).lef" -rd macro_gds="$(SRAM_DIR)/gds/$(LAG_MEMORY).gds" \
 	  -rd out=$@ >$(CHAN_DIR)/logs/stream.log 2>&1 || { tail -n 30 $(CHAN_DIR)/logs/stream.log; exit 1; }
 
 # The sign-off configuration reads the final views under these names.
@@ -147,6 +158,9 @@ $(CHAN_DIR)/reports/6_grt_%.rpt: $(CHAN_DIR)/6_grt.odb flow/route_report.tcl $(C
 
 $(CHAN_DIR)/reports/7_route_%.rpt: $(CHAN_DIR)/7_route.odb flow/route_report.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),report_7_route_$*,flow/route_report.tcl,CORNERS=$* REPORT_SOURCE=7_route)
+
+$(CHAN_DIR)/reports/7_eco_%.rpt: $(CHAN_DIR)/7_eco.odb flow/route_report.tcl $(CHAN_DEPS)
+	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),report_7_eco_$*,flow/route_report.tcl,CORNERS=$* REPORT_SOURCE=7_eco)
 
 # Top
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
@@ -173,6 +187,64 @@ $(TOP_DIR)/reports/place.png: $(TOP_DIR)/4_place.odb flow/layout_image.py
 
 $(TOP_DIR)/reports/4_place_%.rpt: $(TOP_DIR)/4_place.odb flow/report.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),report_4_place_$*,flow/report.tcl,CORNERS=$* REPORT_SOURCE=4_place)
+
+# Top clock tree and routing. The top's tree hangs the partition clock pins
+# by the latency that each abstract records.
+.PHONY: cts-top grt-top route-top eco-top final-top
+cts-top: $(TOP_DIR)/5_cts.odb $(TOP_DIR)/reports/cts.png \
+  $(foreach corner,$(REPORT_CORNERS),$(TOP_DIR)/reports/5_cts_$(corner).rpt)
+grt-top: $(TOP_DIR)/6_grt.odb $(foreach corner,$(ROUTE_CORNERS),$(TOP_DIR)/reports/6_grt_$(corner).rpt)
+route-top: $(TOP_DIR)/7_route.odb
+eco-top: $(TOP_DIR)/7_eco.odb $(foreach corner,$(ROUTE_CORNERS),$(TOP_DIR)/reports/7_eco_$(corner).rpt)
+final-top: $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/cts.tcl $(TOP_DEPS) $(CHAN_DIR)/olc_chan_slow.latency
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),cts,flow/cts.tcl)
+
+$(CHAN_DIR)/olc_chan_slow.latency: $(CHAN_DIR)/olc_chan_slow.lib
+	@test -s $@
+
+$(TOP_DIR)/reports/cts.png: $(TOP_DIR)/5_cts.odb flow/layout_image.py
+	$(call picture,$(TOP_DIR)/5_cts.def,$@,$(SRAM_LEF_DIR)/$(HISTORY_MEMORY).lef $(CHAN_DIR)/olc_chan.lef)
+
+$(TOP_DIR)/reports/5_cts_%.rpt: $(TOP_DIR)/5_cts.odb flow/report.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),report_5_cts_$*,flow/report.tcl,CORNERS=$* REPORT_SOURCE=5_cts)
+
+$(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb flow/grt.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),grt,flow/grt.tcl)
+
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb flow/drt.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),route,flow/drt.tcl)
+
+$(TOP_DIR)/7_route.spef: $(TOP_DIR)/7_route.odb flow/extract.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),extract,flow/extract.tcl,EXTRACT_SOURCE=7_route)
+
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef flow/eco.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),eco,flow/eco.tcl)
+
+$(TOP_DIR)/8_fill.odb: $(TOP_DIR)/7_eco.odb flow/fill.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),fill,flow/fill.tcl)
+
+$(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_fill.odb flow/final.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),final,flow/final.tcl)
+
+$(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.odb $(CHAN_DIR)/6_final.gds flow/stream.py
+	PLATFORM_DIR=$(PLATFORM_DIR) timeout 3600 klayout -b -r flow/stream.py -rd def_file=$(TOP_DIR)/9_final.def \
+	  -rd top=olc_top -rd macro_lefs="$(SRAM_DIR)/lef/$(HISTORY_MEMORY).lef $(abspath $(CHAN_DIR))/olc_chan.lef" \
+	  -rd macro_gds="$(SRAM_DIR)/gds/$(HISTORY_MEMORY).gds" -rd partition_gds="$(CHAN_DIR)/6_final.gds" \
+	  -rd out=$@ >$(TOP_DIR)/logs/stream.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/stream.log; exit 1; }
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/9_final.odb
+	cp $< $@
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/9_final.gds $(TOP_DIR)/6_final.odb
+	cp $< $@
+
+$(TOP_DIR)/reports/6_grt_%.rpt: $(TOP_DIR)/6_grt.odb flow/route_report.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),report_6_grt_$*,flow/route_report.tcl,CORNERS=$* REPORT_SOURCE=6_grt)
+
+$(TOP_DIR)/reports/7_eco_%.rpt: $(TOP_DIR)/7_eco.odb flow/route_report.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),report_7_eco_$*,flow/route_report.tcl,CORNERS=$* REPORT_SOURCE=7_eco)
 
 # Continuous integration: the partition through global placement. The stage
 # scripts stop on an unconstrained endpoint, a constraint that matches

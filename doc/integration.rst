@@ -61,8 +61,8 @@ Partition port                    Connection in the top
                                   register each way
 ``ring_in_*``, ``ring_out_*``     ring chain: top node, ``u_chan0`` to ``u_chan3``, then
                                   ``ring_out_*``
-``rst_n``                         the top's distribution register of ``rst_n``
-``ring_rst_n``                    the top's distribution register of ``ring_rst_n``
+``rst_n``                         the top's synchronizer output for ``rst_n``
+``ring_rst_n``                    the top's synchronizer output for ``ring_rst_n``
 ``scan_in``, ``scan_out``         top ports 4k to 4k + 3 for ``u_chan(k-1)``, k = 1 to 4
 ``clk``, ``ring_clk``             the top's clock trees, balanced with each partition's
                                   insertion delay from its Liberty view

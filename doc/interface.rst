@@ -61,8 +61,8 @@ the same. Every input is registered at the partition's edge.
 Port                   Dir     Clock        Meaning
 =====================  ======  ===========  ==================================================
 ``clk``, ``ring_clk``  in                   clocks
-``rst_n``              in      clk          reset, already synchronized and registered by the top
-``ring_rst_n``         in      ring_clk     ring reset, already synchronized by the top
+``rst_n``              in      clk          reset, synchronized by the top, registered at the edge
+``ring_rst_n``         in      ring_clk     ring reset, synchronized by the top, registered at the edge
 ``chan_id[1:0]``       in      static       channel number, tied in the top
 ``smp_data[7:0]``      in      clk          sample, delayed by the top
 ``smp_valid``          in      clk          sample present

@@ -505,8 +505,10 @@ Resets
 
 Both resets are synchronous in the logic. ``rst_n`` and ``ring_rst_n`` are
 each synchronized in the top by two flops and distributed through one
-register. The top's own logic and all four partitions take that register's
-output, so they leave reset in the same cycle.
+register at each level. The top registers the synchronizer's output for its
+own logic, and each partition registers the same output at its edge, like
+every other partition input. All of them therefore leave reset in the same
+cycle.
 
 The effects of each reset alone are in the interface specification, section
 Resets. Note that after ``ring_rst_n`` alone the ring reads return the

@@ -10,9 +10,27 @@ if {$stage_number >= 5} {
 }
 source flow/common.tcl
 set corner [lindex $corners 0]
-estimate_parasitics -placement
+
+# take parasitics from the wires once routed, else from placement
+if {$stage_number >= 6 && [design_is_routed]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 if {$stage_number >= 5} {
   read_constraints
+}
+
+# Record the mean register latency of each clock at this corner. The top's
+# tree hangs the partition's clock pins this far ahead of its own registers.
+if {$stage_number >= 5} {
+  set latency_file [open $build_dir/${top_module}_${corner}.latency w]
+  foreach clock {clk ring_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    puts $latency_file [format "%s %.4f" $clock [expr {[dict get $means $corner] * 1e9}]]
+  }
+  close $latency_file
 }
 
 # The top drives the clock ports through its own tree, so take their driving

@@ -74,6 +74,11 @@ if {[llength $dont_use_present] > 0} {
 
 # set parasitics, and routing layers once tracks exist
 source $platform_dir/setRC.tcl
+
+# Estimate clock nets with Metal4's values. With the platform's clock wire
+# values the partition's tree read 1.58 ns of insertion before routing and
+# 0.93 ns once extracted, and the memory clock lead shrank with it.
+set_wire_rc -clock -layer Metal4
 if {[file extension $stage_input] eq ".odb"} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
 }

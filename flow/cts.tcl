@@ -7,10 +7,13 @@ set dbu [$block getDbUnitsPerMicron]
 set slow [lindex $corners 0]
 
 # Take the memories' clock pins off the tree. The tree builder would give
-# them the registers' latency, and they must lead it instead.
-set memory_clocks {}
+# them the registers' latency, and they must lead it by memory_clock_lead.
+# A partition's clock pins stay on the tree, which allows for the latency in
+# its timing view (min and max clock tree path).
+set hung_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} {
     continue
   }
   foreach pin_name $memory_clock_pins {
@@ -18,17 +21,18 @@ foreach inst [$block getInsts] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lappend memory_clocks [list $iterm [$iterm getNet]]
+    lappend hung_pins [list $iterm [$iterm getNet] clk $memory_clock_lead]
     $iterm disconnect
   }
 }
-puts "took [llength $memory_clocks] memory clock pins off the tree"
+puts "took [llength $hung_pins] memory clock pins off the tree"
 
 # build the trees of clk and ring_clk
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 set_propagated_clock [all_clocks]
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -102,42 +106,90 @@ proc tree_path {port x y} {
   return $path
 }
 
-# Hang each memory clock pin on the register tree through a buffer of its
-# own, so that the memory's clock leads the mean register clock by
-# memory_clock_lead at the slow corner. The buffer sits at a node on the path
-# from the root to the leaf nearest the memory, and nodes are tried in the
-# order of their predicted lead until one lands within the tolerance.
-set register_mean [register_latency clk $slow]
-set target [expr {$register_mean - $memory_clock_lead}]
-puts [format "clk registers at %.3f ns (%s), memory clock target %.3f ns" $register_mean $slow $target]
+# Split any tree net over the fanout limit. The builder left the root of a
+# gated branch with 16 loads. Every load moves behind one of the new buffers,
+# grouped by place, so that all of them gain the same stage.
+set split_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {$driver eq "NULL" || [llength $loads] <= $max_clock_fanout} {
+    continue
+  }
+  set driver_master [[$driver getInst] getMaster]
+  if {![regexp {^sg13g2_buf_\d+$} [$driver_master getName]]} {
+    set driver_master [[ord::get_db] findMaster [lindex $cts_buffers end]]
+  }
+  set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm {*}[pin_location $iterm]}]]
+  set groups [expr {int(ceil([llength $ordered] / double($max_clock_fanout)))}]
+  set size [expr {int(ceil([llength $ordered] / double($groups)))}]
+  puts "splitting [$net getName]: [llength $loads] loads into $groups groups"
+  for {set start 0} {$start < [llength $ordered]} {incr start $size} {
+    set group [lrange $ordered $start [expr {$start + $size - 1}]]
+    set buffer [odb::dbInst_create $block $driver_master clock_split_buffer_$split_index]
+    set split_net [odb::dbNet_create $block clock_split_$split_index]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $split_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    incr split_index
+  }
+}
+
+# Hang each macro clock pin on the register tree through a buffer of its
+# own, so that it leads the mean register clock by its lead at the slow
+# corner. The buffer sits at a node on the path from the root to the leaf
+# nearest the pin, and nodes are tried in the order of their predicted lead
+# until one lands within the tolerance.
 set hang_master [[ord::get_db] findMaster $memory_clock_buffer]
 set hang_report {}
 set index 0
-foreach entry $memory_clocks {
-  lassign $entry iterm old_net
-  set memory [$iterm getInst]
-  set pin_name "[$memory getName]/[[$iterm getMTerm] getName]"
+foreach entry $hung_pins {
+  lassign $entry iterm old_net clock lead
+  set register_mean [register_latency $clock $slow]
+  set target [expr {$register_mean - $lead}]
+  set macro [$iterm getInst]
+  set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+  puts [format "%s: %s registers at %.3f ns (%s), lead %.3f, target %.3f ns" $pin_name $clock $register_mean \
+    $slow $lead $target]
   lassign [pin_location $iterm] pin_x pin_y
 
   # Rank the nodes on the path by predicted lead. The buffer and its wire
   # start at a guess of 0.15 ns, and each try measures them again.
   set hang_delay 0.15
   set nodes {}
-  foreach net [tree_path clk $pin_x $pin_y] {
+  foreach net [tree_path $clock $pin_x $pin_y] {
     set driver [$net getFirstOutput]
     set loads [expr {[llength [$net getITerms]] - 1}]
     if {$driver eq "NULL" || $loads >= $max_clock_fanout} {
       continue
     }
     set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    lappend nodes [concat [list $net $driver_name [pin_latency $driver_name clk $slow]] [pin_location $driver]]
+    lappend nodes [concat [list $net $driver_name [pin_latency $driver_name $clock $slow]] [pin_location $driver]]
+  }
+  if {[llength $nodes] == 0} {
+    utl::error FLW 70 "no tree node of $clock can take $pin_name"
   }
 
-  set buffer [odb::dbInst_create $block $hang_master memory_clock_buffer_$index]
-  set memory_net [odb::dbNet_create $block memory_clock_$index]
-  $memory_net setSigType CLOCK
-  [$buffer findITerm X] connect $memory_net
-  $iterm connect $memory_net
+  set buffer [odb::dbInst_create $block $hang_master macro_clock_buffer_$index]
+  set hung_net [odb::dbNet_create $block macro_clock_$index]
+  $hung_net setSigType CLOCK
+  [$buffer findITerm X] connect $hung_net
+  $iterm connect $hung_net
   set best ""
   set tried {}
   for {set try 0} {$try < [llength $nodes]} {incr try} {
@@ -154,10 +206,10 @@ foreach entry $memory_clocks {
     $buffer setLocation [expr {$x - [$hang_master getWidth] / 2}] [expr {$y - [$hang_master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
-    set latency [pin_latency $pin_name clk $slow]
+    set latency [pin_latency $pin_name $clock $slow]
     set error [expr {abs($latency - $target)}]
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    puts [format "  %s from %s at %.3f ns, %.0f um away: %.3f ns, %.3f ns off" $pin_name $driver $arrival $distance $latency $error]
+    puts [format "  from %s at %.3f ns, %.0f um away: %.3f ns, %.3f ns off" $driver $arrival $distance $latency $error]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $net $driver $x $y $distance]
     }
@@ -173,7 +225,7 @@ foreach entry $memory_clocks {
   if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
   }
-  lappend hang_report [list $pin_name $driver $distance]
+  lappend hang_report [list $pin_name $clock $lead $driver $distance]
   incr index
 }
 detailed_placement
@@ -244,13 +296,35 @@ foreach clock [list clk ring_clk] {
   }
 }
 foreach entry $hang_report {
-  lassign $entry pin_name driver distance
+  lassign $entry pin_name clock lead driver distance
   foreach corner $corners {
-    set latency [pin_latency $pin_name clk $corner]
-    set line [format "%-40s %-5s %.3f ns, %.3f ns ahead of the registers (from %s, %.0f um)" $pin_name $corner \
-      $latency [expr {[register_latency clk $corner] - $latency}] $driver $distance]
+    set latency [pin_latency $pin_name $clock $corner]
+    set line [format "%-40s %-5s %.3f ns, %.3f ns ahead of the registers, %.3f planned (from %s, %.0f um)" \
+      $pin_name $corner $latency [expr {[register_latency $clock $corner] - $latency}] $lead $driver $distance]
     puts $line
     puts $report $line
+  }
+}
+
+# Compare each partition's registers with the top's: its clock pin's arrival
+# plus the register latency that its abstract records for the corner.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+    continue
+  }
+  foreach corner $corners {
+    set latency_file [open $::env(PARTITION_DIR)/[$master getName]_${corner}.latency]
+    set latencies [string trim [read $latency_file]]
+    close $latency_file
+    foreach {clock latency} $latencies {
+      set pin_name "[$inst getName]/$clock"
+      set arrival [pin_latency $pin_name $clock $corner]
+      set line [format "%-16s %-5s pin %.3f ns, partition registers %.3f ns, %+.3f ns against the top's" \
+        $pin_name $corner $arrival [expr {$arrival + $latency}] [expr {$arrival + $latency - [register_latency $clock $corner]}]]
+      puts $line
+      puts $report $line
+    }
   }
 }
 close $report

@@ -1,6 +1,6 @@
 # Fill
 
-set stage_input $::env(BUILD_DIR)/7_route.odb
+set stage_input $::env(BUILD_DIR)/7_eco.odb
 set ::clock_tree_built 1
 source flow/common.tcl
 

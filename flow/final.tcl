@@ -8,3 +8,8 @@ source flow/common.tcl
 write_db $build_dir/9_final.odb
 write_def $build_dir/9_final.def
 write_verilog -remove_cells $fill_cells $build_dir/9_final.v
+
+# extract the final wires for the hand-off SPEF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/9_final.spef

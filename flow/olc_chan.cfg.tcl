@@ -74,13 +74,16 @@ set max_clock_fanout 8
 
 # The lag memories' clock pins lead the register leaves by 0.5 ns at the
 # slow corner, which halves their data-in hold and adds to the read paths.
+# The routed tree kept about two thirds of the lead set here (0.36 of 0.53 ns
+# in run route-1), so ask 0.75 ns of the placement estimate.
 set memory_clock_pins {A_CLK B_CLK}
-set memory_clock_lead 0.5
+set memory_clock_lead 0.75
 set memory_clock_tolerance 0.08
 set memory_clock_buffer sg13g2_buf_4
 
 # A hold margin of 0.03 ns was seen to leave nothing at sign-off.
 set hold_margin 0.05
+set eco_hold_margin 0.05
 
 # Global routing. Metal2 and Metal3 carry most of the pin access, so they
 # keep the most capacity in reserve.

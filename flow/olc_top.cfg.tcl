@@ -66,3 +66,33 @@ set place_density 0.60
 set setup_margin 0.0
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
+
+# Clock tree, as in the partition. The history memories lead the registers
+# by 0.5 ns like the lag memories. Each partition's clock pins lead them by
+# the partition's own register latency, read from its abstract, so that the
+# partition's registers and the top's see the clock together.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_buffer_distance 200
+set max_clock_fanout 8
+set memory_clock_pins {A_CLK B_CLK}
+set memory_clock_lead 0.5
+set memory_clock_tolerance 0.08
+set memory_clock_buffer sg13g2_buf_4
+
+# repair margins
+set hold_margin 0.05
+set eco_hold_margin 0.05
+
+# Global routing. TopMetal1 crosses the partitions only where their own
+# straps leave room, so the channels and the strip carry the buses.
+set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set congestion_iterations 100
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+set antenna_iterations 5
+
+# detailed routing and fill
+set route_end_iteration 64
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -206,12 +206,24 @@ note [format "%-38s %7.2f x %7.2f um, strip %.2f um" "top outline" $top_width $t
 note [format "%-38s %10.0f um2, planned utilization %.1f %%" "strip rows" $strip_area [expr {100 * $top_cells / $strip_area}]]
 
 # write the numbers for both floorplans and the derivation for their reports
-set handle [open $out_dir/outline.tcl w]
+# Rewrite the numbers only when they change, so that make rebuilds no
+# floorplan after an edit that leaves the outline as it was.
+set numbers ""
 foreach {name value} [list width $w height $h strip $strip strip_needed $strip_needed \
   top_width $top_width top_height $top_height] {
-  puts $handle [format "set outline_%s %.3f" $name $value]
+  append numbers [format "set outline_%s %.3f\n" $name $value]
 }
-close $handle
+set previous ""
+if {[file exists $out_dir/outline.tcl]} {
+  set handle [open $out_dir/outline.tcl]
+  set previous [read $handle]
+  close $handle
+}
+if {$numbers ne $previous} {
+  set handle [open $out_dir/outline.tcl w]
+  puts -nonewline $handle $numbers
+  close $handle
+}
 set handle [open $out_dir/outline.txt w]
 puts $handle [join $derivation "\n"]
 close $handle

@@ -6,12 +6,11 @@ import sys
 import pya
 
 platform_dir = os.environ["PLATFORM_DIR"]
-sram_dir = os.environ["SRAM_DIR"]
 top_name = top
-cell_gds = [
-    os.path.join(platform_dir, "gds", "sg13g2_stdcell.gds"),
-    os.path.join(sram_dir, "gds", "RM_IHPSG13_1P_256x64_c2_bm_bist.gds"),
-]
+macro_lef_files = macro_lefs.split()
+macro_gds_files = macro_gds.split()
+partition_gds_files = partition_gds.split() if "partition_gds" in globals() else []
+cell_gds = [os.path.join(platform_dir, "gds", "sg13g2_stdcell.gds")] + macro_gds_files
 
 # Name every LEF by its full path and read none from the DEF's folder, which
 # holds the partition's own abstract under the same name as the top cell.
@@ -23,10 +22,9 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.lef_files = [
     os.path.join(platform_dir, "lef", "sg13g2_tech.lef"),
     os.path.join(platform_dir, "lef", "sg13g2_stdcell.lef"),
-    os.path.join(sram_dir, "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
-]
+] + macro_lef_files
 
-# read the DEF, then empty the cells that the kit's GDS fills in
+# read the DEF, then empty the cells that the GDS files fill in
 print(f"reading {def_file}")
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -34,9 +32,18 @@ top_index = layout.cell(top_name).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
-for path in cell_gds:
+
+# Merge the partitions first, then the kit's cells over them. The kit's
+# copy replaces the partition's copy of a shared cell, so that no cell
+# holds its shapes twice.
+for path in partition_gds_files:
     print(f"merging {path}")
     layout.read(path)
+kit_options = pya.LoadLayoutOptions()
+kit_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in cell_gds:
+    print(f"merging {path}")
+    layout.read(path, kit_options)
 
 # copy the top cell's tree alone and check that no cell is empty
 result = pya.Layout()

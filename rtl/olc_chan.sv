@@ -42,6 +42,20 @@ module olc_chan
   // Scan chains are stitched by the flow
   assign scan_out = '0;
 
+  // Register the resets at the partition edge
+  // The top feeds its synchronizer outputs here, so these flops are the
+  // distribution stage and the partition leaves reset with the top's logic.
+  logic rst_n_q;
+  logic ring_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_rst_n_q <= ring_rst_n;
+  end
+
   // Register the inputs that are not on the sample path
   logic       cfg_stage_q;
   logic       rd_credit_q;
@@ -72,7 +86,7 @@ module olc_chan
 
   olc_ring_node u_node (
     .ring_clk    (ring_clk),
-    .ring_rst_n  (ring_rst_n),
+    .ring_rst_n  (ring_rst_n_q),
     .node_addr   (node_addr),
     .in_data     (ring_in_data_q),
     .in_frame    (ring_in_frame_q),
@@ -111,7 +125,7 @@ module olc_chan
 
   olc_chan_regs u_regs (
     .ring_clk                (ring_clk),
-    .ring_rst_n              (ring_rst_n),
+    .ring_rst_n              (ring_rst_n_q),
     .scan_en                 (scan_en),
     .chan_id                 (chan_id),
     .reg_addr                (reg_addr),
@@ -151,9 +165,9 @@ module olc_chan
 
   olc_xfer #(.WIDTH(1)) u_cfg_xfer (
     .src_clk   (ring_clk),
-    .src_rst_n (ring_rst_n),
+    .src_rst_n (ring_rst_n_q),
     .dst_clk   (clk),
-    .dst_rst_n (rst_n),
+    .dst_rst_n (rst_n_q),
     .src_load  (commit),
     .src_data  (shadow_enable),
     .src_busy  (cfg_busy),
@@ -179,7 +193,7 @@ module olc_chan
 
   olc_chan_cfg u_cfg (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n_q),
     .scan_en            (scan_en),
     .arrived            (cfg_arrived),
     .arrived_enable     (arrived_enable),
@@ -224,7 +238,7 @@ module olc_chan
 
   olc_frontend u_frontend (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n_q),
     .scan_en            (scan_en),
     .smp_data           (smp_data),
     .smp_valid          (smp_valid),
@@ -264,7 +278,7 @@ module olc_chan
 
   olc_backend u_backend (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_q),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .chan_id          (chan_id),
@@ -292,9 +306,9 @@ module olc_chan
   // Status crossing, loaded whenever it is idle
   olc_xfer #(.WIDTH(35)) u_status_xfer (
     .src_clk   (clk),
-    .src_rst_n (rst_n),
+    .src_rst_n (rst_n_q),
     .dst_clk   (ring_clk),
-    .dst_rst_n (ring_rst_n),
+    .dst_rst_n (ring_rst_n_q),
     .src_load  (1'b1),
     .src_data  ({overruns, records, res_invalid_seen, stage_missed, running}),
     .src_busy  (),

@@ -40,8 +40,9 @@ module olc_top
 );
 
   // Synchronize and distribute the resets
-  // One registered copy per domain feeds the top and all four partitions,
-  // so everything leaves reset at the third edge after the pin rises.
+  // The top registers each synchronizer output once and every partition
+  // registers it at its own edge, so all leave reset at the third edge after
+  // the pin rises.
   logic rst_n_sync;
   logic rst_n_q;
   logic ring_rst_n_sync;
@@ -614,7 +615,7 @@ module olc_top
 
   olc_chan u_chan0 (
     .clk            (clk),
-    .rst_n          (rst_n_q),
+    .rst_n          (rst_n_sync),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[4 +: CHAN_SCAN_CHAINS]),
@@ -634,7 +635,7 @@ module olc_top
     .rd_last        (chan_rd_last[0]),
     .rd_credit      (chan_rd_credit[0]),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n_q),
+    .ring_rst_n     (ring_rst_n_sync),
     .ring_in_data   (ring_data[0]),
     .ring_in_frame  (ring_frame[0]),
     .ring_out_data  (ring_data[1]),
@@ -643,7 +644,7 @@ module olc_top
 
   olc_chan u_chan1 (
     .clk            (clk),
-    .rst_n          (rst_n_q),
+    .rst_n          (rst_n_sync),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[8 +: CHAN_SCAN_CHAINS]),
@@ -663,7 +664,7 @@ module olc_top
     .rd_last        (chan_rd_last[1]),
     .rd_credit      (chan_rd_credit[1]),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n_q),
+    .ring_rst_n     (ring_rst_n_sync),
     .ring_in_data   (ring_data[1]),
     .ring_in_frame  (ring_frame[1]),
     .ring_out_data  (ring_data[2]),
@@ -672,7 +673,7 @@ module olc_top
 
   olc_chan u_chan2 (
     .clk            (clk),
-    .rst_n          (rst_n_q),
+    .rst_n          (rst_n_sync),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[12 +: CHAN_SCAN_CHAINS]),
@@ -692,7 +693,7 @@ module olc_top
     .rd_last        (chan_rd_last[2]),
     .rd_credit      (chan_rd_credit[2]),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n_q),
+    .ring_rst_n     (ring_rst_n_sync),
     .ring_in_data   (ring_data[2]),
     .ring_in_frame  (ring_frame[2]),
     .ring_out_data  (ring_data[3]),
@@ -701,7 +702,7 @@ module olc_top
 
   olc_chan u_chan3 (
     .clk            (clk),
-    .rst_n          (rst_n_q),
+    .rst_n          (rst_n_sync),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[16 +: CHAN_SCAN_CHAINS]),
@@ -721,7 +722,7 @@ module olc_top
     .rd_last        (chan_rd_last[3]),
     .rd_credit      (chan_rd_credit[3]),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n_q),
+    .ring_rst_n     (ring_rst_n_sync),
     .ring_in_data   (ring_data[3]),
     .ring_in_frame  (ring_frame[3]),
     .ring_out_data  (ring_data[4]),

@@ -1,5 +1,5 @@
 # Channel partition sign-off configuration
-include = ["signoff/olc_chan.limits.toml", "signoff/olc_chan.ports.toml"]
+include = ["signoff/olc_chan.limits.toml", "signoff/olc_chan.ports.toml", "signoff/olc_chan.crossings.toml"]
 design = "designs/olc_chan.json"
 
 [files]

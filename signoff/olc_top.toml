@@ -1,5 +1,5 @@
 # Top-level sign-off configuration
-include = "signoff/olc_top.limits.toml"
+include = ["signoff/olc_top.limits.toml", "signoff/olc_top.crossings.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,101 @@
+# Hold ECO on the routed database
+
+set stage_input $::env(BUILD_DIR)/7_route.odb
+set ::clock_tree_built 1
+source flow/common.tcl
+set block [ord::get_db_block]
+
+# Read the routed wires' parasitics from their own extraction, since
+# extraction here would drop the router's patches.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/7_route.spef
+}
+
+# slack of every corner, functional view
+proc slack_line {label} {
+  global corners
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set fields {}
+  foreach corner $corners {
+    foreach {side name} {max setup min hold} {
+      lappend fields [format "%s %s %.3f/%.3f" $corner $name \
+        [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  return "$label: [join $fields {, }]"
+}
+set report [open $report_dir/7_eco.txt w]
+set line [slack_line "before ECO (WNS/TNS ns)"]
+puts $line
+puts $report $line
+
+# note every instance and where it stands
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair hold with buffers against the extracted wires, with scan_en and
+# test_mode free as in the earlier stages.
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net that touches a new or moved cell. Their old
+# wires end at the old pin positions, which the router cannot mend.
+set touched [dict create]
+set added 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    incr added
+  } elseif {[dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr moved
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set line "ECO: $added cells added, $moved moved, [dict size $touched] nets rerouted"
+puts $line
+puts $report $line
+global_route -end_incremental
+
+# route the open nets and repair antennas as in the route stage
+proc route_details {} {
+  global report_dir route_end_iteration
+  detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+route_details
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas]
+  puts "antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  route_details
+}
+
+# count what the router left
+set markers [drt::detailed_route_num_drvs]
+puts $report "router markers $markers"
+puts $report "antenna nets   [check_antennas]"
+close $report
+puts "router markers: $markers"
+
+write_db $build_dir/7_eco.odb

@@ -1,0 +1,86 @@
+# Target checks on the final views
+
+# These targets read what the flow has built and build nothing themselves, so
+# a missing view fails its check instead of starting a long flow run.
+
+TARGET_DIR ?= $(BUILD)/target_checks
+TARGET_JOBS ?= 3
+STA ?= sta
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SIGNOFF_REPORTS ?= $(BUILD)/signoff
+
+FINAL_CHAN_ODB ?= $(BUILD)/olc_chan/9_final.odb
+FINAL_TOP_ODB ?= $(BUILD)/olc_top/9_final.odb
+FINAL_TOP_GDS ?= $(BUILD)/olc_top/6_final.gds
+
+.PHONY: target-checks target-checks-test target-check-timing target-check-audit target-check-utilization \
+  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split
+
+target-checks: target-check-timing target-check-audit target-check-utilization target-check-channels \
+  target-check-hold-buffers target-check-tm2-spacing target-check-ir-split
+
+# Flat timing: the top's netlist with the partition under each of its four
+# instances and each level's parasitics, one session per corner and mode
+target-check-timing: $(CELL_LIBS)
+	@echo "== flat timing"
+	$(PYTHON3) scripts/flat_timing.py --sta $(STA) --jobs $(TARGET_JOBS) \
+	  --top-netlist $(BUILD)/olc_top/9_final.v --top-spef $(BUILD)/olc_top/9_final.spef \
+	  --chan-netlist $(BUILD)/olc_chan/9_final.v --chan-spef $(BUILD)/olc_chan/9_final.spef \
+	  --cells-dir $(CELLS_DIR) --sram-lib-dir $(SRAM_LIB_DIR) --corners $(REPORT_CORNERS) \
+	  --sdc func=constraints/olc_top.func.sdc --sdc shift=constraints/olc_top.shift.sdc \
+	  --limits signoff/olc_top.limits.toml --out $(TARGET_DIR)/flat_timing
+
+# Cell audit of every netlist: both synthesized ones, each level's final one
+# and the assembled design, which is the top's final netlist followed by the
+# partition's.
+AUDIT_CHAN_FINAL ?= $(BUILD)/olc_chan/9_final.v
+AUDIT_TOP_FINAL ?= $(BUILD)/olc_top/9_final.v
+AUDIT_ASSEMBLED = $(TARGET_DIR)/audit/olc_top_assembled.v
+SIGNOFF_AUDIT_NETLISTS = $(AUDIT_NETLISTS) $(AUDIT_CHAN_FINAL) $(AUDIT_TOP_FINAL) $(AUDIT_ASSEMBLED)
+
+target-check-audit: $(CELL_LISTS)
+	@echo "== cell audit of every netlist"
+	@mkdir -p $(dir $(AUDIT_ASSEMBLED)) && rm -f $(AUDIT_ASSEMBLED)
+	if [ -s $(AUDIT_TOP_FINAL) ] && [ -s $(AUDIT_CHAN_FINAL) ]; then \
+	  cat $(AUDIT_TOP_FINAL) $(AUDIT_CHAN_FINAL) >$(AUDIT_ASSEMBLED); fi
+	$(PYTHON3) scripts/audit.py --approved $(CELLS_DIR)/approved.txt $(SIGNOFF_AUDIT_NETLISTS)
+
+# Partition utilization on the routed partition, channels around the
+# partitions in the routed top, hold buffers at each level
+target-check-utilization:
+	@echo "== partition utilization"
+	$(PYTHON3) scripts/layout_targets.py --openroad $(OPENROAD) --check utilization \
+	  --chan-odb $(FINAL_CHAN_ODB) --out $(TARGET_DIR)/layout
+
+target-check-channels:
+	@echo "== channels between partitions"
+	$(PYTHON3) scripts/layout_targets.py --openroad $(OPENROAD) --check channels \
+	  --top-odb $(FINAL_TOP_ODB) --out $(TARGET_DIR)/layout
+
+target-check-hold-buffers:
+	@echo "== hold buffers"
+	$(PYTHON3) scripts/layout_targets.py --openroad $(OPENROAD) --check hold_buffers \
+	  --chan-odb $(FINAL_CHAN_ODB) --top-odb $(FINAL_TOP_ODB) --out $(TARGET_DIR)/layout
+
+# TopMetal2 wide-line spacing on the top's final GDS
+target-check-tm2-spacing:
+	@echo "== TopMetal2 spacing"
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py --top olc_top $(FINAL_TOP_GDS)
+
+# Static IR drop of both levels added up, from each level's sign-off run
+target-check-ir-split:
+	@echo "== IR drop across the levels"
+	$(PYTHON3) scripts/ir_split.py --chan-report $(SIGNOFF_REPORTS)/olc_chan/report.json \
+	  --top-report $(SIGNOFF_REPORTS)/olc_top/report.json
+
+# Every check on its bad inputs: each case must fail for its own reason, and
+# each good case must pass.
+TARGET_TEST_DIR := $(TARGET_DIR)/test
+TARGET_CASES := flat_timing audit layout_targets tm2_spacing ir_split
+
+target-checks-test: $(CELL_LISTS) $(CELL_LIBS)
+	@rm -rf $(TARGET_TEST_DIR) && mkdir -p $(TARGET_TEST_DIR)
+	PYTHON3=$(PYTHON3) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) OPENROAD=$(OPENROAD) MAKE="$(MAKE)" \
+	  CELLS_DIR=$(CELLS_DIR) SRAM_LIB_DIR=$(SRAM_LIB_DIR) TEST_OUT=$(TARGET_TEST_DIR) \
+	  $(PYTHON3) scripts/run_cases.py --logs $(TARGET_TEST_DIR)/logs $(addprefix tests/cases/,$(TARGET_CASES))
