@@ -8,10 +8,12 @@ SHELL := /bin/bash
 
 include flow/synth.mk
 include flow/ci.mk
+include flow/target_checks.mk
+include flow/sim_checks.mk
 
 THREADS := 6
 OPENROAD ?= openroad
-IMAGE_PYTHON ?= $(PYTHON_EXE)
+IMAGE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 STAGE_TIMEOUT ?= 7200
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -245,6 +247,11 @@ $(TOP_DIR)/reports/6_grt_%.rpt: $(TOP_DIR)/6_grt.odb flow/route_report.tcl $(TOP
 
 $(TOP_DIR)/reports/7_eco_%.rpt: $(TOP_DIR)/7_eco.odb flow/route_report.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),report_7_eco_$*,flow/route_report.tcl,CORNERS=$* REPORT_SOURCE=7_eco)
+
+# Both levels to GDS, then sign-off at each level and the own checks
+.PHONY: signoff
+signoff: final-chan abstract-chan final-top
+	SIGNOFF=$(SIGNOFF) MAKE="$(MAKE)" BUILD=$(BUILD) scripts/signoff_all.sh
 
 # Continuous integration: the partition through global placement. The stage
 # scripts stop on an unconstrained endpoint, a constraint that matches

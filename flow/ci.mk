@@ -1,12 +1,12 @@
 # Test target run by continuous integration
 
 SIGNOFF ?= signoff
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test test-model test-cells test-bench test-flow test-early
+.PHONY: test test-model test-cells test-bench test-flow test-early test-checks
 
-test: test-model test-cells test-bench test-flow test-early
-	@echo "test: 5 passed, 0 failed"
+test: test-model test-cells test-bench test-flow test-early test-checks
+	@echo "test: 6 passed, 0 failed"
 
 # Check the reference model and its committed vectors
 test-model:
@@ -18,7 +18,7 @@ test-model:
 # Check the cell-list script on good and bad inputs
 test-cells: cell-list-test
 
-# Run the bench and its mutants on the RTL at both levels
+# Run the bench, its mutants and coverage on the RTL at both levels
 test-bench:
 	$(SIGNOFF) run signoff/olc_chan.toml --only $(BENCH_CHECKS)
 	$(SIGNOFF) run signoff/olc_top.toml --only $(BENCH_CHECKS)
@@ -31,3 +31,7 @@ test-flow: ci-flow audit
 test-early: ci-flow synth-top
 	$(SIGNOFF) run signoff/olc_chan.toml --early $(CHAN_DIR)/4_place_global.odb
 	$(SIGNOFF) run signoff/olc_top.toml --early $(TOP_DIR)/1_synth.v
+
+# Show each sign-off script of the project failing on its bad inputs
+test-checks:
+	$(MAKE) target-checks-test scan-shift-test four-state-test

@@ -1,12 +1,9 @@
 # Target checks on the final views
 
-# These targets read what the flow has built and build nothing themselves, so
-# a missing view fails its check instead of starting a long flow run.
-
 TARGET_DIR ?= $(BUILD)/target_checks
 TARGET_JOBS ?= 3
 STA ?= sta
-KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SIGNOFF_REPORTS ?= $(BUILD)/signoff
 
@@ -17,6 +14,8 @@ FINAL_TOP_GDS ?= $(BUILD)/olc_top/6_final.gds
 .PHONY: target-checks target-checks-test target-check-timing target-check-audit target-check-utilization \
   target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split
 
+# The checks read what the flow has built and build none of it, so a missing
+# view fails its check instead of starting a long flow run.
 target-checks: target-check-timing target-check-audit target-check-utilization target-check-channels \
   target-check-hold-buffers target-check-tm2-spacing target-check-ir-split
 

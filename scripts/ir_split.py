@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+"""Static IR drop across the levels."""
+
+import argparse
+import json
+import re
+import sys
+
+# The specification's static drop per rail, from the block's supply straps to
+# any cell. The drops of the two levels add. Each level's own share (1.5%) is
+# the limit that its sign-off run holds it to.
+TOTAL_LIMIT = 3.0
+SHARE = 1.5
+
+PERCENT = re.compile(r"^\s*(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?) %")
+
+
+def rail_drops(path, level, rails):
+    """{rail: (percent, status, text)} from one sign-off report, and problems."""
+    problems = []
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        return {}, [f"{level}: cannot read {path}: {error}"]
+    if report.get("name") != level:
+        problems.append(f"{path} is the report of {report.get('name')!r}, not {level}")
+    check = report.get("checks", {}).get("ir")
+    if check is None:
+        state = "was left out of the run" if "ir" in report.get("not_run", []) else "is not in the report"
+        return {}, problems + [f"{level}: the ir check {state} ({path}, verdict {report.get('verdict')})"]
+    if check.get("status") not in ("pass", "fail"):
+        problems.append(f"{level}: the ir check ended with status {check.get('status')!r}")
+    items = {item.get("name"): item for item in check.get("items", [])}
+    drops = {}
+    for rail in rails:
+        item = items.get(f"drop/{rail}")
+        if item is None:
+            problems.append(f"{level}: no drop/{rail} in the ir check")
+            continue
+        match = PERCENT.match(item.get("text", ""))
+        if not match or item.get("status") == "error":
+            problems.append(f"{level}: drop/{rail} gives no figure: {item.get('text')!r}")
+            continue
+        drops[rail] = (float(match.group(1)), item.get("status"), item.get("text"))
+    return drops, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--chan-report", required=True, help="report.json of the partition's sign-off run")
+    parser.add_argument("--top-report", required=True, help="report.json of the top's sign-off run")
+    parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
+    options = parser.parse_args()
+
+    levels = [("olc_chan", options.chan_report), ("olc_top", options.top_report)]
+    drops = {}
+    problems = []
+    for level, path in levels:
+        print(f"ir split: reading {path}")
+        drops[level], found = rail_drops(path, level, options.rails)
+        problems += found
+
+    # each rail: both levels and their sum
+    print(f"{'rail':6} {'olc_chan':>9} {'olc_top':>9} {'sum':>7} {'limit':>6}")
+    for rail in options.rails:
+        values = [drops[level].get(rail, (None,))[0] for level, _ in levels]
+        shown = [f"{value:8.3f}%" if value is not None else f"{'missing':>9}" for value in values]
+        if None in values:
+            print(f"{rail:6} {shown[0]} {shown[1]} {'':>7} {TOTAL_LIMIT:5.1f}%")
+            continue
+        total = sum(values)
+        print(f"{rail:6} {shown[0]} {shown[1]} {total:6.3f}% {TOTAL_LIMIT:5.1f}%")
+        if total > TOTAL_LIMIT:
+            problems.append(f"{rail}: {total:.3f}% across both levels, over {TOTAL_LIMIT:g}%")
+
+    # each level's share, as its own run judged it
+    for level, _ in levels:
+        for rail, (value, status, text) in sorted(drops[level].items()):
+            if value > SHARE:
+                print(f"ir split: NOTE {level} {rail} takes {value:.3f}% of its {SHARE:g}% share, and its own "
+                      f"run's ir check says {status}: {text}")
+
+    for problem in problems:
+        print(f"ir split: ERROR {problem}")
+    if problems:
+        print(f"ir split: FAIL ({len(problems)} problems)")
+        return 1
+    print(f"ir split: PASS (every rail within {TOTAL_LIMIT:g}% across both levels)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
