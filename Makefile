@@ -130,7 +130,7 @@ $(CHAN_DIR)/7_route.odb: $(CHAN_DIR)/6_grt.odb flow/drt.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),route,flow/drt.tcl)
 
 # Hold ECO on the extracted routed database
-$(CHAN_DIR)/7_route.spef: $(CHAN_DIR)/7_route.odb flow/extract.tcl $(CHAN_DEPS)
+$(CHAN_DIR)/7_route.spef $(CHAN_DIR)/7_route_slow.spef $(CHAN_DIR)/7_route_fast.spef &: $(CHAN_DIR)/7_route.odb flow/extract.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),extract,flow/extract.tcl,EXTRACT_SOURCE=7_route)
 
 $(CHAN_DIR)/7_eco.odb: $(CHAN_DIR)/7_route.odb $(CHAN_DIR)/7_route.spef flow/eco.tcl $(CHAN_DEPS)
@@ -218,7 +218,7 @@ $(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb flow/grt.tcl $(TOP_DEPS)
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb flow/drt.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),route,flow/drt.tcl)
 
-$(TOP_DIR)/7_route.spef: $(TOP_DIR)/7_route.odb flow/extract.tcl $(TOP_DEPS)
+$(TOP_DIR)/7_route.spef $(TOP_DIR)/7_route_slow.spef $(TOP_DIR)/7_route_fast.spef &: $(TOP_DIR)/7_route.odb flow/extract.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),extract,flow/extract.tcl,EXTRACT_SOURCE=7_route)
 
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef flow/eco.tcl $(TOP_DEPS)

@@ -11,10 +11,10 @@ if {$stage_number >= 5} {
 source flow/common.tcl
 set corner [lindex $corners 0]
 
-# take parasitics from the wires once routed, else from placement
-if {$stage_number >= 6 && [design_is_routed]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+# take parasitics from the final extraction at this corner once routed,
+# else from placement
+if {$stage_number >= 9} {
+  read_spef $build_dir/$::env(ABSTRACT_SOURCE)_$corner.spef
 } else {
   estimate_parasitics -placement
 }

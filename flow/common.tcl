@@ -103,3 +103,21 @@ proc read_constraints {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 read_constraints
+
+# Write the extracted parasitics, nominal and for each corner. The kit's
+# extraction rules are nominal only, so each corner's copy has its
+# capacitance scaled as sign-off does: 1.12 at slow, 0.88 at fast.
+proc write_corner_spefs {base} {
+  write_spef $base.spef
+  set handle [open $base.spef]
+  set nominal [read $handle]
+  close $handle
+  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+    if {[regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled] != 1} {
+      utl::error FLW 80 "no *C_UNIT 1 PF line in $base.spef"
+    }
+    set handle [open ${base}_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+  }
+}

@@ -7,4 +7,4 @@ source flow/common.tcl
 # Extraction drops the router's patches, so this session writes no database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/$::env(EXTRACT_SOURCE).spef
+write_corner_spefs $build_dir/$::env(EXTRACT_SOURCE)

@@ -12,4 +12,4 @@ write_verilog -remove_cells $fill_cells $build_dir/9_final.v
 # extract the final wires for the hand-off SPEF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/9_final.spef
+write_corner_spefs $build_dir/9_final

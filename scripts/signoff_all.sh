@@ -3,6 +3,7 @@
 #
 # Usage: scripts/signoff_all.sh            (from the project's root, after the flow)
 #
+# Each level runs with --record, which renews its row in runs/signoff.csv.
 # A level passes on SIGNOFF PASS, and is open on SIGNOFF OPEN, where every miss
 # stands in signoff/pending. An own check that fails is open only when
 # signoff/pending has a row under its key; otherwise it fails the run.
@@ -26,7 +27,7 @@ note() {
 # run sign-off at each level, the partition first
 for level in olc_chan olc_top; do
   echo "signoff_all: signoff run signoff/$level.toml"
-  "$signoff" run "signoff/$level.toml" 2>&1 | tee "$log_dir/$level.log"
+  "$signoff" run "signoff/$level.toml" --record 2>&1 | tee "$log_dir/$level.log"
   status=${PIPESTATUS[0]}
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log_dir/$level.log" | tail -n 1)
   case "$verdict" in
