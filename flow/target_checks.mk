@@ -20,12 +20,13 @@ target-checks: target-check-timing target-check-audit target-check-utilization t
   target-check-hold-buffers target-check-tm2-spacing target-check-ir-split
 
 # Flat timing: the top's netlist with the partition under each of its four
-# instances and each level's parasitics, one session per corner and mode
+# instances and each level's parasitics at the corner, one session per corner
+# and mode
 target-check-timing: $(CELL_LIBS)
 	@echo "== flat timing"
 	$(PYTHON3) scripts/flat_timing.py --sta $(STA) --jobs $(TARGET_JOBS) \
-	  --top-netlist $(BUILD)/olc_top/9_final.v --top-spef $(BUILD)/olc_top/9_final.spef \
-	  --chan-netlist $(BUILD)/olc_chan/9_final.v --chan-spef $(BUILD)/olc_chan/9_final.spef \
+	  --top-netlist $(BUILD)/olc_top/9_final.v --top-spef '$(BUILD)/olc_top/9_final_{corner}.spef' \
+	  --chan-netlist $(BUILD)/olc_chan/9_final.v --chan-spef '$(BUILD)/olc_chan/9_final_{corner}.spef' \
 	  --cells-dir $(CELLS_DIR) --sram-lib-dir $(SRAM_LIB_DIR) --corners $(REPORT_CORNERS) \
 	  --sdc func=constraints/olc_top.func.sdc --sdc shift=constraints/olc_top.shift.sdc \
 	  --limits signoff/olc_top.limits.toml --out $(TARGET_DIR)/flat_timing

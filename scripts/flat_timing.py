@@ -132,15 +132,16 @@ def main():
         modes.append((mode, path))
 
     # inputs
-    needed = [options.top_netlist, options.chan_netlist, options.chan_spef, options.limits] + [path for _, path in modes]
+    # A SPEF path may hold {corner}, for parasitics extracted or scaled per corner.
+    spefs = [options.chan_spef] + ([options.top_spef] if options.top_spef else [])
+    needed = [options.top_netlist, options.chan_netlist, options.limits] + [path for _, path in modes]
+    needed += [spef.replace("{corner}", corner) for spef in spefs for corner in options.corners]
     if options.no_top_spef:
         print("flat timing: NOTE development run without the top's SPEF, which can never pass sign-off")
         if options.top_spef:
             failures.append("--top-spef and --no-top-spef together")
     elif not options.top_spef:
         failures.append("no top SPEF given")
-    else:
-        needed.append(options.top_spef)
     for path in needed:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             failures.append(f"missing file {path}")
@@ -174,8 +175,8 @@ def main():
             environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_SDC=sdc, FLAT_OUT=options.out,
                                FLAT_PARTITIONS=" ".join(options.partitions), FLAT_PATHS=str(options.paths),
                                FLAT_LIBERTY=" ".join(libraries[corner]), FLAT_TOP_NETLIST=options.top_netlist,
-                               FLAT_CHAN_NETLIST=options.chan_netlist, FLAT_CHAN_SPEF=options.chan_spef,
-                               FLAT_TOP_SPEF="" if options.no_top_spef else options.top_spef)
+                               FLAT_CHAN_NETLIST=options.chan_netlist, FLAT_CHAN_SPEF=options.chan_spef.replace("{corner}", corner),
+                               FLAT_TOP_SPEF="" if options.no_top_spef else options.top_spef.replace("{corner}", corner))
             sessions.append((mode, corner, environment))
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
