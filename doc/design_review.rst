@@ -125,7 +125,8 @@ architecture gets the same review.
      - Cross-row dump stage in a band above memory A so that only 44 bits go
        down, an RMW channel of at least 80 um, halos set in the floorplan
        script.
-     - planned: partition global route, with no overflow in the corridors
+     - partition global route of run route-2: no overflow on any layer
+       (Metal2 57.9%), and 0 router markers after detailed route
    * - R14
      - The memory hold figures were the smallest-slew entries, while at 0.1
        to 0.2 ns clock slew the data-in hold is about 1.0 ns at the slow
@@ -133,8 +134,8 @@ architecture gets the same review.
      - medium
      - Figures corrected. About two hold buffers per memory input remain
        (about 750), within the 8% budget.
-     - planned: hold-buffer share of cell area measured after routing, at
-       both levels
+     - hold-buffer check (``make target-check-hold-buffers``) on run route-2: 0.91% of
+       cell area in the partition, 3.83% in the top
    * - R15
      - The size check allows 1.5 times the locked cell count, so 51,000 cells
        per partition would pass.

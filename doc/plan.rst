@@ -690,6 +690,43 @@ top outline                                     4,117.76 x 2,058.88 um
 strip, snapped                                  507.98 um (rows at 54.9%)
 ==============================================  ================================
 
+RTL freeze and final outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 7fbb584, the last commit that changes ``rtl/``
+(the partition registers both resets at its edge). A later RTL change needs
+a reason from a report, a review or a failing test, and is recorded with it.
+
+The final outline is derived from the routed run route-2, which was built on
+the outline above. Its cells grew less than the 18% allowance in the
+partition and more in the top:
+
+==============================================  ================  ================
+Quantity                                        olc_chan          olc_top
+==============================================  ================  ================
+cells after scan and ties (synthesis)           511,972 um2       652,300 um2
+cells routed, fill excluded (route-2)           574,769 um2       793,065 um2
+measured allowance for tree and repair          12.3%             21.6%
+==============================================  ================  ================
+
+With these allowances the outline step gives the frozen outline. The flow
+settings hold the measured allowances, so ``make`` builds it.
+
+==============================================  ================================
+Quantity                                        Value
+==============================================  ================================
+partition core at 52%, A_p                      1,464,051 um2
+strip rows at 55%, A_t / u_s                    1,442,177 um2
+partition outline                               998.88 x 1,493.10 um (51.8%)
+top outline (2:1)                               4,075.52 x 2,037.76 um
+strip, snapped                                  524.66 um (rows at 54.7%)
+==============================================  ================================
+
+The route-2 layout itself stands on the earlier outline (partition
+1,009.44 x 1,530.90 um, die 4,117.76 x 2,058.88 um), where the routed
+partition holds 49.96% against the specification's 52%. No run has been made
+at the frozen outline yet.
+
 Partition
 ~~~~~~~~~
 

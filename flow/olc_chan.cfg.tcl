@@ -18,9 +18,10 @@ set macro_halo 10.0
 set rmw_channel_min 80.0
 set corridor_min 60.0
 
-# Tree, repair and hold buffers are not in the synthesized netlist. Add 18% of
-# the scanned cell area for them, the middle of the 15 to 20% seen on this kit.
-set growth_allowance 0.18
+# Tree, repair and hold buffers are not in the synthesized netlist. The
+# routed partition of run route-2 held 574,769 um2 of cells against 511,972
+# um2 scanned with ties, so the frozen outline allows 12.3% for them.
+set growth_allowance 0.123
 
 # The kit's fanout limit of 8 binds tie cells too.
 set tie_fanout 8

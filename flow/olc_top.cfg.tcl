@@ -15,7 +15,10 @@ set top_margin 10.0
 # because the strip routes on one more layer but carries every bus between
 # the levels along its length.
 set strip_utilization 0.55
-set growth_allowance 0.18
+
+# The routed top of run route-2 held 793,065 um2 of its own cells against
+# 652,300 um2 scanned with ties, so the frozen outline allows 21.6%.
+set growth_allowance 0.216
 set tie_fanout 8
 
 # Partitions and memories keep 10 um halos, so the 20 um channels hold no

@@ -1,6 +1,7 @@
 # Stream the final layout to GDS
 
 import os
+import re
 import sys
 
 import pya
@@ -52,7 +53,7 @@ result_top = result.create_cell(top_name)
 result_top.copy_tree(layout.cell(top_name))
 errors = 0
 for cell in result.each_cell():
-    if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT_16x2_"):
+    if cell.is_empty() and not re.match(r"RM_IHPSG13_(1P|2P)_BITKIT_16x2_", cell.name):
         print(f"error: cell {cell.name} has no layout")
         errors += 1
     if cell.name != top_name and cell.parent_cells() == 0:
