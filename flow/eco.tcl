@@ -41,30 +41,37 @@ global_route -start_incremental
 
 # Upsize each driver over its load limit at any corner. A full repair_design
 # against the extracted wires buffered thousands of nets here.
-set check_text ""
-tee -variable check_text {report_check_types -max_capacitance -violators}
-set upsized [dict create]
-foreach line [split $check_text "\n"] {
-  if {![regexp {^(\S+)/\S+\s.*VIOLATED} $line -> inst_name] || [dict exists $upsized $inst_name]} {
-    continue
-  }
-  dict set upsized $inst_name 1
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base drive]} {
-    continue
-  }
-  foreach stronger {2 4 8 16} {
-    if {$stronger > $drive && [get_lib_cells -quiet */${base}_$stronger] ne ""} {
-      puts "upsizing $inst_name to ${base}_$stronger"
-      replace_cell $inst_name ${base}_$stronger
-      break
+proc upsize_overloaded {} {
+  global block
+  set check_text ""
+  tee -variable check_text {report_check_types -max_capacitance -violators}
+  set upsized [dict create]
+  foreach line [split $check_text "\n"] {
+    if {![regexp {^(\S+)/\S+\s.*VIOLATED} $line -> inst_name] || [dict exists $upsized $inst_name]} {
+      continue
+    }
+    dict set upsized $inst_name 1
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base drive]} {
+      continue
+    }
+    foreach stronger {2 4 8 16} {
+      if {$stronger > $drive && [get_lib_cells -quiet */${base}_$stronger] ne ""} {
+        puts "upsizing $inst_name to ${base}_$stronger"
+        replace_cell $inst_name ${base}_$stronger
+        break
+      }
     }
   }
 }
+upsize_overloaded
 
 # Repair hold with buffers against the extracted wires, with scan_en and
 # test_mode free as in the earlier stages.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+
+# Check the loads again, since hold buffers join nets that passed before.
+upsize_overloaded
 detailed_placement
 check_placement -verbose
 
