@@ -4,7 +4,9 @@ Runs
 One row per run that reached a stage of the flow. Timing is setup slack at
 slow_1p08V_125C with 5% derates and 0.25 ns uncertainty, and hold at the
 corner named, both from the flow's own reports (no extracted parasitics yet).
-Area is the placed standard-cell area reported by OpenROAD. Overflow and DRC
+Area is the placed standard-cell area reported by OpenROAD. From route-2 on,
+timing, DRC and area are the sign-off run's figures on the final layout, with
+extracted parasitics. Overflow and DRC
 are blank until a run reaches global and detailed routing. The place-1
 partition figure is the flow's own, with ``scan_en`` left free, and the
 place-2 figure is the functional mode's, with ``scan_en`` held at 0.
@@ -20,9 +22,14 @@ place-2        olc_chan  clock tree        +0.026      0.000      +0.023 slow,  
 place-2        olc_top   detailed place    -0.022      -0.024     -0.601 (ideal)                     strip rows at 49.2%
 route-1        olc_chan  detailed route    +1.338      0.000      -0.302 slow,      0         0      fill 50%
                                                                   -0.118 fast
+route-2        olc_chan  GDS, sign-off     +0.363      0.000      +0.065 slow,      0         0      574,769, 49.97%
+                                                                  +0.024 fast
+route-2        olc_top   GDS, sign-off     +0.121      0.000      +0.133 slow,      0         0      793,065, strip
+                                                                  +0.047 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
 placement, strip too full), ``place-2.rst`` (derived strip, shared ties,
 partition clock tree), ``route-1.rst`` (first route of the partition, hold
-misses at the lag memories).
+misses at the lag memories), ``route-2.rst`` (first full pass of both levels
+to GDS and sign-off).
