@@ -35,3 +35,14 @@ build = "sed -i 's/^endmodule$/  sg13g2_a21oi_1 planted_cell ();\\nendmodule/' b
 command = "python3 scripts/audit.py build/olc_chan/1_synth.v"
 says = "sg13g2_a21oi_1, which is not approved"
 needs = ["build/olc_chan/1_synth.v"]
+
+# Outline frozen at RTL freeze, from the routed cell areas of run route-2
+[[goal]]
+figure = "die_width_um"
+min = 998.875
+max = 998.885
+
+[[goal]]
+figure = "die_height_um"
+min = 1493.095
+max = 1493.105

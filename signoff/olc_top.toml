@@ -33,3 +33,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Outline frozen at RTL freeze, 2:1, from the routed cell areas of run route-2
+[[goal]]
+figure = "die_width_um"
+min = 4075.515
+max = 4075.525
+
+[[goal]]
+figure = "die_height_um"
+min = 2037.755
+max = 2037.765

@@ -29,7 +29,9 @@ The RTL is frozen at commit 7fbb584. The final outline (partition 998.88 x
 1,493.10 um, die 4,075.52 x 2,037.76 um at 2:1) is derived from route-2's
 routed cell areas and set in the flow, but route-2 itself stands on the trial
 outline (partition 1,009.44 x 1,530.90 um, die 4,117.76 x 2,058.88 um), so
-the utilization miss remains until a run is made on the frozen outline.
+the utilization miss remains until a run is made on the frozen outline. The
+frozen outline stands as goals in both sign-off configurations, which the
+route-2 layouts miss and `signoff/pending` lists.
 
 Figures come from run route-2 (`runs/route-2.rst`), built with the flow at
 commits 7fbb584 (up to the routed databases) and 102dd48 (ECO and after).
