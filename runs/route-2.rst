@@ -7,7 +7,9 @@ GDS on the trial outline (partition 1,009.44 x 1,530.90 um, die
 and at every corner. The partition signs off. The top is open on the items
 listed at the end. The flow was at commit 7fbb584 for the partition up to
 its routed database and for the top up to its routed database, and at
-commit 102dd48 for both ECO stages and everything after them.
+commit 102dd48 for both ECO stages and everything after them. The top's GDS
+was streamed with commit 30eb30a's stream step, which accepts the two-port
+memory's empty bit-cell views.
 
 .. image:: route-2/olc_chan_final.png
    :width: 240

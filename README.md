@@ -33,6 +33,12 @@ the utilization miss remains until a run is made on the frozen outline. The
 frozen outline stands as goals in both sign-off configurations, which the
 route-2 layouts miss and `signoff/pending` lists.
 
+Not yet checked: the density rules (sign-off's DRC leaves them out), the
+kit's stricter antenna deck on the top's GDS and antenna cells beside the
+partitions' pins (the partition's abstract carries no antenna values), and
+IR drop fed from the chip's real supply points (the figures below feed every
+top-level TopMetal2 pin).
+
 Figures come from run route-2 (`runs/route-2.rst`), built with the flow at
 commits 7fbb584 (up to the routed databases) and 102dd48 (ECO and after).
 Sign-off figures are at slow_1p08V_125C for setup and fast_1p32V_m40C for
@@ -60,9 +66,10 @@ hold unless stated.
 The project is built and checked on a Debian machine with these tools on the
 path: Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout,
 Python 3 with numpy and pytest, OpenSTA (`sta`), GNU make, and the `signoff`
-command, which is the project's sign-off and is needed to run the tests. The IHP SG13G2 kit must be installed at `$PDK_ROOT`
-(`ihp-sg13g2`), and the OpenROAD flow scripts' platform files at `$FLOW_HOME`,
-which the flow reads at run time.
+command, which is the project's sign-off and is needed to run the tests. The
+IHP SG13G2 kit must be installed at `$PDK_ROOT` (`ihp-sg13g2`), and the
+OpenROAD flow scripts' platform files at `$FLOW_HOME`, which the flow reads at
+run time.
 
 ## Test command
 
@@ -119,5 +126,4 @@ route, the hold ECO, fill and the final views (GDS, DEF, netlist, SPEF per
 corner; for the partition also its abstract LEF and one Liberty view per
 corner). Each stage reads the previous stage's database under `build/`.
 `build/` should be a link to a folder outside the checkout. Every stage pins
-OpenROAD to six threads, so repeated runs give the same result. The partition
-takes about an hour and the top about an hour and a half.
+OpenROAD to six threads, so repeated runs give the same result.
