@@ -8,6 +8,8 @@ regexp {^(\d+)_} $::env(ABSTRACT_SOURCE) -> stage_number
 if {$stage_number >= 5} {
   set ::clock_tree_built 1
 }
+# The constraints leave out their driving cells for the view (see there).
+set ::timing_view 1
 source flow/common.tcl
 set corner [lindex $corners 0]
 
@@ -22,6 +24,15 @@ if {$stage_number >= 5} {
   read_constraints
 }
 
+# The top drives the clock ports through its own tree: count no source
+# latency in the view. Every arc of the view is taken at one input slew, and
+# the top drives each clock pin from a buffer of its own beside the pin, so
+# the view takes the clock ports at view_clock_transition, a little above
+# that buffer's slew, which keeps the view's input hold on the safe side.
+# Data inputs stay sharp: a slower data edge only adds delay inside.
+set_clock_latency -source 0 [all_clocks]
+set_input_transition $view_clock_transition [get_ports {clk ring_clk}]
+
 # Record the mean register latency of each clock at this corner. The top's
 # tree hangs the partition's clock pins this far ahead of its own registers.
 if {$stage_number >= 5} {
@@ -32,11 +43,6 @@ if {$stage_number >= 5} {
   }
   close $latency_file
 }
-
-# The top drives the clock ports through its own tree, so take their driving
-# cell out of the view's arcs, and count no source latency.
-set_drive 0 [get_ports {clk ring_clk}]
-set_clock_latency -source 0 [all_clocks]
 
 # write one corner's view, and the outline and pins once
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $build_dir/${top_module}_$corner.lib
