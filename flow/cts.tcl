@@ -150,6 +150,53 @@ foreach net [$block getNets] {
   }
 }
 
+# Drive each partition clock pin from a buffer of its own beside the pin.
+# The tree builder hung all four partitions' pins on one leaf across the
+# die, whose slow edge (0.13 ns at the fast corner in run route-2) made the
+# partitions' first clock buffers slower than their timing view, which is
+# taken at one sharp input slew: flat timing then missed hold into a
+# partition that the top had repaired against the view. The buffer sits
+# just outside the partition's halo, on the side of the pin.
+set redriven {}
+if {[info exists partition_clock_buffer]} {
+  set redrive_master [[ord::get_db] findMaster $partition_clock_buffer]
+  set index 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach pin_name {clk ring_clk} {
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 71 "partition pin [$inst getName]/$pin_name has no clock net"
+      }
+      lassign [pin_location $iterm] pin_x pin_y
+      set step [expr {int(($macro_halo + 2.0) * $dbu)}]
+      set edges [list \
+        [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $step}]] \
+        [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $step - [$redrive_master getHeight]}]] \
+        [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $step}] $pin_y] \
+        [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $step - [$redrive_master getWidth]}] $pin_y]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] gap x y
+      set buffer [odb::dbInst_create $block $redrive_master partition_clock_buffer_$index]
+      set pin_net [odb::dbNet_create $block partition_clock_$index]
+      $pin_net setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
+      $iterm connect $pin_net
+      $buffer setLocation [expr {$x - [$redrive_master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      lappend redriven "[$inst getName]/$pin_name"
+      incr index
+    }
+  }
+  puts "drove [llength $redriven] partition clock pins from buffers of their own"
+}
+
 # Hang each macro clock pin on the register tree through a buffer of its
 # own, so that it leads the mean register clock by its lead at the slow
 # corner. The buffer sits at a node on the path from the root to the leaf

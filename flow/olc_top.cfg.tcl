@@ -83,16 +83,30 @@ set memory_clock_pins {A_CLK B_CLK}
 set memory_clock_lead 0.5
 set memory_clock_tolerance 0.08
 set memory_clock_buffer sg13g2_buf_4
+# Each partition clock pin gets a buffer of its own beside it, so that its
+# edge stays near the slew that the partition's timing view is taken at.
+set partition_clock_buffer sg13g2_buf_16
 
-# repair margins
+# repair margins. The ECO repairs hold against the partitions' timing
+# views; in run route-2 flat timing read -0.001 ns of hold at a partition
+# input that the ECO had repaired against the views to its margin of 0.05 ns,
+# so the ECO asks 0.07 ns.
 set hold_margin 0.05
-set eco_hold_margin 0.05
+set eco_hold_margin 0.07
+
+# The ECO holds register clock pins to this slew at the slow corner, so that
+# they stay under 150 ps at typical (see the ECO stage), by upsizing the
+# clock buffer or else by a buffer beside the register.
+set clock_sink_slew_limit 0.16
+set clock_slew_buffer sg13g2_buf_8
 
 # Global routing. TopMetal1 crosses the partitions only where their own
 # straps leave room, so the channels and the strip carry the buses.
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set congestion_iterations 100
 set antenna_cell sg13g2_antennanp
+# diodes beside each partition input and each top gate a partition drives
+set partition_edge_diodes 1
 set antenna_ratio_margin 10
 set antenna_iterations 5
 
