@@ -82,9 +82,18 @@ set memory_clock_lead 0.75
 set memory_clock_tolerance 0.08
 set memory_clock_buffer sg13g2_buf_4
 
+# Clock slew at the clock ports for the timing view (see the abstract stage)
+set view_clock_transition 0.06
+
 # A hold margin of 0.03 ns was seen to leave nothing at sign-off.
 set hold_margin 0.05
 set eco_hold_margin 0.05
+
+# The ECO holds register clock pins to this slew at the slow corner, so that
+# they stay under 150 ps at typical (see the ECO stage), by upsizing the
+# clock buffer or else by a buffer beside the register.
+set clock_sink_slew_limit 0.16
+set clock_slew_buffer sg13g2_buf_8
 
 # Global routing. Metal2 and Metal3 carry most of the pin access, so they
 # keep the most capacity in reserve.
