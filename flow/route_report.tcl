@@ -15,8 +15,15 @@ if {$report_source eq "6_grt"} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 } else {
+  # Extract, then time from the written SPEF with the corner's scaling, as
+  # the ECO does. Timed straight from the extraction, the chan's routed
+  # memory clock net macro_clock_0 read 0.00 pF against 0.15 pF in its SPEF,
+  # and the memory inputs' hold 0.2 ns apart (run route-3).
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  file mkdir $build_dir/report_parasitics
+  write_corner_spefs $build_dir/report_parasitics/${report_source}_$corner
+  read_spef $build_dir/report_parasitics/${report_source}_${corner}_$corner.spef
 }
 
 set report [open $report_dir/${report_source}_$corner.rpt w]
