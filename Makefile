@@ -33,6 +33,8 @@ ABSTRACT_CORNERS := slow fast typ
 REPORT_CORNERS := slow fast
 
 FLOW_DEPS := flow/common.tcl $(CELL_LIBS) $(CELLS_DIR)/dont_use.txt
+# the supply grid check of the grid and placement stages
+GRID_CHECK := flow/grid_check.tcl scripts/grid_trace.py
 CHAN_DEPS := $(FLOW_DEPS) flow/olc_chan.cfg.tcl $(CHAN_SDC)
 TOP_DEPS := $(FLOW_DEPS) flow/olc_top.cfg.tcl $(TOP_SDC) $(CHAN_DIR)/olc_chan.lef \
   $(foreach corner,$(ABSTRACT_CORNERS),$(CHAN_DIR)/olc_chan_$(corner).lib)
@@ -81,13 +83,13 @@ $(CHAN_DIR)/2_floorplan.odb: $(CHAN_NETLIST) $(OUTLINE_DIR)/outline.tcl flow/flo
 $(CHAN_DIR)/2_scan.odb: $(CHAN_DIR)/2_floorplan.odb flow/scan.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),scan,flow/scan.tcl)
 
-$(CHAN_DIR)/3_pdn.odb: $(CHAN_DIR)/2_scan.odb flow/pdn.tcl $(CHAN_DEPS)
+$(CHAN_DIR)/3_pdn.odb: $(CHAN_DIR)/2_scan.odb flow/pdn.tcl $(GRID_CHECK) $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),pdn,flow/pdn.tcl)
 
 $(CHAN_DIR)/4_place_global.odb: $(CHAN_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),place_global,flow/place.tcl,PLACE_STEP=global)
 
-$(CHAN_DIR)/4_place.odb: $(CHAN_DIR)/4_place_global.odb flow/place.tcl $(CHAN_DEPS)
+$(CHAN_DIR)/4_place.odb: $(CHAN_DIR)/4_place_global.odb flow/place.tcl $(GRID_CHECK) $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),place,flow/place.tcl,PLACE_STEP=detail)
 
 $(CHAN_DIR)/reports/place.png: $(CHAN_DIR)/4_place.odb flow/layout_image.py
@@ -175,13 +177,13 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(OUTLINE_DIR)/outline.tcl flow/floor
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/scan.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),scan,flow/scan.tcl)
 
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb flow/pdn.tcl $(TOP_DEPS)
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb flow/pdn.tcl $(GRID_CHECK) $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),pdn,flow/pdn.tcl)
 
 $(TOP_DIR)/4_place_global.odb: $(TOP_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),place_global,flow/place.tcl,PLACE_STEP=global)
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place_global.odb flow/place.tcl $(TOP_DEPS)
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place_global.odb flow/place.tcl $(GRID_CHECK) $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),place,flow/place.tcl,PLACE_STEP=detail)
 
 $(TOP_DIR)/reports/place.png: $(TOP_DIR)/4_place.odb flow/layout_image.py

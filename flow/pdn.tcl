@@ -81,7 +81,6 @@ foreach master $macro_masters {
 pdngen -failed_via_report $report_dir/pdn_failed_vias.rpt
 
 # check that both supplies form one grid that reaches every macro
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning -error_file $report_dir/pdn_$net.rpt
-}
+source flow/grid_check.tcl
+check_supply_grid pdn 0
 write_db $build_dir/3_pdn.odb

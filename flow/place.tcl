@@ -200,9 +200,8 @@ if {$place_step eq "global"} {
   estimate_parasitics -placement
 
   # check the grid now that every cell sits on a rail
-  foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $report_dir/place_grid_$net.rpt
-  }
+  source flow/grid_check.tcl
+  check_supply_grid place_grid 1
 
   # report placed timing at the slow corner
   set report [open $report_dir/place_timing.rpt w]
