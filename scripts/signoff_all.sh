@@ -24,11 +24,18 @@ note() {
   summary+=("$1")
 }
 
-# run sign-off at each level, the partition first
+# Run sign-off at both levels side by side, since each only reads what the
+# flow built, then judge each verdict, the partition first.
+declare -A pids
 for level in olc_chan olc_top; do
-  echo "signoff_all: signoff run signoff/$level.toml"
-  "$signoff" run "signoff/$level.toml" --record 2>&1 | tee "$log_dir/$level.log"
-  status=${PIPESTATUS[0]}
+  echo "signoff_all: signoff run signoff/$level.toml (log $log_dir/$level.log)"
+  "$signoff" run "signoff/$level.toml" --record >"$log_dir/$level.log" 2>&1 &
+  pids[$level]=$!
+done
+for level in olc_chan olc_top; do
+  wait "${pids[$level]}"
+  status=$?
+  cat "$log_dir/$level.log"
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log_dir/$level.log" | tail -n 1)
   case "$verdict" in
     "SIGNOFF PASS"*) note "PASS  $level: $verdict" ;;
