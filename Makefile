@@ -125,6 +125,16 @@ route-chan: $(CHAN_DIR)/7_route.odb $(foreach corner,$(ROUTE_CORNERS),$(CHAN_DIR
 eco-chan: $(CHAN_DIR)/7_eco.odb $(foreach corner,$(ROUTE_CORNERS),$(CHAN_DIR)/reports/7_eco_$(corner).rpt)
 final-chan: $(CHAN_DIR)/9_final.gds $(CHAN_DIR)/6_final.gds
 
+# pictures of the final layouts, for the run records
+.PHONY: final-pictures
+final-pictures: $(CHAN_DIR)/reports/final.png $(TOP_DIR)/reports/final.png
+
+$(CHAN_DIR)/reports/final.png: $(CHAN_DIR)/9_final.odb flow/layout_image.py
+	$(call picture,$(CHAN_DIR)/9_final.def,$@,$(SRAM_LEF_DIR)/$(LAG_MEMORY).lef)
+
+$(TOP_DIR)/reports/final.png: $(TOP_DIR)/9_final.odb flow/layout_image.py
+	$(call picture,$(TOP_DIR)/9_final.def,$@,$(SRAM_LEF_DIR)/$(HISTORY_MEMORY).lef $(CHAN_DIR)/olc_chan.lef)
+
 $(CHAN_DIR)/6_grt.odb: $(CHAN_DIR)/5_cts.odb flow/grt.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),grt,flow/grt.tcl)
 

@@ -577,6 +577,11 @@ about 1.0 ns at the slow corner and 0.37 ns at the fast corner. No delay cell
 is approved, so hold is repaired with buffers, about two per memory input or
 about 750 in all, which is well under the 8% of cell area allowed.
 
+Sign-off holds register clock pins to 150 ps at the typical corner. The
+routed ECO holds them to 0.16 ns at the slow corner, where the flow times,
+by upsizing the clock buffer, or else by a buffer beside the register; in
+run route-3 a pin at 0.214 ns slow read 174 ps typical in sign-off.
+
 Cell list
 ---------
 
@@ -779,6 +784,10 @@ levels, because their drops add. Each partition is allowed 1.5% per rail from
 its TopMetal1 pins, and the top 1.5% per rail from its TopMetal2 straps to
 the partition pins and its own cells.
 
+A partition's abstract carries no antenna values, so before global routing
+the top puts a diode beside each partition input pin and beside each top gate
+that a partition output drives.
+
 Timing plan
 -----------
 
@@ -816,6 +825,14 @@ register, and the strip registers them again on the top's side. The budgets
 below give the strip its share. They are kept in the partition's own sign-off
 configuration. The top's tree counts each partition's insertion delay from
 its Liberty view.
+
+The partition's views are written one corner in each session, from the final
+extraction at that corner, without the constraints' driving cells (which
+would count into every arc) and with the clock ports taken at 0.06 ns. The
+top drives each partition clock pin from a buffer of its own beside the pin,
+so that the pin's edge stays near the slew the views are taken at. The flat
+timing check reads both levels' final netlists and parasitics and judges
+what the views leave out.
 
 ==============  =============================  ===============================
 Clock           Inputs arrive by               Outputs leave by
