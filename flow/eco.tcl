@@ -148,6 +148,18 @@ set line "clock slew: [repair_clock_slew]"
 puts $line
 puts $report $line
 
+# Repair setup by sizing alone, in the functional view. Detailed routing
+# took the top's receive FIFO read path from +0.252 ns at global route to
+# -0.424 ns (run route-3): a sg13g2_and3_1 came to drive 156 fF. Sizing keeps
+# every net, so only the resized cells' nets are routed again.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
+set line [slack_line "after setup sizing (WNS/TNS ns)"]
+puts $line
+puts $report $line
+
 # Repair hold with buffers against the extracted wires, with scan_en and
 # test_mode free as in the earlier stages.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin

@@ -95,6 +95,9 @@ set eco_hold_margin 0.05
 set clock_sink_slew_limit 0.16
 set clock_slew_buffer sg13g2_buf_8
 
+# setup margin of the ECO's sizing repair
+set eco_setup_margin 0.05
+
 # Global routing. Metal2 and Metal3 carry most of the pin access, so they
 # keep the most capacity in reserve.
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -100,6 +100,9 @@ set eco_hold_margin 0.07
 set clock_sink_slew_limit 0.16
 set clock_slew_buffer sg13g2_buf_8
 
+# setup margin of the ECO's sizing repair
+set eco_setup_margin 0.05
+
 # Global routing. TopMetal1 crosses the partitions only where their own
 # straps leave room, so the channels and the strip carry the buses.
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
