@@ -236,8 +236,18 @@ $(TOP_DIR)/7_route.spef $(TOP_DIR)/7_route_slow.spef $(TOP_DIR)/7_route_fast.spe
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef flow/eco.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),eco,flow/eco.tcl)
 
-$(TOP_DIR)/8_fill.odb: $(TOP_DIR)/7_eco.odb flow/fill.tcl $(TOP_DEPS)
-	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),fill,flow/fill.tcl)
+# A second ECO round at the top, on the first round's extracted wires: the
+# first round's hold buffers were sized against unannotated new nets, and two
+# of them came to drive over 100 fF each on a residual input path (run
+# route-3).
+$(TOP_DIR)/7_eco.spef $(TOP_DIR)/7_eco_slow.spef $(TOP_DIR)/7_eco_fast.spef &: $(TOP_DIR)/7_eco.odb flow/extract.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),extract_eco,flow/extract.tcl,EXTRACT_SOURCE=7_eco)
+
+$(TOP_DIR)/7_eco2.odb: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef flow/eco.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),eco2,flow/eco.tcl,ECO_SOURCE=7_eco ECO_OUTPUT=7_eco2)
+
+$(TOP_DIR)/8_fill.odb: $(TOP_DIR)/7_eco2.odb flow/fill.tcl $(TOP_DEPS)
+	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),fill,flow/fill.tcl,FILL_SOURCE=7_eco2)
 
 $(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_fill.odb flow/final.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),final,flow/final.tcl)

@@ -1,6 +1,12 @@
 # Hold ECO on the routed database
 
-set stage_input $::env(BUILD_DIR)/7_route.odb
+# The first round starts from the routed database, a second one from the
+# first round's (ECO_SOURCE, ECO_OUTPUT).
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "7_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "7_eco"}]
+set stage_input $::env(BUILD_DIR)/$eco_source.odb
+# cells and nets that a later round adds carry its name first
+set ::eco_prefix [expr {$eco_output eq "7_eco" ? "" : "[string map {7_ {}} $eco_output]_"}]
 set ::clock_tree_built 1
 source flow/common.tcl
 set block [ord::get_db_block]
@@ -8,7 +14,7 @@ set block [ord::get_db_block]
 # Read the routed wires' parasitics from their own extraction, since
 # extraction here would drop the router's patches.
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/7_route_$corner.spef
+  read_spef -corner $corner $build_dir/${eco_source}_$corner.spef
 }
 
 # slack of every corner, functional view
@@ -25,7 +31,7 @@ proc slack_line {label} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   return "$label: [join $fields {, }]"
 }
-set report [open $report_dir/7_eco.txt w]
+set report [open $report_dir/$eco_output.txt w]
 set line [slack_line "before ECO (WNS/TNS ns)"]
 puts $line
 puts $report $line
@@ -41,27 +47,59 @@ global_route -start_incremental
 
 # Upsize each driver over its load limit at any corner. A full repair_design
 # against the extracted wires buffered thousands of nets here.
+# A driver that has no stronger size (a memory output, the largest gate)
+# gets a buffer beside it that takes over all of its loads. In run route-3
+# a memory output drove 66 fF against its 64 fF and a sg13g2_nor2_2 352 fF.
+set overload_index 0
 proc upsize_overloaded {} {
-  global block
+  global block overload_buffer overload_index
   set check_text ""
   tee -variable check_text {report_check_types -max_capacitance -violators}
   set upsized [dict create]
   foreach line [split $check_text "\n"] {
-    if {![regexp {^(\S+)/\S+\s.*VIOLATED} $line -> inst_name] || [dict exists $upsized $inst_name]} {
+    if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name] || [dict exists $upsized $inst_name]} {
       continue
     }
     dict set upsized $inst_name 1
     set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base drive]} {
+    if {$inst eq "NULL"} {
       continue
     }
-    foreach stronger {2 4 8 16} {
-      if {$stronger > $drive && [get_lib_cells -quiet */${base}_$stronger] ne ""} {
-        puts "upsizing $inst_name to ${base}_$stronger"
-        replace_cell $inst_name ${base}_$stronger
-        break
+    set done 0
+    if {[regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base drive]} {
+      foreach stronger {2 4 8 16} {
+        if {$stronger > $drive && [get_lib_cells -quiet */${base}_$stronger] ne ""} {
+          puts "upsizing $inst_name to ${base}_$stronger"
+          replace_cell $inst_name ${base}_$stronger
+          set done 1
+          break
+        }
       }
     }
+    if {$done} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $overload_buffer]
+    set buffer [odb::dbInst_create $block $master ${::eco_prefix}overload_buffer_$overload_index]
+    set load_net [odb::dbNet_create $block ${::eco_prefix}overload_net_$overload_index]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && [$load isInputSignal]} {
+        $load disconnect
+        $load connect $load_net
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "buffering the loads of $inst_name/$pin_name with [$buffer getName]"
+    incr overload_index
   }
 }
 upsize_overloaded
@@ -128,8 +166,8 @@ proc repair_clock_slew {} {
       if {$slew <= $clock_sink_slew_limit || [[$load getMaster] isBlock] || [$load findITerm SCD] eq "NULL"} {
         continue
       }
-      set buffer [odb::dbInst_create $block $master clock_slew_buffer_$redriven]
-      set pin_net [odb::dbNet_create $block clock_slew_$redriven]
+      set buffer [odb::dbInst_create $block $master ${::eco_prefix}clock_slew_buffer_$redriven]
+      set pin_net [odb::dbNet_create $block ${::eco_prefix}clock_slew_$redriven]
       $pin_net setSigType CLOCK
       $iterm disconnect
       [$buffer findITerm A] connect $net
@@ -203,8 +241,8 @@ global_route -end_incremental
 
 # route the open nets and repair antennas as in the route stage
 proc route_details {} {
-  global report_dir route_end_iteration
-  detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  global report_dir route_end_iteration eco_output
+  detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 route_details
 for {set round 1} {$round <= 2} {incr round} {
@@ -224,4 +262,4 @@ puts $report "antenna nets   [check_antennas]"
 close $report
 puts "router markers: $markers"
 
-write_db $build_dir/7_eco.odb
+write_db $build_dir/$eco_output.odb

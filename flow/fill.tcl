@@ -1,6 +1,6 @@
 # Fill
 
-set stage_input $::env(BUILD_DIR)/7_eco.odb
+set stage_input $::env(BUILD_DIR)/[expr {[info exists ::env(FILL_SOURCE)] ? $::env(FILL_SOURCE) : "7_eco"}].odb
 set ::clock_tree_built 1
 source flow/common.tcl
 

@@ -97,6 +97,8 @@ set clock_slew_buffer sg13g2_buf_8
 
 # setup margin of the ECO's sizing repair
 set eco_setup_margin 0.05
+# buffer for a driver over its load limit that has no stronger size
+set overload_buffer sg13g2_buf_8
 
 # Global routing. Metal2 and Metal3 carry most of the pin access, so they
 # keep the most capacity in reserve.

@@ -102,6 +102,8 @@ set clock_slew_buffer sg13g2_buf_8
 
 # setup margin of the ECO's sizing repair
 set eco_setup_margin 0.05
+# buffer for a driver over its load limit that has no stronger size
+set overload_buffer sg13g2_buf_8
 
 # Global routing. TopMetal1 crosses the partitions only where their own
 # straps leave room, so the channels and the strip carry the buses.

@@ -25,29 +25,15 @@ note() {
 }
 
 # Run sign-off at both levels side by side, since each only reads what the
-# flow built, then judge each verdict, the partition first.
+# flow built.
 declare -A pids
 for level in olc_chan olc_top; do
   echo "signoff_all: signoff run signoff/$level.toml (log $log_dir/$level.log)"
   "$signoff" run "signoff/$level.toml" --record >"$log_dir/$level.log" 2>&1 &
   pids[$level]=$!
 done
-for level in olc_chan olc_top; do
-  wait "${pids[$level]}"
-  status=$?
-  cat "$log_dir/$level.log"
-  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log_dir/$level.log" | tail -n 1)
-  case "$verdict" in
-    "SIGNOFF PASS"*) note "PASS  $level: $verdict" ;;
-    "SIGNOFF OPEN"*) note "OPEN  $level: $verdict (misses in $pending)" ;;
-    *)
-      note "FAIL  $level: ${verdict:-no verdict line} (exit $status)"
-      failed=1
-      ;;
-  esac
-done
-
-# run each own check; a miss must stand in the pending list
+# run each own check while sign-off runs; a miss must stand in the pending
+# list
 own_checks=(
   "scan_shift:scan-shift"
   "four_state:four-state"
@@ -72,6 +58,22 @@ for entry in "${own_checks[@]}"; do
     note "FAIL  $key (not listed in $pending, log $log_dir/$key.log)"
     failed=1
   fi
+done
+
+# then judge each level's verdict, the partition first
+for level in olc_chan olc_top; do
+  wait "${pids[$level]}"
+  status=$?
+  cat "$log_dir/$level.log"
+  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log_dir/$level.log" | tail -n 1)
+  case "$verdict" in
+    "SIGNOFF PASS"*) note "PASS  $level: $verdict" ;;
+    "SIGNOFF OPEN"*) note "OPEN  $level: $verdict (misses in $pending)" ;;
+    *)
+      note "FAIL  $level: ${verdict:-no verdict line} (exit $status)"
+      failed=1
+      ;;
+  esac
 done
 
 echo "signoff_all: summary"
