@@ -1,13 +1,13 @@
 # Supply grid check, run by the grid and placement stages
 #
-# At the top's frozen outline OpenROAD's check_power_grid reported the
-# strip's VSS rails and the history memories' VSS! pins unconnected
-# (PSM-0069), where a trace of the same shapes and vias joins every one of
-# them to the supply pins, and the same check passed on the trial outline.
-# So each stage runs both and logs both, and stops on the trace
-# (scripts/grid_trace.py, seen to fail on a grid without its TopMetal1 to
-# TopMetal2 vias). With cells placed, the trace follows every cell's supply
-# pins too.
+# Each supply net must pass OpenROAD's check_power_grid, and a trace of its
+# shapes and vias (scripts/grid_trace.py) must find it in one piece, with
+# every macro supply pin, and with cells placed every cell supply pin, on
+# it. Pins of one net are not joined outside the die. Run route-3 first
+# gated on a weaker trace, which counted every shape that reached any supply
+# pin as joined; check_power_grid and sign-off's LVS then found the top's
+# VSS in two pieces, the partitions' side and the strip, which met only at
+# the package. The stage stops if either check fails.
 proc check_supply_grid {label with_cells} {
   global build_dir report_dir
   set psm_misses {}
@@ -35,7 +35,7 @@ proc check_supply_grid {label with_cells} {
   puts $report "check_power_grid misses: [expr {[llength $psm_misses] ? $psm_misses : {none}}]"
   puts $report "grid trace: [expr {$status ? {FAIL} : {PASS}}] (see ${label}_trace.rpt)"
   close $report
-  if {$status} {
-    utl::error FLW 73 "supply grid trace failed, see $report_dir/${label}_trace.rpt"
+  if {$status || [llength $psm_misses] > 0} {
+    utl::error FLW 73 "supply grid check failed: check_power_grid on {$psm_misses}, trace [expr {$status ? {FAIL} : {PASS}}]"
   }
 }

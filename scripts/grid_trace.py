@@ -2,10 +2,12 @@
 
 Usage: openroad -python scripts/grid_trace.py [--cells] DB REPORT NET [NET ...]
 
-Every special-wire shape and via of the net, and every supply pin of each
-macro on it (memories, partitions), and with --cells of every cell, must
-join one of the net's own pins through shapes that overlap on one layer or
-through a via. The report lists
+The net's special-wire shapes and vias, its supply pins, every supply pin
+of each macro on it (memories, partitions) and with --cells of every cell
+must form one piece, joined through shapes that overlap on one layer or
+through vias. Pins of one net are not joined to each other outside the die:
+a grid whose parts meet only at the package is in several pieces, as LVS
+sees it. The report lists
 each layer's shapes and each macro pin with how many are joined; the exit
 status is 1 on any shape or macro pin left out, on a net without pins or
 shapes, and 2 on a usage error. Used by the power grid and placement
@@ -108,6 +110,9 @@ def trace(block, net_name, out, cells):
                     ids.append(shapes.add(box.getTechLayer().getName(), min(low.x(), high.x()),
                                           min(low.y(), high.y()), max(low.x(), high.x()),
                                           max(low.y(), high.y()), "macro"))
+            # a pin's shapes are joined inside its cell or macro
+            for other in ids[1:]:
+                shapes.union(ids[0], other)
             entry = (f"{inst.getName()}/{iterm.getMTerm().getName()}", ids)
             (macro_pins if inst.getMaster().isBlock() else cell_pins).append(entry)
     wires = [i for i, r in enumerate(shapes.rects) if r[5] in ("wire", "via")]
@@ -115,7 +120,17 @@ def trace(block, net_name, out, cells):
         out.append(f"ERROR {net_name}: {len(sources)} supply pin shapes, {len(wires)} wire and via shapes")
         return False
     shapes.join_overlaps()
-    roots = {shapes.find(i) for i in sources}
+    # the piece that holds most of the net's shapes is the grid; every other
+    # piece is cut off from it
+    sizes = {}
+    for index in range(len(shapes.rects)):
+        root = shapes.find(index)
+        sizes[root] = sizes.get(root, 0) + 1
+    main = max(sizes, key=sizes.get)
+    roots = {main}
+    pieces = len(sizes)
+    if pieces > 1:
+        out.append(f"ERROR {net_name}: in {pieces} pieces; the largest holds {sizes[main]} of {len(shapes.rects)} shapes")
     good = True
     totals, loose, example = defaultdict(int), defaultdict(int), {}
     for i in wires:
@@ -124,7 +139,11 @@ def trace(block, net_name, out, cells):
         if shapes.find(i) not in roots:
             loose[layer] += 1
             example.setdefault(layer, shapes.rects[i])
-    out.append(f"{net_name}: {len(sources)} supply pin shapes")
+    out.append(f"{net_name}: {len(sources)} supply pin shapes, {pieces} piece(s)")
+    if pieces > 1:
+        good = False
+        loose_pins = sum(1 for i in sources if shapes.find(i) not in roots)
+        out.append(f"ERROR {net_name}: {loose_pins} of {len(sources)} supply pin shapes are off the largest piece")
     for layer in sorted(totals):
         line = f"  {layer:10s} {totals[layer] - loose[layer]:6d} of {totals[layer]:6d} shapes joined"
         if loose[layer]:

@@ -9,7 +9,7 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
-parser.add_argument("--drop", choices=["none", "top_via", "rail_via", "pin", "macro_pin_via", "cell_rail"],
+parser.add_argument("--drop", choices=["none", "top_via", "rail_via", "pin", "macro_pin_via", "cell_rail", "split"],
                     default="none")
 options = parser.parse_args()
 
@@ -91,4 +91,12 @@ cell.setPlacementStatus("PLACED")
 cell.findITerm("VSS").connect(net)
 
 os.makedirs(os.path.dirname(os.path.abspath(options.out)), exist_ok=True)
+# a second TopMetal2 strap with a pin of its own at both edges, and a Metal1
+# rail under it that no via joins to anything: joined only at the package
+if options.drop == "split":
+    odb.dbSBox.create(swire, layer("TopMetal2"), 0, um(180), um(200), um(184), "STRIPE")
+    bpin = odb.dbBPin.create(block.findBTerm("VSS"))
+    odb.dbBox.create(bpin, layer("TopMetal2"), 0, um(180), um(2), um(184))
+    bpin.setPlacementStatus("FIRM")
+
 odb.write_db(db, options.out)
