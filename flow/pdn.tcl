@@ -38,10 +38,15 @@ if {$level eq "olc_top"} {
     -extend_to_boundary
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-  # Join the TopMetal2 straps over the partitions to those of the strip
-  # with a pair of TopMetal1 straps down each channel. Without them the two
-  # sets meet only through the partitions' own pins, which the grid check
-  # does not follow.
+  # Join the TopMetal2 straps over the partitions to those of the strip with
+  # a TopMetal1 strap of each supply down each channel, so that each supply
+  # is one piece on the die and not only at the package. The core grid's own
+  # straps stand VSS first, centred at the offset, then VDD; where one of
+  # them falls in a channel it serves. The other is added 2 um clear of it.
+  # pdngen takes a strap's offset modulo its pitch, so each added strap gets
+  # a pitch wider than the die. At the frozen outline the core VDD strap fell
+  # in each channel and the pair that the flow asked was laid nowhere: the
+  # top's VSS came out in two pieces (run route-3).
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
@@ -52,13 +57,53 @@ if {$level eq "olc_top"} {
     }
   }
   set edges [lsort -real -index 0 $edges]
+  set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+  set tm1_offset [expr {$strap_tm1_pitch / 4.0}]
+  set core_lefts [list VSS [expr {$core_x + $tm1_offset - $strap_tm1_width / 2.0}] \
+    VDD [expr {$core_x + $tm1_offset + $strap_tm1_width / 2.0 + $strap_tm1_spacing}]]
+  set clearance 2.0
   for {set index 1} {$index < [llength $edges]} {incr index} {
     set gap_start [lindex $edges [expr {$index - 1}] 1]
     set gap_end [lindex $edges $index 0]
-    set pair_width [expr {2 * $strap_tm1_width + $channel_strap_spacing}]
-    set offset [expr {($gap_start + $gap_end - $pair_width) / 2.0 - $core_x}]
-    add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -spacing $channel_strap_spacing \
-      -pitch [expr {2 * $pair_width}] -offset $offset -number_of_straps 1
+    # the core straps that reach into this channel
+    set taken {}
+    set present {}
+    foreach {net left} $core_lefts {
+      set k [expr {int(floor(($gap_start - $left) / $strap_tm1_pitch))}]
+      for {set j $k} {$j <= $k + 1} {incr j} {
+        set x [expr {$left + $j * $strap_tm1_pitch}]
+        if {$x + $strap_tm1_width > $gap_start && $x < $gap_end} {
+          lappend taken [list $x [expr {$x + $strap_tm1_width}]]
+          lappend present $net
+        }
+      }
+    }
+    foreach net {VSS VDD} {
+      if {$net in $present} {
+        puts [format "channel %d: the core grid's %s strap serves" $index $net]
+        continue
+      }
+      # the place in the channel farthest from its edges and the straps there
+      set best ""
+      for {set x [expr {$gap_start + 1.0}]} {$x + $strap_tm1_width <= $gap_end - 1.0} {set x [expr {$x + 0.5}]} {
+        set room [expr {min($x - $gap_start, $gap_end - $x - $strap_tm1_width)}]
+        foreach span $taken {
+          lassign $span left right
+          set room [expr {min($room, max($left - ($x + $strap_tm1_width), $x - $right))}]
+        }
+        if {$best eq "" || $room > [lindex $best 1]} {
+          set best [list $x $room]
+        }
+      }
+      lassign $best x room
+      if {$best eq "" || $room < $clearance} {
+        utl::error FLW 72 [format "no room for a %s strap in channel %d (%.2f to %.2f um)" $net $index $gap_start $gap_end]
+      }
+      add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $strap_tm1_width \
+        -pitch [expr {2 * $die_width}] -offset [expr {$x + $strap_tm1_width / 2.0 - $core_x}] -number_of_straps 1
+      lappend taken [list $x [expr {$x + $strap_tm1_width}]]
+      puts [format "channel %d: %s strap at %.2f um, %.2f um clear" $index $net $x $room]
+    }
   }
 
   define_pdn_grid -name partition -macro -cells olc_chan -grid_over_boundary
