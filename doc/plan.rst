@@ -729,9 +729,10 @@ strip, snapped                                  524.66 um (rows at 54.7%)
 
 The route-2 layout itself stands on the earlier outline (partition
 1,009.44 x 1,530.90 um, die 4,117.76 x 2,058.88 um), where the routed
-partition holds 49.96% against the specification's 52%. No run has been made
-at the frozen outline yet. The frozen outline is held as goals on the die
-width and height in both sign-off configurations.
+partition holds 49.96% against the specification's 52%. Run route-3 is built
+on the frozen outline, where the routed partition holds 51.66% and both
+levels meet their goals on the die width and height, which both sign-off
+configurations hold.
 
 Partition
 ~~~~~~~~~
