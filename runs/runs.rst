@@ -26,10 +26,15 @@ route-2        olc_chan  GDS, sign-off     +0.363      0.000      +0.065 slow,  
                                                                   +0.024 fast
 route-2        olc_top   GDS, sign-off     +0.121      0.000      +0.133 slow,      0         0      793,065, strip
                                                                   +0.047 fast
+route-3        olc_chan  GDS, sign-off     +0.435      0.000      +0.149 slow,      0         0      573,136, 51.66%
+                                                                  +0.045 fast
+route-3        olc_top   GDS, sign-off     -0.027      -0.027     +0.220 slow,      0         -        815,798, strip
+                                                                  +0.079 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
 placement, strip too full), ``place-2.rst`` (derived strip, shared ties,
 partition clock tree), ``route-1.rst`` (first route of the partition, hold
 misses at the lag memories), ``route-2.rst`` (first full pass of both levels
-to GDS and sign-off).
+to GDS and sign-off), ``route-3.rst`` (both levels on the frozen outline,
+``make signoff`` as a whole; the top's VSS in two pieces).

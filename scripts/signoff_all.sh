@@ -24,16 +24,21 @@ note() {
   summary+=("$1")
 }
 
-# Run sign-off at both levels side by side, since each only reads what the
-# flow built.
+# Sign the partition off first: the top's LVS takes the partition as clean
+# only from its finished sign-off (in run route-3, which ran both at once,
+# it could not). Then run the top's sign-off while the own
+# checks run.
 declare -A pids
-for level in olc_chan olc_top; do
-  echo "signoff_all: signoff run signoff/$level.toml (log $log_dir/$level.log)"
-  "$signoff" run "signoff/$level.toml" --record >"$log_dir/$level.log" 2>&1 &
-  pids[$level]=$!
-done
-# run each own check while sign-off runs; a miss must stand in the pending
-# list
+echo "signoff_all: signoff run signoff/olc_chan.toml (log $log_dir/olc_chan.log)"
+"$signoff" run signoff/olc_chan.toml --record >"$log_dir/olc_chan.log" 2>&1 &
+pids[olc_chan]=$!
+wait "${pids[olc_chan]}"
+chan_status=$?
+echo "signoff_all: signoff run signoff/olc_top.toml (log $log_dir/olc_top.log)"
+"$signoff" run signoff/olc_top.toml --record >"$log_dir/olc_top.log" 2>&1 &
+pids[olc_top]=$!
+
+# the own checks that run while sign-off runs
 own_checks=(
   "scan_shift:scan-shift"
   "four_state:four-state"
@@ -43,11 +48,11 @@ own_checks=(
   "channels:target-check-channels"
   "hold_buffers:target-check-hold-buffers"
   "tm2_spacing:target-check-tm2-spacing"
-  "ir_split:target-check-ir-split"
 )
-for entry in "${own_checks[@]}"; do
-  key=${entry%%:*}
-  target=${entry#*:}
+# run one own check; a miss must stand in the pending list
+own_check() {
+  local key=${1%%:*}
+  local target=${1#*:}
   echo "signoff_all: make $target"
   if "$make_command" --no-print-directory "$target" >"$log_dir/$key.log" 2>&1; then
     note "PASS  $key"
@@ -58,12 +63,19 @@ for entry in "${own_checks[@]}"; do
     note "FAIL  $key (not listed in $pending, log $log_dir/$key.log)"
     failed=1
   fi
+}
+for entry in "${own_checks[@]}"; do
+  own_check "$entry"
 done
 
 # then judge each level's verdict, the partition first
 for level in olc_chan olc_top; do
-  wait "${pids[$level]}"
-  status=$?
+  if [ "$level" = olc_chan ]; then
+    status=$chan_status
+  else
+    wait "${pids[$level]}"
+    status=$?
+  fi
   cat "$log_dir/$level.log"
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log_dir/$level.log" | tail -n 1)
   case "$verdict" in
@@ -75,6 +87,10 @@ for level in olc_chan olc_top; do
       ;;
   esac
 done
+
+# The IR split adds up the levels' drops from their sign-off reports, so it
+# runs once both levels are done.
+own_check "ir_split:target-check-ir-split"
 
 echo "signoff_all: summary"
 printf '  %s\n' "${summary[@]}"

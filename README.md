@@ -8,58 +8,62 @@ delays. The block has two levels: the channel partition `olc_chan`, hardened
 once and placed four times, and the top `olc_top`, which holds the four residual
 histories, the model, the register ring's first node and the readout.
 
-<img src="runs/route-2/olc_top_final.png" width="360" alt="olc_top after routing">
+<img src="runs/route-3/olc_top_final.png" width="360" alt="olc_top after routing">
 
-*The routed top (run route-2): the strip with the four 512x32 history memories
+*The routed top (run route-3): the strip with the four 512x32 history memories
 along the north edge, and the four channel partitions below it.*
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS at full size (run
-route-2). The partition `olc_chan` gives SIGNOFF PASS. The top `olc_top` is
-open on two items of sign-off, one output over its load limit (360 fF
-against 300 fF) and one clock pin over the slew limit at typical (150.8 ps
-against 150 ps), and two of the project's own checks miss: partition
-utilization (49.96% against 52%) and flat timing (1 ps of hold at the fast
-corner on one endpoint). Every open item stands in `signoff/pending`. The
-own checks were run one by one on the route-2 views with their make targets;
-`make signoff` as a whole has not yet been run from a clean checkout.
+The design is **not signed off**. Both levels reach GDS at full size on the
+frozen outline (run route-3, `runs/route-3.rst`), and `make signoff` was run
+as a whole on them. The partition `olc_chan` gives SIGNOFF PASS. The top
+`olc_top` is open: its VSS is in two pieces, the partitions' side and the
+strip, which meet only at the package (sign-off's grid, IR and LVS checks);
+the flow now lays a VSS strap down each channel, which passes the grid
+checks on the route-3 floorplan but has not yet been built, so the top must
+be built again from its power grid. Setup at the slow corner misses by
+0.027 ns on one residual input path (`res2_data[14]` to
+`u_capture.cap_res_data[62]_reg/D`, 1 of 16,828 endpoints). When this was written the top's sign-off run had finished every check but DRC: grid, IR and LVS fail on the VSS open, slack is open on that setup miss, and the rest pass.
+Every open item stands in `signoff/pending`. The project's own checks of
+`make signoff` pass: scan shift, the four-state reset simulation, flat
+timing, the cell audit, partition utilization (51.66%), channels, hold
+buffers and TopMetal2 spacing; the IR split ran before the levels' sign-off reports existed and read nothing, an ordering fault of `make signoff` that is now mended, and was not run again.
 
-The RTL is frozen at commit 7fbb584. The final outline (partition 998.88 x
-1,493.10 um, die 4,075.52 x 2,037.76 um at 2:1) is derived from route-2's
-routed cell areas and set in the flow, but route-2 itself stands on the trial
-outline (partition 1,009.44 x 1,530.90 um, die 4,117.76 x 2,058.88 um), so
-the utilization miss remains until a run is made on the frozen outline. The
-frozen outline stands as goals in both sign-off configurations, which the
-route-2 layouts miss and `signoff/pending` lists.
+The RTL is frozen at commit 7fbb584. The final outline is partition 998.88 x
+1,493.10 um and die 4,075.52 x 2,037.76 um at 2:1, derived from route-2's
+routed cell areas (see the plan, section RTL freeze and final outline);
+route-3 is built on it, and both sign-off configurations hold it as goals.
 
-Not yet checked: the density rules (sign-off's DRC leaves them out), the
-kit's stricter antenna deck on the top's GDS and antenna cells beside the
-partitions' pins (the partition's abstract carries no antenna values), and
-IR drop fed from the chip's real supply points (the figures below feed every
-top-level TopMetal2 pin).
+Not yet checked, or checked in part: the density rules (sign-off's DRC leaves
+them out); the kit's stricter antenna deck was run on the top's GDS of the
+first ECO round only, where it flags one gate inside a history memory, whose
+abstract carries no antenna values; IR drop fed from the chip's real supply
+points (the figures below feed every top-level TopMetal2 pin).
 
-Figures come from run route-2 (`runs/route-2.rst`), built with the flow at
-commits 7fbb584 (up to the routed databases) and 102dd48 (ECO and after).
-Sign-off figures are at slow_1p08V_125C for setup and fast_1p32V_m40C for
-hold unless stated.
+Figures come from run route-3: the partition's ECO and views with the flow
+at commit f286db6, the top up to its first ECO round at commit 10ff7fb, and
+its second round and GDS at commit a6713d9 (the record names what the
+earlier stages ran), and from `make signoff` at commit a6713d9. Sign-off figures are at slow_1p08V_125C
+for setup and fast_1p32V_m40C for hold unless stated.
 
 | Target | Specification | olc_chan | olc_top | State |
 |---|---|---|---|---|
-| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.363 ns (func and shift) | +0.121 ns func, +3.803 ns shift | closed at both levels |
-| Hold | met at slow and fast, 50 ps uncertainty | +0.024 ns fast, +0.065 ns slow | +0.047 ns fast, +0.133 ns slow | closed per level; flat timing -0.001 ns at fast, open |
-| Scan shift mode (25 MHz) | met at every corner | hold +0.060 ns fast | hold +0.050 ns fast | closed |
+| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.435 ns (func and shift) | -0.027 ns func (1 endpoint), +4.427 ns shift | closed in the partition, open at the top |
+| Hold | met at slow and fast, 50 ps uncertainty | +0.045 ns fast, +0.149 ns slow | +0.079 ns fast, +0.220 ns slow | closed; flat timing +0.003 ns at fast |
+| Scan shift mode (25 MHz) | met at every corner | hold +0.073 ns fast | hold +0.097 ns fast | closed |
 | Throughput | one sample per cycle (117.5 MS/s) | 117.51 MS/s in `+test=workload` | same bench | closed |
 | Residual latency at D = 0 | at most 8 cycles | | 7 cycles (plan) | closed on RTL |
-| Partition utilization | 52% | 49.97% routed | | open (frozen outline not yet built) |
+| Partition utilization | 52% | 51.66% routed | | closed (52% +/- 1) |
 | Channels between partitions | at most 25 um | | 20.00 um | closed |
-| Hold buffers | under 8% of cell area | 0.91% | 3.83% | closed |
-| Static IR drop | 3% per rail, 1.5% per level | 0.090% VDD, 0.051% VSS | 0.06% VDD, 0.06% VSS (fed at every TopMetal2 pin) | closed |
+| Hold buffers | under 8% of cell area | 0.83% | 5.61% | closed |
+| Static IR drop | 3% per rail, 1.5% per level | 0.090% VDD, 0.060% VSS | VDD passed, VSS not measured (not in one piece); fed at every TopMetal2 pin | open at the top |
 | Approved cells only | no other cell in any netlist | audit passes | audit passes, assembled too | closed |
-| DRC, LVS | no violation, no waiver | 0, clean | 0, clean | closed (density rules not checked) |
-| Load and slew limits | Liberty and SDC | pass | one pin at 360 fF; one clock pin at 150.8 ps (typical) | open at the top |
+| DRC, LVS | no violation, no waiver | 0, clean | DRC still running when this was written; LVS: VSS open | open at the top |
+| Load and slew limits | Liberty and SDC | pass | pass | closed |
+| Clock-pin slew | 150 ps at typical | 114.6 ps | 105.8 ps | closed |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.5% branches | closed, in CI |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF FAIL on clocks and electrical; both are now listed and read OPEN | open |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | fails on grid, IR and LVS (VSS open); setup open | open |
 
 ## What you need
 
@@ -92,16 +96,17 @@ sign-off scripts failing on its bad inputs. `.ci/run` calls it.
 make signoff
 ```
 
-This builds both levels from the netlists to GDS, the hold ECO included, runs
-`signoff run --record` on `signoff/olc_chan.toml` and then
-`signoff/olc_top.toml`, and runs the project's own checks: the scan shift
-simulation of every chain on both final netlists, the four-state reset
-simulation, flat timing across the hierarchy at every corner and mode, the
-cell audit of every netlist, partition utilization, channels, hold-buffer
-share, TopMetal2 spacing on the GDS and the IR drop of both levels added up.
-It fails on a miss that `signoff/pending` does not list. In run route-2 the
-stages took about 45 minutes for the partition and 100 minutes for the top,
-and the sign-off runs 25 and 80 minutes.
+This builds both levels from the netlists to GDS, the ECO rounds included,
+runs `signoff run --record` on `signoff/olc_chan.toml` and
+`signoff/olc_top.toml` side by side, and meanwhile runs the project's own
+checks: the scan shift simulation of every chain on both final netlists, the
+four-state reset simulation, flat timing across the hierarchy at every corner
+and mode, the cell audit of every netlist, partition utilization, channels,
+hold-buffer share, TopMetal2 spacing on the GDS and the IR drop of both
+levels added up. It fails on a miss that `signoff/pending` does not list. In
+run route-3 the partition's stages took about 45 minutes and the top's about
+100 minutes with its two ECO rounds; sign-off took 33 and over 100 (the top's DRC was still running when this was written)
+minutes.
 
 ## Layout of the repository
 
