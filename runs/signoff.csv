@@ -1,18 +1,18 @@
 name,figure,value
 olc_chan,bench_sample_rate_msps,117.509
-olc_chan,cell_area_um2,574769
-olc_chan,core_area_um2,1.5231e+06
-olc_chan,die_area_um2,1.54535e+06
+olc_chan,cell_area_um2,573136
+olc_chan,core_area_um2,1.46962e+06
+olc_chan,die_area_um2,1.49143e+06
 olc_chan,excepted_endpoints,844
 olc_chan,exceptions,12
-olc_chan,hold_slack_ns,0.023869
+olc_chan,hold_slack_ns,0.045464
 olc_chan,max_delays_ns,8.51
 olc_chan,period_ns,8.51
-olc_chan,power_mw,41.305
-olc_chan,setup_slack_ns,0.363317
+olc_chan,power_mw,41.3246
+olc_chan,setup_slack_ns,0.43531
 olc_chan,synth_cells,23075
 olc_chan,timed_endpoints,19010
-olc_chan,wire_length_um,1.44156e+06
+olc_chan,wire_length_um,1.44091e+06
 olc_top,bench_sample_rate_msps,117.509
 olc_top,cell_area_um2,793065
 olc_top,core_area_um2,8.36533e+06
