@@ -102,7 +102,24 @@ proc read_constraints {} {
   }
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
-read_constraints
+# at_mean_arrival picks its reference register by the clock arrivals that STA
+# has when the constraints are read. Read over bare pins, the top's routed
+# reference register arrived 82 ps before the mean with the wires at slow and
+# 22 ps at fast (run route-3, 7_route), so the ECO read the residual inputs'
+# setup 80 ps better than sign-off: +0.053 ns against -0.027 ns. A stage
+# after the tree that sets parasitics first (::parasitics_first) therefore
+# reads the constraints after them where the level's configuration asks it
+# (constraints_after_parasitics), by calling constraints_after_parasitics.
+set defer_constraints [expr {[info exists ::parasitics_first] && $::parasitics_first \
+  && $constraints_after_parasitics}]
+proc constraints_after_parasitics {} {
+  if {$::defer_constraints} {
+    read_constraints
+  }
+}
+if {!$defer_constraints} {
+  read_constraints
+}
 
 # Write the extracted parasitics, nominal and for each corner. The kit's
 # extraction rules are nominal only, so each corner's copy has its

@@ -8,14 +8,16 @@ set stage_input $::env(BUILD_DIR)/$eco_source.odb
 # cells and nets that a later round adds carry its name first
 set ::eco_prefix [expr {$eco_output eq "7_eco" ? "" : "[string map {7_ {}} $eco_output]_"}]
 set ::clock_tree_built 1
+set ::parasitics_first 1
 source flow/common.tcl
 set block [ord::get_db_block]
 
 # Read the routed wires' parasitics from their own extraction, since
-# extraction here would drop the router's patches.
+# extraction here would drop the router's patches, then the constraints.
 foreach corner $corners {
   read_spef -corner $corner $build_dir/${eco_source}_$corner.spef
 }
+constraints_after_parasitics
 
 # slack of every corner, functional view
 proc slack_line {label} {

@@ -2,6 +2,7 @@
 
 set stage_input $::env(BUILD_DIR)/5_cts.odb
 set ::clock_tree_built 1
+set ::parasitics_first 1
 source flow/common.tcl
 
 # Guard the nets across each partition's edge with diodes. The partition's
@@ -85,6 +86,7 @@ set overflow_file [open $report_dir/6_grt_overflow.rpt w]
 puts $overflow_file $route_log
 close $overflow_file
 estimate_parasitics -global_routing
+constraints_after_parasitics
 
 # Repair against the routed wires with scan_en and test_mode free, as at the
 # clock tree, so that shift paths keep their hold repair.

@@ -111,3 +111,8 @@ set antenna_iterations 5
 # detailed routing and fill
 set route_end_iteration 64
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# The partition's route-3 layout was built with the constraints read before
+# the parasitics, and its sign-off passes at every corner; it keeps that
+# order until it is built again (see the flow setup and the top's setting).
+set constraints_after_parasitics 0

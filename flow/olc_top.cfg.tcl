@@ -118,3 +118,8 @@ set antenna_iterations 5
 # detailed routing and fill
 set route_end_iteration 64
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Stages that set parasitics first read the constraints after them, so that
+# the port budgets' reference register is the one nearest the mean arrival
+# with the wires (see the flow setup).
+set constraints_after_parasitics 1

@@ -3,6 +3,7 @@
 set report_source $::env(REPORT_SOURCE)
 set stage_input $::env(BUILD_DIR)/$report_source.odb
 set ::clock_tree_built 1
+set ::parasitics_first 1
 source flow/common.tcl
 set corner [lindex $corners 0]
 
@@ -25,6 +26,7 @@ if {$report_source eq "6_grt"} {
   write_corner_spefs $build_dir/report_parasitics/${report_source}_$corner
   read_spef $build_dir/report_parasitics/${report_source}_${corner}_$corner.spef
 }
+constraints_after_parasitics
 
 set report [open $report_dir/${report_source}_$corner.rpt w]
 proc say {text} {
