@@ -780,6 +780,14 @@ joined to every partition's TopMetal1 straps. Where a TopMetal2 strap is wider
 than 5 um, its neighbour stands at least 5 um away (TM2.bR), in straps and
 rings alike.
 
+Each channel between partitions carries a TopMetal1 strap of each supply down
+its length, so that the strip's Metal1 to TopMetal1 grid and the partitions'
+side of the grid meet inside the die. In run route-3 only the core grid's VDD
+strap fell in the channels, and the top's VSS was in two pieces that met only
+at the package. The grid stage and the placement stage stop unless both
+``check_power_grid`` and the project's trace of the supply shapes find each
+supply in one piece.
+
 The specification's static IR drop of 3% per rail is shared between the
 levels, because their drops add. Each partition is allowed 1.5% per rail from
 its TopMetal1 pins, and the top 1.5% per rail from its TopMetal2 straps to

@@ -53,13 +53,48 @@ global_route -start_incremental
 # gets a buffer beside it that takes over all of its loads. In run route-3
 # a memory output drove 66 fF against its 64 fF and a sg13g2_nor2_2 352 fF.
 set overload_index 0
-proc upsize_overloaded {} {
-  global block overload_buffer overload_index
+#
+# A driver whose net has a pin over its slew limit counts as overloaded too:
+# in run route-4 a sg13g2_nor2b_1 (_14591_) drove a net within its load
+# limit at a 2.68 ns edge at slow, against the Liberty's 2.51 ns.
+proc overloaded_drivers {} {
   set check_text ""
   tee -variable check_text {report_check_types -max_capacitance -violators}
-  set upsized [dict create]
+  set drivers {}
   foreach line [split $check_text "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name] || [dict exists $upsized $inst_name]} {
+    if {[regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+      lappend drivers [list $inst_name $pin_name]
+    }
+  }
+  set check_text ""
+  tee -variable check_text {report_check_types -max_slew -violators}
+  foreach line [split $check_text "\n"] {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin_path]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {"[" "\\[" "]" "\\]"} $pin_path]]
+    if {$pin eq ""} {
+      utl::error FLW 81 "report_check_types named $pin_path, which get_pins does not find"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver_path [get_full_name $driver]
+      if {[regexp {^(.*)/([^/]+)$} $driver_path -> inst_name pin_name]} {
+        lappend drivers [list $inst_name $pin_name]
+      }
+    }
+  }
+  return $drivers
+}
+proc upsize_overloaded {} {
+  global block overload_buffer overload_index
+  set upsized [dict create]
+  foreach driver [overloaded_drivers] {
+    lassign $driver inst_name pin_name
+    if {[dict exists $upsized $inst_name]} {
       continue
     }
     dict set upsized $inst_name 1
