@@ -30,6 +30,8 @@ route-3        olc_chan  GDS, sign-off     +0.435      0.000      +0.149 slow,  
                                                                   +0.045 fast
 route-3        olc_top   GDS, sign-off     -0.027      -0.027     +0.220 slow,      0         -        815,798, strip
                                                                   +0.079 fast
+route-4        olc_top   GDS, sign-off     +0.267      0.000      +0.199 slow,      0         0      810,505, strip
+                                                                  +0.081 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -37,4 +39,7 @@ placement, strip too full), ``place-2.rst`` (derived strip, shared ties,
 partition clock tree), ``route-1.rst`` (first route of the partition, hold
 misses at the lag memories), ``route-2.rst`` (first full pass of both levels
 to GDS and sign-off), ``route-3.rst`` (both levels on the frozen outline,
-``make signoff`` as a whole; the top's VSS in two pieces).
+``make signoff`` as a whole; the top's VSS in two pieces), ``route-4.rst``
+(the top rebuilt with a strap of each supply down each channel and its port
+budgets read after the parasitics; supplies whole, timing met in sign-off,
+one slew miss).

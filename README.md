@@ -8,62 +8,78 @@ delays. The block has two levels: the channel partition `olc_chan`, hardened
 once and placed four times, and the top `olc_top`, which holds the four residual
 histories, the model, the register ring's first node and the readout.
 
-<img src="runs/route-3/olc_top_final.png" width="360" alt="olc_top after routing">
+<img src="runs/route-4/olc_top_final.png" width="360" alt="olc_top after routing">
 
-*The routed top (run route-3): the strip with the four 512x32 history memories
+*The routed top (run route-4): the strip with the four 512x32 history memories
 along the north edge, and the four channel partitions below it.*
 
 ## Status
 
 The design is **not signed off**. Both levels reach GDS at full size on the
-frozen outline (run route-3, `runs/route-3.rst`), and `make signoff` was run
-as a whole on them. The partition `olc_chan` gives SIGNOFF PASS. The top
-`olc_top` is open: its VSS is in two pieces, the partitions' side and the
-strip, which meet only at the package (sign-off's grid, IR and LVS checks);
-the flow now lays a VSS strap down each channel, which passes the grid
-checks on the route-3 floorplan but has not yet been built, so the top must
-be built again from its power grid. Setup at the slow corner misses by
-0.027 ns on one residual input path (`res2_data[14]` to
-`u_capture.cap_res_data[62]_reg/D`, 1 of 16,828 endpoints). When this was written the top's sign-off run had finished every check but DRC: grid, IR and LVS fail on the VSS open, slack is open on that setup miss, and the rest pass.
-Every open item stands in `signoff/pending`. The project's own checks of
-`make signoff` pass: scan shift, the four-state reset simulation, flat
-timing, the cell audit, partition utilization (51.66%), channels, hold
-buffers and TopMetal2 spacing; the IR split ran before the levels' sign-off reports existed and read nothing, an ordering fault of `make signoff` that is now mended, and was not run again.
+frozen outline. In run route-4 (`runs/route-4.rst`) the top was built again
+from its power grid with a strap of each supply down each channel, and
+`make signoff` was run as a whole on both levels. The partition `olc_chan`
+(route-3's layout, not rebuilt) gives SIGNOFF PASS. The top `olc_top` gives
+SIGNOFF FAIL in that run, where grid, IR, LVS and slack failed only on
+route-3's pending rows, under which nothing fails any more, and electrical on
+a slew miss not yet listed; with the list corrected, a run of those five
+checks alone passed grid, IR, LVS and slack and left electrical open. The
+top's supply grid is in one piece, DRC reads 0 markers (862 rules), LVS is
+clean, IR drop is 0.091% (VDD) and 0.074% (VSS), and setup and hold pass in
+both modes at every corner (setup +0.267 ns at slow, hold +0.081 ns at fast). Open at the
+top: the Liberty slew limit at the slow corner on one net (7 pins at
+2.678 ns against 2.507 ns, driven by `_14591_`, a `sg13g2_nor2b_1`); the
+ECO now also repairs nets over their slew limit, which is written and not
+yet built. Every open item stands in `signoff/pending`.
+
+The project's own checks of `make signoff` pass but one: scan shift, the
+four-state reset simulation, the cell audit, partition utilization
+(51.66%), channels, hold buffers (4.95% at the top), TopMetal2 spacing and
+the IR split (0.181% VDD, 0.134% VSS across both levels). Flat timing
+fails hold by 0.047 ns at fast at the residual and sample inputs, where the top's own sign-off reads +0.113 ns on
+the same path: flat timing takes the top's port budgets against the mean of
+every register, the partitions' included, and the top's sign-off against
+the top's own registers. Which mean the budgets count is not settled, and
+the miss is listed.
 
 The RTL is frozen at commit 7fbb584. The final outline is partition 998.88 x
 1,493.10 um and die 4,075.52 x 2,037.76 um at 2:1, derived from route-2's
 routed cell areas (see the plan, section RTL freeze and final outline);
-route-3 is built on it, and both sign-off configurations hold it as goals.
+route-3 and route-4 are built on it, and both sign-off configurations hold
+it as goals.
 
 Not yet checked, or checked in part: the density rules (sign-off's DRC leaves
-them out); the kit's stricter antenna deck was run on the top's GDS of the
-first ECO round only, where it flags one gate inside a history memory, whose
-abstract carries no antenna values; IR drop fed from the chip's real supply
-points (the figures below feed every top-level TopMetal2 pin).
+them out); the kit's stricter antenna deck, run on route-4's top GDS, flags
+three gates inside the history memories, whose abstracts carry no antenna
+values, at ratios of 200.03 to 201.16 against 200 (the kit's guidance lets up
+to 220 stand); IR drop fed from the chip's real supply points (the figures
+below feed every top-level TopMetal2 pin). The partition's stages still read
+the constraints before the parasitics (route-3's order), which at the top
+put the port budgets' reference register 82 ps early at slow.
 
-Figures come from run route-3: the partition's ECO and views with the flow
-at commit f286db6, the top up to its first ECO round at commit 10ff7fb, and
-its second round and GDS at commit a6713d9 (the record names what the
-earlier stages ran), and from `make signoff` at commit a6713d9. Sign-off figures are at slow_1p08V_125C
-for setup and fast_1p32V_m40C for hold unless stated.
+Figures come from run route-4 and `make signoff` at commit b846e94: the
+top's layout from its power grid on, with the flow at that commit, and the
+partition's route-3 layout and views (flow at commit f286db6). Sign-off
+figures are at slow_1p08V_125C for setup and fast_1p32V_m40C for hold
+unless stated.
 
 | Target | Specification | olc_chan | olc_top | State |
 |---|---|---|---|---|
-| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.435 ns (func and shift) | -0.027 ns func (1 endpoint), +4.427 ns shift | closed in the partition, open at the top |
-| Hold | met at slow and fast, 50 ps uncertainty | +0.045 ns fast, +0.149 ns slow | +0.079 ns fast, +0.220 ns slow | closed; flat timing +0.003 ns at fast |
-| Scan shift mode (25 MHz) | met at every corner | hold +0.073 ns fast | hold +0.097 ns fast | closed |
+| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.435 ns (func and shift) | +0.267 ns func, +4.405 ns shift | closed; flat timing +0.072 ns |
+| Hold | met at slow and fast, 50 ps uncertainty | +0.045 ns fast, +0.149 ns slow | +0.081 ns fast, +0.199 ns slow | closed in sign-off; open in flat timing (-0.047 ns at fast, inputs) |
+| Scan shift mode (25 MHz) | met at every corner | hold +0.073 ns fast | hold +0.092 ns fast | closed |
 | Throughput | one sample per cycle (117.5 MS/s) | 117.51 MS/s in `+test=workload` | same bench | closed |
 | Residual latency at D = 0 | at most 8 cycles | | 7 cycles (plan) | closed on RTL |
 | Partition utilization | 52% | 51.66% routed | | closed (52% +/- 1) |
 | Channels between partitions | at most 25 um | | 20.00 um | closed |
-| Hold buffers | under 8% of cell area | 0.83% | 5.61% | closed |
-| Static IR drop | 3% per rail, 1.5% per level | 0.090% VDD, 0.060% VSS | VDD passed, VSS not measured (not in one piece); fed at every TopMetal2 pin | open at the top |
+| Hold buffers | under 8% of cell area | 0.83% | 4.95% | closed |
+| Static IR drop | 3% per rail, 1.5% per level | 0.090% VDD, 0.060% VSS | 0.091% VDD, 0.074% VSS; fed at every TopMetal2 pin | closed |
 | Approved cells only | no other cell in any netlist | audit passes | audit passes, assembled too | closed |
-| DRC, LVS | no violation, no waiver | 0, clean | DRC still running when this was written; LVS: VSS open | open at the top |
-| Load and slew limits | Liberty and SDC | pass | pass | closed |
-| Clock-pin slew | 150 ps at typical | 114.6 ps | 105.8 ps | closed |
+| DRC, LVS | no violation, no waiver | 0, clean | 0 (862 rules), LVS clean | closed; density rules not checked |
+| Load and slew limits | Liberty and SDC | pass | slew: 7 pins of one net at 2.678 ns at slow (at most 2.507) | open at the top |
+| Clock-pin slew | 150 ps at typical | 114.6 ps | 114.7 ps | closed |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.5% branches | closed, in CI |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | fails on grid, IR and LVS (VSS open); setup open | open |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF FAIL in route-4 on four stale rows (now removed) and the slew miss; open on the slew miss | open |
 
 ## What you need
 
@@ -97,16 +113,17 @@ make signoff
 ```
 
 This builds both levels from the netlists to GDS, the ECO rounds included,
-runs `signoff run --record` on `signoff/olc_chan.toml` and
-`signoff/olc_top.toml` side by side, and meanwhile runs the project's own
+runs `signoff run --record` on `signoff/olc_chan.toml`, then on
+`signoff/olc_top.toml` (whose LVS takes the partition as clean from the
+partition's finished sign-off), and meanwhile runs the project's own
 checks: the scan shift simulation of every chain on both final netlists, the
 four-state reset simulation, flat timing across the hierarchy at every corner
 and mode, the cell audit of every netlist, partition utilization, channels,
 hold-buffer share, TopMetal2 spacing on the GDS and the IR drop of both
 levels added up. It fails on a miss that `signoff/pending` does not list. In
-run route-3 the partition's stages took about 45 minutes and the top's about
-100 minutes with its two ECO rounds; sign-off took 33 and over 100 (the top's DRC was still running when this was written)
-minutes.
+run route-3 the partition's stages took about 45 minutes; in run route-4 the
+top's stages from the power grid on took 126 minutes with its two ECO
+rounds, and sign-off took 29 minutes for the partition and 86 for the top.
 
 ## Layout of the repository
 
