@@ -35,7 +35,10 @@ What changed before the run, and why
   ``res2_data[14]`` at +0.053 ns where sign-off read -0.027 ns. At the top,
   global route, the ECO rounds and the routed reports now read the
   constraints after their parasitics (``constraints_after_parasitics``);
-  the partition keeps its route-3 order until it is built again.
+  the partition keeps its route-3 order until it is built again. The same
+  probe on the partition's routed database put its register so picked within
+  11 ps (``clk``) and 21 ps (``ring_clk``) of the mean at slow, and within
+  3 ps at fast.
 
 Top
 ---

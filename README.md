@@ -55,7 +55,10 @@ values, at ratios of 200.03 to 201.16 against 200 (the kit's guidance lets up
 to 220 stand); IR drop fed from the chip's real supply points (the figures
 below feed every top-level TopMetal2 pin). The partition's stages still read
 the constraints before the parasitics (route-3's order), which at the top
-put the port budgets' reference register 82 ps early at slow.
+put the port budgets' reference register 82 ps early at slow; on the
+partition's routed database the register so picked lies within 21 ps of the
+mean at slow and 3 ps at fast (a probe on route-3's partition with its
+SPEF).
 
 Figures come from run route-4 and `make signoff` at commit b846e94: the
 top's layout from its power grid on, with the flow at that commit, and the
