@@ -181,5 +181,19 @@ three partition-edge gates are gone. The same help allows a ratio up to 220
 to stand; the memories' input pins still have no ANTENNAGATEAREA in the
 flow's view of them.
 
+After the record: slew repair built. The top's two ECO rounds, fill and
+GDS were built again from the routed database of this run with the flow at
+commit 5df0f60. The first round now upsized ``_14591_`` to
+``sg13g2_nor2b_2`` (the net was already over its slew limit on the routed
+database), and otherwise did as before: 1,019 cells added, 2,639 nets
+rerouted, 0 markers. The second round added 140 cells, and the router ended
+with 0 markers; the top holds 5,517 hold buffers. Sign-off's electrical and
+slack checks alone (``--only electrical,slack``, 17:45 UTC) on that layout:
+slack passes everywhere (setup +0.274 ns at slow, hold +0.081 ns at fast,
+shift hold +0.092 ns at fast), and electrical fails only on the two pending
+slew rows, under which nothing fails any more. Those rows are removed. The
+full sign-off of that layout has not been run, so its DRC, LVS, grid and IR
+figures are route-4's, from the layout before this change.
+
 Not run or not checked: the density rules; IR drop from the chip's real
 supply points.

@@ -26,11 +26,14 @@ a slew miss not yet listed; with the list corrected, a run of those five
 checks alone passed grid, IR, LVS and slack and left electrical open. The
 top's supply grid is in one piece, DRC reads 0 markers (862 rules), LVS is
 clean, IR drop is 0.091% (VDD) and 0.074% (VSS), and setup and hold pass in
-both modes at every corner (setup +0.267 ns at slow, hold +0.081 ns at fast). Open at the
-top: the Liberty slew limit at the slow corner on one net (7 pins at
-2.678 ns against 2.507 ns, driven by `_14591_`, a `sg13g2_nor2b_1`); the
-ECO now also repairs nets over their slew limit, which is written and not
-yet built. Every open item stands in `signoff/pending`.
+both modes at every corner (setup +0.267 ns at slow, hold +0.081 ns at fast). Route-4's
+layout missed the Liberty slew limit at the slow corner on one net (7 pins at
+2.678 ns against 2.507 ns, driven by `_14591_`, a `sg13g2_nor2b_1`). The ECO
+now also repairs nets over their slew limit. With that fix, the top's ECO
+rounds and GDS were built again at commit 5df0f60, and sign-off's electrical
+and slack checks alone pass on that layout (setup +0.274 ns at slow, hold
++0.081 ns at fast). Its full sign-off has not been run, so the top is not yet
+shown SIGNOFF PASS. Every open item stands in `signoff/pending`.
 
 The project's own checks of `make signoff` pass but one: scan shift, the
 four-state reset simulation, the cell audit, partition utilization
@@ -79,10 +82,10 @@ unless stated.
 | Static IR drop | 3% per rail, 1.5% per level | 0.090% VDD, 0.060% VSS | 0.091% VDD, 0.074% VSS; fed at every TopMetal2 pin | closed |
 | Approved cells only | no other cell in any netlist | audit passes | audit passes, assembled too | closed |
 | DRC, LVS | no violation, no waiver | 0, clean | 0 (862 rules), LVS clean | closed; density rules not checked |
-| Load and slew limits | Liberty and SDC | pass | slew: 7 pins of one net at 2.678 ns at slow (at most 2.507) | open at the top |
+| Load and slew limits | Liberty and SDC | pass | route-4: slew 7 pins of one net at 2.678 ns at slow (at most 2.507); after the ECO fix (5df0f60) electrical passes in a run of that check alone | closed in a partial run; full sign-off of that layout not run |
 | Clock-pin slew | 150 ps at typical | 114.6 ps | 114.7 ps | closed |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.5% branches | closed, in CI |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF FAIL in route-4 on four stale rows (now removed) and the slew miss; open on the slew miss | open |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF FAIL in route-4 on four stale rows and the slew miss (rows removed; slew repaired at 5df0f60, shown by electrical and slack alone) | open until a full run |
 
 ## What you need
 
