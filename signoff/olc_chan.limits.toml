@@ -33,3 +33,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz on every clock
 uncertainty_ns = [0.05, 0.25]
+
+# ---- outline frozen at RTL freeze: partition 998.88 x 1,493.10 um (52% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 1491500.0

@@ -91,3 +91,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_sample_rate_msps"
 min = 117.5
+
+# ---- outline frozen at RTL freeze: die 4,075.52 x 2,037.76 um (2:1)
+[[goal]]
+figure = "die_area_um2"
+max = 8305000.0
