@@ -10,6 +10,7 @@ include flow/synth.mk
 include flow/ci.mk
 include flow/target_checks.mk
 include flow/sim_checks.mk
+include flow/power.mk
 
 THREADS := 6
 OPENROAD ?= openroad

@@ -1,5 +1,5 @@
 # Top-level sign-off configuration
-include = ["signoff/olc_top.limits.toml", "signoff/olc_top.crossings.toml"]
+include = ["signoff/olc_top.limits.toml", "signoff/olc_top.crossings.toml", "signoff/olc_top.power.toml"]
 design = "design.json"
 patience = 4
 
