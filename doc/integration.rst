@@ -83,6 +83,55 @@ The static IR drop of 3% per rail is shared inside the block, 1.5% in each
 partition and 1.5% in the top, measured from the block's TopMetal2 straps.
 The drop in your grid up to those straps is outside the block's budget.
 
+Supply feed and IR drop
+-----------------------
+
+The top's TopMetal2 straps run east to west over the whole die, from the west
+edge to the east edge. Each is 4 um wide, and each net has one every 40 um, so
+the nets alternate at 20 um with 16 um of space between neighbours. ``VSS``
+has 51 straps, the first centred at y = 17.56 um, and ``VDD`` has 50, the
+first centred at y = 37.56 um.
+
+The supply is expected to reach the block at its west and east edges, and
+sign-off feeds each rail only there. Every strap is fed at both of its ends,
+at a point on its centre line 2 um in from the die edge. That gives 100 feed
+points for ``VDD`` and 102 for ``VSS``, half of them on each edge. You must
+bring each rail to both ends of every strap of that rail.
+
+The feed points are listed in ``signoff/olc_top.power.toml``, which the top's
+sign-off configuration includes. ``make power-feed`` writes the list from the
+top's final database and fails when the straps no longer match the list that
+was there, so a moved grid is seen before sign-off. The IR split check
+(``make target-check-ir-split``) rejects a top run that was fed anywhere else,
+or from a list of another length. A partition is fed by the top through its
+own TopMetal1 straps, which each TopMetal2 strap crosses. Its own sign-off
+feeds it over the whole length of those straps.
+
+The figures below come from the IR trial on the route-4 layout after the ECO
+rebuild (``signoff run signoff/olc_top.toml --only ir`` on the current top
+database, 224 mW at the typical corner). Fed over the whole length of its
+straps, as in run route-4, the same database gives exactly the route-4
+figures, so the difference is the feed alone. The partition's figures are
+those of run route-4. The next full sign-off run measures both levels again.
+
+=======================================  ===================  ===================
+Level and feed                           ``VDD``              ``VSS``
+=======================================  ===================  ===================
+``olc_top``, strap ends at both edges    0.523% (6.28 mV)     0.488% (5.86 mV)
+``olc_top``, whole straps               0.091% (1.10 mV)     0.074% (0.89 mV)
+``olc_chan``, TopMetal1 straps           0.090% (1.08 mV)     0.060% (0.72 mV)
+both levels, edge feed                   0.614%               0.548%
+=======================================  ===================  ===================
+
+The limit is 1.5% in each level and 3% for both together. The worst drop in
+the top is at the supply pins of ``u_chan2`` near the middle of the die
+(2,547.6 um, 756.8 um), which is the point farthest from both edges. Each
+feed point carries 0.95 mA to 5.84 mA, and each rail draws 186.6 mA in all.
+The highest TopMetal2 current is 5.84 mA at the west end of the ``VDD`` strap
+at y = 757.56 um, which is 1.46 mA/um against the kit's 16 mA/um. The highest
+current in a TopVia2 via is 2.08 mA through its two cuts, which is
+1.04 mA a cut against 10 mA.
+
 Clocks, resets and test
 -----------------------
 
