@@ -12,7 +12,7 @@ FINAL_TOP_ODB ?= $(BUILD)/olc_top/9_final.odb
 FINAL_TOP_GDS ?= $(BUILD)/olc_top/6_final.gds
 
 .PHONY: target-checks target-checks-test target-check-timing target-check-audit target-check-utilization \
-  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split
+  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split hold-map
 
 # The checks read what the flow has built and build none of it, so a missing
 # view fails its check instead of starting a long flow run.
@@ -62,6 +62,22 @@ target-check-hold-buffers:
 	@echo "== hold buffers"
 	$(PYTHON3) scripts/layout_targets.py --openroad $(OPENROAD) --check hold_buffers \
 	  --chan-odb $(FINAL_CHAN_ODB) --top-odb $(FINAL_TOP_ODB) --out $(TARGET_DIR)/layout
+
+# Where the top's hold buffers sit and how far each partition's registers
+# are clocked from the top's, at slow and fast. Set HOLD_MAP_SPEF empty for a
+# database before routing, whose parasitics are then estimated from placement.
+HOLD_MAP_ODB ?= $(FINAL_TOP_ODB)
+HOLD_MAP_SPEF ?= $(basename $(HOLD_MAP_ODB))_{corner}.spef
+HOLD_MAP_DIR ?= $(BUILD)/hold_map
+HOLD_MAP_STAGE_DIR ?= $(dir $(HOLD_MAP_ODB))
+HOLD_MAP_STAGES ?= place=4_place cts=5_cts grt=6_grt eco=7_eco eco2=7_eco2
+
+hold-map:
+	@echo "== hold buffer map and clock arrivals"
+	$(PYTHON3) scripts/hold_map.py --openroad $(OPENROAD) --odb $(HOLD_MAP_ODB) --spef '$(HOLD_MAP_SPEF)' \
+	  $(foreach stage,$(HOLD_MAP_STAGES),--stage $(subst =,=$(HOLD_MAP_STAGE_DIR),$(stage)).odb) \
+	  --cells-dir $(CELLS_DIR) --partition-dir $(CHAN_DIR) --sdc constraints/olc_top.func.sdc \
+	  --corners $(REPORT_CORNERS) --out $(HOLD_MAP_DIR)
 
 # TopMetal2 wide-line spacing on the top's final GDS
 target-check-tm2-spacing:
