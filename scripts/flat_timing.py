@@ -16,6 +16,7 @@ import tomllib
 DERATE = 0.05
 
 RESULT = re.compile(r"^RESULT (\S+) (\S+) (setup|hold) (\S+) (\S+) (\d+) (\d+)$")
+REFERENCE = re.compile(r"^REFERENCE (\S+) (\S+) (\S+) (\S+) (\S+) (-?[\d.]+) (\d+) (-?[\d.]+) (\S+) (\d+)$")
 ENDPOINT = re.compile(r"^(\S+) \(([^)]+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)")
 
 
@@ -118,6 +119,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--partitions", nargs="+", default=[f"u_chan{index}" for index in range(4)])
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--arrival-helper", default="/opt/signoff/sdc.tcl",
+                        help="sign-off's mean clock arrival procedures, which the SDC sources")
     parser.add_argument("--out", required=True)
     parser.add_argument("--sta", default="sta", help="sta or openroad")
     parser.add_argument("--jobs", type=int, default=1)
@@ -134,7 +137,8 @@ def main():
     # inputs
     # A SPEF path may hold {corner}, for parasitics extracted or scaled per corner.
     spefs = [options.chan_spef] + ([options.top_spef] if options.top_spef else [])
-    needed = [options.top_netlist, options.chan_netlist, options.limits] + [path for _, path in modes]
+    needed = [options.top_netlist, options.chan_netlist, options.limits, options.arrival_helper]
+    needed += [path for _, path in modes]
     needed += [spef.replace("{corner}", corner) for spef in spefs for corner in options.corners]
     if options.no_top_spef:
         print("flat timing: NOTE development run without the top's SPEF, which can never pass sign-off")
@@ -146,6 +150,7 @@ def main():
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             failures.append(f"missing file {path}")
     libraries = {}
+    memories = []
     if not failures:
         memories = memories_in([options.top_netlist, options.chan_netlist])
         print(f"flat timing: memories {', '.join(memories) or 'none'}")
@@ -175,6 +180,7 @@ def main():
             environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_SDC=sdc, FLAT_OUT=options.out,
                                FLAT_PARTITIONS=" ".join(options.partitions), FLAT_PATHS=str(options.paths),
                                FLAT_LIBERTY=" ".join(libraries[corner]), FLAT_TOP_NETLIST=options.top_netlist,
+                               FLAT_MEMORIES=" ".join(memories), FLAT_ARRIVAL_HELPER=options.arrival_helper,
                                FLAT_CHAN_NETLIST=options.chan_netlist, FLAT_CHAN_SPEF=options.chan_spef.replace("{corner}", corner),
                                FLAT_TOP_SPEF="" if options.no_top_spef else options.top_spef.replace("{corner}", corner))
             sessions.append((mode, corner, environment))
@@ -192,6 +198,7 @@ def main():
 
     # collect each session's figures and errors
     rows = []
+    references = []
     for mode, sdc in modes:
         for corner in options.corners:
             code, log_path = results[(mode, corner)]
@@ -202,6 +209,11 @@ def main():
                     print(f"  {mode} {corner}: {line}")
                 if line.startswith("ERROR "):
                     failures.append(f"{mode} {corner}: {line[6:]}")
+            found = [match for match in map(REFERENCE.match, lines)
+                     if match and match.group(1) == mode and match.group(2) == corner]
+            references += found
+            if code == 0 and not found:
+                failures.append(f"{mode} {corner}: no port budget reference reported")
             if not any(line.startswith(f"SESSION {mode} {corner} ") for line in lines):
                 failures.append(f"{mode} {corner}: session did not finish (exit {code}), see {log_path}")
             found = {}
@@ -224,6 +236,16 @@ def main():
                     failures.append(f"{mode} {corner}: {problem}")
             elif code == 0:
                 failures.append(f"{mode} {corner}: the session wrote no constraints")
+
+    # port budget references, with the mean over every register beside the top's own
+    if references:
+        print()
+        print(f"{'mode':6} {'corner':6} {'clock':9} {'top mean':>9} {'registers':>9} {'all mean':>9} "
+              f"{'arrival':>8} {'budgets':>7}  reference")
+        for match in references:
+            mode, corner, clock, reference, arrival, top_mean, count, every_mean, nearest, budgets = match.groups()
+            print(f"{mode:6} {corner:6} {clock:9} {float(top_mean):9.3f} {int(count):9d} {float(every_mean):9.3f} "
+                  f"{arrival:>8} {int(budgets):7d}  {reference}")
 
     # table of slack
     print()

@@ -5,11 +5,15 @@ create_clock -name clk -period 8.51 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Ports
-set_input_delay -clock clk 1.0 [get_ports din]
-set_output_delay -clock clk 1.0 [get_ports dout]
+# Output load
 set_load 0.020 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
+
+# Port budgets against the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+set_input_delay {*}$clk_edge 1.0 [get_ports din]
+set_output_delay {*}$clk_edge 1.0 [get_ports dout]
