@@ -21,7 +21,8 @@ target-checks: target-check-timing target-check-audit target-check-utilization t
 
 # Flat timing: the top's netlist with the partition under each of its four
 # instances and each level's parasitics at the corner, one session per corner
-# and mode
+# and mode. The port budgets count from the mean clock arrival at the top's
+# own registers, as in the top's sign-off, and not from the partitions'.
 target-check-timing: $(CELL_LIBS)
 	@echo "== flat timing"
 	$(PYTHON3) scripts/flat_timing.py --sta $(STA) --jobs $(TARGET_JOBS) \
