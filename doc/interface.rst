@@ -50,6 +50,48 @@ Chains 0 to 2 of each level are on ``clk`` and chain 3 on ``ring_clk``. Chains
 ``u_chan(k-1)``, for k = 1 to 4. ``scan_en`` and ``test_mode`` must be 0 in
 functional mode.
 
+Timing reference of the port budgets
+------------------------------------
+
+The input and output delays that the top's constraints give its ports count
+from the mean arrival of the port's clock at the top level's own registers,
+and not from the edge at the ``clk`` or ``ring_clk`` pin. An input budget of
+5.5 ns on ``resN_data`` therefore means that the residual may change up to
+5.5 ns after the clock has reached that mean. Each register's arrival is taken
+midway between its early and late value, and the mean covers every register
+of the top that the clock reaches. The registers under ``u_chan0`` to
+``u_chan3`` and the memories are left out, because the top sees the
+partitions and memories as macros. The top register whose rising arrival lies
+nearest the mean is the reference pin of every budget on that clock.
+
+``clk`` and ``ring_clk`` each have their own reference. It is found again at
+each corner and in each mode, on the routed top with its clock tree and
+extracted parasitics, so it moves with every layout. You must launch inputs
+and capture outputs against the clock as it arrives at this mean, which is
+later than the clock pin by the top's insertion delay.
+
+Flat timing takes the same reference. It reads the partition's netlist and
+parasitics under each of the four instances, but keeps the partitions'
+registers out of the mean, so every port path is timed against the point
+that the top's sign-off uses. It prints the reference and the mean for each
+corner, mode and clock, and fails when a budget counts from any other point
+(a partition register, the ideal clock edge, or a top register more than
+1 ps further from the mean than the nearest one).
+
+The figures below are from flat timing of route-4's top after its ECO rounds
+were rebuilt. Both modes gave the same figures. The last column is the mean
+over every register of the chip, partitions included, which is earlier
+because the partitions' registers are clocked earlier than the top's.
+
+========  ======  ========  ====================================  ==============
+Clock     Corner  Mean      Reference register (clock pin)        All registers
+========  ======  ========  ====================================  ==============
+clk       slow    3.141 ns  ``u_strip1.rd_data[29]_reg``          2.844 ns
+clk       fast    1.343 ns  ``u_history2.read_addr[4]_reg``       1.219 ns
+ring_clk  slow    2.795 ns  ``u_regs.hold_car_r[57]_reg``         2.709 ns
+ring_clk  fast    1.228 ns  ``ring_in_frame_q_reg``               1.206 ns
+========  ======  ========  ====================================  ==============
+
 Partition ports
 ---------------
 
