@@ -23,10 +23,16 @@ proc corner_liberty {pattern} {
   return [lindex $files 0]
 }
 
-# read corners: filtered cells, memories and hardened partitions
+# Time the cells with the flow platform's Liberty, as sign-off does, at the
+# corners that the cell list was filtered for. The kit's copy that the cell
+# list filters is a later revision with wider pin capacitance ranges. Timed
+# with it, route-4's final top read its worst setup path at +0.077 ns, where
+# sign-off read +0.274 ns.
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner [corner_liberty $cells_dir/sg13g2_stdcell_approved_${corner}_*.lib]
+  set filtered [corner_liberty $cells_dir/sg13g2_stdcell_approved_${corner}_*.lib]
+  set cell_liberty $platform_dir/lib/[string map {_approved_ _} [file tail $filtered]]
+  read_liberty -corner $corner [corner_liberty $cell_liberty]
   foreach master $macro_masters {
     if {[string match RM_IHPSG13_* $master]} {
       read_liberty -corner $corner [corner_liberty $sram_dir/lib/${master}_${corner}_*.lib]
@@ -66,11 +72,13 @@ close $dont_use_file
 if {[llength $dont_use] == 0} {
   utl::error FLW 2 "empty dont_use list in $cells_dir/dont_use.txt"
 }
-# The filtered Liberty already lacks most of these cells, so mark those it has.
-set dont_use_present [get_lib_cells -quiet [lmap name $dont_use {string cat */ $name}]]
-if {[llength $dont_use_present] > 0} {
-  set_dont_use $dont_use_present
+# The platform's Liberty holds every removed cell, so each must be found.
+foreach name $dont_use {
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    utl::error FLW 4 "$name of $cells_dir/dont_use.txt is in no Liberty read"
+  }
 }
+set_dont_use [get_lib_cells [lmap name $dont_use {string cat */ $name}]]
 
 # set parasitics, and routing layers once tracks exist
 source $platform_dir/setRC.tcl
