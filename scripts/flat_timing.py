@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--no-top-spef", action="store_true",
                         help="development only: time the top's nets without parasitics")
     parser.add_argument("--cells-dir", required=True, help="folder of the approved Liberty")
+    parser.add_argument("--cell-lib-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lib"),
+                        help="folder of the flow platform's cell Liberty")
     parser.add_argument("--sram-lib-dir", required=True)
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
@@ -155,7 +157,16 @@ def main():
         memories = memories_in([options.top_netlist, options.chan_netlist])
         print(f"flat timing: memories {', '.join(memories) or 'none'}")
         for corner in options.corners:
-            patterns = [os.path.join(options.cells_dir, f"sg13g2_stdcell_approved_{corner}_*.lib")]
+            # Time the cells with the flow platform's Liberty, as sign-off and the
+            # flow do, at the corner that the cell list was filtered for. The
+            # filtered copy comes from a later revision whose pin capacitance
+            # ranges read setup up to 0.30 ns worse.
+            filtered, count = find_one(os.path.join(options.cells_dir, f"sg13g2_stdcell_approved_{corner}_*.lib"))
+            if filtered is None:
+                failures.append(f"expected one approved Liberty file for {corner} in {options.cells_dir}, found {count}")
+                continue
+            platform_name = os.path.basename(filtered).replace("_approved_", "_")
+            patterns = [os.path.join(options.cell_lib_dir, platform_name)]
             patterns += [os.path.join(options.sram_lib_dir, f"{master}_{corner}_*.lib") for master in memories]
             libraries[corner] = []
             for pattern in patterns:
