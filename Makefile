@@ -271,10 +271,15 @@ $(TOP_DIR)/reports/6_grt_%.rpt: $(TOP_DIR)/6_grt.odb flow/route_report.tcl $(TOP
 $(TOP_DIR)/reports/7_eco_%.rpt: $(TOP_DIR)/7_eco.odb flow/route_report.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),report_7_eco_$*,flow/route_report.tcl,CORNERS=$* REPORT_SOURCE=7_eco)
 
-# Both levels to GDS, then sign-off at each level and the own checks
-.PHONY: signoff
-signoff: final-chan abstract-chan final-top
-	SIGNOFF=$(SIGNOFF) MAKE="$(MAKE)" BUILD=$(BUILD) scripts/signoff_all.sh
+# Both levels to GDS, then sign-off at each level and the own checks. The
+# partition's sign-off needs only the partition, so with make -j2 it runs
+# while the top is built.
+.PHONY: signoff signoff-chan
+signoff-chan: final-chan abstract-chan
+	SIGNOFF=$(SIGNOFF) MAKE="$(MAKE)" BUILD=$(BUILD) scripts/signoff_all.sh --partition
+
+signoff: signoff-chan final-top
+	SIGNOFF=$(SIGNOFF) MAKE="$(MAKE)" BUILD=$(BUILD) PARTITION_SIGNED_OFF=1 scripts/signoff_all.sh
 
 # Continuous integration: the partition through global placement. The stage
 # scripts stop on an unconstrained endpoint, a constraint that matches

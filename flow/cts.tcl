@@ -21,11 +21,41 @@ foreach inst [$block getInsts] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lappend hung_pins [list $iterm [$iterm getNet] clk $memory_clock_lead]
+    lappend hung_pins [list $iterm [$iterm getNet] clk $memory_clock_lead "[$inst getName]/$pin_name" \
+      $memory_clock_tolerance $memory_clock_buffer]
     $iterm disconnect
   }
 }
 puts "took [llength $hung_pins] memory clock pins off the tree"
+
+# Take the partitions' clock pins off the tree too. Left on it in run
+# route-4, the builder allowed for the views' latency against its own
+# estimate of the top's, and the partitions' registers came 0.15 to 0.33 ns
+# ahead of the top's at slow, which the repair then paid for in hold
+# buffers. Each pin is hung back below so that its registers meet the top's
+# mean arrival.
+set partition_pins {}
+if {[info exists partition_clock_buffer]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+      continue
+    }
+    set latency_file [open $::env(PARTITION_DIR)/[$master getName]_$slow.latency]
+    set latencies [string trim [read $latency_file]]
+    close $latency_file
+    foreach pin_name {clk ring_clk} {
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $latencies $pin_name]} {
+        utl::error FLW 71 "partition pin [$inst getName]/$pin_name has no clock net or no latency in its view"
+      }
+      lappend partition_pins [list $iterm $net $pin_name [dict get $latencies $pin_name]]
+      $iterm disconnect
+    }
+  }
+  puts "took [llength $partition_pins] partition clock pins off the tree"
+}
 
 # build the trees of clk and ring_clk
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -150,67 +180,89 @@ foreach net [$block getNets] {
   }
 }
 
-# Drive each partition clock pin from a buffer of its own beside the pin.
-# The tree builder hung all four partitions' pins on one leaf across the
-# die, whose slow edge (0.13 ns at the fast corner in run route-2) made the
-# partitions' first clock buffers slower than their timing view, which is
-# taken at one sharp input slew: flat timing then missed hold into a
-# partition that the top had repaired against the view. The buffer sits
-# just outside the partition's halo, on the side of the pin.
-set redriven {}
-if {[info exists partition_clock_buffer]} {
+# Drive each partition clock pin from a buffer of its own beside the pin,
+# which is hung on the tree below. A pin on a slow leaf edge (0.13 ns at the
+# fast corner in run route-2) made the partitions' first clock buffers
+# slower than their timing view, which is taken at one sharp input slew, so
+# flat timing then missed hold into a partition. The buffer sits just
+# outside the partition's halo, on the side of the pin.
+if {[llength $partition_pins] > 0} {
   set redrive_master [[ord::get_db] findMaster $partition_clock_buffer]
   set index 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
-      continue
-    }
+  foreach entry $partition_pins {
+    lassign $entry iterm net clock latency
+    set inst [$iterm getInst]
     set box [$inst getBBox]
-    foreach pin_name {clk ring_clk} {
-      set iterm [$inst findITerm $pin_name]
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        utl::error FLW 71 "partition pin [$inst getName]/$pin_name has no clock net"
-      }
-      lassign [pin_location $iterm] pin_x pin_y
-      set step [expr {int(($macro_halo + 2.0) * $dbu)}]
-      set edges [list \
-        [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $step}]] \
-        [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $step - [$redrive_master getHeight]}]] \
-        [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $step}] $pin_y] \
-        [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $step - [$redrive_master getWidth]}] $pin_y]]
-      lassign [lindex [lsort -integer -index 0 $edges] 0] gap x y
-      set buffer [odb::dbInst_create $block $redrive_master partition_clock_buffer_$index]
-      set pin_net [odb::dbNet_create $block partition_clock_$index]
-      $pin_net setSigType CLOCK
-      $iterm disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $pin_net
-      $iterm connect $pin_net
-      $buffer setLocation [expr {$x - [$redrive_master getWidth] / 2}] $y
-      $buffer setPlacementStatus PLACED
-      lappend redriven "[$inst getName]/$pin_name"
-      incr index
-    }
+    lassign [pin_location $iterm] pin_x pin_y
+    set step [expr {int(($macro_halo + 2.0) * $dbu)}]
+    set edges [list \
+      [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $step}]] \
+      [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $step - [$redrive_master getHeight]}]] \
+      [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $step}] $pin_y] \
+      [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $step - [$redrive_master getWidth]}] $pin_y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] gap x y
+    set buffer [odb::dbInst_create $block $redrive_master partition_clock_buffer_$index]
+    set pin_net [odb::dbNet_create $block partition_clock_$index]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm X] connect $pin_net
+    $iterm connect $pin_net
+    $buffer setLocation [expr {$x - [$redrive_master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    lappend hung_pins [list [$buffer findITerm A] $net $clock $latency "[$inst getName]/[[$iterm getMTerm] getName]" \
+      $partition_clock_tolerance $partition_hang_buffer]
+    incr index
   }
-  puts "drove [llength $redriven] partition clock pins from buffers of their own"
+  puts "drove [llength $partition_pins] partition clock pins from buffers of their own"
+}
+
+# Build a chain of buffers from a tree node to a pin, one buffer at the node
+# and one more for each hang_span of distance, evenly spaced on the straight
+# line, after taking out the chain of an earlier try. Long hangs cross the
+# strip, and one buffer alone left a 3 mm wire.
+proc hang_chain {old_chain iterm net x y pin_x pin_y master prefix} {
+  global block dbu hang_span
+  foreach inst $old_chain {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+  set count [expr {max(1, int(ceil($distance / $hang_span)))}]
+  set chain {}
+  set input $net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name [expr {$stage == 0 ? $prefix : "${prefix}_$stage"}]
+    set buffer [odb::dbInst_create $block $master [string map {macro_clock macro_clock_buffer} $name]]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    set buffer_x [expr {$x + ($pin_x - $x) * $stage / $count - [$master getWidth] / 2}]
+    set buffer_y [expr {$y + ($pin_y - $y) * $stage / $count - [$master getHeight] / 2}]
+    $buffer setLocation [expr {int($buffer_x)}] [expr {int($buffer_y)}]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+    set input $output
+  }
+  $iterm disconnect
+  $iterm connect $input
+  return $chain
 }
 
 # Hang each macro clock pin on the register tree through a buffer of its
 # own, so that it leads the mean register clock by its lead at the slow
-# corner. The buffer sits at a node on the path from the root to the leaf
-# nearest the pin, and nodes are tried in the order of their predicted lead
-# until one lands within the tolerance.
-set hang_master [[ord::get_db] findMaster $memory_clock_buffer]
+# corner. A memory leads by memory_clock_lead. A partition's pin leads by
+# its view's register latency, so that its registers meet the top's. The
+# buffer sits at a node on the path from the root to the leaf nearest the
+# pin, and nodes are tried in the order of their predicted lead until one
+# lands within the tolerance, or else the best of hang_tries is kept.
 set hang_report {}
 set index 0
 foreach entry $hung_pins {
-  lassign $entry iterm old_net clock lead
+  lassign $entry iterm old_net clock lead pin_name tolerance hang_buffer
+  set hang_master [[ord::get_db] findMaster $hang_buffer]
   set register_mean [register_latency $clock $slow]
   set target [expr {$register_mean - $lead}]
-  set macro [$iterm getInst]
-  set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
   puts [format "%s: %s registers at %.3f ns (%s), lead %.3f, target %.3f ns" $pin_name $clock $register_mean \
     $slow $lead $target]
   lassign [pin_location $iterm] pin_x pin_y
@@ -232,43 +284,41 @@ foreach entry $hung_pins {
     utl::error FLW 70 "no tree node of $clock can take $pin_name"
   }
 
-  set buffer [odb::dbInst_create $block $hang_master macro_clock_buffer_$index]
-  set hung_net [odb::dbNet_create $block macro_clock_$index]
-  $hung_net setSigType CLOCK
-  [$buffer findITerm X] connect $hung_net
-  $iterm connect $hung_net
+  set chain {}
   set best ""
   set tried {}
-  for {set try 0} {$try < [llength $nodes]} {incr try} {
-    set ranked {}
-    foreach node $nodes {
-      if {[lindex $node 1] ni $tried} {
-        lappend ranked [concat [list [expr {abs([lindex $node 2] + $hang_delay - $target)}]] $node]
+  set tries [expr {min([llength $nodes], $hang_tries)}]
+  for {set try 0} {$try <= $tries} {incr try} {
+    if {$try < $tries} {
+      set ranked {}
+      foreach node $nodes {
+        if {[lindex $node 1] ni $tried} {
+          lappend ranked [concat [list [expr {abs([lindex $node 2] + $hang_delay - $target)}]] $node]
+        }
       }
+      lassign [lindex [lsort -real -index 0 $ranked] 0] miss net driver arrival x y
+      lappend tried $driver
+    } else {
+      lassign $best error net driver x y distance arrival
     }
-    lassign [lindex [lsort -real -index 0 $ranked] 0] miss net driver arrival x y
-    lappend tried $driver
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    $buffer setLocation [expr {$x - [$hang_master getWidth] / 2}] [expr {$y - [$hang_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
+    set chain [hang_chain $chain $iterm $net $x $y $pin_x $pin_y $hang_master macro_clock_$index]
     estimate_parasitics -placement
     set latency [pin_latency $pin_name $clock $slow]
     set error [expr {abs($latency - $target)}]
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    puts [format "  from %s at %.3f ns, %.0f um away: %.3f ns, %.3f ns off" $driver $arrival $distance $latency $error]
+    if {$try == $tries} {
+      break
+    }
+    puts [format "  from %s at %.3f ns, %.0f um away, %d buffers: %.3f ns, %.3f ns off" $driver $arrival $distance \
+      [llength $chain] $latency $error]
     if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $net $driver $x $y $distance]
+      set best [list $error $net $driver $x $y $distance $arrival]
     }
     set hang_delay [expr {$latency - $arrival}]
-    if {$error <= $memory_clock_tolerance} {
+    if {$error <= $tolerance} {
       break
     }
   }
-  lassign $best error net driver x y distance
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  $buffer setLocation [expr {$x - [$hang_master getWidth] / 2}] [expr {$y - [$hang_master getHeight] / 2}]
   if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
   }

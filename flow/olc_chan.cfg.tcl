@@ -81,6 +81,9 @@ set memory_clock_pins {A_CLK B_CLK}
 set memory_clock_lead 0.75
 set memory_clock_tolerance 0.08
 set memory_clock_buffer sg13g2_buf_4
+# a hung clock pin gets one more buffer for each span of distance
+set hang_span 1000.0
+set hang_tries 6
 
 # Clock slew at the clock ports for the timing view (see the abstract stage)
 set view_clock_transition 0.06
@@ -112,7 +115,6 @@ set antenna_iterations 5
 set route_end_iteration 64
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
-# The partition's route-3 layout was built with the constraints read before
-# the parasitics, and its sign-off passes at every corner; it keeps that
-# order until it is built again (see the flow setup and the top's setting).
-set constraints_after_parasitics 0
+# Stages that set parasitics first read the constraints after them, as at
+# the top (see the flow setup).
+set constraints_after_parasitics 1

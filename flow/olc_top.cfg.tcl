@@ -81,11 +81,18 @@ set cts_buffer_distance 200
 set max_clock_fanout 8
 set memory_clock_pins {A_CLK B_CLK}
 set memory_clock_lead 0.5
-set memory_clock_tolerance 0.08
+set memory_clock_tolerance 0.10
 set memory_clock_buffer sg13g2_buf_4
+# a hung clock pin gets one more buffer for each span of distance
+set hang_span 1000.0
+set hang_tries 6
 # Each partition clock pin gets a buffer of its own beside it, so that its
 # edge stays near the slew that the partition's timing view is taken at.
+# That buffer hangs on the tree through a buffer at a tree node, chosen so
+# that the partition's registers meet the top's mean arrival at slow.
 set partition_clock_buffer sg13g2_buf_16
+set partition_hang_buffer sg13g2_buf_8
+set partition_clock_tolerance 0.04
 
 # repair margins. The ECO repairs hold against the partitions' timing
 # views; in run route-2 flat timing read -0.001 ns of hold at a partition

@@ -1,7 +1,12 @@
 #!/usr/bin/env bash
 # Sign-off of both levels and the project's own checks
 #
-# Usage: scripts/signoff_all.sh            (from the project's root, after the flow)
+# Usage: scripts/signoff_all.sh [--partition]   (from the project's root, after the flow)
+#
+# With --partition it signs the partition off alone and keeps its log and exit
+# status, so that make can run it while the top is still being built. Without
+# it, it takes that result if this make run left one, else runs the partition
+# first, then signs the top off while the own checks run.
 #
 # Each level runs with --record, which renews its row in runs/signoff.csv.
 # A level passes on SIGNOFF PASS, and is open on SIGNOFF OPEN, where every miss
@@ -26,14 +31,36 @@ note() {
 
 # Sign the partition off first: the top's LVS takes the partition as clean
 # only from its finished sign-off (in run route-3, which ran both at once,
-# it could not). Then run the top's sign-off while the own
-# checks run.
+# it could not).
 declare -A pids
-echo "signoff_all: signoff run signoff/olc_chan.toml (log $log_dir/olc_chan.log)"
-"$signoff" run signoff/olc_chan.toml --record >"$log_dir/olc_chan.log" 2>&1 &
-pids[olc_chan]=$!
-wait "${pids[olc_chan]}"
-chan_status=$?
+if [ "${1:-}" = --partition ]; then
+  rm -f "$log_dir/olc_chan.log" "$log_dir/olc_chan.status"
+  echo "signoff_all: signoff run signoff/olc_chan.toml (log $log_dir/olc_chan.log)"
+  "$signoff" run signoff/olc_chan.toml --record >"$log_dir/olc_chan.log" 2>&1
+  echo $? >"$log_dir/olc_chan.status"
+  tail -n 1 "$log_dir/olc_chan.log"
+  exit 0
+fi
+if [ -s "$log_dir/olc_chan.status" ] && [ "${PARTITION_SIGNED_OFF:-0}" = 1 ]; then
+  echo "signoff_all: the partition's sign-off of this run is in $log_dir/olc_chan.log"
+  chan_status=$(cat "$log_dir/olc_chan.status")
+else
+  echo "signoff_all: signoff run signoff/olc_chan.toml (log $log_dir/olc_chan.log)"
+  "$signoff" run signoff/olc_chan.toml --record >"$log_dir/olc_chan.log" 2>&1
+  chan_status=$?
+fi
+
+# Check the top's feed points against its final straps, since its IR drop is
+# taken at them. A changed grid rewrites the list and fails here.
+if "$make_command" --no-print-directory power-feed >"$log_dir/power_feed.log" 2>&1; then
+  note "PASS  power_feed"
+else
+  tail -n 20 "$log_dir/power_feed.log"
+  note "FAIL  power_feed (log $log_dir/power_feed.log)"
+  failed=1
+fi
+
+# Then sign the top off while the own checks run.
 echo "signoff_all: signoff run signoff/olc_top.toml (log $log_dir/olc_top.log)"
 "$signoff" run signoff/olc_top.toml --record >"$log_dir/olc_top.log" 2>&1 &
 pids[olc_top]=$!
