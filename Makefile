@@ -12,7 +12,7 @@ include flow/target_checks.mk
 include flow/sim_checks.mk
 include flow/power.mk
 
-THREADS := 6
+THREADS := 8
 OPENROAD ?= openroad
 IMAGE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 STAGE_TIMEOUT ?= 7200

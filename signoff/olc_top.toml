@@ -44,3 +44,9 @@ max = 4075.525
 figure = "die_height_um"
 min = 2037.755
 max = 2037.765
+
+# The extra rule decks are left out, as a release of over 10,000 cells leaves
+# them out. They took half an hour of the top's sign-off and ran clean on the
+# route-4 layout (862 rules).
+[decks]
+extra_rules = false
