@@ -10,14 +10,15 @@ SIGNOFF_REPORTS ?= $(BUILD)/signoff
 FINAL_CHAN_ODB ?= $(BUILD)/olc_chan/9_final.odb
 FINAL_TOP_ODB ?= $(BUILD)/olc_top/9_final.odb
 FINAL_TOP_GDS ?= $(BUILD)/olc_top/6_final.gds
+FINAL_CHAN_GDS ?= $(BUILD)/olc_chan/6_final.gds
 
 .PHONY: target-checks target-checks-test target-check-timing target-check-audit target-check-utilization \
-  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split hold-map
+  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split hold-map target-check-antenna-strict
 
 # The checks read what the flow has built and build none of it, so a missing
 # view fails its check instead of starting a long flow run.
 target-checks: target-check-timing target-check-audit target-check-utilization target-check-channels \
-  target-check-hold-buffers target-check-tm2-spacing target-check-ir-split
+  target-check-hold-buffers target-check-tm2-spacing target-check-ir-split target-check-antenna-strict
 
 # Flat timing: the top's netlist with the partition under each of its four
 # instances and each level's parasitics at the corner, one session per corner
@@ -85,6 +86,18 @@ target-check-tm2-spacing:
 	@echo "== TopMetal2 spacing"
 	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py --top olc_top $(FINAL_TOP_GDS)
 
+# Antenna ratios on both levels' final GDS by the kit's deck made stricter,
+# both levels side by side. A marker over the limit stands only where the
+# allowed list gives its reason.
+KLAYOUT ?= klayout
+ANTENNA_THREADS ?= 4
+
+target-check-antenna-strict:
+	@echo "== strict antenna deck"
+	$(PYTHON3) scripts/antenna_strict.py --klayout $(KLAYOUT) --threads $(ANTENNA_THREADS) \
+	  --level olc_chan=$(FINAL_CHAN_GDS) --level olc_top=$(FINAL_TOP_GDS) \
+	  --allowed signoff/antenna_allowed.toml --out $(TARGET_DIR)/antenna_strict
+
 # Static IR drop of both levels added up, from each level's sign-off run
 target-check-ir-split:
 	@echo "== IR drop across the levels"
@@ -94,7 +107,7 @@ target-check-ir-split:
 # Every check on its bad inputs: each case must fail for its own reason, and
 # each good case must pass.
 TARGET_TEST_DIR := $(TARGET_DIR)/test
-TARGET_CASES := flat_timing audit layout_targets tm2_spacing ir_split grid_trace
+TARGET_CASES := flat_timing audit layout_targets tm2_spacing ir_split grid_trace antenna_strict
 
 target-checks-test: $(CELL_LISTS) $(CELL_LIBS)
 	@rm -rf $(TARGET_TEST_DIR) && mkdir -p $(TARGET_TEST_DIR)

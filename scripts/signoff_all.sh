@@ -75,6 +75,7 @@ own_checks=(
   "channels:target-check-channels"
   "hold_buffers:target-check-hold-buffers"
   "tm2_spacing:target-check-tm2-spacing"
+  "antenna_strict:target-check-antenna-strict"
 )
 # run one own check; a miss must stand in the pending list
 own_check() {
