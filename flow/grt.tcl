@@ -5,71 +5,99 @@ set ::clock_tree_built 1
 set ::parasitics_first 1
 source flow/common.tcl
 
-# Guard the nets across each partition's edge with diodes. The partition's
-# abstract carries no antenna values, so the router's antenna check sees
-# neither the gates inside a partition that a top wire charges nor the
-# partition's drivers of the top's gates. A diode goes beside each
-# partition input pin, just outside the halo, and beside each top gate that
-# a partition output drives.
-if {[info exists partition_edge_diodes] && $partition_edge_diodes} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set diode_master [[ord::get_db] findMaster $antenna_cell]
-  set diode_pin ""
-  foreach mterm [$diode_master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL"} {
-      set diode_pin [$mterm getName]
-    }
+# Guard the nets across each partition's edge and into each memory input
+# with diodes. The partition's abstract carries no antenna values, so the
+# router's antenna check sees neither the gates inside a partition that a
+# top wire charges nor the partition's drivers of the top's gates. The
+# memories' LEFs give each input's gate area and the ratio that the memory's
+# own wiring already reaches (ANTENNAMAXAREACAR, up to 82 on the history
+# memory's address pins), but the router's check leaves that ratio out. A
+# LEF copy whose gate areas are shrunk to stand for it falls short on the
+# memory nets that also drive cells, because the router divides by the gate
+# area of the whole net. A diode therefore goes just outside the halo beside
+# each partition and memory input pin, and beside each top gate that a
+# partition output drives.
+set guard_partitions [expr {[info exists partition_edge_diodes] && $partition_edge_diodes}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diode_pin ""
+foreach mterm [$diode_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set diode_pin [$mterm getName]
   }
-  set diode_count 0
-  proc place_diode {net x y} {
-    global block diode_master diode_pin diode_count
-    set diode [odb::dbInst_create $block $diode_master partition_edge_diode_$diode_count]
-    [$diode findITerm $diode_pin] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    incr diode_count
+}
+set diode_count 0
+proc place_diode {prefix net x y} {
+  global block diode_master diode_pin diode_count
+  set diode [odb::dbInst_create $block $diode_master ${prefix}_diode_$diode_count]
+  [$diode findITerm $diode_pin] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diode_count
+}
+
+# place a diode outside the block edge nearest to a pin
+proc place_pin_diode {prefix box iterm} {
+  global dbu macro_halo diode_master
+  set step [expr {int(($macro_halo + 2.0) * $dbu)}]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set edges [list \
+    [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $step}]] \
+    [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $step - [$diode_master getHeight]}]] \
+    [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $step}] $pin_y] \
+    [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $step - [$diode_master getWidth]}] $pin_y]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] gap x y
+  place_diode $prefix [$iterm getNet] $x $y
+}
+
+# guard partition and memory pins
+set edge_diodes 0
+set memory_diodes 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
   }
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+  set memory [string match RM_IHPSG13_* [$master getName]]
+  if {!$memory && !$guard_partitions} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ([[$iterm getMTerm] getSigType] ne "SIGNAL" && [[$iterm getMTerm] getSigType] ne "CLOCK")} {
       continue
     }
-    set box [$inst getBBox]
-    set step [expr {int(($macro_halo + 2.0) * $dbu)}]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || ([[$iterm getMTerm] getSigType] ne "SIGNAL" && [[$iterm getMTerm] getSigType] ne "CLOCK")} {
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        set pin_box [$iterm getBBox]
-        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set edges [list \
-          [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $step}]] \
-          [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $step - [$diode_master getHeight]}]] \
-          [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $step}] $pin_y] \
-          [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $step - [$diode_master getWidth]}] $pin_y]]
-        lassign [lindex [lsort -integer -index 0 $edges] 0] gap x y
-        place_diode $net $x $y
+    if {[$iterm isInputSignal]} {
+      if {$memory} {
+        place_pin_diode memory_pin $box $iterm
+        incr memory_diodes
       } else {
-        foreach load [$net getITerms] {
-          set load_inst [$load getInst]
-          if {![$load isInputSignal] || [[$load_inst getMaster] isBlock]} {
-            continue
-          }
-          lassign [$load_inst getLocation] x y
-          place_diode $net [expr {$x + [[$load_inst getMaster] getWidth]}] $y
+        place_pin_diode partition_edge $box $iterm
+        incr edge_diodes
+      }
+    } elseif {!$memory} {
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {![$load isInputSignal] || [[$load_inst getMaster] isBlock]} {
+          continue
         }
+        lassign [$load_inst getLocation] x y
+        place_diode partition_edge $net [expr {$x + [[$load_inst getMaster] getWidth]}] $y
+        incr edge_diodes
       }
     }
   }
+}
+if {$diode_count > 0} {
   detailed_placement
   check_placement -verbose
   global_connect
-  puts "placed $diode_count diodes at the partitions' edges"
 }
+puts "placed $edge_diodes diodes at the partitions' edges and $memory_diodes at memory inputs"
 
 # set layer capacities
 foreach {layer adjustment} $routing_layer_adjustments {
