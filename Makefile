@@ -10,6 +10,7 @@ include flow/synth.mk
 include flow/ci.mk
 include flow/target_checks.mk
 include flow/sim_checks.mk
+include flow/views.mk
 include flow/power.mk
 
 THREADS := 8
@@ -44,7 +45,7 @@ TOP_DEPS := $(FLOW_DEPS) flow/olc_top.cfg.tcl $(TOP_SDC) $(CHAN_DIR)/olc_chan.le
   check-floorplan check-floorplan-top check-floorplan-test flow-check-test flow-times clean
 
 # Every result of both levels
-all: final-chan abstract-chan final-top
+all: final-chan abstract-chan final-top views
 
 # Run one OpenROAD stage: level, build folder, netlist, constraints, log name,
 # script, extra environment. The log and the time and memory record stay in

@@ -10,9 +10,14 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# Drivers and loads (load in the Liberty's unit, pF)
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+# Drivers and loads (load in the Liberty's unit, pF). The block's timing
+# view is written without driving cells: the chip times its own drivers of
+# these ports, and write_timing_model counts a port's driving cell into
+# every arc of the view.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+}
 set_load 0.020 [all_outputs]
 
 # Design rules
