@@ -39,6 +39,118 @@ every level from a clean checkout. ``runs/`` records each full run and its
 result. The approved-cell script and its audit are part of the hand-off, and
 the audit covers every netlist listed above.
 
+Building the views
+------------------
+
+You build the hand-off views of both levels from the final databases with
+``make views``, which ``make all`` also runs. They are written to
+``build/views/olc_chan`` and ``build/views/olc_top``, or below another folder
+that you name with ``VIEWS_DIR``. None of them is kept in the repository.
+
+==========================  =====================================================
+File                        Contents
+==========================  =====================================================
+``LEVEL.gds``               layout, as streamed by the flow
+``LEVEL.lef``               abstract
+``LEVEL_CORNER.lib``        timing view at ``slow``, ``typ`` and ``fast``
+``LEVEL.v``                 final netlist, without fill cells
+``LEVEL_CORNER.spef``       extracted parasitics of each corner
+``LEVEL.MODE.sdc``          constraints of ``func`` and ``shift``
+``olc_top_assembled.v``     the top's netlist followed by the partition's
+``approved.txt``            the approved cell list that the cell-list script wrote
+==========================  =====================================================
+
+The top's GDS has one top cell, ``olc_top``. It contains the partition's
+layout and both memories' layouts from the installed kit, which KLayout
+confirms: ``olc_chan`` is placed four times and is identical to the
+partition's own GDS, the 512x32 memory is placed four times and the 256x64
+memory eight times, and each is identical to the kit's GDS. The two memory
+layouts share 36 library cells that differ only in label justification, and
+the merged GDS holds one copy of each.
+
+In the abstract, every signal pin is 1 um deep at the die edge, on Metal3 on
+the west and east edges and on Metal4 on the north edge. The supply pins
+``VDD`` and ``VSS`` are the TopMetal2 straps of the top (TopMetal1 straps in
+the partition). The obstructions cover the block on every layer, except a
+1 um strip along the pin edges on the pin layers. The clock pins
+are marked ``USE SIGNAL``.
+
+Each timing view is written in its own session from the final design with
+that corner's SPEF and the functional constraints, with ``scan_en`` and
+``test_mode`` left free so that the scan ports have arcs too. The
+constraints' driving cells are left out, because ``write_timing_model``
+would count them into every arc. Note the following when you use the views:
+
+- The arcs hold no on-chip variation derate. Apply your own.
+- The top's clock ports are taken with a sharp edge, the partition's at
+  60 ps. A slower edge from your clock tree adds delay in the block's root
+  buffer.
+- An output pin's capacitance carries the wire between the block's output
+  buffer and the pin. Your timer adds it to the load of that pin.
+- The fast view pairs the cells at -40 C with the memories at -55 C, the only
+  fast corner that the kit characterizes for them.
+
+The constraints files are written by ``write_sdc`` from an ``sta`` session
+that has read the project's constraints on the final netlist with the slow
+and fast parasitics. The project's constraints source a helper of the
+sign-off installation that picks, for each clock, the register nearest the
+mean clock arrival as the reference of the port budgets. The written files
+name that register with ``-reference_pin`` and set the clocks propagated, so
+they stand alone and source nothing.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads every view once in the tool that consumes it and
+fails on any difference below. It builds nothing, so a missing view fails.
+
+=============  ==================================================================
+View           Read in, and compared
+=============  ==================================================================
+LEF            OpenROAD: size against the outline, pins against the RTL ports
+               (read with yosys), each pin on the layer, edge and share of the
+               edge that the floorplan's pin plan gives, no obstruction over a
+               pin, both supply pins on their layer
+GDS            KLayout: one top cell, the outline, a label on a pin shape for
+               every port at its planned edge, macros placed as often as the
+               netlist says and identical to their own layouts
+Liberty        ``sta``: pins against the RTL ports; for the lowest and highest
+               bit of each bus and every single port, the setup and hold arcs of
+               inputs and the clock-to-output delay of outputs against
+               ``report_checks`` on the netlist with that corner's SPEF and the
+               same constraints, within 10 ps
+netlist, SPEF  ``sta``: ports against the RTL, and parasitics on every net that
+               drives a load
+SDC            ``sta``: read without a warning; clocks, ``check_setup`` and the
+               setup and hold WNS and TNS at slow and fast within 0.5 ps of the
+               project's constraints
+netlists       the cell audit, on each level's netlist and the assembled one
+=============  ==================================================================
+
+The views were built into ``build/views_trial`` from route-4's final
+databases (the partition's route-3 layout and views, the top's ECO rounds as
+rebuilt at commit 5df0f60) and checked as follows.
+
+==============================  ==================  =============================
+Check                           ``olc_chan``        ``olc_top``
+==============================  ==================  =============================
+LEF                             pass, 218 pins      pass, 240 pins
+GDS                             pass                pass
+Liberty arcs, worst difference  fail, 91.1 ps       pass, 8.5 ps
+netlist and SPEF                pass                pass
+SDC, func setup and hold WNS    0.4344, 0.0455 ns   0.2736, 0.0811 ns
+cell audit                      pass                pass, assembled netlist too
+==============================  ==================  =============================
+
+The partition's timing views in that build were written before the flow
+moved to timing the cells with the platform's Liberty (commit 3e80b92). Read
+against the partition's netlist with the Liberty that the flow and sign-off
+now use, their arcs are off by 14 ps at the median and by up to 91 ps (the
+setup arc of ``scan_en``). Written again from the same database into a
+scratch folder, they agree within 6 ps. Run ``make abstract-chan``, and
+then ``make views``, which writes the top's views again against the new
+partition views, before you hand them off.
+
 Partitions in the top
 ---------------------
 

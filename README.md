@@ -155,3 +155,7 @@ corner; for the partition also its abstract LEF and one Liberty view per
 corner). Each stage reads the previous stage's database under `build/`.
 `build/` should be a link to a folder outside the checkout. Every stage pins
 OpenROAD to six threads, so repeated runs give the same result.
+It ends with `make views`, which collects the hand-off views of both levels
+in `build/views/` (the top's own LEF, Liberty and SDC are written there), and
+`make views-check` reads each of them back (see the integration notes,
+section Building the views).
