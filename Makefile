@@ -22,6 +22,7 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_LEF_DIR := $(SRAM_DIR)/lef
 LAG_MEMORY := RM_IHPSG13_1P_256x64_c2_bm_bist
 HISTORY_MEMORY := RM_IHPSG13_2P_512x32_c2_bm_bist
+MEMORY_LEFS := $(CELLS_DIR)/$(LAG_MEMORY).lef $(CELLS_DIR)/$(HISTORY_MEMORY).lef
 
 CHAN_DIR ?= $(BUILD)/olc_chan
 CHAN_NETLIST ?= $(CHAN_DIR)/1_synth.v
@@ -34,7 +35,7 @@ CHAN_ABSTRACT_SOURCE ?= 9_final
 ABSTRACT_CORNERS := slow fast typ
 REPORT_CORNERS := slow fast
 
-FLOW_DEPS := flow/common.tcl $(CELL_LIBS) $(CELLS_DIR)/dont_use.txt
+FLOW_DEPS := flow/common.tcl $(CELL_LIBS) $(CELLS_DIR)/dont_use.txt $(MEMORY_LEFS)
 # the supply grid check of the grid and placement stages
 GRID_CHECK := flow/grid_check.tcl scripts/grid_trace.py
 CHAN_DEPS := $(FLOW_DEPS) flow/olc_chan.cfg.tcl $(CHAN_SDC)
@@ -65,6 +66,11 @@ define picture
 	$(IMAGE_PYTHON) flow/layout_image.py $(1) $(2) $(PLATFORM_DIR)/sg13g2.lyp \
 	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(abspath $(3))
 endef
+
+# Memory LEFs for the flow: the kit's views with each input's gate area
+# reduced by the memory's own antenna ratio, checked against its netlist
+$(CELLS_DIR)/RM_IHPSG13_%.lef: $(SRAM_LEF_DIR)/RM_IHPSG13_%.lef $(SRAM_DIR)/cdl/RM_IHPSG13_%.cdl scripts/memory_lef.py
+	$(PYTHON3) scripts/memory_lef.py --lef $< --cdl $(word 2,$^) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --out $@
 
 # Outline of the partition and the top's strip, from both netlists
 outline: $(OUTLINE_DIR)/outline.tcl

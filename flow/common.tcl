@@ -50,7 +50,8 @@ if {[file extension $stage_input] eq ".odb"} {
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
   foreach master $macro_masters {
     if {[string match RM_IHPSG13_* $master]} {
-      read_lef $sram_dir/lef/$master.lef
+      # the flow's copy, whose gate areas carry the memory's own antenna ratio
+      read_lef $cells_dir/$master.lef
     } else {
       read_lef $::env(PARTITION_DIR)/$master.lef
     }

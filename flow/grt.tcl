@@ -8,16 +8,9 @@ source flow/common.tcl
 # Guard the nets across each partition's edge and into each memory input
 # with diodes. The partition's abstract carries no antenna values, so the
 # router's antenna check sees neither the gates inside a partition that a
-# top wire charges nor the partition's drivers of the top's gates. The
-# memories' LEFs give each input's gate area and the ratio that the memory's
-# own wiring already reaches (ANTENNAMAXAREACAR, up to 82 on the history
-# memory's address pins), but the router's check leaves that ratio out. A
-# LEF copy whose gate areas are shrunk to stand for it falls short on the
-# memory nets that also drive cells, because the router divides by the gate
-# area of the whole net. A diode therefore goes just outside the halo beside
-# each partition and memory input pin, and beside each top gate that a
-# partition output drives.
-set guard_partitions [expr {[info exists partition_edge_diodes] && $partition_edge_diodes}]
+# top wire charges nor the partition's drivers of the top's gates. A diode
+# goes just outside the halo beside each partition input pin, and beside
+# each top gate that a partition output drives.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
@@ -53,51 +46,47 @@ proc place_pin_diode {prefix box iterm} {
   place_diode $prefix [$iterm getNet] $x $y
 }
 
-# guard partition and memory pins
-set edge_diodes 0
-set memory_diodes 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  set memory [string match RM_IHPSG13_* [$master getName]]
-  if {!$memory && !$guard_partitions} {
-    continue
-  }
-  set box [$inst getBBox]
+# signal and clock pins of one block instance
+proc block_pins {inst} {
+  set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || ([[$iterm getMTerm] getSigType] ne "SIGNAL" && [[$iterm getMTerm] getSigType] ne "CLOCK")} {
+    set type [[$iterm getMTerm] getSigType]
+    if {$net ne "NULL" && ![$net isSpecial] && ($type eq "SIGNAL" || $type eq "CLOCK")} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# guard partition pins
+if {[info exists partition_edge_diodes] && $partition_edge_diodes} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      if {$memory} {
-        place_pin_diode memory_pin $box $iterm
-        incr memory_diodes
-      } else {
+    set box [$inst getBBox]
+    foreach iterm [block_pins $inst] {
+      if {[$iterm isInputSignal]} {
         place_pin_diode partition_edge $box $iterm
-        incr edge_diodes
+        continue
       }
-    } elseif {!$memory} {
-      foreach load [$net getITerms] {
+      foreach load [[$iterm getNet] getITerms] {
         set load_inst [$load getInst]
         if {![$load isInputSignal] || [[$load_inst getMaster] isBlock]} {
           continue
         }
         lassign [$load_inst getLocation] x y
-        place_diode partition_edge $net [expr {$x + [[$load_inst getMaster] getWidth]}] $y
-        incr edge_diodes
+        place_diode partition_edge [$iterm getNet] [expr {$x + [[$load_inst getMaster] getWidth]}] $y
       }
     }
   }
-}
-if {$diode_count > 0} {
   detailed_placement
   check_placement -verbose
   global_connect
+  puts "placed $diode_count diodes at the partitions' edges"
 }
-puts "placed $edge_diodes diodes at the partitions' edges and $memory_diodes at memory inputs"
 
 # set layer capacities
 foreach {layer adjustment} $routing_layer_adjustments {
@@ -123,7 +112,28 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
+
+# Guard each memory input with a diode, once the repairs have buffered the
+# memory nets, since a buffer put in later takes the memory pin onto a net of
+# its own and leaves the diode behind. The memories' LEFs give the ratio that
+# each input's own wiring reaches (ANTENNAMAXAREACAR, up to 82 on the history
+# memory's address pins), and the router's check leaves it out. The flow's
+# copies of the LEFs fold it into the gate area, which holds only where the
+# memory's gates are alone on their net.
+set partition_diodes $diode_count
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [block_pins $inst] {
+    if {[$iterm isInputSignal]} {
+      place_pin_diode memory_pin [$inst getBBox] $iterm
+    }
+  }
+}
+puts "placed [expr {$diode_count - $partition_diodes}] diodes at memory inputs"
 detailed_placement
+global_connect
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 

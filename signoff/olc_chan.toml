@@ -9,6 +9,7 @@ gds = "build/olc_chan/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "build/cells/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
 
 [[mode]]
 name = "func"
@@ -27,6 +28,7 @@ reason = "scan chains are stitched after global placement"
 # The top's history memories stand in the bench around the partition.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef = "build/cells/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 
 # The cell audit must fail on a netlist that holds a removed cell.
 [[fault]]

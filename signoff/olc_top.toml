@@ -10,9 +10,11 @@ gds = "build/olc_top/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "build/cells/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef = "build/cells/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 
 [[macro]]
 name = "olc_chan"
