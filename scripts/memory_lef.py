@@ -126,6 +126,7 @@ def main():
         areas = gate_areas(read_cdl(options.cdl), macro)
     except (OSError, ValueError, StopIteration, KeyError) as error:
         print(f"memory_lef: ERROR {error}")
+        print("memory_lef: FAIL")
         return 1
     print(f"memory_lef: {macro}, metal ratio limit {limit:g}, gate areas of {len(areas)} ports from {options.cdl}")
 
@@ -153,8 +154,8 @@ def main():
         ratios = [float(value) for text in block for value in re.findall(r"ANTENNAMAXAREACAR ([\d.]+)", text)]
         netlist_area = areas.get(pin)
         if not gates or netlist_area is None or abs(max(gates) - netlist_area) > 0.01 * netlist_area:
-            print(f"memory_lef: ERROR {pin}: gate area {max(gates, default=0):g} in the LEF, "
-                  f"{netlist_area} in the netlist")
+            found = "none" if netlist_area is None else f"{netlist_area:.5g}"
+            print(f"memory_lef: ERROR {pin}: gate area {max(gates, default=0):g} in the LEF, {found} in the netlist")
             errors += 1
             output += block
             continue
@@ -175,7 +176,7 @@ def main():
     with open(options.out, "w") as handle:
         handle.write("\n".join(output))
     low, high = min(factors), max(factors)
-    print(f"memory_lef: wrote {options.out}: {len(factors)} inputs, gate area scaled by {low[0]:.3f} ({low[1]}) "
+    print(f"memory_lef: PASS, wrote {options.out}: {len(factors)} inputs, gate area scaled by {low[0]:.3f} ({low[1]}) "
           f"to {high[0]:.3f} ({high[1]})")
     return 0
 
