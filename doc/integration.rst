@@ -299,3 +299,51 @@ every port                     shift   input 10 ns and output 10 ns of the 40 ns
 The budgets assume that ``clk`` and ``ring_clk`` are driven as by an
 ``sg13g2_buf_8`` and every other input as by an ``sg13g2_buf_2``, and that
 every output drives 20 fF.
+
+Antennas
+--------
+
+Inside the block, the router checks every net against the kit's antenna
+rules (a cumulative metal ratio of 200 without a diode) and adds diodes or
+layer jumps where a net is over. The router sees a memory input only by the
+gate area in the memory's LEF, which agrees with the memory's netlist, and
+leaves out the ratio that the memory's own wiring already reaches on that
+pin (its ANTENNAMAXAREACAR, up to 82.4 on the history memory's address pins
+and 70.2 on the lag memory's). The flow therefore reads its own copy of each
+memory LEF, in which every input's gate area is reduced by that share of the
+limit, and places an ``sg13g2_antennanp`` diode beside every memory input
+after the global-route repairs. A global-route trial on route-4's clock-tree
+databases placed 1,248 of them at the top and 564 in the partition. The
+partition's abstract carries no antenna values, so the top also places a
+diode beside each partition input and each top gate that a partition output
+drives (845 in route-4).
+
+The kit's antenna deck counts a gate as protected once any diffusion joins
+its net, on whatever layer. ``make target-check-antenna-strict``, which
+``make signoff`` runs, applies the deck made stricter, in which a diode
+protects only the layers from the one that joins it, to both levels' final
+GDS. A marker over 220 fails. A marker between 200 and 220 stands only where
+``signoff/antenna_allowed.toml`` gives its reason, and the check reports an
+entry that no longer occurs. On the route-4 layout, which was built before
+the memory diodes and LEF copies, the partition has no marker and the top has
+three nets over 200:
+
+============================================  ======  ===============================
+Gate                                          Ratio   Router's reading
+============================================  ======  ===============================
+``u_history3`` ``A_DIN[22]`` (``net16351``)   201.16  180.98, plus the memory's 20.37
+``place15608/A`` (``_03475_``)                200.03  199.31
+``place16606/A`` (``cap_res_data[78]``)       200.45  199.77
+============================================  ======  ===============================
+
+The block's own LEF carries no antenna values either, and the block puts no
+diode at its ports, except at eight inputs where the router added one. Each
+input port drives one buffer input, with a gate area from 0.1807 um2
+(``sg13g2_buf_1``, 129 ports) to 2.9016 um2 (``clk``, two ``sg13g2_buf_16``).
+The block's wiring already uses up to 94.4 of the ratio on an input
+(``ring_in_data[7]``), and half the inputs are under 27. Each output port is
+driven by at least 0.7086 um2 of diffusion. Because your router cannot see
+these values, put a diode beside every input pin that your wiring reaches
+over a long run, or keep the metal that you add to each input below
+(200 - 94.4) times its gate area. These figures come from the route-4 top
+database.
