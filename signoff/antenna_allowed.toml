@@ -6,7 +6,7 @@
 
 # Route-4 top: the history memory's own Metal1 and Metal2 (a ratio of 20.37
 # by its LEF) come on top of the 180.98 that the router reads on net16351.
-# From the next build a diode stands beside every memory input.
+# Layouts built after route-4 have a diode beside every memory input.
 [[marker]]
 level = "olc_top"
 rule = "Ant.b"
@@ -14,8 +14,10 @@ box = [3738.10, 1823.70, 3738.30, 1826.40]
 reason = "u_history3 A_DIN[22] at 201.16 (run route-4), the memory's own wiring left out by the router's check"
 
 # Route-4 top: the router reads 199.31 and 199.77, under the limit, where the
-# GDS gives 200.03 and 200.45. The route and ECO stages repair only nets
-# that the router finds over the limit itself.
+# GDS gives 200.03 and 200.45. The route and ECO stages repair only nets that
+# the router finds over the limit itself, and repair_antennas' ratio margin
+# does not reach the cumulative metal ratio (a trial with a margin of 30
+# found no violation on a net that it read at 196).
 [[marker]]
 level = "olc_top"
 rule = "Ant.b"
