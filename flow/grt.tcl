@@ -113,13 +113,15 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 
-# Guard each memory input with a diode, once the repairs have buffered the
-# memory nets, since a buffer put in later takes the memory pin onto a net of
-# its own and leaves the diode behind. The memories' LEFs give the ratio that
-# each input's own wiring reaches (ANTENNAMAXAREACAR, up to 82 on the history
-# memory's address pins), and the router's check leaves it out. The flow's
-# copies of the LEFs fold it into the gate area, which holds only where the
-# memory's gates are alone on their net.
+# Guard each memory input with a diode. The memories' LEFs give the ratio
+# that each input's own wiring reaches (ANTENNAMAXAREACAR, up to 82 on the
+# history memory's address pins), and the router's check leaves it out. The
+# flow's LEF copies fold it into the gate area, which holds only while the
+# memory's gates are alone on their net, so a net that also drives cells
+# needs the diode. A buffer put in front of a memory pin takes the pin onto a
+# net of its own and leaves the diode behind, so the diodes go in after this
+# stage's repairs. The pins that the ECO buffers later are then alone on
+# their nets, where the LEF copies hold.
 set partition_diodes $diode_count
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
