@@ -120,8 +120,8 @@ global_route -start_incremental
 # memory's gates are alone on their net, so a net that also drives cells
 # needs the diode. A buffer put in front of a memory pin takes the pin onto a
 # net of its own and leaves the diode behind, so the diodes go in after this
-# stage's repairs. The pins that the ECO buffers later are then alone on
-# their nets, where the LEF copies hold.
+# stage's repairs. The pins that the ECO buffers later are then usually alone
+# on their nets, where the LEF copies hold.
 set partition_diodes $diode_count
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
