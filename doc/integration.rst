@@ -230,7 +230,7 @@ those of run route-4. The next full sign-off run measures both levels again.
 Level and feed                           ``VDD``              ``VSS``
 =======================================  ===================  ===================
 ``olc_top``, strap ends at both edges    0.523% (6.28 mV)     0.488% (5.86 mV)
-``olc_top``, whole straps               0.091% (1.10 mV)     0.074% (0.89 mV)
+``olc_top``, whole straps                0.091% (1.10 mV)     0.074% (0.89 mV)
 ``olc_chan``, TopMetal1 straps           0.090% (1.08 mV)     0.060% (0.72 mV)
 both levels, edge feed                   0.614%               0.548%
 =======================================  ===================  ===================
