@@ -40,3 +40,18 @@ four-state:
 four-state-test:
 	@echo "== four-state self-test"
 	BUILD_DIR=$(FOUR_STATE_DIR) tb/four_state/run.sh --self-test tests/cases/four_state
+
+FORMAL_JOBS ?= 1
+FORMAL_DIR ?= $(BUILD)/formal
+
+.PHONY: mutant-proofs mutant-proofs-test
+
+# Prove each mutant that the bench cannot reach equal to the RTL at the ports of its scope
+mutant-proofs:
+	@echo "== mutant equivalence proofs"
+	$(PYTHON3) tests/formal/equiv.py tests/formal/proofs.toml --expect equal --jobs $(FORMAL_JOBS) --work $(FORMAL_DIR)
+
+# Every deliberately different copy must give a counterexample
+mutant-proofs-test:
+	@echo "== mutant equivalence self-test"
+	$(PYTHON3) tests/formal/equiv.py tests/formal/proofs.toml --expect differ --jobs $(FORMAL_JOBS) --work $(FORMAL_DIR)
