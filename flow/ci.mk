@@ -3,10 +3,10 @@
 SIGNOFF ?= signoff
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test test-model test-cells test-bench test-flow test-early test-checks
+.PHONY: test test-model test-cells test-bench test-formal test-flow test-early test-checks
 
-test: test-model test-cells test-bench test-flow test-early test-checks
-	@echo "test: 6 passed, 0 failed"
+test: test-model test-cells test-bench test-formal test-flow test-early test-checks
+	@echo "test: 7 passed, 0 failed"
 
 # Check the reference model and its committed vectors
 test-model:
@@ -22,6 +22,11 @@ test-cells: cell-list-test
 test-bench:
 	$(SIGNOFF) run signoff/olc_chan.toml --only $(BENCH_CHECKS)
 	$(SIGNOFF) run signoff/olc_top.toml --only $(BENCH_CHECKS)
+
+# Prove the mutants that the bench cannot reach, and show the proofs failing
+# on changed copies
+test-formal:
+	$(MAKE) mutant-proofs mutant-proofs-test FORMAL_JOBS=3
 
 # Run the partition through global placement and hold it to its targets
 test-flow: ci-flow audit
