@@ -13,7 +13,7 @@ FINAL_TOP_GDS ?= $(BUILD)/olc_top/6_final.gds
 FINAL_CHAN_GDS ?= $(BUILD)/olc_chan/6_final.gds
 
 .PHONY: target-checks target-checks-test target-check-timing target-check-audit target-check-utilization \
-  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split hold-map target-check-antenna-strict
+  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split hold-map target-check-antenna-strict correlation
 
 # The checks read what the flow has built and build none of it, so a missing
 # view fails its check instead of starting a long flow run.
@@ -104,10 +104,25 @@ target-check-ir-split:
 	$(PYTHON3) scripts/ir_split.py --chan-report $(SIGNOFF_REPORTS)/olc_chan/report.json \
 	  --top-report $(SIGNOFF_REPORTS)/olc_top/report.json
 
+# Flow timing against sign-off's, path by path, on each level's final
+# database. Point the sign-off folders at the run that judged these layouts.
+CORRELATION_CHAN_DIR ?= $(BUILD)/olc_chan
+CORRELATION_TOP_DIR ?= $(BUILD)/olc_top
+CORRELATION_CHAN_SIGNOFF ?= $(BUILD)/signoff/olc_chan
+CORRELATION_TOP_SIGNOFF ?= $(BUILD)/signoff/olc_top
+CORRELATION_DIR ?= $(BUILD)/correlation
+
+correlation:
+	@echo "== flow timing against sign-off"
+	$(PYTHON3) scripts/correlation.py --openroad $(OPENROAD) --threads $(THREADS) --cells-dir $(CELLS_DIR) \
+	  --partition-dir $(CORRELATION_CHAN_DIR) --outline-dir $(OUTLINE_DIR) --corners $(REPORT_CORNERS) \
+	  --level olc_chan=$(CORRELATION_CHAN_DIR) --signoff olc_chan=$(CORRELATION_CHAN_SIGNOFF) \
+	  --level olc_top=$(CORRELATION_TOP_DIR) --signoff olc_top=$(CORRELATION_TOP_SIGNOFF) --out $(CORRELATION_DIR)
+
 # Every check on its bad inputs: each case must fail for its own reason, and
 # each good case must pass.
 TARGET_TEST_DIR := $(TARGET_DIR)/test
-TARGET_CASES := flat_timing audit layout_targets tm2_spacing ir_split grid_trace antenna_strict views memory_lef
+TARGET_CASES := flat_timing audit layout_targets tm2_spacing ir_split grid_trace antenna_strict views memory_lef correlation
 
 target-checks-test: $(CELL_LISTS) $(CELL_LIBS)
 	@rm -rf $(TARGET_TEST_DIR) && mkdir -p $(TARGET_TEST_DIR)
