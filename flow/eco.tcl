@@ -72,7 +72,12 @@ proc overloaded_drivers {} {
     if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin_path]} {
       continue
     }
+    # Escape the brackets of generate names. A macro's bus pin (a memory's
+    # A_DIN[10]) is found only as written.
     set pin [get_pins -quiet [string map {"[" "\\[" "]" "\\]"} $pin_path]]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet $pin_path]
+    }
     if {$pin eq ""} {
       utl::error FLW 81 "report_check_types named $pin_path, which get_pins does not find"
     }
