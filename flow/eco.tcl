@@ -103,16 +103,22 @@ proc upsize_overloaded {} {
       continue
     }
     dict set upsized $inst_name 1
+    # STA names a generate register's brackets bare, the database escapes
+    # them. Unfound, u_history2.residual[10]_reg was passed over in close-1
+    # and its memory input stayed over the slew limit.
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
-      continue
+      set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 82 "no instance $inst_name in the database to repair"
     }
     set done 0
     if {[regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base drive]} {
       foreach stronger {2 4 8 16} {
         if {$stronger > $drive && [get_lib_cells -quiet */${base}_$stronger] ne ""} {
           puts "upsizing $inst_name to ${base}_$stronger"
-          replace_cell $inst_name ${base}_$stronger
+          replace_cell [$inst getName] ${base}_$stronger
           set done 1
           break
         }
