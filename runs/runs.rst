@@ -32,6 +32,10 @@ route-3        olc_top   GDS, sign-off     -0.027      -0.027     +0.220 slow,  
                                                                   +0.079 fast
 route-4        olc_top   GDS, sign-off     +0.267      0.000      +0.199 slow,      0         0      810,505, strip
                                                                   +0.081 fast
+close-1        olc_chan  GDS, sign-off     +0.397      0.000      +0.090 slow,      0         0      575,642, 51.62%
+                                                                  +0.039 fast
+close-1        olc_top   GDS, sign-off     +0.124      0.000      +0.166 slow,      0         0      793,054, strip
+                                                                  +0.062 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -42,4 +46,7 @@ to GDS and sign-off), ``route-3.rst`` (both levels on the frozen outline,
 ``make signoff`` as a whole; the top's VSS in two pieces), ``route-4.rst``
 (the top rebuilt with a strap of each supply down each channel and its port
 budgets read after the parasitics; supplies whole, timing met in sign-off,
-one slew miss).
+one slew miss), ``close-1.rst`` (both levels from one ``make signoff`` on a
+clean checkout, with the flow timing cells as sign-off does, the partitions'
+clocks balanced with the top's and the top fed at the die edge; one slew
+miss at the top).

@@ -8,84 +8,87 @@ delays. The block has two levels: the channel partition `olc_chan`, hardened
 once and placed four times, and the top `olc_top`, which holds the four residual
 histories, the model, the register ring's first node and the readout.
 
-<img src="runs/route-4/olc_top_final.png" width="360" alt="olc_top after routing">
+<img src="runs/close-1/olc_top_final.png" width="360" alt="olc_top after routing">
 
-*The routed top (run route-4): the strip with the four 512x32 history memories
+*The routed top (run close-1): the strip with the four 512x32 history memories
 along the north edge, and the four channel partitions below it.*
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS at full size on the
-frozen outline. In run route-4 (`runs/route-4.rst`) the top was built again
-from its power grid with a strap of each supply down each channel, and
-`make signoff` was run as a whole on both levels. The partition `olc_chan`
-(route-3's layout, not rebuilt) gives SIGNOFF PASS. The top `olc_top` gives
-SIGNOFF FAIL in that run, where grid, IR, LVS and slack failed only on
-route-3's pending rows, under which nothing fails any more, and electrical on
-a slew miss not yet listed; with the list corrected, a run of those five
-checks alone passed grid, IR, LVS and slack and left electrical open. The
-top's supply grid is in one piece, DRC reads 0 markers (862 rules), LVS is
-clean, IR drop is 0.091% (VDD) and 0.074% (VSS), and setup and hold pass in
-both modes at every corner (setup +0.267 ns at slow, hold +0.081 ns at fast). Route-4's
-layout missed the Liberty slew limit at the slow corner on one net (7 pins at
-2.678 ns against 2.507 ns, driven by `_14591_`, a `sg13g2_nor2b_1`). The ECO
-now also repairs nets over their slew limit. With that fix, the top's ECO
-rounds and GDS were built again at commit 5df0f60, and sign-off's electrical
-and slack checks alone pass on that layout (setup +0.274 ns at slow, hold
-+0.081 ns at fast). Its full sign-off has not been run, so the top is not yet
-shown SIGNOFF PASS. Every open item stands in `signoff/pending`.
+The design is **not signed off**. Run close-1 (`runs/close-1.rst`) built both
+levels from a clean checkout with one `make -j2 signoff`: the partition
+`olc_chan` gives **SIGNOFF PASS** and the top `olc_top` gives **SIGNOFF
+FAIL**, on one check only. Its electrical check found one pin over its slew
+limit at the slow corner, the history memory input
+`u_history2.u_mem.u_sram/A_DIN[10]` at 0.615 ns against 0.595 ns, because the
+ECO passed over its driver `u_history2.residual[10]_reg` (a generate name that
+the ECO looked up unescaped). Every other check of the top passes: DRC 0,
+LVS clean, IR drop 0.526% (VDD) and 0.491% (VSS) fed at the die edge, setup
+and hold in both modes at every corner. The ECO now finds such a driver and
+stops on one that it cannot find (commit 7723a30); the top's ECO rounds are
+being built again on it, and the miss stands in `signoff/pending` until that
+run is recorded.
 
-The project's own checks of `make signoff` pass but one: scan shift, the
-four-state reset simulation, the cell audit, partition utilization
-(51.66%), channels, hold buffers (4.95% at the top), TopMetal2 spacing and
-the IR split (0.181% VDD, 0.134% VSS across both levels). Flat timing
-fails hold by 0.047 ns at fast at the residual and sample inputs, where the top's own sign-off reads +0.113 ns on
-the same path: flat timing takes the top's port budgets against the mean of
-every register, the partitions' included, and the top's sign-off against
-the top's own registers. Which mean the budgets count is not settled, and
-the miss is listed.
+Every own check of `make signoff` passes in close-1: scan shift, the
+four-state reset simulation, flat timing (the port budgets now count from
+the top's own registers), the cell audit, partition utilization, channels,
+hold buffers, TopMetal2 spacing, the supply feed list, the IR split and the
+strict antenna deck.
 
-The RTL is frozen at commit 7fbb584. The final outline is partition 998.88 x
-1,493.10 um and die 4,075.52 x 2,037.76 um at 2:1, derived from route-2's
-routed cell areas (see the plan, section RTL freeze and final outline);
-route-3 and route-4 are built on it, and both sign-off configurations hold
-it as goals.
+What changed for close-1: the flow now times cells with the same Liberty as
+sign-off (its readings were up to 0.30 ns off before, and are now equal to
+sign-off's); the top's tree hangs each partition's clock pins so that its
+registers meet the top's mean arrival (all eight within 0.10 ns at slow and
+fast after routing, against 0.24 to 0.49 ns early in route-4), which halved
+the top's hold buffers; diodes and run-time LEF copies protect the memory
+inputs; and sign-off feeds the top only at the ends of its TopMetal2 straps
+on the die edge.
 
-Not yet checked, or checked in part: the density rules (sign-off's DRC leaves
-them out); the kit's stricter antenna deck, run on route-4's top GDS, flags
-three gates inside the history memories, whose abstracts carry no antenna
-values, at ratios of 200.03 to 201.16 against 200 (the kit's guidance lets up
-to 220 stand); IR drop fed from the chip's real supply points (the figures
-below feed every top-level TopMetal2 pin). The partition's stages still read
-the constraints before the parasitics (route-3's order), which at the top
-put the port budgets' reference register 82 ps early at slow; on the
-partition's routed database the register so picked lies within 21 ps of the
-mean at slow and 3 ps at fast (a probe on route-3's partition with its
-SPEF).
+The RTL is frozen at commit 7fbb584, and the outline is partition 998.88 x
+1,493.10 um and die 4,075.52 x 2,037.76 um at 2:1 (see the plan, section RTL
+freeze and final outline); both sign-off configurations hold it as goals.
 
-Figures come from run route-4 and `make signoff` at commit b846e94: the
-top's layout from its power grid on, with the flow at that commit, and the
-partition's route-3 layout and views (flow at commit f286db6). Sign-off
-figures are at slow_1p08V_125C for setup and fast_1p32V_m40C for hold
-unless stated.
+Figures are from run close-1, `make -j2 signoff` at commit 9013c7b, with the
+top's stages from its first ECO round on at commit 9ccdfa1 (the run record
+says why). Setup is at slow_1p08V_125C and hold at fast_1p32V_m40C unless
+stated; TNS is 0 wherever WNS is not negative.
 
 | Target | Specification | olc_chan | olc_top | State |
 |---|---|---|---|---|
-| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.435 ns (func and shift) | +0.267 ns func, +4.405 ns shift | closed; flat timing +0.072 ns |
-| Hold | met at slow and fast, 50 ps uncertainty | +0.045 ns fast, +0.149 ns slow | +0.081 ns fast, +0.199 ns slow | closed in sign-off; open in flat timing (-0.047 ns at fast, inputs) |
-| Scan shift mode (25 MHz) | met at every corner | hold +0.073 ns fast | hold +0.092 ns fast | closed |
+| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.397 ns func and shift; +1.881 typ, +2.694 fast | +0.124 ns func, +5.039 shift; +1.680 typ, +2.077 fast | closed |
+| Hold | met at every corner, 50 ps uncertainty | +0.039 fast, +0.066 typ, +0.090 slow (func); +0.047 fast (shift) | +0.062 fast, +0.113 typ, +0.166 slow (func and shift) | closed |
+| Flat timing across the levels | every path, both levels' trees and parasitics | | setup +0.124 ns slow, hold +0.039 ns fast (func), +0.051 ns (shift) | closed |
 | Throughput | one sample per cycle (117.5 MS/s) | 117.51 MS/s in `+test=workload` | same bench | closed |
 | Residual latency at D = 0 | at most 8 cycles | | 7 cycles (plan) | closed on RTL |
-| Partition utilization | 52% | 51.66% routed | | closed (52% +/- 1) |
+| Partition utilization | 52% | 51.62% routed | | closed (52% +/- 1) |
 | Channels between partitions | at most 25 um | | 20.00 um | closed |
-| Hold buffers | under 8% of cell area | 0.83% | 4.95% | closed |
-| Static IR drop | 3% per rail, 1.5% per level | 0.090% VDD, 0.060% VSS | 0.091% VDD, 0.074% VSS; fed at every TopMetal2 pin | closed |
+| Hold buffers | under 8% of cell area | 493, 0.62% | 2,828, 2.59% (route-4: 5,517, 4.94%) | closed |
+| Clock balance between the levels | partitions' registers with the top's | | all 8 within 0.10 ns at slow and fast (worst -0.087 ns) | closed |
+| Static IR drop | 1.5% per level per rail, 3% in all | 0.076% VDD, 0.064% VSS | 0.526% VDD, 0.491% VSS, fed at 100 and 102 strap ends on the die edge | closed |
 | Approved cells only | no other cell in any netlist | audit passes | audit passes, assembled too | closed |
-| DRC, LVS | no violation, no waiver | 0, clean | 0 (862 rules), LVS clean | closed; density rules not checked |
-| Load and slew limits | Liberty and SDC | pass | route-4: slew 7 pins of one net at 2.678 ns at slow (at most 2.507); after the ECO fix (5df0f60) electrical passes in a run of that check alone | closed in a partial run; full sign-off of that layout not run |
-| Clock-pin slew | 150 ps at typical | 114.6 ps | 114.7 ps | closed |
+| DRC, LVS | no violation, no waiver | 0 (862 rules), clean | 0 (590 rules, extra decks left out as at a release), clean | closed; density rules not checked |
+| Antennas | no violation; the kit's strict deck up to 220, each with a reason | sign-off 0 nets; strict deck 0 markers | sign-off 0 nets; strict deck 0 markers | closed |
+| Load and slew limits | Liberty and SDC | pass | 1 pin over at slow: `u_history2` `A_DIN[10]` 0.615 ns (at most 0.595) | open, fix at 7723a30 |
+| Clock-pin slew | 150 ps at typical | 84.5 ps | 104.2 ps | closed |
+| Power, workload at typical | | 41.6 mW | 224.2 mW | |
+| Flow's timing against sign-off's | 10 worst setup and hold paths within 30 ps | 0.0 ps | 0.0 ps (route-4: up to 294 ps) | closed |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.5% branches | closed, in CI |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF FAIL in route-4 on four stale rows and the slew miss (rows removed; slew repaired at 5df0f60, shown by electrical and slack alone) | open until a full run |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF FAIL (electrical only) | open |
+
+Open, besides the slew miss above:
+
+- Density rules are not checked, and no metal or front-end fill is drawn;
+  the GDS holds filler cells only.
+- `signoff run --release` and the hand-off views (`make views`) have not
+  been run on close-1's databases.
+- The top's sign-off leaves out the extra rule decks, as a release of over
+  10,000 cells does; they ran clean on route-4's layout (862 rules).
+- Known weaknesses: the credit loop is 10 cycles for a lag word against an
+  8-entry FIFO; four mutants that the bench does not kill (olc_top 97 and
+  109, olc_chan 94 and 107) are neither proved nor tested, and four others
+  are proved equal at their scope's ports (`make mutant-proofs`); the top's
+  own `clk` registers spread over 0.62 ns at slow, and scan paths between
+  them take most of its hold buffers.
 
 ## What you need
 
@@ -109,27 +112,39 @@ Liberty files, runs `signoff run --only lock,design,bench,mutants,coverage` at
 both levels, synthesizes both levels, audits the netlists against the approved
 cell list, takes the partition through global placement, holds it to the
 floorplan and scan targets, runs `signoff run --early` on the placed partition
-and on the top's synthesized netlist, and shows each of the project's own
-sign-off scripts failing on its bad inputs. `.ci/run` calls it.
+and on the top's synthesized netlist, proves four mutants that the bench
+cannot reach equal to the design at their scope's ports (and shows each proof
+failing on a changed copy), and shows each of the project's own sign-off
+scripts failing on its bad inputs. `.ci/run` installs what the tests use and
+calls it; on a clean clone with an empty home it passed in 23 minutes
+("test: 7 passed") at commit 32b06a7.
 
 ## Sign-off
 
 ```
-make signoff
+make -j2 signoff
 ```
 
 This builds both levels from the netlists to GDS, the ECO rounds included,
-runs `signoff run --record` on `signoff/olc_chan.toml`, then on
-`signoff/olc_top.toml` (whose LVS takes the partition as clean from the
-partition's finished sign-off), and meanwhile runs the project's own
+and runs `signoff run --record` on `signoff/olc_chan.toml` as soon as the
+partition is built, while the top is still being built. It then checks the
+top's supply feed list against its final straps and runs `signoff run
+--record` on `signoff/olc_top.toml` (whose LVS takes the partition as clean
+from the partition's finished sign-off), and meanwhile the project's own
 checks: the scan shift simulation of every chain on both final netlists, the
 four-state reset simulation, flat timing across the hierarchy at every corner
 and mode, the cell audit of every netlist, partition utilization, channels,
-hold-buffer share, TopMetal2 spacing on the GDS and the IR drop of both
-levels added up. It fails on a miss that `signoff/pending` does not list. In
-run route-3 the partition's stages took about 45 minutes; in run route-4 the
-top's stages from the power grid on took 126 minutes with its two ECO
-rounds, and sign-off took 29 minutes for the partition and 86 for the top.
+hold-buffer share, TopMetal2 spacing on the GDS, the kit's strict antenna
+deck on both levels' GDS, and the IR drop of both levels added up. It fails
+on a miss that `signoff/pending` does not list. In run close-1 the partition
+took 33 minutes from synthesis to its views, the top 100 minutes from its
+floorplan to GDS, the top's sign-off 26 minutes and the strict antenna deck
+34.
+
+`make correlation` sets the flow's reading of each level's 10 worst setup and
+hold paths beside sign-off's, and `make hold-map` counts the top's hold
+buffers by what they protect and compares each partition's register clock
+arrival with the top's.
 
 ## Layout of the repository
 
@@ -154,7 +169,7 @@ route, the hold ECO, fill and the final views (GDS, DEF, netlist, SPEF per
 corner; for the partition also its abstract LEF and one Liberty view per
 corner). Each stage reads the previous stage's database under `build/`.
 `build/` should be a link to a folder outside the checkout. Every stage pins
-OpenROAD to six threads, so repeated runs give the same result.
+OpenROAD to eight threads, so repeated runs give the same result.
 It ends with `make views`, which collects the hand-off views of both levels
 in `build/views/` (the top's own LEF, Liberty and SDC are written there), and
 `make views-check` reads each of them back (see the integration notes,
