@@ -72,7 +72,7 @@ stated; TNS is 0 wherever WNS is not negative.
 | Clock-pin slew | 150 ps at typical | 84.5 ps | 104.2 ps | closed |
 | Power, workload at typical | | 41.6 mW | 224.2 mW | |
 | Flow's timing against sign-off's | 10 worst setup and hold paths within 30 ps | 0.0 ps | 0.0 ps (route-4: up to 294 ps) | closed |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.5% branches | closed, in CI |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.5% branches | closed, in CI and in close-1 |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF FAIL (electrical only) | open |
 
 Open, besides the slew miss above:
