@@ -36,6 +36,8 @@ close-1        olc_chan  GDS, sign-off     +0.397      0.000      +0.090 slow,  
                                                                   +0.039 fast
 close-1        olc_top   GDS, sign-off     +0.124      0.000      +0.166 slow,      0         0      793,054, strip
                                                                   +0.062 fast
+close-2        olc_top   GDS, sign-off     +0.124      0.000      +0.166 slow,      0         0      793,072, strip
+                                                                  +0.062 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -49,4 +51,5 @@ budgets read after the parasitics; supplies whole, timing met in sign-off,
 one slew miss), ``close-1.rst`` (both levels from one ``make signoff`` on a
 clean checkout, with the flow timing cells as sign-off does, the partitions'
 clocks balanced with the top's and the top fed at the die edge; one slew
-miss at the top).
+miss at the top), ``close-2.rst`` (the top's ECO rounds again with the
+driver lookup mended; both levels SIGNOFF PASS).

@@ -8,28 +8,27 @@ delays. The block has two levels: the channel partition `olc_chan`, hardened
 once and placed four times, and the top `olc_top`, which holds the four residual
 histories, the model, the register ring's first node and the readout.
 
-<img src="runs/close-1/olc_top_final.png" width="360" alt="olc_top after routing">
+<img src="runs/close-2/olc_top_final.png" width="360" alt="olc_top after routing">
 
-*The routed top (run close-1): the strip with the four 512x32 history memories
+*The routed top (run close-2): the strip with the four 512x32 history memories
 along the north edge, and the four channel partitions below it.*
 
 ## Status
 
-The design is **not signed off**. Run close-1 (`runs/close-1.rst`) built both
-levels from a clean checkout with one `make -j2 signoff`: the partition
-`olc_chan` gives **SIGNOFF PASS** and the top `olc_top` gives **SIGNOFF
-FAIL**, on one check only. Its electrical check found one pin over its slew
-limit at the slow corner, the history memory input
-`u_history2.u_mem.u_sram/A_DIN[10]` at 0.615 ns against 0.595 ns, because the
-ECO passed over its driver `u_history2.residual[10]_reg` (a generate name that
-the ECO looked up unescaped). Every other check of the top passes: DRC 0,
-LVS clean, IR drop 0.526% (VDD) and 0.491% (VSS) fed at the die edge, setup
-and hold in both modes at every corner. The ECO now finds such a driver and
-stops on one that it cannot find (commit 7723a30); the top's ECO rounds are
-being built again on it, and the miss stands in `signoff/pending` until that
-run is recorded.
+Both levels give **SIGNOFF PASS** in run close-2 (`runs/close-2.rst`), and
+every own check of `make signoff` passes there. Run close-1
+(`runs/close-1.rst`) built both levels from a clean checkout with one
+`make -j2 signoff` at commit 9013c7b: the partition `olc_chan` passed, and the
+top failed only on one history memory input over its slew limit at slow
+(0.615 ns against 0.595 ns), whose driver the ECO had passed over because it
+looked up the driver's generate name unescaped. The ECO was mended (commit
+7723a30), and close-2 built the top's two ECO rounds, fill and GDS again on
+close-1's routed top, then signed off both levels. The partition and the top
+up to routing are close-1's; 7723a30 changes only the ECO script, which the
+partition's ECO ran through without meeting the changed lines.
+`signoff/pending` is empty.
 
-Every own check of `make signoff` passes in close-1: scan shift, the
+Every own check of `make signoff` passes in close-1 and close-2: scan shift, the
 four-state reset simulation, flat timing (the port budgets now count from
 the top's own registers), the cell audit, partition utilization, channels,
 hold buffers, TopMetal2 spacing, the supply feed list, the IR split and the
@@ -48,9 +47,9 @@ The RTL is frozen at commit 7fbb584, and the outline is partition 998.88 x
 1,493.10 um and die 4,075.52 x 2,037.76 um at 2:1 (see the plan, section RTL
 freeze and final outline); both sign-off configurations hold it as goals.
 
-Figures are from run close-1, `make -j2 signoff` at commit 9013c7b, with the
-top's stages from its first ECO round on at commit 9ccdfa1 (the run record
-says why). Setup is at slow_1p08V_125C and hold at fast_1p32V_m40C unless
+Figures are from run close-2 (commit 7723a30): the partition and the top up
+to its routed database as built by close-1 (commit 9013c7b), the top's ECO
+rounds, GDS and both levels' sign-off and own checks in close-2. Setup is at slow_1p08V_125C and hold at fast_1p32V_m40C unless
 stated; TNS is 0 wherever WNS is not negative.
 
 | Target | Specification | olc_chan | olc_top | State |
@@ -62,25 +61,28 @@ stated; TNS is 0 wherever WNS is not negative.
 | Residual latency at D = 0 | at most 8 cycles | | 7 cycles (plan) | closed on RTL |
 | Partition utilization | 52% | 51.62% routed | | closed (52% +/- 1) |
 | Channels between partitions | at most 25 um | | 20.00 um | closed |
-| Hold buffers | under 8% of cell area | 493, 0.62% | 2,828, 2.59% (route-4: 5,517, 4.94%) | closed |
+| Hold buffers | under 8% of cell area | 493, 0.62% | 2,830, 2.59% (route-4: 5,517, 4.94%) | closed |
 | Clock balance between the levels | partitions' registers with the top's | | all 8 within 0.10 ns at slow and fast (worst -0.087 ns) | closed |
 | Static IR drop | 1.5% per level per rail, 3% in all | 0.076% VDD, 0.064% VSS | 0.526% VDD, 0.491% VSS, fed at 100 and 102 strap ends on the die edge | closed |
 | Approved cells only | no other cell in any netlist | audit passes | audit passes, assembled too | closed |
 | DRC, LVS | no violation, no waiver | 0 (862 rules), clean | 0 (590 rules, extra decks left out as at a release), clean | closed; density rules not checked |
 | Antennas | no violation; the kit's strict deck up to 220, each with a reason | sign-off 0 nets; strict deck 0 markers | sign-off 0 nets; strict deck 0 markers | closed |
-| Load and slew limits | Liberty and SDC | pass | 1 pin over at slow: `u_history2` `A_DIN[10]` 0.615 ns (at most 0.595) | open, fix at 7723a30 |
+| Load and slew limits | Liberty and SDC | pass | pass; worst slew 0.580 ns at a history memory input (at most 0.595); close-1 had one pin over | closed |
 | Clock-pin slew | 150 ps at typical | 84.5 ps | 104.2 ps | closed |
 | Power, workload at typical | | 41.6 mW | 224.2 mW | |
 | Flow's timing against sign-off's | 10 worst setup and hold paths within 30 ps | 0.0 ps | 0.0 ps (route-4: up to 294 ps) | closed |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.5% branches | closed, in CI and in close-1 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF FAIL (electrical only) | open |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF PASS | closed |
 
-Open, besides the slew miss above:
+Open:
 
 - Density rules are not checked, and no metal or front-end fill is drawn;
   the GDS holds filler cells only.
-- `signoff run --release` and the hand-off views (`make views`) have not
-  been run on close-1's databases.
+- `signoff run --release` has not been run, so release 1.0 is not made.
+  The hand-off views were built from close-2's databases by `make views`, and
+  `make views-check` read each of them back and passed at both levels.
+- Close-2 is not one `make signoff` from an empty folder at one commit: it
+  reused close-1's folder up to the top's routed database.
 - The top's sign-off leaves out the extra rule decks, as a release of over
   10,000 cells does; they ran clean on route-4's layout (862 rules).
 - Known weaknesses: the credit loop is 10 cycles for a lag word against an
