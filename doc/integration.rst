@@ -132,27 +132,25 @@ never faster, and enters at x = 88.80 um. In shift mode both run at 25 MHz.
 Each clock port drives the root of the top's own tree, and each partition
 clock pin hangs on that tree through a buffer of its own. The insertion delay
 below is the mean clock arrival at the top's own registers, measured from the
-port, in route-4's tree report and in route-4's sign-off with extracted
-parasitics. The figures after the ECO rebuild differ by up to 4 ps and are in
-the interface specification, section Timing reference of the port budgets.
+port with extracted parasitics on run close-2's final top (``make
+hold-map``). It is the reference that the port budgets count from (see the
+interface specification, section Timing reference of the port budgets).
 
-============  =======  ===========================  =============
-Clock         Corner   Tree stage, mean and range   Sign-off mean
-============  =======  ===========================  =============
-``clk``       slow     3.057 (2.573 to 3.413) ns    3.145 ns
-``clk``       typical                               1.987 ns
-``clk``       fast     1.333 (1.119 to 1.483) ns    1.346 ns
-``ring_clk``  slow     2.751 (2.530 to 2.936) ns    2.797 ns
-``ring_clk``  typical                               1.791 ns
-``ring_clk``  fast     1.261 (1.168 to 1.347) ns    1.229 ns
-============  =======  ===========================  =============
+============  =======  ===========================
+Clock         Corner   Mean and range of registers
+============  =======  ===========================
+``clk``       slow     2.424 (1.982 to 2.603) ns
+``clk``       fast     1.025 (0.836 to 1.137) ns
+``ring_clk``  slow     2.651 (2.380 to 2.892) ns
+``ring_clk``  fast     1.152 (1.030 to 1.248) ns
+============  =======  ===========================
 
-On route-4's top after the ECO rebuild, ``make hold-map`` reads the
-partitions' registers 0.24 to 0.49 ns ahead of the top's mean ``clk`` arrival
-at the slow corner and 0.10 to 0.19 ns ahead at the fast corner. The tree is
-being rebuilt so that each partition's clock pins hang at the tree node that
-brings its registers to the top's mean at the slow corner, within 0.04 ns
-where the tree allows it.
+Each partition's clock pins hang at the tree node that brings its registers
+to the top's mean at the slow corner. In close-2 every partition's registers
+lie within 0.10 ns of the top's mean at slow and fast (worst -0.087 ns,
+``u_chan0`` and ``u_chan1`` ``clk`` at slow), against 0.24 to 0.49 ns early
+at slow in route-4. The history memories' clock pins lead the top's registers
+by 0.50 to 0.58 ns at slow, except ``u_history1`` ``A_CLK`` at 0.79 ns.
 
 Resets
 ------
@@ -266,9 +264,10 @@ its net, on whatever layer. ``make target-check-antenna-strict``, which
 ``make signoff`` runs, applies the deck to both levels' final GDS made
 stricter, so that a diode protects only the layers from the one that joins
 it. A marker over 220 fails. A marker between 200 and 220 stands only where
-``signoff/antenna_allowed.toml`` gives its reason. On the route-4 layout,
-built before the memory diodes and LEF copies, the partition has no marker
-and the top has three nets over 200:
+``signoff/antenna_allowed.toml`` gives its reason. In runs close-1 and
+close-2, built with the memory diodes and LEF copies, neither level has a
+marker, and the list is empty. On the route-4 layout, built before them, the
+partition had no marker and the top had three nets over 200:
 
 ============================================  ======  ===============================
 Gate                                          Ratio   Router's reading
@@ -398,26 +397,19 @@ against the new partition views, before you hand them off.
 Known weaknesses
 ----------------
 
-The block is not signed off. The README, section Status, gives the state of
-the latest full run, and ``signoff/pending`` lists every open miss. These
-items are open:
+Both levels give SIGNOFF PASS in run close-2, and ``signoff/pending`` is
+empty. The README, section Status, gives the state of the latest run. These
+weaknesses remain:
 
 - The credit loop of a lag word is 10 cycles against the 8-entry receive
   FIFO, so one channel alone sends 8 lag words in every 10 cycles. No word
   is lost, and the rate costs nothing while several channels share ``rdo_*``.
-- Memory inputs are near the antenna limit (201.16 on ``u_history3``
-  ``A_DIN[22]`` in route-4). The memory LEF copies and diodes have not yet
-  been through a routed layout.
-- Flat timing missed hold by 0.047 ns at fast at the residual and sample
-  inputs in route-4, counting from the mean of every register, where the
-  top's sign-off reads +0.113 ns. It now counts from the top's own
-  registers, and the miss stays listed until a full run measures it again.
-- The partitions' registers see ``clk`` up to 0.49 ns ahead of the top's
-  mean at slow (see Clocks). The tree that corrects this is not yet built.
-- The partition's timing views predate the platform Liberty (see Checking
-  the views). Its stages still read the constraints before the parasitics,
-  which puts its reference register within 21 ps of the mean at slow.
-- The IR figures for the edge feed come from a trial, not a full sign-off.
-- The density rules are not checked, and the GDS holds no metal fill.
+- The history memories' inputs are the slowest edges of the top: the worst
+  reads 0.580 ns against its 0.595 ns limit at slow in close-2.
+- The top's own ``clk`` registers spread over 0.62 ns at slow, and scan paths
+  between them take two thirds of its hold buffers.
+- Sign-off does not yet read the filled GDS, so it checks neither the
+  density rules nor the fill's DRC and LVS. The figures in Fill and density
+  come from the kit's decks run on their own in run fill-1.
 - No test patterns were generated, and the capture cycle was neither
   constrained as a mode of its own nor simulated.
