@@ -408,8 +408,7 @@ weaknesses remain:
   reads 0.580 ns against its 0.595 ns limit at slow in close-2.
 - The top's own ``clk`` registers spread over 0.62 ns at slow, and scan paths
   between them take two thirds of its hold buffers.
-- Sign-off does not yet read the filled GDS, so it checks neither the
-  density rules nor the fill's DRC and LVS. The figures in Fill and density
-  come from the kit's decks run on their own in run fill-1.
+- No metal or front-end fill is drawn, and the density rules are not
+  checked at either level.
 - No test patterns were generated, and the capture cycle was neither
   constrained as a mode of its own nor simulated.
