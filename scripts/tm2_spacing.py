@@ -16,6 +16,9 @@ RUN = 50.0
 TOPMETAL2 = (134, 0)
 INDUCTOR = (27, 0)
 
+# Fill is metal like any line, so it is checked with the drawn lines.
+TOPMETAL2_FILL = (134, 22)
+
 # Neighbours of wide lines are listed out to this distance.
 NEAREST_RANGE = 20.0
 
@@ -72,10 +75,10 @@ def main():
         print("tm2 spacing: FAIL")
         return 1
 
-    # read TopMetal2 and the inductor marker only
+    # read TopMetal2, its fill and the inductor marker only
     load = kdb.LoadLayoutOptions()
     mapping = kdb.LayerMap()
-    for logical, layer in enumerate((TOPMETAL2, INDUCTOR)):
+    for logical, layer in enumerate((TOPMETAL2, TOPMETAL2_FILL, INDUCTOR)):
         mapping.map(kdb.LayerInfo(*layer), logical)
     load.layer_map = mapping
     load.create_other_layers = False
@@ -98,12 +101,14 @@ def main():
     dbu = layout.dbu
 
     # wide lines survive an undersize by half the width
-    lines = region_of(layout, top, TOPMETAL2) - region_of(layout, top, INDUCTOR)
+    fill = region_of(layout, top, TOPMETAL2_FILL)
+    lines = (region_of(layout, top, TOPMETAL2) + fill) - region_of(layout, top, INDUCTOR)
     lines.merge()
     half = round(WIDE / 2 / dbu)
     wide = lines.sized(-half).sized(half)
     print(f"tm2 spacing: top cell {top.name}, {lines.count()} TopMetal2 shapes on "
-          f"{TOPMETAL2[0]}/{TOPMETAL2[1]}, {wide.count()} wider than {WIDE:g} um")
+          f"{TOPMETAL2[0]}/{TOPMETAL2[1]} and {TOPMETAL2_FILL[0]}/{TOPMETAL2_FILL[1]} ({fill.count()} of fill), "
+          f"{wide.count()} wider than {WIDE:g} um")
     if lines.is_empty():
         print("tm2 spacing: ERROR no TopMetal2 shapes to check")
         print("tm2 spacing: FAIL")

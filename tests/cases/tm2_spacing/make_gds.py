@@ -6,6 +6,7 @@ import os
 import klayout.db as kdb
 
 TOPMETAL2 = (134, 0)
+TOPMETAL2_FILL = (134, 22)
 INDUCTOR = (27, 0)
 
 # Each case is a list of rectangles in um: layer, x1, y1, x2, y2.
@@ -29,6 +30,11 @@ GOOD = [
     (TOPMETAL2, 0, 300, 200, 306),
     (TOPMETAL2, 0, 309, 200, 315),
     (INDUCTOR, -5, 295, 205, 320),
+    # fill tiles of 10 x 5 um 3 um beside a 10 um strap: each runs 10 um only
+    (TOPMETAL2, 0, 400, 400, 410),
+    (TOPMETAL2_FILL, 0, 413, 10, 418),
+    (TOPMETAL2_FILL, 13, 413, 23, 418),
+    (TOPMETAL2_FILL, 26, 413, 36, 418),
 ]
 
 CASES = {
@@ -45,6 +51,11 @@ CASES = {
         (TOPMETAL2, 500, 0, 510, 200),
         (TOPMETAL2, 890, 0, 900, 200),
         (TOPMETAL2, 513, 20, 516, 180),
+    ],
+    # a fill bar 3 um beside a 10 um strap over 100 um
+    "fill_close": [
+        (TOPMETAL2, 0, 0, 400, 10),
+        (TOPMETAL2_FILL, 100, 13, 200, 18),
     ],
     "empty": [
         (INDUCTOR, 0, 0, 10, 10),
