@@ -243,8 +243,8 @@ Fill and antennas
 
 The block's GDS holds filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
 in every free site, but no decap cells, because they break M1.b on this kit.
-It holds no metal or front-end fill, and the density rules have not been
-checked at either level.
+Metal and front-end fill are added to the streamed GDS, as the next section
+describes.
 
 Inside the block, the router checks every net against the kit's antenna
 rules (a cumulative metal ratio of 200 without a diode) and repairs it where
@@ -287,6 +287,91 @@ output port is driven by at least 0.7086 um2 of diffusion. Because your
 router cannot see these values, put a diode beside every input pin that your
 wiring reaches over a long run, or keep the metal that you add to each input
 below (200 - 94.4) times its gate area.
+
+Fill and density
+----------------
+
+``make fill`` adds metal and front-end fill to the final GDS of each level
+and writes ``6_final_filled.gds`` beside the routed one. The partition is
+filled in its own GDS, so its four copies in the top carry the same fill.
+The top is then streamed again with the filled partition merged, and its own
+fill goes around the partitions and memories. Every fill shape is a floating
+rectangle in the top cell of its level, on the kit's filler datatype (22).
+
+==============  ========================================  ========================================
+Layer           ``olc_chan``                              ``olc_top``
+==============  ========================================  ========================================
+Activ, GatPoly  kit's script, then Activ tiles, off       the same, off every cell, partition and
+                every cell, 2 um inside the outline       memory, 1.5 um inside the die
+Metal1 to       tiles 0.42 um from the wires, 8 um        tiles 1 um from the wires, 3 um inside
+Metal5          inside the outline, none over the         the die, none over a partition or over
+                memories on Metal1 to Metal4              the memories on Metal1 to Metal4
+TopMetal1       kit's script, 8 um inside the outline     kit's script, none over a partition
+TopMetal2       none, because the top's straps cross      kit's script and 10 x 5 um tiles, 3 um
+                the partition                             from every strap
+==============  ========================================  ========================================
+
+The kit's script (``filler.py``) fills only inside a seal ring, so
+``flow/fill_gds.py`` runs it on a copy that has a frame on the seal ring
+layer around the area to fill and no-fill markers over the cells, partitions
+and memories. In that copy each partition and memory keeps only a 10 um ring
+of its layout. The fill comes out the same, and the kit's front-end step
+takes about 8 minutes at the top instead of flattening every memory bit
+cell. The
+kit's metal step lays a fixed grid of 3.5 to 4 um squares, which left Metal2
+at 17% in the top, so Metal1 to Metal5 are filled with tiles of 1 to 5 um
+instead. They stand at the kit's least fill spacing of 0.42 um, except on
+Metal4 and Metal5, which carry few wires, where 1.0 and 1.5 um keep the
+density under 60%. The partition's 8 um margin covers the 4.8 um strip that
+its abstract leaves free for the top's wires along its edges and the 3 um
+that TopMetal1 fill needs. The top's 3 um margin lets your wires and fill
+come up to the block's edge.
+
+The density rules are judged on ``olc_top``, which is most of the chip's
+core. The partition alone stays under the Activ and TopMetal2 limits, and the
+top's channels, margins and straps make them up. The kit's density deck gave
+these global figures on the filled GDS in run fill-1:
+
+=========  ===========  ===========  ============
+Layer      Limits (%)   ``olc_top``  ``olc_chan``
+=========  ===========  ===========  ============
+Activ      35 to 55     35.79        34.79
+GatPoly    15 or more   23.72        24.58
+Metal1     35 to 60     45.81        47.89
+Metal2     35 to 60     37.23        38.92
+Metal3     35 to 60     40.07        42.78
+Metal4     35 to 60     44.48        45.61
+Metal5     35 to 60     46.02        48.97
+TopMetal1  25 to 70     28.42        28.64
+TopMetal2  25 to 70     39.05        0
+=========  ===========  ===========  ============
+
+The deck gave no marker on the top, so every 800 x 800 um window is within
+the local limits too (25% to 65% Activ, 25% to 75% each metal). On the
+partition it marked only the global Activ and TopMetal2 figures. The kit's
+DRC decks found nothing new near the fill (see run fill-1).
+
+Every parasitic in the timing figures of this guide, and in sign-off, is
+extracted from the routed databases, which hold no fill. To bound the fill's
+effect, run fill-1 added each level's metal fill to a copy of its routed
+database as shapes of ``VSS``, extracted it with the flow's rules and timed
+the functional mode. That takes the fill as grounded, which overstates its
+coupling to the wires.
+
+========  ==============  ============  ==============  ============  ==============
+Level     Tiles to wires  Setup, slow   Setup, slow     Hold, fast    Hold, fast
+                          without fill  fill as ground  without fill  fill as ground
+========  ==============  ============  ==============  ============  ==============
+olc_chan  0.42 um         +0.435 ns     +0.259 ns       +0.045 ns     +0.069 ns
+olc_top   0.42 um         +0.274 ns     -0.065 ns       +0.081 ns     +0.087 ns
+olc_top   1 um            +0.274 ns     +0.108 ns       +0.081 ns     +0.083 ns
+========  ==============  ============  ==============  ============  ==============
+
+At 0.42 um the readout paths to ``rdo_data`` missed setup, so the top's tiles
+keep 1 um from the wires. Within this bound both levels keep their margins,
+so the figures extracted without fill stand. The partition's timing views
+are written without its fill, and the top's bound does not include the
+fill's effect on the partition's arcs.
 
 Hand-off views
 --------------
@@ -408,7 +493,8 @@ weaknesses remain:
   reads 0.580 ns against its 0.595 ns limit at slow in close-2.
 - The top's own ``clk`` registers spread over 0.62 ns at slow, and scan paths
   between them take two thirds of its hold buffers.
-- No metal or front-end fill is drawn, and the density rules are not
-  checked at either level.
+- Sign-off does not yet read the filled GDS, so it checks neither the
+  density rules nor the fill's DRC and LVS. The figures in Fill and density
+  come from the kit's decks run on their own in run fill-1.
 - No test patterns were generated, and the capture cycle was neither
   constrained as a mode of its own nor simulated.
