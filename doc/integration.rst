@@ -243,8 +243,8 @@ Fill and antennas
 
 The block's GDS holds filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
 in every free site, but no decap cells, because they break M1.b on this kit.
-Metal and front-end fill are added to the streamed GDS, as the next section
-describes.
+It holds no metal or front-end fill, and the density rules have not been
+checked at either level.
 
 Inside the block, the router checks every net against the kit's antenna
 rules (a cumulative metal ratio of 200 without a diode) and repairs it where
@@ -291,8 +291,11 @@ below (200 - 94.4) times its gate area.
 Fill and density
 ----------------
 
-``make fill`` adds metal and front-end fill to the final GDS of each level
-and writes ``6_final_filled.gds`` beside the routed one. The partition is
+The fill step in ``flow/fill.mk`` (target ``fill``) adds metal and
+front-end fill to the final GDS of each level and writes
+``6_final_filled.gds`` beside the routed one. The hand-off GDS and sign-off
+do not take it yet, and the figures below come from the kit's decks run on
+their own. The partition is
 filled in its own GDS, so its four copies in the top carry the same fill.
 The top is then streamed again with the filled partition merged, and its own
 fill goes around the partitions and memories. Every fill shape is a floating
@@ -493,8 +496,7 @@ weaknesses remain:
   reads 0.580 ns against its 0.595 ns limit at slow in close-2.
 - The top's own ``clk`` registers spread over 0.62 ns at slow, and scan paths
   between them take two thirds of its hold buffers.
-- Sign-off does not yet read the filled GDS, so it checks neither the
-  density rules nor the fill's DRC and LVS. The figures in Fill and density
-  come from the kit's decks run on their own in run fill-1.
+- No metal or front-end fill is drawn, and the density rules are not
+  checked at either level.
 - No test patterns were generated, and the capture cycle was neither
   constrained as a mode of its own nor simulated.
