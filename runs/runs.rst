@@ -52,4 +52,6 @@ one slew miss), ``close-1.rst`` (both levels from one ``make signoff`` on a
 clean checkout, with the flow timing cells as sign-off does, the partitions'
 clocks balanced with the top's and the top fed at the die edge; one slew
 miss at the top), ``close-2.rst`` (the top's ECO rounds again with the
-driver lookup mended; both levels SIGNOFF PASS).
+driver lookup mended; both levels SIGNOFF PASS), ``fill-1.rst`` (metal and
+front-end fill of both levels' route-4 GDS and the kit's density rules, a
+trial outside the flow's GDS).

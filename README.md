@@ -76,8 +76,10 @@ stated; TNS is 0 wherever WNS is not negative.
 
 Open:
 
-- Density rules are not checked, and no metal or front-end fill is drawn;
-  the GDS holds filler cells only.
+- The signed-off GDS holds filler cells only. A fill step (`flow/fill.mk`,
+  not yet part of `make signoff`) filled route-4's GDS of both levels, and the
+  filled top passed every density rule of the kit in a trial
+  (`runs/fill-1.rst`); sign-off does not yet read a filled GDS.
 - `signoff run --release` has not been run, so release 1.0 is not made.
   The hand-off views were built from close-2's databases by `make views`, and
   `make views-check` read each of them back and passed at both levels.
