@@ -167,12 +167,11 @@ $(CHAN_DIR)/9_final.gds: $(CHAN_DIR)/9_final.odb flow/stream.py
 	  -rd top=olc_chan -rd macro_lefs="$(SRAM_DIR)/lef/$(LAG_MEMORY).lef" -rd macro_gds="$(SRAM_DIR)/gds/$(LAG_MEMORY).gds" \
 	  -rd out=$@ >$(CHAN_DIR)/logs/stream.log 2>&1 || { tail -n 30 $(CHAN_DIR)/logs/stream.log; exit 1; }
 
-# The sign-off configuration reads the final views under these names.
+# The sign-off configuration reads the final views under these names; the
+# filled GDS is made in flow/fill.mk.
 $(CHAN_DIR)/6_final.odb: $(CHAN_DIR)/9_final.odb
 	cp $< $@
 
-$(CHAN_DIR)/6_final.gds: $(CHAN_DIR)/9_final.gds $(CHAN_DIR)/6_final.odb
-	cp $< $@
 
 # Timing of a routed stage, one corner a session
 $(CHAN_DIR)/reports/6_grt_%.rpt: $(CHAN_DIR)/6_grt.odb flow/route_report.tcl $(CHAN_DEPS)
@@ -269,8 +268,6 @@ $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.odb $(CHAN_DIR)/6_final.gds flow/stre
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/9_final.odb
 	cp $< $@
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/9_final.gds $(TOP_DIR)/6_final.odb
-	cp $< $@
 
 $(TOP_DIR)/reports/6_grt_%.rpt: $(TOP_DIR)/6_grt.odb flow/route_report.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),report_6_grt_$*,flow/route_report.tcl,CORNERS=$* REPORT_SOURCE=6_grt)
@@ -287,6 +284,20 @@ signoff-chan: final-chan abstract-chan
 
 signoff: signoff-chan final-top
 	SIGNOFF=$(SIGNOFF) MAKE="$(MAKE)" BUILD=$(BUILD) PARTITION_SIGNED_OFF=1 scripts/signoff_all.sh
+
+# Release: once make signoff has recorded both levels, each level again under
+# the release bars (nothing may be open), in a folder of its own so that the
+# recorded run's reports stay. The levels may run side by side (make -j2).
+RELEASE_OUT := $(BUILD)/signoff/release
+.PHONY: release release-chan release-top
+release: release-chan release-top
+
+release-chan release-top: release-%:
+	@mkdir -p $(BUILD)/signoff_all
+	@echo "== release olc_$*: $(SIGNOFF) run signoff/olc_$*.toml --release (log $(BUILD)/signoff_all/release_olc_$*.log)"
+	@$(SIGNOFF) run signoff/olc_$*.toml --release --out $(RELEASE_OUT)/olc_$* >$(BUILD)/signoff_all/release_olc_$*.log 2>&1; \
+	  status=$$?; tail -n 1 $(BUILD)/signoff_all/release_olc_$*.log; \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_all/release_olc_$*.log || { echo "release olc_$*: no SIGNOFF PASS (exit $$status)"; exit 1; }
 
 # Continuous integration: the partition through global placement. The stage
 # scripts stop on an unconstrained endpoint, a constraint that matches
@@ -339,3 +350,6 @@ flow-times:
 
 clean:
 	rm -rf $(CHAN_DIR) $(TOP_DIR) $(OUTLINE_DIR) $(BUILD)/synth $(CELLS_DIR)
+
+# Fill of both levels' final GDS (after the level folders are set)
+include flow/fill.mk

@@ -22,21 +22,17 @@ define fill_gds
 endef
 
 .PHONY: fill
-fill: $(CHAN_DIR)/6_final_filled.gds $(TOP_DIR)/6_final_filled.gds
+fill: $(CHAN_DIR)/6_final.gds $(TOP_DIR)/6_final.gds
+
+# The GDS that sign-off, the own checks and the views read is the filled one,
+# 6_final.gds. The top's 9_final.gds is streamed with the filled partition
+# merged, so that the top is filled around the partition's own fill.
 
 # The top's TopMetal2 straps cross the partition, so it gets no TopMetal2
 # fill. Its abstract leaves 4.8 um along its edges free for the top's wires,
 # and TopMetal1 fill needs 3 um more, so metal fill keeps 8 um inside.
-$(CHAN_DIR)/6_final_filled.gds: $(CHAN_DIR)/9_final.gds flow/fill_gds.py
+$(CHAN_DIR)/6_final.gds: $(CHAN_DIR)/9_final.gds $(CHAN_DIR)/6_final.odb flow/fill_gds.py flow/fill.mk
 	$(call fill_gds,olc_chan,$<,$@,$(CHAN_DIR)/fill,--inset 2 --metal-inset 8 --skip TopMetal2)
-
-# Stream the top again with the filled partition merged
-$(TOP_DIR)/fill/9_final.gds: $(TOP_DIR)/9_final.odb $(CHAN_DIR)/6_final_filled.gds flow/stream.py
-	@mkdir -p $(dir $@)
-	PLATFORM_DIR=$(PLATFORM_DIR) timeout 3600 klayout -b -r flow/stream.py -rd def_file=$(TOP_DIR)/9_final.def \
-	  -rd top=olc_top -rd macro_lefs="$(SRAM_DIR)/lef/$(HISTORY_MEMORY).lef $(abspath $(CHAN_DIR))/olc_chan.lef" \
-	  -rd macro_gds="$(SRAM_DIR)/gds/$(HISTORY_MEMORY).gds" -rd partition_gds="$(CHAN_DIR)/6_final_filled.gds" \
-	  -rd out=$@ >$(TOP_DIR)/fill/stream.log 2>&1 || { tail -n 30 $(TOP_DIR)/fill/stream.log; exit 1; }
 
 # The kit's TopMetal2 squares are 10 um tall and seldom fit between the
 # straps, so TopMetal2 gets 10 x 5 um tiles too. Metal fill keeps 3 um
@@ -44,5 +40,5 @@ $(TOP_DIR)/fill/9_final.gds: $(TOP_DIR)/9_final.odb $(CHAN_DIR)/6_final_filled.g
 # Metal tiles keep 1 um from the wires because at 0.42 um the readout paths
 # to rdo_data lost 0.34 ns of setup at slow with the fill extracted as
 # ground (run fill-1).
-$(TOP_DIR)/6_final_filled.gds: $(TOP_DIR)/fill/9_final.gds flow/fill_gds.py
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/9_final.gds $(TOP_DIR)/6_final.odb flow/fill_gds.py flow/fill.mk
 	$(call fill_gds,olc_top,$<,$@,$(TOP_DIR)/fill,--inset 1.5 --metal-inset 3 --wire-space 1 --top-up TopMetal2)

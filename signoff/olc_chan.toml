@@ -48,3 +48,10 @@ max = 998.885
 figure = "die_height_um"
 min = 1493.095
 max = 1493.105
+
+# The GDS is the filled one. The kit's density rules are left out here: the
+# partition is placed four times inside the top, whose sign-off runs them on
+# the whole block, and alone it misses the global Activ and TopMetal2 figures
+# by design (TopMetal2 is the top's, over the partition).
+[decks]
+density = false

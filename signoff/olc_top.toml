@@ -50,5 +50,8 @@ max = 2037.765
 # The extra rule decks are left out, as a release of over 10,000 cells leaves
 # them out. They took half an hour of the top's sign-off and ran clean on the
 # route-4 layout (862 rules).
+# The chip carries one instance of the block, so the kit's density rules hold
+# for it, on the filled GDS.
 [decks]
 extra_rules = false
+density = true
