@@ -84,6 +84,11 @@ def elaborate(proof, side, rtl_dir, extra, work, timeout):
         raise ProofError(f"yosys failed on the {side} side, see {work / (side + '.yosys.log')}")
 
 
+def clock_names(proof):
+    names = proof["clock"]
+    return names if isinstance(names, list) else [names]
+
+
 def public_name(module, bits):
     for name, net in module["netnames"].items():
         if not net.get("hide_name") and net["bits"] == bits:
@@ -96,9 +101,11 @@ def convert(proof, side, work):
     design = json.loads((work / f"{side}.json").read_text())
     module = design["modules"][proof["root"]]
     ports = module["ports"]
-    if proof["clock"] not in ports:
-        raise ProofError(f"{proof['root']} has no port {proof['clock']}")
-    clock = ports[proof["clock"]]["bits"][0]
+    clocks = set()
+    for name in clock_names(proof):
+        if name not in ports:
+            raise ProofError(f"{proof['root']} has no port {name}")
+        clocks.add(ports[name]["bits"][0])
     cells = module["cells"]
 
     gates = {}
@@ -122,15 +129,15 @@ def convert(proof, side, work):
             flop_clock = cell["connections"]["CLK"][0]
             if cell["parameters"].get("CLK_POLARITY", "1").lstrip("0") != "1":
                 raise ProofError(f"{side}: flop {name} takes the falling edge")
-            if flop_clock == clock:
+            if flop_clock in clocks:
                 kept[name] = cell
                 continue
-            if flop_clock in gates and gates[flop_clock][1] == clock:
+            if flop_clock in gates and gates[flop_clock][1] in clocks:
                 cell = dict(cell)
                 cell["type"] = "$dffe"
                 cell["parameters"] = dict(cell["parameters"], EN_POLARITY="1")
                 cell["port_directions"] = dict(cell["port_directions"], EN="input")
-                cell["connections"] = dict(cell["connections"], CLK=[clock], EN=[gates[flop_clock][2]])
+                cell["connections"] = dict(cell["connections"], CLK=[gates[flop_clock][1]], EN=[gates[flop_clock][2]])
                 kept[name] = cell
                 converted += 1
                 continue
@@ -154,10 +161,10 @@ def convert(proof, side, work):
             else:
                 raise ProofError(f"{side}: box {name} has an inout port {port}")
 
-    # Check that every kept flop runs on the root clock and no gated clock goes anywhere else
+    # Check that every kept flop runs on a proof clock and no gated clock goes anywhere else
     for name, cell in kept.items():
-        if "CLK" in cell["connections"] and cell["connections"]["CLK"] != [clock]:
-            raise ProofError(f"{side}: {name} is clocked by something other than {proof['clock']}")
+        if "CLK" in cell["connections"] and cell["connections"]["CLK"][0] not in clocks:
+            raise ProofError(f"{side}: {name} is clocked by something other than {', '.join(clock_names(proof))}")
         for port, bits in cell["connections"].items():
             if any(bit in gates for bit in bits):
                 raise ProofError(f"{side}: gated clock reaches {name} pin {port}")
@@ -227,11 +234,13 @@ def substitute(text):
 def write_sby(proof, work, seconds):
     engine = proof.get("engine", "smtbmc z3")
     depth = proof.get("depth", 4)
+    # Two clocks run on the solver's global clock, with their edges free.
+    multiclock = "multiclock on\n" if len(clock_names(proof)) > 1 else ""
     text = f"""[options]
 mode prove
 depth {depth}
 aigsmt z3
-timeout {seconds}
+{multiclock}timeout {seconds}
 
 [engines]
 {engine}
@@ -283,7 +292,7 @@ def main():
     parser.add_argument("proofs", type=pathlib.Path)
     parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build" / "formal")
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--timeout", type=int, default=600, help="seconds for one proof")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for one proof, unless the proof sets more")
     parser.add_argument("--only", action="append", help="run the named proofs alone")
     parser.add_argument("--expect", choices=("equal", "differ"), help="run the proofs with this outcome alone")
     options = parser.parse_args()
@@ -301,8 +310,9 @@ def main():
 
     def job(proof):
         work = options.work.resolve() / proof["name"]
+        timeout = max(options.timeout, proof.get("timeout", 0))
         try:
-            verdict, seconds, counts = prove(proof, work, options.timeout)
+            verdict, seconds, counts = prove(proof, work, timeout)
         except (ProofError, subprocess.TimeoutExpired, OSError, KeyError, ValueError) as error:
             return proof, "ERROR", 0.0, f"{type(error).__name__}: {error}"
         note = f"{counts[0]} gated flops, {counts[1]} cut pins; see {work / 'sby.log'}"
