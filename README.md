@@ -88,11 +88,16 @@ Open:
 - The top's sign-off leaves out the extra rule decks, as a release of over
   10,000 cells does; they ran clean on route-4's layout (862 rules).
 - Known weaknesses: the credit loop is 10 cycles for a lag word against an
-  8-entry FIFO; four mutants that the bench does not kill (olc_top 97 and
-  109, olc_chan 94 and 107) are neither proved nor tested, and four others
-  are proved equal at their scope's ports (`make mutant-proofs`); the top's
-  own `clk` registers spread over 0.62 ns at slow, and scan paths between
-  them take most of its hold buffers.
+  8-entry FIFO; three mutants that the bench does not kill are neither proved
+  nor tested, and five others are proved equal at their scope's ports
+  (`make mutant-proofs`); the top's own `clk` registers spread over 0.62 ns
+  at slow, and scan paths between them take most of its hold buffers. Of the
+  three, olc_chan 94 (bit 12 of a channel's `RECORDS` count) needs 4,096
+  records, which is at least 2.1 million cycles and far beyond the bench's
+  40 s. olc_top 109 and olc_chan 107 only move the cycle in which a
+  channel's status reaches the ring after a reset, which the specification
+  leaves free. olc_top 97 is proved equal on both clocks, given that no
+  commit reaches a channel before the first frame after a ring reset can.
 
 ## What you need
 
@@ -116,7 +121,7 @@ Liberty files, runs `signoff run --only lock,design,bench,mutants,coverage` at
 both levels, synthesizes both levels, audits the netlists against the approved
 cell list, takes the partition through global placement, holds it to the
 floorplan and scan targets, runs `signoff run --early` on the placed partition
-and on the top's synthesized netlist, proves four mutants that the bench
+and on the top's synthesized netlist, proves five mutants that the bench
 cannot reach equal to the design at their scope's ports (and shows each proof
 failing on a changed copy), and shows each of the project's own sign-off
 scripts failing on its bad inputs. `.ci/run` installs what the tests use and
