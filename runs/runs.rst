@@ -38,6 +38,10 @@ close-1        olc_top   GDS, sign-off     +0.124      0.000      +0.166 slow,  
                                                                   +0.062 fast
 close-2        olc_top   GDS, sign-off     +0.124      0.000      +0.166 slow,      0         0      793,072, strip
                                                                   +0.062 fast
+release-1      olc_chan  filled GDS,       +0.397      0.000      +0.090 slow,      0         0      575,642, 51.62%
+                         release                                  +0.039 fast
+release-1      olc_top   filled GDS,       +0.092      0.000      +0.171 slow,      0         0      795,941, strip
+                         release                                  +0.063 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -54,4 +58,6 @@ clocks balanced with the top's and the top fed at the die edge; one slew
 miss at the top), ``close-2.rst`` (the top's ECO rounds again with the
 driver lookup mended; both levels SIGNOFF PASS), ``fill-1.rst`` (metal and
 front-end fill of both levels' route-4 GDS and the kit's density rules, a
-trial outside the flow's GDS).
+trial outside the flow's GDS), ``release-1.rst`` (release 1.0: both levels
+from one ``make signoff`` on a clean checkout with the fill and the density
+rules, then ``signoff run --release`` at both levels and the hand-off views).
