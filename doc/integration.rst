@@ -7,7 +7,8 @@ partition ``olc_chan``, each with two 256x64 single-port lag memories, and a
 strip with the four 512x32 two-port residual histories, the model, the ring's
 first node and the readout. The ports, registers and resets are defined in
 the interface specification, and the floorplan and clocking in the plan.
-Figures marked route-4 come from that run and its run record.
+Figures come from run release-1, the release 1.0 run, unless a run is named
+beside them.
 
 The block
 ---------
@@ -98,21 +99,18 @@ the whole length of its TopMetal1 straps.
 
 The static IR drop of 3% per rail is shared inside the block, 1.5% in each
 partition and 1.5% in the top, measured from the feed points. The drop in
-your grid up to those points is outside the block's budget. The figures below
-come from an IR trial on the route-4 layout after the ECO rebuild (``signoff
-run signoff/olc_top.toml --only ir``, 224 mW at the typical corner). Fed over
-the whole length of its straps, as in run route-4, the same database gives
-exactly the route-4 figures, so the difference is the feed alone. The
-partition's figures are those of run route-4. The final sign-off run's
-figures are in the README and in that run's record.
+your grid up to those points is outside the block's budget. Sign-off gave
+these figures in run release-1 (224 mW at the typical corner). The row fed
+over the whole straps comes from an IR trial on the route-4 layout, for
+comparison only.
 
 =======================================  ===================  ===================
 Level and feed                           ``VDD``              ``VSS``
 =======================================  ===================  ===================
-``olc_top``, strap ends at both edges    0.523% (6.28 mV)     0.488% (5.86 mV)
-``olc_top``, whole straps                0.091% (1.10 mV)     0.074% (0.89 mV)
-``olc_chan``, TopMetal1 straps           0.090% (1.08 mV)     0.060% (0.72 mV)
-both levels, edge feed                   0.614%               0.548%
+``olc_top``, strap ends at both edges    0.526% (6.31 mV)     0.491% (5.89 mV)
+``olc_chan``, TopMetal1 straps           0.076% (0.91 mV)     0.064% (0.76 mV)
+both levels, edge feed                   0.602%               0.554%
+``olc_top``, whole straps (route-4)      0.091% (1.10 mV)     0.074% (0.89 mV)
 =======================================  ===================  ===================
 
 The worst drop in the top is at the supply pins of ``u_chan2`` near the
@@ -132,25 +130,25 @@ never faster, and enters at x = 88.80 um. In shift mode both run at 25 MHz.
 Each clock port drives the root of the top's own tree, and each partition
 clock pin hangs on that tree through a buffer of its own. The insertion delay
 below is the mean clock arrival at the top's own registers, measured from the
-port with extracted parasitics on run close-2's final top (``make
+port with extracted parasitics on run release-1's final top (``make
 hold-map``). It is the reference that the port budgets count from (see the
 interface specification, section Timing reference of the port budgets).
 
 ============  =======  ===========================
 Clock         Corner   Mean and range of registers
 ============  =======  ===========================
-``clk``       slow     2.424 (1.982 to 2.603) ns
-``clk``       fast     1.025 (0.836 to 1.137) ns
-``ring_clk``  slow     2.651 (2.380 to 2.892) ns
-``ring_clk``  fast     1.152 (1.030 to 1.248) ns
+``clk``       slow     2.422 (1.974 to 2.623) ns
+``clk``       fast     1.020 (0.831 to 1.132) ns
+``ring_clk``  slow     2.642 (2.372 to 2.875) ns
+``ring_clk``  fast     1.150 (1.025 to 1.253) ns
 ============  =======  ===========================
 
 Each partition's clock pins hang at the tree node that brings its registers
-to the top's mean at the slow corner. In close-2 every partition's registers
-lie within 0.10 ns of the top's mean at slow and fast (worst -0.087 ns,
-``u_chan0`` and ``u_chan1`` ``clk`` at slow), against 0.24 to 0.49 ns early
-at slow in route-4. The history memories' clock pins lead the top's registers
-by 0.50 to 0.58 ns at slow, except ``u_history1`` ``A_CLK`` at 0.79 ns.
+to the top's mean at the slow corner. In release-1 every partition's
+registers lie within 0.10 ns of the top's mean at slow and fast (worst
+-0.094 ns, ``u_chan1`` ``clk`` at slow), against 0.24 to 0.49 ns early at
+slow in route-4. The history memories' clock pins lead the top's registers by
+0.50 to 0.54 ns at slow, except ``u_history1`` ``A_CLK`` at 0.83 ns.
 
 Resets
 ------
@@ -243,8 +241,8 @@ Fill and antennas
 
 The block's GDS holds filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
 in every free site, but no decap cells, because they break M1.b on this kit.
-It holds no metal or front-end fill, and the density rules have not been
-checked at either level.
+It also holds metal and front-end fill at both levels (see Fill and density
+below).
 
 Inside the block, the router checks every net against the kit's antenna
 rules (a cumulative metal ratio of 200 without a diode) and repairs it where
@@ -264,9 +262,9 @@ its net, on whatever layer. ``make target-check-antenna-strict``, which
 ``make signoff`` runs, applies the deck to both levels' final GDS made
 stricter, so that a diode protects only the layers from the one that joins
 it. A marker over 220 fails. A marker between 200 and 220 stands only where
-``signoff/antenna_allowed.toml`` gives its reason. In runs close-1 and
-close-2, built with the memory diodes and LEF copies, neither level has a
-marker, and the list is empty. On the route-4 layout, built before them, the
+``signoff/antenna_allowed.toml`` gives its reason. In runs close-1, close-2
+and release-1, built with the memory diodes and LEF copies, neither level has
+a marker, and the list is empty. On the route-4 layout, built before them, the
 partition had no marker and the top had three nets over 200:
 
 ============================================  ======  ===============================
@@ -291,15 +289,13 @@ below (200 - 94.4) times its gate area.
 Fill and density
 ----------------
 
-The fill step in ``flow/fill.mk`` (target ``fill``) adds metal and
-front-end fill to the final GDS of each level and writes
-``6_final_filled.gds`` beside the routed one. The hand-off GDS and sign-off
-do not take it yet, and the figures below come from the kit's decks run on
-their own. The partition is
+The fill step in ``flow/fill.mk`` adds metal and front-end fill to the
+routed GDS of each level (``9_final.gds``) and writes ``6_final.gds``, which
+sign-off, the project's checks and the hand-off views read. The partition is
 filled in its own GDS, so its four copies in the top carry the same fill.
-The top is then streamed again with the filled partition merged, and its own
-fill goes around the partitions and memories. Every fill shape is a floating
-rectangle in the top cell of its level, on the kit's filler datatype (22).
+The top is streamed with the filled partition merged, and its own fill goes
+around the partitions and memories. Every fill shape is a floating rectangle
+in the top cell of its level, on the kit's filler datatype (22).
 
 ==============  ========================================  ========================================
 Layer           ``olc_chan``                              ``olc_top``
@@ -320,8 +316,7 @@ layer around the area to fill and no-fill markers over the cells, partitions
 and memories. In that copy each partition and memory keeps only a 10 um ring
 of its layout. The fill comes out the same, and the kit's front-end step
 takes about 8 minutes at the top instead of flattening every memory bit
-cell. The
-kit's metal step lays a fixed grid of 3.5 to 4 um squares, which left Metal2
+cell. The kit's metal step lays a fixed grid of 3.5 to 4 um squares, which left Metal2
 at 17% in the top, so Metal1 to Metal5 are filled with tiles of 1 to 5 um
 instead. They stand at the kit's least fill spacing of 0.42 um, except on
 Metal4 and Metal5, which carry few wires, where 1.0 and 1.5 um keep the
@@ -331,31 +326,36 @@ that TopMetal1 fill needs. The top's 3 um margin lets your wires and fill
 come up to the block's edge.
 
 The density rules are judged on ``olc_top``, which is most of the chip's
-core. The partition alone stays under the Activ and TopMetal2 limits, and the
-top's channels, margins and straps make them up. The kit's density deck gave
-these global figures on the filled GDS in run fill-1:
+core, and the top's sign-off runs the kit's density deck on its filled GDS.
+The partition alone stays under the Activ and TopMetal2 limits, and the
+top's channels, margins and straps make them up, so the partition's sign-off
+leaves the density deck out. The global figures on the filled GDS, the top's
+from sign-off in run release-1 and the partition's from run fill-1:
 
 =========  ===========  ===========  ============
 Layer      Limits (%)   ``olc_top``  ``olc_chan``
 =========  ===========  ===========  ============
 Activ      35 to 55     35.79        34.79
-GatPoly    15 or more   23.72        24.58
-Metal1     35 to 60     45.81        47.89
-Metal2     35 to 60     37.23        38.92
-Metal3     35 to 60     40.07        42.78
-Metal4     35 to 60     44.48        45.61
-Metal5     35 to 60     46.02        48.97
-TopMetal1  25 to 70     28.42        28.64
+GatPoly    15 or more   23.70        24.58
+Metal1     35 to 60     45.75        47.89
+Metal2     35 to 60     37.16        38.92
+Metal3     35 to 60     40.06        42.78
+Metal4     35 to 60     44.13        45.61
+Metal5     35 to 60     45.93        48.97
+TopMetal1  25 to 70     28.44        28.64
 TopMetal2  25 to 70     39.05        0
 =========  ===========  ===========  ============
 
 The deck gave no marker on the top, so every 800 x 800 um window is within
 the local limits too (25% to 65% Activ, 25% to 75% each metal). On the
-partition it marked only the global Activ and TopMetal2 figures. The kit's
-DRC decks found nothing new near the fill (see run fill-1).
+partition it marked only the global Activ and TopMetal2 figures (run
+fill-1). Both levels' main DRC decks ran clean on the filled GDS in
+release-1, and the partition's extra rule decks too.
 
 Every parasitic in the timing figures of this guide, and in sign-off, is
-extracted from the routed databases, which hold no fill. To bound the fill's
+extracted from the routed databases, which hold no fill. The fill is added to
+the GDS alone, after routing, because the flow's extraction would take the
+floating tiles as ground or leave them out, and neither matches silicon. To bound the fill's
 effect, run fill-1 added each level's metal fill to a copy of its routed
 database as shapes of ``VSS``, extracted it with the flow's rules and timed
 the functional mode. That takes the fill as grounded, which overstates its
@@ -396,7 +396,7 @@ for every level from a clean checkout, and none is kept in the repository.
 =========================  ==================================================================================
 File                       Contents
 =========================  ==================================================================================
-``LEVEL.gds``              layout as streamed by the flow, the top's with the partition and memories merged
+``LEVEL.gds``              filled layout, the top's with the partition and memories merged
 ``LEVEL.lef``              abstract
 ``LEVEL_CORNER.lib``       timing view at ``slow``, ``typ`` and ``fast``
 ``LEVEL.v``                final netlist without fill cells, the top's with the partitions as instances
@@ -460,32 +460,41 @@ SDC            ``sta``   read without a warning, clocks, ``check_setup``, and th
 netlists       audit     approved cells only, on each level's netlist and the assembled one
 =============  ========  ==============================================================================================
 
-The views were built into ``build/views_trial`` from route-4's final
-databases (the partition's route-3 layout and views, the top's ECO rounds as
-rebuilt at commit 5df0f60) and checked as follows.
+In run release-1 the views were built from the release databases and
+``make views-check`` passed at both levels:
 
-==============================  ==================  =============================
-Check                           ``olc_chan``        ``olc_top``
-==============================  ==================  =============================
-LEF                             pass, 218 pins      pass, 240 pins
-GDS                             pass                pass
-Liberty arcs, worst difference  fail, 91.1 ps       pass, 8.5 ps
-netlist and SPEF                pass                pass
-SDC, func setup and hold WNS    0.4344, 0.0455 ns   0.2736, 0.0811 ns
-cell audit                      pass                pass, assembled netlist too
-==============================  ==================  =============================
+=============================  ===============================  ===============================
+Check                          ``olc_chan``                     ``olc_top``
+=============================  ===============================  ===============================
+LEF                            998.88 x 1,493.10 um, 218 pins   4,075.52 x 2,037.76 um, 240 pins
+GDS                            one top cell, 220 labels         one top cell, 242 labels, every
+                                                                macro as in its own layout
+Liberty arcs, worst            5.7 / 5.1 / 9.3 ps (118 arcs)    7.3 / 8.0 / 3.5 ps (116 arcs)
+difference (slow, typ, fast)
+SDC, func setup and hold WNS   0.398, 0.039 ns                  0.092, 0.063 ns
+cell audit                     pass                             pass, assembled netlist too
+=============================  ===============================  ===============================
 
-The partition's timing views in that build predate the flow's move to the
-platform's Liberty (commit 3e80b92). Against that Liberty their arcs are off
-by 14 ps at the median and up to 91 ps (the setup arc of ``scan_en``), and
-written again from the same database they agree within 6 ps. Run ``make
-abstract-chan`` and then ``make views``, which writes the top's views again
-against the new partition views, before you hand them off.
+These are the sizes of the views in that run:
+
+=============================  ===============  ===============
+File                           ``olc_chan``     ``olc_top``
+=============================  ===============  ===============
+``LEVEL.gds``                  54.9 MB          115.9 MB
+``LEVEL.lef``                  36.5 kB          51.0 kB
+``LEVEL_CORNER.lib``, each     163.6 kB         181.6 kB
+``LEVEL.v``                    4.3 MB           4.6 MB
+``LEVEL_CORNER.spef``, each    28.6 MB          34.3 MB
+``LEVEL.func.sdc``             88.3 kB          103.0 kB
+``LEVEL.shift.sdc``            88.5 kB          103.2 kB
+``olc_top_assembled.v``                         8.9 MB
+``approved.txt``               918 B            918 B
+=============================  ===============  ===============
 
 Known weaknesses
 ----------------
 
-Both levels give SIGNOFF PASS in run close-2, and ``signoff/pending`` is
+Both levels give SIGNOFF PASS in run release-1, and ``signoff/pending`` is
 empty. The README, section Status, gives the state of the latest run. These
 weaknesses remain:
 
@@ -493,10 +502,10 @@ weaknesses remain:
   FIFO, so one channel alone sends 8 lag words in every 10 cycles. No word
   is lost, and the rate costs nothing while several channels share ``rdo_*``.
 - The history memories' inputs are the slowest edges of the top: the worst
-  reads 0.580 ns against its 0.595 ns limit at slow in close-2.
-- The top's own ``clk`` registers spread over 0.62 ns at slow, and scan paths
-  between them take two thirds of its hold buffers.
-- No metal or front-end fill is drawn, and the density rules are not
-  checked at either level.
+  reads 0.589 ns against its 0.595 ns limit at slow in release-1.
+- The top's own ``clk`` registers spread over 0.65 ns at slow, and scan paths
+  between them take 2,039 of its 3,226 hold buffers.
+- Timing is extracted without the fill, within the bound given in Fill and
+  density.
 - No test patterns were generated, and the capture cycle was neither
   constrained as a mode of its own nor simulated.

@@ -8,89 +8,66 @@ delays. The block has two levels: the channel partition `olc_chan`, hardened
 once and placed four times, and the top `olc_top`, which holds the four residual
 histories, the model, the register ring's first node and the readout.
 
-<img src="runs/close-2/olc_top_final.png" width="360" alt="olc_top after routing">
+<img src="runs/release-1/olc_top_final.png" width="360" alt="olc_top after routing">
 
-*The routed top (run close-2): the strip with the four 512x32 history memories
-along the north edge, and the four channel partitions below it.*
+*The routed top (run release-1): the strip with the four 512x32 history
+memories along the north edge, and the four channel partitions below it.*
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in run close-2 (`runs/close-2.rst`), and
-every own check of `make signoff` passes there. Run close-1
-(`runs/close-1.rst`) built both levels from a clean checkout with one
-`make -j2 signoff` at commit 9013c7b: the partition `olc_chan` passed, and the
-top failed only on one history memory input over its slew limit at slow
-(0.615 ns against 0.595 ns), whose driver the ECO had passed over because it
-looked up the driver's generate name unescaped. The ECO was mended (commit
-7723a30), and close-2 built the top's two ECO rounds, fill and GDS again on
-close-1's routed top, then signed off both levels. The partition and the top
-up to routing are close-1's; 7723a30 changes only the ECO script, which the
-partition's ECO ran through without meeting the changed lines.
-`signoff/pending` is empty.
-
-Every own check of `make signoff` passes in close-1 and close-2: scan shift, the
-four-state reset simulation, flat timing (the port budgets now count from
-the top's own registers), the cell audit, partition utilization, channels,
-hold buffers, TopMetal2 spacing, the supply feed list, the IR split and the
-strict antenna deck.
-
-What changed for close-1: the flow now times cells with the same Liberty as
-sign-off (its readings were up to 0.30 ns off before, and are now equal to
-sign-off's); the top's tree hangs each partition's clock pins so that its
-registers meet the top's mean arrival (all eight within 0.10 ns at slow and
-fast after routing, against 0.24 to 0.49 ns early in route-4), which halved
-the top's hold buffers; diodes and run-time LEF copies protect the memory
-inputs; and sign-off feeds the top only at the ends of its TopMetal2 straps
-on the die edge.
+Release 1.0 is commit cee7fbb. Run release-1 (`runs/release-1.rst`, 26
+December 2026) built both levels from a clean checkout at that commit into an
+empty build folder with one `make -j2 signoff`: synthesis to filled GDS at
+both levels, the ECO rounds included, then `signoff run --record` on both
+levels and every own check. Both levels gave **SIGNOFF PASS**, every own check
+passed and `signoff/pending` is empty. `signoff run --release` then gave
+SIGNOFF PASS at both levels on the same build folder, and `make views` wrote
+the hand-off views, which `make views-check` read back and passed at both
+levels.
 
 The RTL is frozen at commit 7fbb584, and the outline is partition 998.88 x
 1,493.10 um and die 4,075.52 x 2,037.76 um at 2:1 (see the plan, section RTL
 freeze and final outline); both sign-off configurations hold it as goals.
 
-Figures are from run close-2 (commit 7723a30): the partition and the top up
-to its routed database as built by close-1 (commit 9013c7b), the top's ECO
-rounds, GDS and both levels' sign-off and own checks in close-2. Setup is at slow_1p08V_125C and hold at fast_1p32V_m40C unless
-stated; TNS is 0 wherever WNS is not negative.
+Every figure below comes from release-1 at commit cee7fbb. Setup is at
+slow_1p08V_125C and hold at fast_1p32V_m40C unless stated. TNS is 0 wherever
+WNS is not negative, which holds in every mode and at every corner.
 
 | Target | Specification | olc_chan | olc_top | State |
 |---|---|---|---|---|
-| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.397 ns func and shift; +1.881 typ, +2.694 fast | +0.124 ns func, +5.039 shift; +1.680 typ, +2.077 fast | closed |
-| Hold | met at every corner, 50 ps uncertainty | +0.039 fast, +0.066 typ, +0.090 slow (func); +0.047 fast (shift) | +0.062 fast, +0.113 typ, +0.166 slow (func and shift) | closed |
-| Flat timing across the levels | every path, both levels' trees and parasitics | | setup +0.124 ns slow, hold +0.039 ns fast (func), +0.051 ns (shift) | closed |
+| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.397 ns func and shift; +1.881 typ, +2.694 fast | +0.092 ns func, +5.041 shift; +1.829 typ, +2.140 fast | closed |
+| Hold | met at every corner, 50 ps uncertainty | +0.039 fast, +0.066 typ, +0.090 slow (func); +0.047 fast (shift) | +0.063 fast, +0.115 typ, +0.171 slow (func and shift) | closed |
+| Flat timing across the levels | every path, both levels' trees and parasitics | | setup +0.092 ns slow, hold +0.039 ns fast (func), +0.051 ns (shift) | closed |
 | Throughput | one sample per cycle (117.5 MS/s) | 117.51 MS/s in `+test=workload` | same bench | closed |
 | Residual latency at D = 0 | at most 8 cycles | | 7 cycles (plan) | closed on RTL |
 | Partition utilization | 52% | 51.62% routed | | closed (52% +/- 1) |
 | Channels between partitions | at most 25 um | | 20.00 um | closed |
-| Hold buffers | under 8% of cell area | 493, 0.62% | 2,830, 2.59% (route-4: 5,517, 4.94%) | closed |
-| Clock balance between the levels | partitions' registers with the top's | | all 8 within 0.10 ns at slow and fast (worst -0.087 ns) | closed |
+| Hold buffers | under 8% of cell area | 493, 0.62% | 3,226, 2.94% | closed |
+| Clock balance between the levels | partitions' registers with the top's | | all 8 within 0.10 ns at slow and fast (worst -0.094 ns) | closed |
 | Static IR drop | 1.5% per level per rail, 3% in all | 0.076% VDD, 0.064% VSS | 0.526% VDD, 0.491% VSS, fed at 100 and 102 strap ends on the die edge | closed |
 | Approved cells only | no other cell in any netlist | audit passes | audit passes, assembled too | closed |
-| DRC, LVS | no violation, no waiver | 0 (862 rules), clean | 0 (590 rules, extra decks left out as at a release), clean | closed; density rules not checked |
+| DRC, LVS | no violation, no waiver | 0 (862 rules), clean | 0 (590 rules and the density deck; extra decks left out as at a release), clean | closed |
+| Density, after fill | the kit's rules | judged at the top | Activ 35.79%, GatPoly 23.70%, Metal1 to Metal5 37.16 to 45.93%, TopMetal1 28.44%, TopMetal2 39.05%; 0 markers | closed |
 | Antennas | no violation; the kit's strict deck up to 220, each with a reason | sign-off 0 nets; strict deck 0 markers | sign-off 0 nets; strict deck 0 markers | closed |
-| Load and slew limits | Liberty and SDC | pass | pass; worst slew 0.580 ns at a history memory input (at most 0.595); close-1 had one pin over | closed |
-| Clock-pin slew | 150 ps at typical | 84.5 ps | 104.2 ps | closed |
+| Load and slew limits | Liberty and SDC | pass | pass; worst slew 0.589 ns at a history memory input (at most 0.595) | closed |
+| Clock-pin slew | 150 ps at typical | 84.5 ps | 101.0 ps | closed |
 | Power, workload at typical | | 41.6 mW | 224.2 mW | |
-| Flow's timing against sign-off's | 10 worst setup and hold paths within 30 ps | 0.0 ps | 0.0 ps (route-4: up to 294 ps) | closed |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.5% branches | closed, in CI and in close-1 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF PASS | closed |
+| Flow's timing against sign-off's | 10 worst setup and hold paths within 30 ps | 0.0 ps | 0.0 ps | closed |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.5% branches | closed |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, release too | SIGNOFF PASS, release too | closed |
 
 Open:
 
-- The signed-off GDS holds filler cells only. A fill step (`flow/fill.mk`,
-  not yet part of `make signoff`) filled route-4's GDS of both levels, and the
-  filled top passed every density rule of the kit in a trial
-  (`runs/fill-1.rst`); sign-off does not yet read a filled GDS.
-- `signoff run --release` has not been run, so release 1.0 is not made.
-  The hand-off views were built from close-2's databases by `make views`, and
-  `make views-check` read each of them back and passed at both levels.
-- Close-2 is not one `make signoff` from an empty folder at one commit: it
-  reused close-1's folder up to the top's routed database.
 - The top's sign-off leaves out the extra rule decks, as a release of over
-  10,000 cells does; they ran clean on route-4's layout (862 rules).
+  10,000 cells does. The partition's recorded run ran them (862 rules,
+  clean), and they ran clean on route-4's top.
+- Timing is extracted without the fill. Run fill-1 bounds its effect with
+  the fill taken as ground (top setup +0.108 ns at slow); see the
+  integration notes, section Fill and density.
 - Known weaknesses: the credit loop is 10 cycles for a lag word against an
   8-entry FIFO; three mutants that the bench does not kill are neither proved
   nor tested, and five others are proved equal at their scope's ports
-  (`make mutant-proofs`); the top's own `clk` registers spread over 0.62 ns
+  (`make mutant-proofs`); the top's own `clk` registers spread over 0.65 ns
   at slow, and scan paths between them take most of its hold buffers. Of the
   three, olc_chan 94 (bit 12 of a channel's `RECORDS` count) needs 4,096
   records, which is at least 2.1 million cycles and far beyond the bench's
@@ -98,6 +75,7 @@ Open:
   channel's status reaches the ring after a reset, which the specification
   leaves free. olc_top 97 is proved equal on both clocks, given that no
   commit reaches a channel before the first frame after a ring reset can.
+  The proof of olc_top 97 was added after the release commit.
 
 ## What you need
 
@@ -125,8 +103,9 @@ and on the top's synthesized netlist, proves five mutants that the bench
 cannot reach equal to the design at their scope's ports (and shows each proof
 failing on a changed copy), and shows each of the project's own sign-off
 scripts failing on its bad inputs. `.ci/run` installs what the tests use and
-calls it; on a clean clone with an empty home it passed in 23 minutes
-("test: 7 passed") at commit 32b06a7.
+calls it; on a clean clone with an empty home it passed in 31 minutes
+("test: 7 passed") at commit d2c6d2d, run at low priority beside the
+release run.
 
 ## Sign-off
 
@@ -135,20 +114,30 @@ make -j2 signoff
 ```
 
 This builds both levels from the netlists to GDS, the ECO rounds included,
-and runs `signoff run --record` on `signoff/olc_chan.toml` as soon as the
-partition is built, while the top is still being built. It then checks the
-top's supply feed list against its final straps and runs `signoff run
---record` on `signoff/olc_top.toml` (whose LVS takes the partition as clean
-from the partition's finished sign-off), and meanwhile the project's own
-checks: the scan shift simulation of every chain on both final netlists, the
-four-state reset simulation, flat timing across the hierarchy at every corner
-and mode, the cell audit of every netlist, partition utilization, channels,
-hold-buffer share, TopMetal2 spacing on the GDS, the kit's strict antenna
-deck on both levels' GDS, and the IR drop of both levels added up. It fails
-on a miss that `signoff/pending` does not list. In run close-1 the partition
-took 33 minutes from synthesis to its views, the top 100 minutes from its
-floorplan to GDS, the top's sign-off 26 minutes and the strict antenna deck
-34.
+and fills each level's GDS (`flow/fill.mk`). It runs `signoff run --record`
+on `signoff/olc_chan.toml` as soon as the partition is built, while the top
+is still being built. It then checks the top's supply feed list against its
+final straps and runs `signoff run --record` on `signoff/olc_top.toml`
+(whose LVS takes the partition as clean from the partition's finished
+sign-off, and whose DRC runs the kit's density rules on the filled top), and
+meanwhile the project's own checks: the scan shift simulation of every chain
+on both final netlists, the four-state reset simulation, flat timing across
+the hierarchy at every corner and mode, the cell audit of every netlist,
+partition utilization, channels, hold-buffer share, TopMetal2 spacing on the
+GDS, the kit's strict antenna deck on both levels' GDS, and the IR drop of
+both levels added up. It fails on a miss that `signoff/pending` does not
+list. In run release-1 it took 3 hours 7 minutes: the partition 33 minutes
+from synthesis to its views, the top about 90 minutes from its floorplan to
+GDS and 19 minutes of fill, and the top's sign-off 49 minutes.
+
+```
+make -j2 release
+```
+
+Once `make signoff` has recorded both levels, this runs `signoff run
+--release` on both configurations (the release bars, under which nothing may
+be open) into `build/signoff/release`, so that the recorded run's reports
+stay. `make release-chan` and `make release-top` run one level each.
 
 `make correlation` sets the flow's reading of each level's 10 worst setup and
 hold paths beside sign-off's, and `make hold-map` counts the top's hold
@@ -174,12 +163,22 @@ arrival with the top's.
 
 `make all` builds both levels to GDS: synthesis, the outline, then for each
 level floorplan, scan, power grid, placement, clock tree, global and detailed
-route, the hold ECO, fill and the final views (GDS, DEF, netlist, SPEF per
-corner; for the partition also its abstract LEF and one Liberty view per
-corner). Each stage reads the previous stage's database under `build/`.
-`build/` should be a link to a folder outside the checkout. Every stage pins
-OpenROAD to eight threads, so repeated runs give the same result.
-It ends with `make views`, which collects the hand-off views of both levels
-in `build/views/` (the top's own LEF, Liberty and SDC are written there), and
-`make views-check` reads each of them back (see the integration notes,
-section Building the views).
+route, the hold ECO, filler cells and the final views (GDS, DEF, netlist,
+SPEF per corner; for the partition also its abstract LEF and one Liberty view
+per corner), and the metal and front-end fill of each level's GDS
+(`6_final.gds`). Each stage reads the previous stage's database under
+`build/`. `build/` should be a link to a folder outside the checkout. Every
+stage pins OpenROAD to eight threads, so repeated runs give the same result.
+
+## Hand-off views
+
+`make views` (the last step of `make all`) collects the views of both levels
+in `build/views/olc_chan` and `build/views/olc_top`, or below a folder named
+with `VIEWS_DIR`: the filled GDS (the top's with the partition and the kit's
+memory layouts merged under one top cell), the abstract LEF, a Liberty view at
+slow, typical and fast (each written in a session of its own), the final
+netlist, the SPEF of each corner, the SDC of each mode, and for the top the
+assembled netlist and the approved cell list. `make views-check` reads each
+view back in the tool that consumes it (KLayout, OpenROAD, `sta`, the cell
+audit). Nothing of it is committed; the integration notes, section Building
+the views, describe each file.
