@@ -138,10 +138,15 @@ interface specification, section Timing reference of the port budgets).
 Clock         Corner   Mean and range of registers
 ============  =======  ===========================
 ``clk``       slow     2.422 (1.974 to 2.623) ns
+``clk``       typ      1.524 ns
 ``clk``       fast     1.020 (0.831 to 1.132) ns
 ``ring_clk``  slow     2.642 (2.372 to 2.875) ns
+``ring_clk``  typ      1.684 ns
 ``ring_clk``  fast     1.150 (1.025 to 1.253) ns
 ============  =======  ===========================
+
+The typical means are sign-off's reference arrivals in the same run, which
+equal the hold map's means at slow and fast to the picosecond.
 
 Each partition's clock pins hang at the tree node that brings its registers
 to the top's mean at the slow corner. In release-1 every partition's
