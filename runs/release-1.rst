@@ -24,7 +24,7 @@ ended, while the top was still being routed, and ``make release-top``
 started beside ``make views`` once ``make signoff`` had ended. Each release
 run judges the same build folder and commit as the recorded run, writes to
 ``build/signoff/release``, and compares its figures with the record that the
-recorded run had just written. Nothing in the build folder changed between
+recorded run had just written. No file that sign-off reads changed between
 the runs. The release runs left out the extra rule decks at both levels, as a
 release of over 10,000 cells does, took the partition as clean from its
 release run, and found every recorded figure within the record's 2%.
