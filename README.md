@@ -103,9 +103,8 @@ and on the top's synthesized netlist, proves five mutants that the bench
 cannot reach equal to the design at their scope's ports (and shows each proof
 failing on a changed copy), and shows each of the project's own sign-off
 scripts failing on its bad inputs. `.ci/run` installs what the tests use and
-calls it; on a clean clone with an empty home it passed in 31 minutes
-("test: 7 passed") at commit d2c6d2d, run at low priority beside the
-release run.
+calls it; on a clean clone with an empty home it passed in 29 minutes
+("test: 7 passed") at commit 94e7974.
 
 ## Sign-off
 
