@@ -219,7 +219,7 @@ route-top: $(TOP_DIR)/7_route.odb
 eco-top: $(TOP_DIR)/7_eco.odb $(foreach corner,$(ROUTE_CORNERS),$(TOP_DIR)/reports/7_eco_$(corner).rpt)
 final-top: $(TOP_DIR)/6_final.gds
 
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/cts.tcl $(TOP_DEPS) $(CHAN_DIR)/olc_chan_slow.latency
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/cts.tcl flow/clock_balance.tcl $(TOP_DEPS) $(CHAN_DIR)/olc_chan_slow.latency
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),cts,flow/cts.tcl)
 
 $(CHAN_DIR)/olc_chan_slow.latency: $(CHAN_DIR)/olc_chan_slow.lib
@@ -274,6 +274,16 @@ $(TOP_DIR)/reports/6_grt_%.rpt: $(TOP_DIR)/6_grt.odb flow/route_report.tcl $(TOP
 
 $(TOP_DIR)/reports/7_eco_%.rpt: $(TOP_DIR)/7_eco.odb flow/route_report.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),report_7_eco_$*,flow/route_report.tcl,CORNERS=$* REPORT_SOURCE=7_eco)
+
+# Start layout of sign-off's [frozen] check at the top (signoff/olc_top.toml):
+# written once from release 1.0's floorplan database, that is this target
+# run in a build of commit cee7fbb, and committed. It holds the die, core,
+# rows, macros and ports with their pins.
+START_LAYOUT_DB ?= $(TOP_DIR)/2_floorplan.odb
+.PHONY: start-layout
+start-layout:
+	START_DB=$(START_LAYOUT_DB) START_OUT=signoff/olc_top.start.odb $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/start_layout.tcl
 
 # Both levels to GDS, then sign-off at each level and the own checks. The
 # partition's sign-off needs only the partition, so with make -j2 it runs

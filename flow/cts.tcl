@@ -57,10 +57,15 @@ if {[info exists partition_clock_buffer]} {
   puts "took [llength $partition_pins] partition clock pins off the tree"
 }
 
-# build the trees of clk and ring_clk
+# build the trees of clk and ring_clk; a level may name the buffer of the
+# sink clusters, which is the root buffer otherwise
+set cts_extra {}
+if {[info exists cts_sink_buffer]} {
+  lappend cts_extra -sink_clustering_buffer $cts_sink_buffer
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets {*}$cts_extra
 set_propagated_clock [all_clocks]
 
 detailed_placement
@@ -136,6 +141,38 @@ proc tree_path {port x y} {
   return $path
 }
 
+# Every net of the tree ahead of any clock gate whose driver lies within a
+# distance (um) of a point: where the level sets hang_max_distance, a memory
+# clock pin may hang from any of them, not only from the path to its nearest
+# leaf, since on that path the nodes near the pin come too late and the
+# early ones lie far away.
+proc tree_nets_near {port x y limit} {
+  global block dbu
+  set found {}
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [pin_location $driver] driver_x driver_y
+      if {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu) <= $limit} {
+        lappend found $net
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Split any tree net over the fanout limit. The builder left the root of a
 # gated branch with 16 loads. Every load moves behind one of the new buffers,
 # grouped by place, so that all of them gain the same stage.
@@ -178,6 +215,19 @@ foreach net [$block getNets] {
     $buffer setPlacementStatus PLACED
     incr split_index
   }
+}
+
+# Balance the tree where the level asks (the top): delay each subtree whose
+# registers come early, before any macro pin is hung on it, so that the
+# hangs follow the balanced mean (flow/clock_balance.tcl).
+set balance_report {}
+if {[info exists clock_pad_window]} {
+  source flow/clock_balance.tcl
+  foreach clock {clk ring_clk} {
+    lappend balance_report [list $clock [balance_clock $clock]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # Drive each partition clock pin from a buffer of its own beside the pin,
@@ -271,10 +321,20 @@ foreach entry $hung_pins {
   # start at a guess of 0.15 ns, and each try measures them again.
   set hang_delay 0.15
   set nodes {}
-  foreach net [tree_path $clock $pin_x $pin_y] {
+  if {[info exists hang_max_distance] && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+    set candidates [tree_nets_near $clock $pin_x $pin_y $hang_max_distance]
+  } else {
+    set candidates [tree_path $clock $pin_x $pin_y]
+  }
+  foreach net $candidates {
     set driver [$net getFirstOutput]
     set loads [expr {[llength [$net getITerms]] - 1}]
     if {$driver eq "NULL" || $loads >= $max_clock_fanout} {
+      continue
+    }
+    # The balancing's small delay buffers are no hang points: in a trial a
+    # partition hung from one slowed its registers by 0.35 ns.
+    if {[string match clock_pad_buffer* [[$driver getInst] getName]]} {
       continue
     }
     set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
@@ -327,6 +387,27 @@ foreach entry $hung_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Stitch the scan chains again in the tree's order where the level asks
+# (the top), so that a chain's neighbours share a leaf, then repair the
+# fanout that the new scan loads add.
+if {[info exists scan_order_by_tree] && $scan_order_by_tree} {
+  set scan_report [open $report_dir/scan_chains.txt w]
+  foreach clock {clk ring_clk} {
+    set indices {}
+    foreach chain $scan_chains {
+      if {[lindex $chain 1] eq $clock} {
+        lappend indices [lindex $chain 0]
+      }
+    }
+    order_scan_chains $clock $indices $scan_report
+  }
+  close $scan_report
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Read the constraints again, so that the port budgets follow the mean
 # register arrival of the built tree.
@@ -391,6 +472,11 @@ foreach clock [list clk ring_clk] {
     puts $line
     puts $report $line
   }
+}
+foreach entry $balance_report {
+  set line [format "balance %-8s %d delay buffers ahead of early subtrees" {*}$entry]
+  puts $line
+  puts $report $line
 }
 foreach entry $hang_report {
   lassign $entry pin_name clock lead driver distance

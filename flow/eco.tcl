@@ -92,6 +92,35 @@ proc overloaded_drivers {} {
       }
     }
   }
+  # Where the level sets memory_input_slew (the top), a memory input pin over
+  # it at any corner loaded counts too: in release 1.0 a history memory's
+  # A_DIN[8] read 0.589 ns against the memory's 0.595 ns limit at slow.
+  if {[info exists ::memory_input_slew]} {
+    set memory_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        set memory_pins [concat $memory_pins [get_pins -quiet "[$inst getName]/*"]]
+      }
+    }
+    foreach pin $memory_pins {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[get_property $pin slew_max] <= $::memory_input_slew} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[regexp {^(.*)/([^/]+)$} [get_full_name $driver] -> inst_name pin_name]} {
+          puts "[get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns, over $::memory_input_slew"
+          lappend drivers [list $inst_name $pin_name]
+        }
+      }
+    }
+  }
   return $drivers
 }
 proc upsize_overloaded {} {

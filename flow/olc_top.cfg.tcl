@@ -77,12 +77,39 @@ set max_routing_layer TopMetal1
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
+# The builder takes its root buffer for each sink cluster unless told: in
+# release 1.0 that put a sg13g2_buf_16 ahead of each of 716 clusters of at
+# most 8 registers, half the top's clock buffers.
+set cts_sink_buffer sg13g2_buf_4
 set cts_buffer_distance 200
 set max_clock_fanout 8
 set memory_clock_pins {A_CLK B_CLK}
 set memory_clock_lead 0.5
-set memory_clock_tolerance 0.10
+set memory_clock_tolerance 0.05
 set memory_clock_buffer sg13g2_buf_4
+# Balance the tree after the builder (flow/clock_balance.tcl): rounds of
+# delay buffers ahead of each subtree whose registers arrive earlier than
+# the window below the latest register, one buffer for each step of delay
+# it lacks, at most clock_pad_max a round. In release 1.0 the builder's own
+# balancing of the 106 gated trees left the clk registers over 0.65 ns at
+# slow.
+set clock_pad_window 0.15
+# The step is what a sg13g2_buf_2 ahead of a tree cell was taken to add at
+# slow; at 0.10 ns chains of several buffers overshot the target in the
+# trials, so the step errs long and later rounds add the rest.
+set clock_pad_step 0.13
+set clock_pad_rounds 16
+set clock_pad_max 6
+set clock_pad_buffer sg13g2_buf_2
+# the buffer that takes a group of early registers off a cell that also
+# drives tree cells
+set clock_pad_group_buffer sg13g2_buf_4
+# Stitch the top's scan chains again after the tree, in the tree's order.
+set scan_order_by_tree 1
+# A memory clock pin hangs from a tree node at most this far away, since a
+# long hang chain's delay moved by 0.3 ns from placement to the routed wires
+# in release 1.0 (u_history1 A_CLK).
+set hang_max_distance 600.0
 # a hung clock pin gets one more buffer for each span of distance
 set hang_span 1000.0
 set hang_tries 6
@@ -109,6 +136,9 @@ set clock_slew_buffer sg13g2_buf_8
 
 # setup margin of the ECO's sizing repair
 set eco_setup_margin 0.05
+# The ECO treats a memory input over this slew at slow as over its limit,
+# 0.055 ns inside the memory's own 0.595 ns (release 1.0 read 0.589 ns).
+set memory_input_slew 0.54
 # buffer for a driver over its load limit that has no stronger size
 set overload_buffer sg13g2_buf_8
 

@@ -81,6 +81,24 @@ hold-map:
 	  --cells-dir $(CELLS_DIR) --partition-dir $(CHAN_DIR) --sdc constraints/olc_top.func.sdc \
 	  --corners $(REPORT_CORNERS) --out $(HOLD_MAP_DIR)
 
+# The top's clock sinks at one corner: arrivals by region of the strip, tree
+# level and clock gate, the macro clock pins' hang points, the scan chains
+# against the tree's leaves, and a picture of the sinks coloured by arrival
+# (a report for the run records, not a check). Set CLOCK_MAP_SPEF empty for
+# a database before routing.
+CLOCK_MAP_ODB ?= $(FINAL_TOP_ODB)
+CLOCK_MAP_CORNER ?= slow
+CLOCK_MAP_SPEF ?= $(basename $(CLOCK_MAP_ODB))_$(CLOCK_MAP_CORNER).spef
+CLOCK_MAP_DIR ?= $(BUILD)/clock_map
+CLOCK_MAP_SCALE ?= 1.9 3.1
+
+.PHONY: clock-map
+clock-map:
+	@echo "== clock sink map"
+	$(PYTHON3) scripts/clock_map.py --openroad $(OPENROAD) --odb $(CLOCK_MAP_ODB) --spef '$(CLOCK_MAP_SPEF)' \
+	  --corner $(CLOCK_MAP_CORNER) --cells-dir $(CELLS_DIR) --partition-dir $(CHAN_DIR) \
+	  --sdc constraints/olc_top.func.sdc --scale $(CLOCK_MAP_SCALE) --out $(CLOCK_MAP_DIR)
+
 # TopMetal2 wide-line spacing on the top's final GDS
 target-check-tm2-spacing:
 	@echo "== TopMetal2 spacing"

@@ -55,3 +55,11 @@ max = 2037.765
 [decks]
 extra_rules = false
 density = true
+
+# Release 1.1 changes the top's tree, scan order and repair only: its ports,
+# pins, pin order and outline stay as in release 1.0. The start layout is
+# written from release 1.0's floorplan database by `make start-layout`.
+[frozen]
+start = "signoff/olc_top.start.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 keeps release 1.0's ports, pins, pin order and outline"

@@ -1,0 +1,474 @@
+# Clock tree balancing and scan order by the tree's leaves, sourced by the
+# clock tree stage where the level's configuration sets clock_pad_window.
+#
+# The tree builder builds one tree under each clock gate and balances the
+# gated trees against the rest with its own estimate. In release 1.0 the
+# top's clk registers spread over 0.65 ns at slow: 0.02 ns inside a leaf at
+# most, but from 1.97 to 2.62 ns between leaves. This step measures every
+# register's arrival and delays each subtree whose registers come early, at
+# the highest cell whose whole subtree is early enough, by a chain of small
+# buffers ahead of that cell's clock input.
+
+# Walk one clock's tree from its port. Returns a dict: cells (tree cell
+# name -> parent cell name, "" under the port), children (cell -> cells),
+# sinks (cell -> register clock pins that it drives), order (cells, parents
+# first).
+proc clock_tree_walk {port} {
+  global block
+  set cells [dict create]
+  set children [dict create]
+  set sinks [dict create]
+  set order {}
+  set pending [list [list [[$block findBTerm $port] getNet] ""]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net parent
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_buf_\d+$} $master] && $pin eq "A"} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {[string match *lgcp* $master] && $pin eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[$inst findITerm SCD] ne "NULL" && $pin eq "CLK"} {
+        dict lappend sinks $parent $iterm
+        continue
+      } else {
+        continue
+      }
+      set name [$inst getName]
+      dict set cells $name $parent
+      dict lappend children $parent $name
+      lappend order $name
+      if {$output ne "NULL"} {
+        lappend pending [list $output $name]
+      }
+    }
+  }
+  return [dict create cells $cells children $children sinks $sinks order $order]
+}
+
+# every register clock pin's arrival at the slow corner, in ns, by the
+# database name inst/pin
+proc register_arrivals {clock} {
+  global slow
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals [dict create]
+  dict for {pin times} $pins {
+    dict set arrivals [string map {\\ {}} [get_full_name $pin]] [expr {[dict get $times $slow] * 1e9}]
+  }
+  return $arrivals
+}
+
+# earliest and latest register under each cell of a walked tree
+proc subtree_bounds {tree arrivals} {
+  set bounds [dict create]
+  foreach name [lreverse [dict get $tree order]] {
+    set low ""
+    set high ""
+    if {[dict exists $tree sinks $name]} {
+      foreach iterm [dict get $tree sinks $name] {
+        set key [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![dict exists $arrivals $key]} {
+          continue
+        }
+        set value [dict get $arrivals $key]
+        if {$low eq "" || $value < $low} { set low $value }
+        if {$high eq "" || $value > $high} { set high $value }
+      }
+    }
+    if {[dict exists $tree children $name]} {
+      foreach child [dict get $tree children $name] {
+        if {![dict exists $bounds $child]} {
+          continue
+        }
+        lassign [dict get $bounds $child] child_low child_high
+        if {$low eq "" || $child_low < $low} { set low $child_low }
+        if {$high eq "" || $child_high > $high} { set high $child_high }
+      }
+    }
+    if {$low ne ""} {
+      dict set bounds $name [list $low $high]
+    }
+  }
+  return $bounds
+}
+
+# put a chain of count buffers ahead of a tree cell's clock input
+set clock_pad_index 0
+proc pad_cell {name count} {
+  global block
+  set inst [$block findInst $name]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  pad_pins [list $input] $count
+}
+
+# put a chain of count buffers ahead of clock input pins on one net, the
+# chain beside the first of them
+proc pad_pins {inputs count {buffer_name ""}} {
+  global block clock_pad_buffer clock_pad_index
+  set input [lindex $inputs 0]
+  set inst [$input getInst]
+  set master [[ord::get_db] findMaster [expr {$buffer_name eq "" ? $clock_pad_buffer : $buffer_name}]]
+  set location [$inst getLocation]
+  set net [$input getNet]
+  foreach pin $inputs {
+    $pin disconnect
+  }
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $master clock_pad_buffer_$clock_pad_index]
+    set output [odb::dbNet_create $block clock_pad_$clock_pad_index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr clock_pad_index
+  }
+  foreach pin $inputs {
+    $pin connect $net
+  }
+}
+
+
+# Delay the early subtrees of each clock, in rounds, each round timed again.
+# A cell whose earliest register is inside the window below the target is
+# left alone; else, where its latest register is at least one step early,
+# its subtree gains that many steps; else its children are looked at, and
+# its own early registers move behind one buffer together.
+proc balance_clock {clock} {
+  global clock_pad_window clock_pad_step clock_pad_rounds clock_pad_max
+  set added 0
+  set target ""
+  for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+    estimate_parasitics -placement
+    set tree [clock_tree_walk $clock]
+    set arrivals [register_arrivals $clock]
+    set values [dict values $arrivals]
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    # The target is the latest register before any delay is added, so that
+    # a chain that overshoots does not move the window up.
+    if {$target eq ""} {
+      set target $latest
+    }
+    set floor [expr {$target - $clock_pad_window}]
+    puts [format "balance %s round %d: registers %.3f to %.3f ns (spread %.3f), window %.3f to %.3f ns" \
+      $clock $round $earliest $latest [expr {$latest - $earliest}] $floor $target]
+    set bounds [subtree_bounds $tree $arrivals]
+    if {$earliest >= $floor} {
+      break
+    }
+    set latest $target
+    set padded 0
+    set pending [dict get $tree children ""]
+    while {[llength $pending] > 0} {
+      set name [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {![dict exists $bounds $name]} {
+        continue
+      }
+      lassign [dict get $bounds $name] low high
+      if {$low >= $floor} {
+        continue
+      }
+      set steps [expr {min($clock_pad_max, int(($latest - $high) / $clock_pad_step))}]
+      if {$steps >= 1} {
+        pad_cell $name $steps
+        incr padded $steps
+        continue
+      }
+      if {[dict exists $tree children $name]} {
+        set pending [concat $pending [dict get $tree children $name]]
+        # A cell that drives registers beside its child cells can't delay
+        # them alone: its early registers move together behind one buffer
+        # of the group size, and later rounds delay that buffer as a cell.
+        if {[dict exists $tree sinks $name]} {
+          set early {}
+          set early_high ""
+          foreach iterm [dict get $tree sinks $name] {
+            set key [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {![dict exists $arrivals $key] || [dict get $arrivals $key] >= $floor} {
+              continue
+            }
+            lappend early $iterm
+            if {$early_high eq "" || [dict get $arrivals $key] > $early_high} {
+              set early_high [dict get $arrivals $key]
+            }
+          }
+          if {[llength $early] > 0} {
+            set steps [expr {min(1, int(($latest - $early_high) / $clock_pad_step))}]
+            if {$steps >= 1} {
+              pad_pins $early $steps $::clock_pad_group_buffer
+              incr padded $steps
+            }
+          }
+        }
+      }
+    }
+    puts "balance $clock round $round: $padded buffers"
+    incr added $padded
+    if {$padded == 0} {
+      break
+    }
+  }
+  return $added
+}
+
+# Order a clock's scan flops by the tree: depth first from the port, the
+# registers of each leaf in order of place along a short path, so that
+# neighbours share a leaf wherever a leaf has more than one register, and
+# neighbouring leaves share a parent.
+proc tree_order {clock} {
+  set tree [clock_tree_walk $clock]
+  set bounds [subtree_bounds $tree [register_arrivals $clock]]
+  set order {}
+  set stack [list ""]
+  set last_x 0
+  set last_y 0
+  while {[llength $stack] > 0} {
+    set name [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $tree sinks $name]} {
+      set flops [lmap iterm [dict get $tree sinks $name] {$iterm getInst}]
+      while {[llength $flops] > 0} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach flop $flops {
+          lassign [$flop getLocation] x y
+          set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        set flop [lindex $flops $best]
+        set flops [lreplace $flops $best $best]
+        lassign [$flop getLocation] last_x last_y
+        lappend order $flop
+      }
+    }
+    if {[dict exists $tree children $name]} {
+      # Visit the children latest first, so that where a chain passes from
+      # one leaf to its sibling the capturing register is clocked no later
+      # than the launching one (hold-safe); push them in reverse.
+      set ranked {}
+      foreach child [dict get $tree children $name] {
+        set mean 0.0
+        if {[dict exists $bounds $child]} {
+          lassign [dict get $bounds $child] low high
+          set mean [expr {($low + $high) / 2.0}]
+        }
+        lappend ranked [list $mean $child]
+      }
+      foreach entry [lsort -real -index 0 $ranked] {
+        lappend stack [lindex $entry 1]
+      }
+    }
+  }
+  return $order
+}
+
+# the clock port that reaches a flop, through buffers and clock gates
+proc flop_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set next [$cell findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$cell findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# a synchronizer's first stage, by name or by a flop of another clock at D
+proc sync_first_stage {inst clock} {
+  global sync_first_stage_pattern
+  if {[string match $sync_first_stage_pattern [$inst getName]]} {
+    return 1
+  }
+  set q_net [[$inst findITerm Q] getNet]
+  if {$q_net ne "NULL" && [string match $sync_first_stage_pattern [$q_net getName]]} {
+    return 1
+  }
+  set d_net [[$inst findITerm D] getNet]
+  if {$d_net eq "NULL" || [$d_net getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  set source [[$d_net getFirstOutput] getInst]
+  if {[$source findITerm SCD] eq "NULL"} {
+    return 0
+  }
+  set port [flop_clock_port $source]
+  return [expr {$port ne "" && $port ne $clock}]
+}
+
+# the cells of a scan chain from its scan_in port to its scan_out port,
+# through buffers on the way
+proc chain_cells {index} {
+  global block
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set net [$port getNet]
+  set cells {}
+  for {set step 0} {$step < 100000} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend cells $inst
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      utl::error FLW 130 "scan chain $index passes [$inst getName], neither a scan flop nor a buffer"
+    }
+  }
+  if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$index\]"] < 0} {
+    utl::error FLW 131 "scan chain $index does not reach scan_in\[$index\]"
+  }
+  return [lreverse $cells]
+}
+
+# Stitch a clock's chains again in the tree's order, with the same chains,
+# lengths and ports. Each chain keeps its scan_in net (with any buffer from
+# the port) and its path to scan_out is moved to the new last cell.
+proc order_scan_chains {clock indices report} {
+  global block sync_first_stage_pattern
+  set members {}
+  set heads [dict create]
+  set tails [dict create]
+  set lengths [dict create]
+  foreach index $indices {
+    set cells [chain_cells $index]
+    dict set lengths $index [llength $cells]
+    dict set heads $index [[[lindex $cells 0] findITerm SCD] getNet]
+    # what the old last cell's Q drives on the way to scan_out
+    set tail_net [[[lindex $cells end] findITerm Q] getNet]
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set tail ""
+    foreach bterm [$tail_net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$index\]"} {
+        set tail $bterm
+      }
+    }
+    if {$tail eq ""} {
+      set net [$port getNet]
+      while {$tail eq ""} {
+        set buffer [[$net getFirstOutput] getInst]
+        set input [$buffer findITerm A]
+        if {[$input getNet] eq $tail_net} {
+          set tail $input
+        }
+        set net [$input getNet]
+      }
+    }
+    dict set tails $index $tail
+    set members [concat $members $cells]
+  }
+  set member_names [dict create]
+  foreach inst $members {
+    dict set member_names [$inst getName] 1
+  }
+  set order [lmap inst [tree_order $clock] {
+    expr {[dict exists $member_names [$inst getName]] ? $inst : [continue]}
+  }]
+  if {[llength $order] != [llength $members]} {
+    utl::error FLW 132 "the $clock tree reaches [llength $order] of the [llength $members] flops on chains $indices"
+  }
+  set old_nets {}
+  foreach inst $members {
+    lappend old_nets [[[$inst findITerm SCD] getNet] getName]
+    [$inst findITerm SCD] disconnect
+  }
+  set start 0
+  set links 0
+  set shared 0
+  foreach index $indices {
+    set count [dict get $lengths $index]
+    set cells [lrange $order $start [expr {$start + $count - 1}]]
+    incr start $count
+    # keep a synchronizer's first stage off the end of the chain
+    set end [expr {[llength $cells] - 1}]
+    while {$end > 0 && [sync_first_stage [lindex $cells $end] $clock]} {
+      incr end -1
+    }
+    if {$end < [llength $cells] - 1} {
+      set cells [concat [lrange $cells 0 [expr {$end - 1}]] [lrange $cells [expr {$end + 1}] end] \
+        [list [lindex $cells $end]]]
+    }
+    set previous [dict get $heads $index]
+    set previous_leaf ""
+    foreach inst $cells {
+      [$inst findITerm SCD] connect $previous
+      set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$previous_leaf ne ""} {
+        incr links
+        if {$leaf eq $previous_leaf} {
+          incr shared
+        }
+      }
+      set previous_leaf $leaf
+      set q_iterm [$inst findITerm Q]
+      set previous [$q_iterm getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan]
+        $q_iterm connect $previous
+      }
+    }
+    set tail [dict get $tails $index]
+    set old_net [$tail getNet]
+    $tail disconnect
+    $tail connect $previous
+    if {[$old_net getName] eq "scan_out\[$index\]"} {
+      $old_net rename scan_out_${index}_old
+    }
+    set line [format "chain %d  %-9s %5d flops  first %s  last %s" $index $clock [llength $cells] \
+      [[lindex $cells 0] getName] [[lindex $cells end] getName]]
+    puts $line
+    puts $report $line
+  }
+  # take out buffers that fed only old scan inputs
+  set removed 0
+  foreach net_name [lsort -unique $old_nets] {
+    set net [$block findNet $net_name]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set next [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $next
+    }
+  }
+  puts "removed $removed buffers left without a load"
+  puts [format "%s chains %s: %d links, %d of them inside one leaf (%.1f%%)" $clock $indices $links $shared \
+    [expr {100.0 * $shared / $links}]]
+}
