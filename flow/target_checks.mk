@@ -140,7 +140,8 @@ correlation:
 # Every check on its bad inputs: each case must fail for its own reason, and
 # each good case must pass.
 TARGET_TEST_DIR := $(TARGET_DIR)/test
-TARGET_CASES := flat_timing audit layout_targets tm2_spacing ir_split grid_trace antenna_strict views memory_lef correlation
+TARGET_CASES := flat_timing audit layout_targets tm2_spacing ir_split grid_trace antenna_strict views memory_lef correlation \
+  liberty_diff clock_map
 
 target-checks-test: $(CELL_LISTS) $(CELL_LIBS)
 	@rm -rf $(TARGET_TEST_DIR) && mkdir -p $(TARGET_TEST_DIR)

@@ -16,6 +16,13 @@ import sys
 import zlib
 from collections import defaultdict
 
+
+def fail(text):
+    """Print the verdict line of a failure and exit 1."""
+    print(f"clock_map: FAIL {text}")
+    sys.exit(1)
+
+
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_map.tcl")
 
 
@@ -33,7 +40,7 @@ def run_session(options):
     with open(log_path, errors="replace") as log:
         lines = log.read().splitlines()
     if result.returncode != 0:
-        sys.exit(f"clock_map: OpenROAD exited {result.returncode}, see {log_path}")
+        fail(f"OpenROAD exited {result.returncode}, see {log_path}")
     return lines
 
 
@@ -67,12 +74,12 @@ def parse(lines):
             else:
                 raise ValueError(kind)
         except (ValueError, IndexError) as error:
-            sys.exit(f"clock_map: unparsed line ({error}): {line}")
+            fail(f"unparsed line ({error}): {line}")
     for key in ("parasitics", "die"):
         if key not in data:
-            sys.exit(f"clock_map: no {key} line in the session's output")
+            fail(f"no {key} line in the session's output")
     if not done or not data["sinks"] or set(data["mean"]) != {"clk", "ring_clk"}:
-        sys.exit("clock_map: the session's output is incomplete")
+        fail("the session's output is incomplete")
     return data
 
 
@@ -309,7 +316,7 @@ def main():
             buffers_other += count
         late_capture.append(arrival_of[flop] - arrival_of[source_inst])
     if links == 0:
-        sys.exit("clock_map: no scan link between two top registers")
+        fail("no scan link between two top registers")
     out += [f"Scan links between two top registers: {links}; launch and capture on the same leaf: {same_leaf} "
             f"({100.0 * same_leaf / links:.1f}%)",
             f"  buffers on the links: {buffers}, {buffers_other} of them on links between different leaves",
@@ -328,6 +335,7 @@ def main():
     strip_bottom = min(sink["y"] for sink in registers) - 20
     picture(data, image, options.corner, low, high, y_range=(strip_bottom, data["die"][3]))
     print(f"wrote {image}: colours from {low:.3f} ns (blue) to {high:.3f} ns (red)")
+    print(f"clock_map: PASS, {len(registers)} registers and {len(data['sinks']) - len(registers)} macro clock pins mapped")
 
 
 if __name__ == "__main__":

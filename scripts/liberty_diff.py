@@ -12,6 +12,13 @@ import re
 import sys
 from collections import defaultdict
 
+
+def fail(text):
+    """Print the verdict line of a failure and exit 1."""
+    print(f"liberty_diff: FAIL {text}")
+    sys.exit(1)
+
+
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 
 
@@ -44,22 +51,22 @@ def read_arcs(path):
             related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
             kind = re.search(r"timing_type\s*:\s*(\w+)", group)
             if not kind:
-                sys.exit(f"liberty_diff: {path}: a timing group of pin {pin} has no timing_type")
+                fail(f"{path}: a timing group of pin {pin} has no timing_type")
             for table in TABLES:
                 found = re.search(table + r"\([^)]*\)\s*\{(.*?)\}", group, re.S)
                 if not found:
                     continue
                 values = re.search(r'values\(([^)]*)\)', found.group(1), re.S)
                 if not values:
-                    sys.exit(f"liberty_diff: {path}: {pin} {table} has no values")
+                    fail(f"{path}: {pin} {table} has no values")
                 numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?",
                                                                  values.group(1))]
                 key = (pin, related.group(1) if related else "-", kind.group(1), table)
                 if key in arcs:
-                    sys.exit(f"liberty_diff: {path}: two tables for {key}")
+                    fail(f"{path}: two tables for {key}")
                 arcs[key] = numbers
     if not arcs:
-        sys.exit(f"liberty_diff: {path}: no timing arcs read")
+        fail(f"{path}: no timing arcs read")
     return arcs
 
 
@@ -74,11 +81,11 @@ def main():
     if only:
         for key in only[:20]:
             print(f"only in {'old' if key in old else 'new'}: {key}")
-        sys.exit(f"liberty_diff: {len(only)} arcs are in one file only")
+        fail(f"{len(only)} arcs are in one file only")
     worst = defaultdict(lambda: (0.0, None, 0.0))
     for key in sorted(old):
         if len(old[key]) != len(new[key]):
-            sys.exit(f"liberty_diff: {key} has {len(old[key])} entries in the old file, {len(new[key])} in the new")
+            fail(f"{key} has {len(old[key])} entries in the old file, {len(new[key])} in the new")
         move = max((b - a for a, b in zip(old[key], new[key])), key=abs)
         kind = key[2]
         if abs(move) >= abs(worst[kind][0]):
@@ -92,6 +99,7 @@ def main():
         move, key, _ = worst[kind]
         pin, related, _, table = key
         print(f"{kind:24} {counts[kind]:>6} {move:>+16.3f}  {pin} from {related}, {table}")
+    print(f"liberty_diff: PASS, {len(old)} tables compared")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,26 @@
+library (tiny_slow) {
+  cell (tiny) {
+    pin("clk") {
+      direction : input;
+      clock : true;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("2.50000");
+        }
+      }
+    }
+    pin("y") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.00100, 0.02340");
+          values("3.00000,3.10000");
+        }
+      }
+    }
+  }
+}
