@@ -83,14 +83,14 @@ hold-map:
 
 # The top's clock sinks at one corner: arrivals by region of the strip, tree
 # level and clock gate, the macro clock pins' hang points, the scan chains
-# against the tree's leaves, and a picture of the sinks coloured by arrival
-# (a report for the run records, not a check). Set CLOCK_MAP_SPEF empty for
+# against the tree's leaves, and a picture of the registers coloured by
+# arrival less their clock's mean (a report for the run records, not a check). Set CLOCK_MAP_SPEF empty for
 # a database before routing.
 CLOCK_MAP_ODB ?= $(FINAL_TOP_ODB)
 CLOCK_MAP_CORNER ?= slow
 CLOCK_MAP_SPEF ?= $(basename $(CLOCK_MAP_ODB))_$(CLOCK_MAP_CORNER).spef
 CLOCK_MAP_DIR ?= $(BUILD)/clock_map
-CLOCK_MAP_SCALE ?= 1.9 3.1
+CLOCK_MAP_SCALE ?= -0.35 0.35
 
 .PHONY: clock-map
 clock-map:

@@ -123,8 +123,9 @@ def write_png(path, width, height, pixels):
 
 
 def picture(data, path, corner, low, high, y_range=None):
-    """Sinks of both clocks coloured by arrival: registers as dots, macro clock
-    pins as squares; macros outlined; a colour bar along the bottom."""
+    """Registers of both clocks coloured by their arrival less their clock's
+    mean (low to high, ns), macro clock pins as black squares, macros
+    outlined; a colour bar along the bottom."""
     x0, y0, x1, y1 = data["die"]
     if y_range:
         y0, y1 = y_range
@@ -157,8 +158,12 @@ def picture(data, path, corner, low, high, y_range=None):
         if sink["arrival"] is None:
             continue
         px, py = to_pixel(sink["x"], sink["y"])
-        rgb = colour(sink["arrival"], low, high)
-        size = 1 if sink["kind"] == "register" else 4
+        if sink["kind"] == "register":
+            rgb = colour(sink["arrival"] - data["mean"][sink["clock"]], low, high)
+            size = 1
+        else:
+            rgb = (0, 0, 0)
+            size = 4
         for dx in range(-size, size + 1):
             for dy in range(-size, size + 1):
                 put(px + dx, py + dy, rgb)
@@ -180,8 +185,8 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--bins", type=int, default=10)
-    parser.add_argument("--scale", nargs=2, type=float, metavar=("LOW", "HIGH"),
-                        help="arrival range of the picture's colours, ns (default: the registers' range)")
+    parser.add_argument("--scale", nargs=2, type=float, metavar=("LOW", "HIGH"), default=(-0.35, 0.35),
+                        help="range of the picture's colours, ns from each clock's mean (default -0.35 0.35)")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--from-log", help="read an earlier session's log instead of running one")
     options = parser.parse_args()
@@ -329,12 +334,11 @@ def main():
     with open(os.path.join(options.out, "clock_map.txt"), "w") as handle:
         handle.write(text + "\n")
     print(text)
-    values = [sink["arrival"] for sink in registers]
-    low, high = options.scale if options.scale else (min(values), max(values))
+    low, high = options.scale
     image = os.path.join(options.out, "clock_sinks.png")
     strip_bottom = min(sink["y"] for sink in registers) - 20
     picture(data, image, options.corner, low, high, y_range=(strip_bottom, data["die"][3]))
-    print(f"wrote {image}: colours from {low:.3f} ns (blue) to {high:.3f} ns (red)")
+    print(f"wrote {image}: colours from {low:+.3f} ns (blue) to {high:+.3f} ns (red) from each clock's mean")
     print(f"clock_map: PASS, {len(registers)} registers and {len(data['sinks']) - len(registers)} macro clock pins mapped")
 
 
