@@ -1,5 +1,5 @@
 tree-1: the top's clock tree in release 1.0, its cause, and trials at the tree and global route
-==============================================================================================
+===============================================================================================
 
 This record reads release 1.0's top clock tree (run release-1, commit cee7fbb)
 sink by sink, names what makes its registers spread, and gives the trials of
@@ -63,7 +63,7 @@ registers behind one gate       4,588 at 1.974 to 2.598 (mean 2.393)  1,992 at 2
   were ordered by placement alone, in a U from the north edge.
 
 What the tree builder did with a 4 mm strip that a designed tree would not
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 - It built a separate H-tree under each of the 106 clock gates, each with its
   own ``sg13g2_buf_16`` root and up to four levels, even for a gate of 5
