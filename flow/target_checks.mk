@@ -99,6 +99,12 @@ clock-map:
 	  --corner $(CLOCK_MAP_CORNER) --cells-dir $(CELLS_DIR) --partition-dir $(CHAN_DIR) \
 	  --sdc constraints/olc_top.func.sdc --scale $(CLOCK_MAP_SCALE) --out $(CLOCK_MAP_DIR)
 
+# Standard cells of each level at placement and at the end, for the block's
+# size against the plan (a report, not a check)
+.PHONY: cell-count
+cell-count:
+	@BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit scripts/cell_count.tcl 2>&1 | grep '^cell_count'
+
 # TopMetal2 wide-line spacing on the top's final GDS
 target-check-tm2-spacing:
 	@echo "== TopMetal2 spacing"
