@@ -74,9 +74,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("old")
     parser.add_argument("new")
+    parser.add_argument("--exclude", action="append", default=[], metavar="PATTERN",
+                        help="leave out pins whose name matches this regular expression (repeatable)")
     options = parser.parse_args()
     old = read_arcs(options.old)
     new = read_arcs(options.new)
+    for pattern in options.exclude:
+        old = {key: value for key, value in old.items() if not re.match(pattern, key[0])}
+        new = {key: value for key, value in new.items() if not re.match(pattern, key[0])}
     only = sorted(set(old) ^ set(new))
     if only:
         for key in only[:20]:
