@@ -42,6 +42,12 @@ release-1      olc_chan  filled GDS,       +0.397      0.000      +0.090 slow,  
                          release                                  +0.039 fast
 release-1      olc_top   filled GDS,       +0.092      0.000      +0.171 slow,      0         0      795,941, strip
                          release                                  +0.063 fast
+tree-1 (k)     olc_top   global route      +0.650      0.000      +0.095 slow,      0                776 hold buffers
+                         (trial)                                  -0.006 fast
+release-2      olc_chan  filled GDS,       +0.397      0.000      +0.090 slow,      0         0      575,642, 51.62%
+                         release                                  +0.039 fast
+release-2      olc_top   filled GDS,       +0.074      0.000      +0.124 slow,      0         0      776,953, strip
+                         release                                  +0.046 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -60,4 +66,10 @@ driver lookup mended; both levels SIGNOFF PASS), ``fill-1.rst`` (metal and
 front-end fill of both levels' route-4 GDS and the kit's density rules, a
 trial outside the flow's GDS), ``release-1.rst`` (release 1.0: both levels
 from one ``make signoff`` on a clean checkout with the fill and the density
-rules, then ``signoff run --release`` at both levels and the hand-off views).
+rules, then ``signoff run --release`` at both levels and the hand-off views),
+``tree-1.rst`` (release 1.0's top clock tree read sink by sink, and trials
+of the 1.1 tree at the tree and global route; the tree-1 row is trial k, the
+flow's timing on global-route parasitics), ``release-2.rst`` (release 1.1:
+the top's tree balanced and its scan chains ordered, from one ``make
+signoff`` on a clean checkout, then ``signoff run --release`` and the
+views).

@@ -8,56 +8,95 @@ delays. The block has two levels: the channel partition `olc_chan`, hardened
 once and placed four times, and the top `olc_top`, which holds the four residual
 histories, the model, the register ring's first node and the readout.
 
-<img src="runs/release-1/olc_top_final.png" width="360" alt="olc_top after routing">
+<img src="runs/release-2/olc_top_final.png" width="360" alt="olc_top after routing">
 
-*The routed top (run release-1): the strip with the four 512x32 history
+*The routed top (run release-2): the strip with the four 512x32 history
 memories along the north edge, and the four channel partitions below it.*
 
 ## Status
 
-Release 1.0 is commit cee7fbb. Run release-1 (`runs/release-1.rst`, 26
+Release 1.1 is commit ea52987. Run release-2 (`runs/release-2.rst`, 26
 December 2026) built both levels from a clean checkout at that commit into an
-empty build folder with one `make -j2 signoff`: synthesis to filled GDS at
-both levels, the ECO rounds included, then `signoff run --record` on both
-levels and every own check. Both levels gave **SIGNOFF PASS**, every own check
-passed and `signoff/pending` is empty. `signoff run --release` then gave
-SIGNOFF PASS at both levels on the same build folder, and `make views` wrote
-the hand-off views, which `make views-check` read back and passed at both
-levels.
+empty build folder with one `make -j2 signoff`, then ran `make -j2 release`,
+`make views` and `make views-check`. Both levels gave **SIGNOFF PASS**
+recorded and under `--release`, every own check passed, and the views were
+read back and passed. Release 1.1 changes only the top's clock tree, its
+scan order and its repair: the partition's sign-off figures equal release
+1.0's, and sign-off's `[frozen]` check holds the top's ports, pins, pin order
+and outline to release 1.0's floorplan.
+
+Four of release 1.1's eight clock and repair targets are met: hold buffers,
+hold buffers on scan paths, memory input slew and power. The other four are
+missed in the routed layout, although the tree met them before routing (run
+tree-1). They are the top's register spread on each clock, three of the
+eight partition arrivals at slow, and one memory clock pin's lead. They are
+listed in `signoff/pending` with their best figures. The rows were added
+after the release run, which read an empty list.
 
 The RTL is frozen at commit 7fbb584, and the outline is partition 998.88 x
 1,493.10 um and die 4,075.52 x 2,037.76 um at 2:1 (see the plan, section RTL
 freeze and final outline); both sign-off configurations hold it as goals.
 
-Every figure below comes from release-1 at commit cee7fbb. Setup is at
-slow_1p08V_125C and hold at fast_1p32V_m40C unless stated. TNS is 0 wherever
-WNS is not negative, which holds in every mode and at every corner.
+Every 1.1 figure below comes from release-2 at commit ea52987, and every 1.0
+figure from release-1 at commit cee7fbb. Setup is at slow_1p08V_125C and hold
+at fast_1p32V_m40C unless stated. TNS is 0 wherever WNS is not negative,
+which holds in every mode and at every corner in both releases.
 
-| Target | Specification | olc_chan | olc_top | State |
+### Release 1.1 targets
+
+| Figure (slow unless stated) | 1.0 (release-1) | Target | 1.1 (release-2) | State |
 |---|---|---|---|---|
-| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.397 ns func and shift; +1.881 typ, +2.694 fast | +0.092 ns func, +5.041 shift; +1.829 typ, +2.140 fast | closed |
-| Hold | met at every corner, 50 ps uncertainty | +0.039 fast, +0.066 typ, +0.090 slow (func); +0.047 fast (shift) | +0.063 fast, +0.115 typ, +0.171 slow (func and shift) | closed |
-| Flat timing across the levels | every path, both levels' trees and parasitics | | setup +0.092 ns slow, hold +0.039 ns fast (func), +0.051 ns (shift) | closed |
+| Top `clk` register arrival spread | 0.649 ns | at most 0.30 ns | 0.413 ns (0.198 at the tree) | open |
+| Top `ring_clk` register arrival spread | 0.504 ns | at most 0.30 ns | 0.435 ns (0.162 at the tree) | open |
+| Partition mean against the top's, each clock, slow and fast | within 0.094 ns | within 0.10 ns | fast: all 8 within +0.040; slow: 5 of 8, worst -0.148 (`u_chan3` `ring_clk`) | open |
+| History memory clock pins' lead | 0.495 to 0.831 ns | 0.50 ns +/- 0.10 | 0.416 to 0.676 ns (`u_history3` `B_CLK` 0.676) | open |
+| Top hold buffers | 3,226 (2.94%) | at most 1,600 | 1,137 (1.06%) | closed |
+| of those, on scan paths | 2,039 | at most 600 | 8 | closed |
+| Worst slew at a history memory input | 0.589 of 0.595 ns | at most 0.565 ns | 0.533 ns (`u_history2` `A_ADDR[5]`) | closed |
+| Power, workload at typical, top | 224.2 mW, clock network 9.69 mW (4.32%) | lower | 223.5 mW, clock network 9.02 mW (4.03%) | closed |
+| Block size (`make cell-count`) | planned about 79,000 placed cells | | same in both releases at placement: partition 23,071 synthesized and 25,420 placed, four times; top 18,312 synthesized and 22,274 placed; 123,954 placed in all, 57% over the plan. At the end 136,950 in 1.1 (1.0: 138,824) | reported; the scope gives no limit |
+
+The spread is the latest less the earliest register at slow, and the lead
+the top's mean less the pin's arrival, both from `make hold-map` on the
+final layout with extracted wires. Power is sign-off's workload figure; the
+clock network's share is sign-off's clock group over the total.
+
+### Targets of the specification
+
+| Target | Specification | olc_chan (1.0 and 1.1) | olc_top 1.1 (1.0) | State |
+|---|---|---|---|---|
+| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.397 ns func and shift; +1.881 typ, +2.694 fast | +0.074 ns func (+0.092), +4.703 shift (+5.041); +1.743 typ (+1.829), +2.091 fast (+2.140) | closed |
+| Hold | met at every corner, 50 ps uncertainty | +0.039 fast, +0.066 typ, +0.090 slow (func); +0.047 fast (shift) | +0.046 fast (+0.063), +0.093 typ (+0.115), +0.124 slow (+0.171) func; +0.067 fast (+0.063) shift | closed |
+| Flat timing across the levels | every path, both levels' trees and parasitics | | setup +0.074 ns (+0.092) slow, hold +0.039 ns (+0.039) fast func, +0.051 ns (+0.051) shift | closed |
 | Throughput | one sample per cycle (117.5 MS/s) | 117.51 MS/s in `+test=workload` | same bench | closed |
 | Residual latency at D = 0 | at most 8 cycles | | 7 cycles (plan) | closed on RTL |
 | Partition utilization | 52% | 51.62% routed | | closed (52% +/- 1) |
 | Channels between partitions | at most 25 um | | 20.00 um | closed |
-| Hold buffers | under 8% of cell area | 493, 0.62% | 3,226, 2.94% | closed |
-| Clock balance between the levels | partitions' registers with the top's | | all 8 within 0.10 ns at slow and fast (worst -0.094 ns) | closed |
-| Static IR drop | 1.5% per level per rail, 3% in all | 0.076% VDD, 0.064% VSS | 0.526% VDD, 0.491% VSS, fed at 100 and 102 strap ends on the die edge | closed |
+| Hold buffers | under 8% of cell area | 493, 0.62% | 1,137, 1.06% (3,226, 2.94%) | closed |
+| Static IR drop | 1.5% per level per rail, 3% in all | 0.076% VDD, 0.064% VSS | 0.526% VDD, 0.491% VSS (same), fed at 100 and 102 strap ends on the die edge | closed |
 | Approved cells only | no other cell in any netlist | audit passes | audit passes, assembled too | closed |
 | DRC, LVS | no violation, no waiver | 0 (862 rules), clean | 0 (590 rules and the density deck; extra decks left out as at a release), clean | closed |
-| Density, after fill | the kit's rules | judged at the top | Activ 35.79%, GatPoly 23.70%, Metal1 to Metal5 37.16 to 45.93%, TopMetal1 28.44%, TopMetal2 39.05%; 0 markers | closed |
+| Density, after fill | the kit's rules | judged at the top | Activ 35.75%, GatPoly 23.75%, Metal1 to Metal5 37.17 to 45.84%, TopMetal1 28.43%, TopMetal2 39.05%; 0 markers | closed |
 | Antennas | no violation; the kit's strict deck up to 220, each with a reason | sign-off 0 nets; strict deck 0 markers | sign-off 0 nets; strict deck 0 markers | closed |
-| Load and slew limits | Liberty and SDC | pass | pass; worst slew 0.589 ns at a history memory input (at most 0.595) | closed |
-| Clock-pin slew | 150 ps at typical | 84.5 ps | 101.0 ps | closed |
-| Power, workload at typical | | 41.6 mW | 224.2 mW | |
-| Flow's timing against sign-off's | 10 worst setup and hold paths within 30 ps | 0.0 ps | 0.0 ps | closed |
+| Load and slew limits | Liberty and SDC | pass | pass; worst slew 0.533 ns (0.589) at a history memory input (at most 0.595); worst load 299.9 of 300 fF | closed |
+| Clock-pin slew | 150 ps at typical | 84.5 ps | 94.8 ps (101.0) | closed |
+| Power, workload at typical | | 41.6 mW | 223.5 mW (224.2) | |
+| Flow's timing against sign-off's | 10 worst setup and hold paths within 30 ps | 0.0 ps | 0.0 ps (0.0) | closed |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.5% branches | closed |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, release too | SIGNOFF PASS, release too | closed |
 
 Open:
 
+- The top's register spread, the partitions' arrival at slow and one memory
+  pin's lead (the first table). The tree step balances the registers on
+  placement parasitics, and routing then moved whole gated subtrees: the 276
+  registers behind `u_model2.u_sum_gate` came out 0.25 ns late and four
+  gated `ring_clk` banks 0.3 ns early. The partitions and memories hang by
+  the same estimate. A balancing step on the routed wires, as one more ECO
+  round, was tried once on a copy of release-2's routed top after the
+  release (run tree-2, not signed off): both spreads came to 0.270 and
+  0.193 ns and every memory lead to 0.401 to 0.525 ns, and one partition pin
+  (`u_chan3` `clk`) overshot to +0.124 ns. It is not in the flow.
 - The top's sign-off leaves out the extra rule decks, as a release of over
   10,000 cells does. The partition's recorded run ran them (862 rules,
   clean), and they ran clean on route-4's top.
@@ -67,15 +106,21 @@ Open:
 - Known weaknesses: the credit loop is 10 cycles for a lag word against an
   8-entry FIFO; three mutants that the bench does not kill are neither proved
   nor tested, and five others are proved equal at their scope's ports
-  (`make mutant-proofs`); the top's own `clk` registers spread over 0.65 ns
-  at slow, and scan paths between them take most of its hold buffers. Of the
-  three, olc_chan 94 (bit 12 of a channel's `RECORDS` count) needs 4,096
-  records, which is at least 2.1 million cycles and far beyond the bench's
-  40 s. olc_top 109 and olc_chan 107 only move the cycle in which a
-  channel's status reaches the ring after a reset, which the specification
-  leaves free. olc_top 97 is proved equal on both clocks, given that no
-  commit reaches a channel before the first frame after a ring reset can.
-  The proof of olc_top 97 was added after the release commit.
+  (`make mutant-proofs`). Of the three, olc_chan 94 (bit 12 of a channel's
+  `RECORDS` count) needs 4,096 records, which is at least 2.1 million cycles
+  and far beyond the bench's 40 s. olc_top 109 and olc_chan 107 only move
+  the cycle in which a channel's status reaches the ring after a reset,
+  which the specification leaves free. olc_top 97 is proved equal on both
+  clocks, given that no commit reaches a channel before the first frame
+  after a ring reset can.
+- Scan order by the tree's leaves makes some scan links long: the longest
+  runs 3,025 um, and the top's worst load, 299.9 fF of 300 at
+  `u_model1.u_car.change[6]_reg/Q`, sits on one. The top's wire length grew
+  from 2,879 to 3,171 mm.
+- The top's detailed placement is not repeated exactly: with the same
+  placed-global database, release-2's `4_place` has two cells mirrored
+  differently from release-1's. The partition's databases are repeated
+  bit for bit.
 
 ## What you need
 
@@ -125,9 +170,10 @@ the hierarchy at every corner and mode, the cell audit of every netlist,
 partition utilization, channels, hold-buffer share, TopMetal2 spacing on the
 GDS, the kit's strict antenna deck on both levels' GDS, and the IR drop of
 both levels added up. It fails on a miss that `signoff/pending` does not
-list. In run release-1 it took 3 hours 7 minutes: the partition 33 minutes
-from synthesis to its views, the top about 90 minutes from its floorplan to
-GDS and 19 minutes of fill, and the top's sign-off 49 minutes.
+list. In run release-2 it took 2 hours 38 minutes: the partition 27 minutes
+from synthesis to its views, the top 79 minutes from its floorplan to GDS
+and 13 minutes of fill, and the top's sign-off 38 minutes (release-1: 3
+hours 7 minutes).
 
 ```
 make -j2 release
@@ -141,7 +187,14 @@ stay. `make release-chan` and `make release-top` run one level each.
 `make correlation` sets the flow's reading of each level's 10 worst setup and
 hold paths beside sign-off's, and `make hold-map` counts the top's hold
 buffers by what they protect and compares each partition's register clock
-arrival with the top's.
+arrival with the top's. `make clock-map` lists every top register's clock
+arrival by region, tree level and clock gate, the macro clock pins' hang
+points and the scan links against the tree's leaves, with a picture;
+`make cell-count` counts each level's cells; `scripts/liberty_diff.py`
+compares two timing views of a level; `make start-layout` wrote the start
+layout of the top's `[frozen]` check (`signoff/olc_top.start.odb`, a
+generated database, committed with its generator `scripts/start_layout.tcl`)
+from release 1.0's floorplan.
 
 ## Layout of the repository
 
