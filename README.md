@@ -27,11 +27,12 @@ and outline to release 1.0's floorplan.
 
 Four of release 1.1's eight clock and repair targets are met: hold buffers,
 hold buffers on scan paths, memory input slew and power. The other four are
-missed in the routed layout, although the tree met them before routing (run
-tree-1). They are the top's register spread on each clock, three of the
-eight partition arrivals at slow, and one memory clock pin's lead. They are
-listed in `signoff/pending` with their best figures. The rows were added
-after the release run, which read an empty list.
+missed in the routed layout, although release-2's own tree report met them
+before routing (spreads 0.198 and 0.162 ns, partitions within 0.047 ns, memory
+leads 0.434 to 0.508 ns, on placement parasitics). They are the top's register
+spread on each clock, three of the eight partition arrivals at slow, and one
+memory clock pin's lead. They are listed in `signoff/pending` with their best
+figures. The rows were added after the release run, which read an empty list.
 
 The RTL is frozen at commit 7fbb584, and the outline is partition 998.88 x
 1,493.10 um and die 4,075.52 x 2,037.76 um at 2:1 (see the plan, section RTL
@@ -54,7 +55,7 @@ which holds in every mode and at every corner in both releases.
 | of those, on scan paths | 2,039 | at most 600 | 8 | closed |
 | Worst slew at a history memory input | 0.589 of 0.595 ns | at most 0.565 ns | 0.533 ns (`u_history2` `A_ADDR[5]`) | closed |
 | Power, workload at typical, top | 224.2 mW, clock network 9.69 mW (4.32%) | lower | 223.5 mW, clock network 9.02 mW (4.03%) | closed |
-| Block size (`make cell-count`) | planned about 79,000 placed cells | | same in both releases at placement: partition 23,071 synthesized and 25,420 placed, four times; top 18,312 synthesized and 22,274 placed; 123,954 placed in all, 57% over the plan. At the end 136,950 in 1.1 (1.0: 138,824) | reported; the scope gives no limit |
+| Block size, placed standard cells (`make cell-count`) | partition 23,071 synthesized and 25,420 placed, four times; top 18,312 synthesized and 22,274 placed; 123,954 placed in all (138,824 at the end) | about 79,000 placed cells in the scope (no limit) | the same at placement, 57% over the scope; 136,950 at the end | reported |
 
 The spread is the latest less the earliest register at slow, and the lead
 the top's mean less the pin's arrival, both from `make hold-map` on the
@@ -148,8 +149,9 @@ and on the top's synthesized netlist, proves five mutants that the bench
 cannot reach equal to the design at their scope's ports (and shows each proof
 failing on a changed copy), and shows each of the project's own sign-off
 scripts failing on its bad inputs. `.ci/run` installs what the tests use and
-calls it; on a clean clone with an empty home it passed in 29 minutes
-("test: 7 passed") at commit 94e7974.
+calls it; on a clean clone with an empty home it passed in 30 minutes
+("test: 7 passed") at commit e20bab6, beside the release run's last
+sign-off (29 minutes at 94e7974 on an idle machine).
 
 ## Sign-off
 
