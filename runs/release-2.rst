@@ -87,7 +87,7 @@ clock network (sign-off's clock group)          9.69 mW (4.32%)                 
 
 At the tree, on placement parasitics, the same build read ``clk`` 2.577 to
 2.775 ns (spread 0.198) and ``ring_clk`` 2.940 to 3.102 ns (0.162), and the
-memory pins 0.433 to 0.508 ns of lead. The routed wires moved whole gated
+memory pins 0.434 to 0.508 ns of lead. The routed wires moved whole gated
 subtrees: the 276 registers behind ``u_model2.u_sum_gate`` (and its
 neighbours in the middle of the strip) came out up to 0.27 ns late, and the
 gated ``ring_clk`` banks ``u_regs.g_chan[0].u_code_r0``,
