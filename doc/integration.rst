@@ -584,8 +584,8 @@ Status, gives the state of the latest run. These weaknesses remain:
   parasitics only.
 - The history memories' inputs are the slowest edges of the top: the worst
   reads 0.533 ns against its 0.595 ns limit at slow in release-2 (0.589 ns in
-  release-1). The worst load is 299.9 fF against 300 fF, on a register
-  output that drives a long scan link.
+  release-1). The worst load is 299.9 fF against 300 fF, at
+  ``u_model1.u_car.change[6]_reg/Q``, which drives a scan link of 1,320 um.
 - Timing is extracted without the fill, within the bound given in Fill and
   density.
 - No test patterns were generated, and the capture cycle was neither
