@@ -114,10 +114,10 @@ Open:
   which the specification leaves free. olc_top 97 is proved equal on both
   clocks, given that no commit reaches a channel before the first frame
   after a ring reset can.
-- Scan order by the tree's leaves makes some scan links long: the longest
-  runs 3,025 um, and the top's worst load, 299.9 fF of 300 at
-  `u_model1.u_car.change[6]_reg/Q`, drives a scan link of 1,320 um. The top's wire length grew
-  from 2,879 to 3,171 mm.
+- Scan order by the tree's leaves makes some scan links long: the longest runs
+  3,025 um, and the top's worst load, 299.9 fF of 300 at
+  `u_model1.u_car.change[6]_reg/Q`, drives a scan link of 1,320 um. The top's
+  wire length grew from 2,879 to 3,171 mm.
 - The top's detailed placement is not repeated exactly: with the same
   placed-global database, release-2's `4_place` has two cells mirrored
   differently from release-1's. The partition's databases are repeated
