@@ -240,7 +240,10 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb flow/drt.tcl $(TOP_DEPS)
 $(TOP_DIR)/7_route.spef $(TOP_DIR)/7_route_slow.spef $(TOP_DIR)/7_route_fast.spef &: $(TOP_DIR)/7_route.odb flow/extract.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),extract,flow/extract.tcl,EXTRACT_SOURCE=7_route)
 
-$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef flow/eco.tcl $(TOP_DEPS)
+# Both rounds balance the top's clock once more on the routed wires
+# (flow/clock_rebalance.tcl).
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef flow/eco.tcl flow/clock_rebalance.tcl \
+  flow/clock_balance.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),eco,flow/eco.tcl)
 
 # A second ECO round at the top, on the first round's extracted wires: the
@@ -250,7 +253,8 @@ $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef flow/eco.tc
 $(TOP_DIR)/7_eco.spef $(TOP_DIR)/7_eco_slow.spef $(TOP_DIR)/7_eco_fast.spef &: $(TOP_DIR)/7_eco.odb flow/extract.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),extract_eco,flow/extract.tcl,EXTRACT_SOURCE=7_eco)
 
-$(TOP_DIR)/7_eco2.odb: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef flow/eco.tcl $(TOP_DEPS)
+$(TOP_DIR)/7_eco2.odb: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef flow/eco.tcl flow/clock_rebalance.tcl \
+  flow/clock_balance.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),eco2,flow/eco.tcl,ECO_SOURCE=7_eco ECO_OUTPUT=7_eco2)
 
 $(TOP_DIR)/8_fill.odb: $(TOP_DIR)/7_eco2.odb flow/fill.tcl $(TOP_DEPS)

@@ -262,6 +262,16 @@ proc repair_clock_slew {} {
 set line "clock slew: [repair_clock_slew]"
 puts $line
 puts $report $line
+# The top balances its clock once more on the routed wires (see there),
+# after the slew repair, whose upsizing moves arrivals: in run release-2 the
+# first round upsized 48 clock buffers. A taken-out pad adds its loads to
+# the net above it, so the slews are repaired once more.
+if {[info exists clock_rebalance] && $clock_rebalance} {
+  source flow/clock_rebalance.tcl
+  set line "clock slew after balancing: [repair_clock_slew]"
+  puts $line
+  puts $report $line
+}
 
 # Repair setup by sizing alone, in the functional view. Detailed routing
 # took the top's receive FIFO read path from +0.252 ns at global route to
@@ -302,6 +312,15 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
+    }
+  }
+}
+# and the nets that the clock step joined when it took a pad out
+if {[info exists ::eco_extra_nets]} {
+  foreach name $::eco_extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
 }

@@ -104,6 +104,24 @@ set clock_pad_buffer sg13g2_buf_2
 # the buffer that takes a group of early registers off a cell that also
 # drives tree cells
 set clock_pad_group_buffer sg13g2_buf_4
+# Balance once more on the routed wires, in the ECO rounds
+# (flow/clock_rebalance.tcl): in the first, pad buffers come out of subtrees
+# whose earliest register is over clock_rebalance_late after the mean, and
+# subtrees whose latest is over clock_rebalance_early before it gain some;
+# in both, partition clock pins over clock_rebalance_partition early and
+# memory clock pins leading by over memory_clock_lead +
+# clock_rebalance_memory gain pads of the size that the timer finds
+# closest, from clock_rebalance_pads, at most clock_rebalance_max_pads.
+set clock_rebalance 1
+set clock_rebalance_registers 1
+set clock_rebalance_late 0.06
+set clock_rebalance_early 0.10
+set clock_rebalance_partition 0.05
+set clock_rebalance_memory 0.05
+set clock_rebalance_pads {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_rebalance_max_pads 3
+# the first round's pins aim this far short of the target
+set clock_rebalance_aim 0.03
 # Stitch the top's scan chains again after the tree, in the tree's order.
 set scan_order_by_tree 1
 # A memory clock pin hangs from a tree node at most this far away, since a
