@@ -48,6 +48,8 @@ release-2      olc_chan  filled GDS,       +0.397      0.000      +0.090 slow,  
                          release                                  +0.039 fast
 release-2      olc_top   filled GDS,       +0.074      0.000      +0.124 slow,      0         0      776,953, strip
                          release                                  +0.046 fast
+tree-3         olc_top   second ECO        +0.070      0.000      +0.194 slow,      0         0      1,060 hold buffers
+                         round (trial)                            +0.068 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -72,4 +74,7 @@ of the 1.1 tree at the tree and global route; the tree-1 row is trial k, the
 flow's timing on global-route parasitics), ``release-2.rst`` (release 1.1:
 the top's tree balanced and its scan chains ordered, from one ``make
 signoff`` on a clean checkout, then ``signoff run --release`` and the
-views).
+views), ``tree-2.rst`` (one balancing round on release-2's routed wires, a
+trial), ``tree-3.rst`` (the balancing on the routed wires in the flow's two
+ECO rounds, a trial on release-2's routed top; its row is the flow's timing
+on the second round's extracted wires).
