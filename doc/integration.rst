@@ -7,7 +7,7 @@ partition ``olc_chan``, each with two 256x64 single-port lag memories, and a
 strip with the four 512x32 two-port residual histories, the model, the ring's
 first node and the readout. The ports, registers and resets are defined in
 the interface specification, and the floorplan and clocking in the plan.
-Figures come from run release-2, the release 1.1 run, unless a run is named
+Figures come from run release-3, the release 1.1 run, unless a run is named
 beside them.
 
 The block
@@ -130,7 +130,7 @@ never faster, and enters at x = 88.80 um. In shift mode both run at 25 MHz.
 Each clock port drives the root of the top's own tree, and each partition
 clock pin hangs on that tree through a buffer of its own. The insertion delay
 below is the mean clock arrival at the top's own registers, measured from the
-port with extracted parasitics on run release-2's final top (``make
+port with extracted parasitics on run release-3's final top (``make
 hold-map``), with release 1.0's (run release-1) beside it. It is the
 reference that the port budgets count from (see the interface
 specification, section Timing reference of the port budgets).
@@ -138,60 +138,68 @@ specification, section Timing reference of the port budgets).
 ============  =======  ===========================  ===========================
 Clock         Corner   Release 1.1: mean and range  Release 1.0: mean and range
 ============  =======  ===========================  ===========================
-``clk``       slow     2.735 (2.590 to 3.003) ns    2.422 (1.974 to 2.623) ns
-``clk``       typ      1.718 ns                     1.524 ns
-``clk``       fast     1.148 (1.063 to 1.293) ns    1.020 (0.831 to 1.132) ns
-``ring_clk``  slow     2.978 (2.683 to 3.118) ns    2.642 (2.372 to 2.875) ns
-``ring_clk``  typ      1.891 ns                     1.684 ns
-``ring_clk``  fast     1.288 (1.183 to 1.366) ns    1.150 (1.025 to 1.253) ns
+``clk``       slow     2.720 (2.619 to 2.874) ns    2.422 (1.974 to 2.623) ns
+``clk``       typ      1.708 ns                     1.524 ns
+``clk``       fast     1.141 (1.070 to 1.207) ns    1.020 (0.831 to 1.132) ns
+``ring_clk``  slow     2.978 (2.825 to 3.085) ns    2.642 (2.372 to 2.875) ns
+``ring_clk``  typ      1.892 ns                     1.684 ns
+``ring_clk``  fast     1.288 (1.230 to 1.363) ns    1.150 (1.025 to 1.253) ns
 ============  =======  ===========================  ===========================
 
 The typical means are sign-off's reference arrivals in the same run, which
 equal the hold map's means at slow and fast to the picosecond. Release 1.1
-adds 0.31 ns at slow to ``clk`` and 0.34 ns to ``ring_clk``: the tree step
-now delays each early part of the tree to the latest (see below), so the
+adds 0.30 ns at slow to ``clk`` and 0.34 ns to ``ring_clk``: the tree step
+delays each early part of the tree towards the latest (see below), so the
 insertion delay follows its latest registers.
 
 The tree builder builds a tree under each of the top's 106 clock gates, and
-the flow then balances it (``flow/clock_balance.tcl``): it times every
-register at slow and puts small buffers ahead of each subtree whose registers
-come early, until every register lies in a 0.15 ns window below the latest.
-That held before routing (0.198 ns ``clk``, 0.162 ns ``ring_clk`` at the
-tree in release-2). The routed layout spreads them again, to 0.413 ns and
-0.435 ns at slow, because whole gated subtrees moved with the routed wires
-(run tree-1 and the README, section Status). Inside each leaf buffer's
-registers the spread stays under 0.02 ns.
+the flow then balances it twice. At the tree (``flow/clock_balance.tcl``) it
+times every register on placement parasitics and puts small buffers ahead of
+each subtree whose registers come early, until every register lies in a
+0.15 ns window below the latest (0.198 ns ``clk``, 0.162 ns ``ring_clk`` in
+release-2 and release-3). Routing then moves whole gated subtrees: on
+release-3's routed wires, once the first ECO round's clock slew repair had
+upsized 48 clock buffers, the ``clk`` registers spread over 0.413 ns and the
+``ring_clk`` registers over 0.357 ns (release-2 ended at 0.413 and
+0.435 ns). So the first ECO round
+balances again on the extracted wires (``flow/clock_rebalance.tcl``): it
+takes the tree step's buffers out of subtrees that came late and pads those
+that came early, and both ECO rounds pad or speed up each partition and
+memory clock pin that is off (run tree-3). In release-3 the top's registers
+spread over 0.254 ns (``clk``) and 0.260 ns (``ring_clk``) at slow, and
+0.137 and 0.133 ns at fast.
 
 Each partition's clock pins hang at the tree node that brings its registers
-to the top's mean at the slow corner. In release-2 the partitions' registers
-lie within +0.040 ns of the top's mean at fast, and at slow within 0.10 ns
-for five of the eight pins. The three others come early:
+to the top's mean at the slow corner, and the ECO rounds correct them on the
+routed wires. In release-3 every partition's registers lie within 0.10 ns of
+the top's mean at slow and at fast:
 
 =========  ========  ===============  ===============
 Partition  Clock     Slow difference  Fast difference
 =========  ========  ===============  ===============
-u_chan0    clk       -0.135 ns        +0.030 ns
+u_chan0    clk       -0.008 ns        +0.070 ns
 u_chan0    ring_clk  -0.034 ns        +0.011 ns
-u_chan1    clk       -0.030 ns        +0.023 ns
-u_chan1    ring_clk  +0.043 ns        +0.040 ns
-u_chan2    clk       -0.011 ns        +0.032 ns
-u_chan2    ring_clk  -0.071 ns        +0.037 ns
-u_chan3    clk       -0.109 ns        +0.026 ns
-u_chan3    ring_clk  -0.148 ns        +0.028 ns
+u_chan1    clk       -0.015 ns        +0.030 ns
+u_chan1    ring_clk  +0.043 ns        +0.039 ns
+u_chan2    clk       -0.020 ns        +0.028 ns
+u_chan2    ring_clk  +0.030 ns        +0.074 ns
+u_chan3    clk       -0.019 ns        +0.078 ns
+u_chan3    ring_clk  +0.001 ns        +0.087 ns
 =========  ========  ===============  ===============
 
-The difference is the partition's mean register arrival less the top's.
-Sign-off and flat timing both pass with these arrivals. The history memories'
-clock pins each hang from a tree node within 600 um of the pin. They lead the
-top's registers by 0.416 to 0.559 ns at slow, except ``u_history3``
-``B_CLK`` at 0.676 ns (release-1: 0.495 to 0.537 ns, and ``u_history1``
-``A_CLK`` at 0.831 ns from a node 1.2 mm away).
+The difference is the partition's mean register arrival less the top's. A
+pad ahead of a partition's pin buffer adds less delay at fast than at slow,
+so the padded pins come a little late at fast. The history memories' clock
+pins each hang from a tree node within 600 um of the pin, and lead the top's
+registers by 0.475 to 0.544 ns at slow (release-1: 0.495 to 0.537 ns, and
+``u_history1`` ``A_CLK`` at 0.831 ns from a node 1.2 mm away; release-2:
+0.416 to 0.676 ns). At fast they lead by 0.188 to 0.221 ns.
 
 How far the top's timing view moved
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/liberty_diff.py`` compares each table of release 1.0's and 1.1's
-top timing views, corner by corner (960 tables in each view, none added or
+``scripts/liberty_diff.py`` compares each table of release 1.0's (run
+release-1) and 1.1's (run release-3) top timing views, corner by corner (960 tables in each view, none added or
 removed). The largest move of any entry by timing type, first over the
 functional ports (the scan ports and ``test_mode`` left out) and then over
 the scan ports:
@@ -201,10 +209,10 @@ Timing type           slow                            typ                       
 ====================  ==============================  ==============================  ==============================
 hold_rising           +0.498 ns (``ring_in_data``)    +0.291 ns                       +0.178 ns
 setup_rising          -0.500 ns (``ring_in_data``)    -0.292 ns                       -0.178 ns
-rising_edge           +0.693 ns (``rdo_data``)        +0.401 ns                       +0.244 ns
-min_clock_tree_path   +0.399 ns (``ring_clk``)        +0.267 ns                       +0.187 ns
-max_clock_tree_path   -1.225 ns (``clk``, fall)       +1.235 ns (``clk``, rise)       +0.614 ns (``ring_clk``)
-scan ports            +1.470 ns (``scan_in[2]``       +0.836 ns                       +0.454 ns
+rising_edge           +0.720 ns (``ring_out_frame``)  +0.434 ns                       +0.269 ns
+min_clock_tree_path   +0.472 ns (``ring_clk``)        +0.295 ns                       +0.206 ns
+max_clock_tree_path   -1.242 ns (``clk``, fall)       -0.574 ns (``ring_clk``)        -0.370 ns (``ring_clk``)
+scan ports            +1.463 ns (``scan_in[2]``       +0.831 ns                       +0.450 ns
                       hold), +1.102 ns
                       (``scan_out[3]``)
 ====================  ==============================  ==============================  ==============================
@@ -272,7 +280,7 @@ so no chain crosses a clock domain or a level. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and the first cell below takes the bit
 that ``scan_in[k]`` holds at a shift edge. The lengths and ends are from the
 flow's chain report, and the scan shift simulation confirmed them on
-release-2's final netlists (26,647 scan cells in all). The top's chains keep
+release-3's final netlists (26,647 scan cells in all). The top's chains keep
 release 1.0's count, clocks, lengths and ports, and are stitched in a new
 order after the clock tree: depth first down the tree, the latest sibling
 first, and each leaf buffer's registers along a short path. 79.5% of the
@@ -404,7 +412,7 @@ core, and the top's sign-off runs the kit's density deck on its filled GDS.
 The partition alone stays under the Activ and TopMetal2 limits, and the
 top's channels, margins and straps make them up, so the partition's sign-off
 leaves the density deck out. The global figures on the filled GDS, the top's
-from sign-off in run release-2 and the partition's from run fill-1:
+from sign-off in run release-3 and the partition's from run fill-1:
 
 =========  ===========  ===========  ============
 Layer      Limits (%)   ``olc_top``  ``olc_chan``
@@ -413,9 +421,9 @@ Activ      35 to 55     35.75        34.79
 GatPoly    15 or more   23.75        24.58
 Metal1     35 to 60     45.75        47.89
 Metal2     35 to 60     37.17        38.92
-Metal3     35 to 60     40.00        42.78
-Metal4     35 to 60     43.71        45.61
-Metal5     35 to 60     45.84        48.97
+Metal3     35 to 60     40.01        42.78
+Metal4     35 to 60     43.70        45.61
+Metal5     35 to 60     45.83        48.97
 TopMetal1  25 to 70     28.43        28.64
 TopMetal2  25 to 70     39.05        0
 =========  ===========  ===========  ============
@@ -424,7 +432,7 @@ The deck gave no marker on the top, so every 800 x 800 um window is within
 the local limits too (25% to 65% Activ, 25% to 75% each metal). On the
 partition it marked only the global Activ and TopMetal2 figures (run
 fill-1). Both levels' main DRC decks ran clean on the filled GDS in
-release-1 and release-2, and the partition's extra rule decks too.
+release-1, release-2 and release-3, and the partition's extra rule decks too.
 
 Every parasitic in the timing figures of this guide, and in sign-off, is
 extracted from the routed databases, which hold no fill. The fill is added to
@@ -534,7 +542,7 @@ SDC            ``sta``   read without a warning, clocks, ``check_setup``, and th
 netlists       audit     approved cells only, on each level's netlist and the assembled one
 =============  ========  ==============================================================================================
 
-In run release-2 the views were built from the release databases and
+In run release-3 the views were built from the release databases and
 ``make views-check`` passed at both levels:
 
 =============================  ===============================  ===============================
@@ -543,15 +551,15 @@ Check                          ``olc_chan``                     ``olc_top``
 LEF                            998.88 x 1,493.10 um, 218 pins   4,075.52 x 2,037.76 um, 240 pins
 GDS                            one top cell, 220 labels         one top cell, 242 labels, every
                                                                 macro as in its own layout
-Liberty arcs, worst            5.7 / 5.1 / 9.3 ps (118 arcs)    9.4 / 4.5 / 9.3 ps (116 arcs)
+Liberty arcs, worst            5.7 / 5.1 / 9.3 ps (118 arcs)    8.7 / 4.3 / 7.9 ps (116 arcs)
 difference (slow, typ, fast)
-SDC, func setup and hold WNS   0.398, 0.039 ns                  0.074, 0.046 ns
+SDC, func setup and hold WNS   0.398, 0.039 ns                  0.070, 0.069 ns
 cell audit                     pass                             pass, assembled netlist too
 =============================  ===============================  ===============================
 
 These are the sizes of the views in that run. The partition's views equal
-release 1.0's byte for byte (compared with ``cmp``), except the time stamps
-in the GDS records and in each SPEF header.
+release 1.0's and release-2's byte for byte (compared with ``cmp``), except
+the time stamps in the GDS records and in each SPEF header.
 
 =============================  ===============  ===============
 File                           ``olc_chan``     ``olc_top``
@@ -561,8 +569,8 @@ File                           ``olc_chan``     ``olc_top``
 ``LEVEL_CORNER.lib``, each     163.6 kB         181.6 kB
 ``LEVEL.v``                    4.3 MB           4.4 MB
 ``LEVEL_CORNER.spef``, each    28.6 MB          34.6 MB
-``LEVEL.func.sdc``             88.3 kB          102.4 kB
-``LEVEL.shift.sdc``            88.5 kB          102.6 kB
+``LEVEL.func.sdc``             88.3 kB          102.9 kB
+``LEVEL.shift.sdc``            88.5 kB          103.1 kB
 ``olc_top_assembled.v``                         8.7 MB
 ``approved.txt``               918 B            918 B
 =============================  ===============  ===============
@@ -570,20 +578,20 @@ File                           ``olc_chan``     ``olc_top``
 Known weaknesses
 ----------------
 
-Both levels give SIGNOFF PASS in run release-2. ``signoff/pending`` lists the
-release 1.1 clock targets that the routed top misses. The README, section
-Status, gives the state of the latest run. These weaknesses remain:
+Both levels give SIGNOFF PASS in run release-3, and ``signoff/pending`` is
+empty. The README, section Status, gives the state of the latest run. These
+weaknesses remain:
 
 - The credit loop of a lag word is 10 cycles against the 8-entry receive
   FIFO, so one channel alone sends 8 lag words in every 10 cycles. No word
   is lost, and the rate costs nothing while several channels share ``rdo_*``.
-- The top's own registers spread over 0.413 ns (``clk``) and 0.435 ns
-  (``ring_clk``) at slow, three partition clock pins bring their registers
-  0.109 to 0.148 ns ahead of the top's at slow, and ``u_history3``
-  ``B_CLK`` leads by 0.676 ns. The flow balances the tree on placement
-  parasitics only.
+- The clock balance on the routed wires rests on the ECO's timing of each
+  edit before its new wires are extracted: in run tree-3 a pad came out up
+  to 0.07 ns from its timed delay. The top's registers spread over 0.254 ns
+  (``clk``) and 0.260 ns (``ring_clk``) at slow, and the padded partition
+  pins come up to +0.087 ns late at fast.
 - The history memories' inputs are the slowest edges of the top: the worst
-  reads 0.533 ns against its 0.595 ns limit at slow in release-2 (0.589 ns in
+  reads 0.532 ns against its 0.595 ns limit at slow in release-3 (0.589 ns in
   release-1). The worst load is 299.9 fF against 300 fF, at
   ``u_model1.u_car.change[6]_reg/Q``, which drives a scan link of 1,320 um.
 - Timing is extracted without the fill, within the bound given in Fill and

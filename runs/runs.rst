@@ -50,6 +50,10 @@ release-2      olc_top   filled GDS,       +0.074      0.000      +0.124 slow,  
                          release                                  +0.046 fast
 tree-3         olc_top   second ECO        +0.070      0.000      +0.194 slow,      0         0      1,060 hold buffers
                          round (trial)                            +0.068 fast
+release-3      olc_chan  filled GDS,       +0.397      0.000      +0.090 slow,      0         0      575,642, 51.62%
+                         release                                  +0.039 fast
+release-3      olc_top   filled GDS,       +0.070      0.000      +0.213 slow,      0         0      776,364, strip
+                         release                                  +0.070 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -77,4 +81,6 @@ signoff`` on a clean checkout, then ``signoff run --release`` and the
 views), ``tree-2.rst`` (one balancing round on release-2's routed wires, a
 trial), ``tree-3.rst`` (the balancing on the routed wires in the flow's two
 ECO rounds, a trial on release-2's routed top; its row is the flow's timing
-on the second round's extracted wires).
+on the second round's extracted wires), ``release-3.rst`` (release 1.1 with
+the clock balanced on the routed wires, from one ``make signoff`` on a clean
+checkout, then ``signoff run --release`` and the views).

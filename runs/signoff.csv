@@ -14,16 +14,16 @@ olc_chan,synth_cells,23075
 olc_chan,timed_endpoints,19010
 olc_chan,wire_length_um,1.44668e+06
 olc_top,bench_sample_rate_msps,117.509
-olc_top,cell_area_um2,776953
+olc_top,cell_area_um2,776364
 olc_top,core_area_um2,8.20245e+06
 olc_top,die_area_um2,8.30493e+06
 olc_top,excepted_endpoints,4356
 olc_top,exceptions,16
-olc_top,hold_slack_ns,0.046416
+olc_top,hold_slack_ns,0.070026
 olc_top,max_delays_ns,8.51
 olc_top,period_ns,8.51
-olc_top,power_mw,223.533
-olc_top,setup_slack_ns,0.074047
+olc_top,power_mw,223.587
+olc_top,setup_slack_ns,0.070088
 olc_top,synth_cells,18295
 olc_top,timed_endpoints,33676
-olc_top,wire_length_um,3.17081e+06
+olc_top,wire_length_um,3.17108e+06

@@ -1,5 +1,5 @@
 tree-3: the top's clock balanced on the routed wires, in the flow's ECO rounds
-============================================================================
+==============================================================================
 
 Run tree-2 showed that one balancing step on the extracted wires of
 release-2's routed top brings both register spreads and every memory lead

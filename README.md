@@ -8,14 +8,14 @@ delays. The block has two levels: the channel partition `olc_chan`, hardened
 once and placed four times, and the top `olc_top`, which holds the four residual
 histories, the model, the register ring's first node and the readout.
 
-<img src="runs/release-2/olc_top_final.png" width="360" alt="olc_top after routing">
+<img src="runs/release-3/olc_top_final.png" width="360" alt="olc_top after routing">
 
-*The routed top (run release-2): the strip with the four 512x32 history
+*The routed top (run release-3): the strip with the four 512x32 history
 memories along the north edge, and the four channel partitions below it.*
 
 ## Status
 
-Release 1.1 is commit ea52987. Run release-2 (`runs/release-2.rst`, 26
+Release 1.1 is commit 8462aa4. Run release-3 (`runs/release-3.rst`, 26
 December 2026) built both levels from a clean checkout at that commit into an
 empty build folder with one `make -j2 signoff`, then ran `make -j2 release`,
 `make views` and `make views-check`. Both levels gave **SIGNOFF PASS**
@@ -25,37 +25,35 @@ scan order and its repair: the partition's sign-off figures equal release
 1.0's, and sign-off's `[frozen]` check holds the top's ports, pins, pin order
 and outline to release 1.0's floorplan.
 
-Four of release 1.1's eight clock and repair targets are met: hold buffers,
-hold buffers on scan paths, memory input slew and power. The other four are
-missed in the routed layout, although release-2's own tree report met them
-before routing (spreads 0.198 and 0.162 ns, partitions within 0.047 ns, memory
-leads 0.434 to 0.508 ns, on placement parasitics). They are the top's register
-spread on each clock, three of the eight partition arrivals at slow, and one
-memory clock pin's lead. They are listed in `signoff/pending` with their best
-figures. The rows were added after the release run, which read an empty list.
+All eight of release 1.1's clock and repair targets are met on the final
+layout, and `signoff/pending` is empty. An earlier build of 1.1, commit
+ea52987 (run release-2), missed four of them: it balanced the tree on
+placement parasitics only, and routing moved whole gated subtrees. Release
+1.1 now balances the clock once more on the routed, extracted wires in both
+ECO rounds (runs tree-2 and tree-3).
 
 The RTL is frozen at commit 7fbb584, and the outline is partition 998.88 x
 1,493.10 um and die 4,075.52 x 2,037.76 um at 2:1 (see the plan, section RTL
 freeze and final outline); both sign-off configurations hold it as goals.
 
-Every 1.1 figure below comes from release-2 at commit ea52987, and every 1.0
+Every 1.1 figure below comes from release-3 at commit 8462aa4, and every 1.0
 figure from release-1 at commit cee7fbb. Setup is at slow_1p08V_125C and hold
 at fast_1p32V_m40C unless stated. TNS is 0 wherever WNS is not negative,
 which holds in every mode and at every corner in both releases.
 
 ### Release 1.1 targets
 
-| Figure (slow unless stated) | 1.0 (release-1) | Target | 1.1 (release-2) | State |
-|---|---|---|---|---|
-| Top `clk` register arrival spread | 0.649 ns | at most 0.30 ns | 0.413 ns (0.198 at the tree) | open |
-| Top `ring_clk` register arrival spread | 0.504 ns | at most 0.30 ns | 0.435 ns (0.162 at the tree) | open |
-| Partition mean against the top's, each clock, slow and fast | within 0.094 ns | within 0.10 ns | fast: all 8 within +0.040; slow: 5 of 8, worst -0.148 (`u_chan3` `ring_clk`) | open |
-| History memory clock pins' lead | 0.495 to 0.831 ns | 0.50 ns +/- 0.10 | 0.416 to 0.676 ns (`u_history3` `B_CLK` 0.676) | open |
-| Top hold buffers | 3,226 (2.94%) | at most 1,600 | 1,137 (1.06%) | closed |
-| of those, on scan paths | 2,039 | at most 600 | 8 | closed |
-| Worst slew at a history memory input | 0.589 of 0.595 ns | at most 0.565 ns | 0.533 ns (`u_history2` `A_ADDR[5]`) | closed |
-| Power, workload at typical, top | 224.2 mW, clock network 9.69 mW (4.32%) | lower | 223.5 mW, clock network 9.02 mW (4.03%) | closed |
-| Block size, placed standard cells (`make cell-count`) | partition 23,071 synthesized and 25,420 placed, four times; top 18,312 synthesized and 22,274 placed; 123,954 placed in all (138,824 at the end) | about 79,000 placed cells in the scope (no limit) | the same at placement, 57% over the scope; 136,950 at the end | reported |
+| Figure (slow unless stated) | 1.0 (release-1) | Target | First 1.1 build (release-2) | 1.1 (release-3) | State |
+|---|---|---|---|---|---|
+| Top `clk` register arrival spread | 0.649 ns | at most 0.30 ns | 0.413 ns | 0.254 ns | closed |
+| Top `ring_clk` register arrival spread | 0.504 ns | at most 0.30 ns | 0.435 ns | 0.260 ns | closed |
+| Partition mean against the top's, each clock, slow and fast | within 0.094 ns | within 0.10 ns | 5 of 8 at slow (worst -0.148) | all 8 within 0.043 ns at slow and 0.087 ns at fast | closed |
+| History memory clock pins' lead | 0.495 to 0.831 ns | 0.50 ns +/- 0.10 | 0.416 to 0.676 ns | 0.475 to 0.544 ns | closed |
+| Top hold buffers | 3,226 (2.94%) | at most 1,600 | 1,137 (1.06%) | 1,049 (0.98%) | closed |
+| of those, on scan paths | 2,039 | at most 600 | 8 | 8 | closed |
+| Worst slew at a history memory input | 0.589 of 0.595 ns | at most 0.565 ns | 0.533 ns | 0.532 ns (`u_history1` `A_DIN[2]`) | closed |
+| Power, workload at typical, top | 224.2 mW, clock network 9.69 mW (4.32%) | lower | 223.5 mW, 9.02 mW (4.03%) | 223.6 mW, clock network 9.07 mW (4.06%) | closed |
+| Block size, placed standard cells (`make cell-count`) | partition 23,071 synthesized and 25,420 placed, four times; top 18,312 synthesized and 22,274 placed; 123,954 placed in all (138,824 at the end) | about 79,000 placed cells in the scope (no limit) | the same at placement; 136,950 at the end | the same at placement, 57% over the scope; 136,851 at the end | reported |
 
 The spread is the latest less the earliest register at slow, and the lead
 the top's mean less the pin's arrival, both from `make hold-map` on the
@@ -66,38 +64,37 @@ clock network's share is sign-off's clock group over the total.
 
 | Target | Specification | olc_chan (1.0 and 1.1) | olc_top 1.1 (1.0) | State |
 |---|---|---|---|---|
-| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.397 ns func and shift; +1.881 typ, +2.694 fast | +0.074 ns func (+0.092), +4.703 shift (+5.041); +1.743 typ (+1.829), +2.091 fast (+2.140) | closed |
-| Hold | met at every corner, 50 ps uncertainty | +0.039 fast, +0.066 typ, +0.090 slow (func); +0.047 fast (shift) | +0.046 fast (+0.063), +0.093 typ (+0.115), +0.124 slow (+0.171) func; +0.067 fast (+0.063) shift | closed |
-| Flat timing across the levels | every path, both levels' trees and parasitics | | setup +0.074 ns (+0.092) slow, hold +0.039 ns (+0.039) fast func, +0.051 ns (+0.051) shift | closed |
+| Clock `clk`, setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.397 ns func and shift; +1.881 typ, +2.694 fast | +0.070 ns func (+0.092), +4.701 shift (+5.041); +1.761 typ (+1.829), +2.099 fast (+2.140) | closed |
+| Hold | met at every corner, 50 ps uncertainty | +0.039 fast, +0.066 typ, +0.090 slow (func); +0.047 fast (shift) | +0.070 fast (+0.063), +0.139 typ (+0.115), +0.213 slow (+0.171) func; +0.070 fast (+0.063) shift | closed |
+| Flat timing across the levels | every path, both levels' trees and parasitics | | setup +0.070 ns (+0.092) slow, hold +0.039 ns (+0.039) fast func, +0.051 ns (+0.051) shift | closed |
 | Throughput | one sample per cycle (117.5 MS/s) | 117.51 MS/s in `+test=workload` | same bench | closed |
 | Residual latency at D = 0 | at most 8 cycles | | 7 cycles (plan) | closed on RTL |
 | Partition utilization | 52% | 51.62% routed | | closed (52% +/- 1) |
 | Channels between partitions | at most 25 um | | 20.00 um | closed |
-| Hold buffers | under 8% of cell area | 493, 0.62% | 1,137, 1.06% (3,226, 2.94%) | closed |
+| Hold buffers | under 8% of cell area | 493, 0.62% | 1,049, 0.98% (3,226, 2.94%) | closed |
 | Static IR drop | 1.5% per level per rail, 3% in all | 0.076% VDD, 0.064% VSS | 0.526% VDD, 0.491% VSS (same), fed at 100 and 102 strap ends on the die edge | closed |
 | Approved cells only | no other cell in any netlist | audit passes | audit passes, assembled too | closed |
 | DRC, LVS | no violation, no waiver | 0 (862 rules), clean | 0 (590 rules and the density deck; extra decks left out as at a release), clean | closed |
-| Density, after fill | the kit's rules | judged at the top | Activ 35.75%, GatPoly 23.75%, Metal1 to Metal5 37.17 to 45.84%, TopMetal1 28.43%, TopMetal2 39.05%; 0 markers | closed |
+| Density, after fill | the kit's rules | judged at the top | Activ 35.75%, GatPoly 23.75%, Metal1 to Metal5 37.17 to 45.83%, TopMetal1 28.43%, TopMetal2 39.05%; 0 markers | closed |
 | Antennas | no violation; the kit's strict deck up to 220, each with a reason | sign-off 0 nets; strict deck 0 markers | sign-off 0 nets; strict deck 0 markers | closed |
-| Load and slew limits | Liberty and SDC | pass | pass; worst slew 0.533 ns (0.589) at a history memory input (at most 0.595); worst load 299.9 of 300 fF | closed |
-| Clock-pin slew | 150 ps at typical | 84.5 ps | 94.8 ps (101.0) | closed |
-| Power, workload at typical | | 41.6 mW | 223.5 mW (224.2) | |
+| Load and slew limits | Liberty and SDC | pass | pass; worst slew 0.532 ns (0.589) at a history memory input (at most 0.595); worst load 299.9 of 300 fF | closed |
+| Clock-pin slew | 150 ps at typical | 84.5 ps | 98.3 ps (101.0) | closed |
+| Power, workload at typical | | 41.6 mW | 223.6 mW (224.2) | |
 | Flow's timing against sign-off's | 10 worst setup and hold paths within 30 ps | 0.0 ps | 0.0 ps (0.0) | closed |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | 100% lines, 99.5% branches | closed |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, release too | SIGNOFF PASS, release too | closed |
 
 Open:
 
-- The top's register spread, the partitions' arrival at slow and one memory
-  pin's lead (the first table). The tree step balances the registers on
-  placement parasitics, and routing then moved whole gated subtrees: the 276
-  registers behind `u_model2.u_sum_gate` came out 0.25 ns late and four
-  gated `ring_clk` banks 0.3 ns early. The partitions and memories hang by
-  the same estimate. A balancing step on the routed wires, as one more ECO
-  round, was tried once on a copy of release-2's routed top after the
-  release (run tree-2, not signed off): both spreads came to 0.270 and
-  0.193 ns and every memory lead to 0.401 to 0.525 ns, and one partition pin
-  (`u_chan3` `clk`) overshot to +0.124 ns. It is not in the flow.
+- No release 1.1 target is open. What limits the clock balance: the ECO
+  rounds balance on the routed wires by timing each edit before its new
+  wires are extracted: in run tree-3 a pad's delay came out up to 0.07 ns from its
+  timed value, and a partition pin's fast offset follows its slow one only
+  roughly (`u_chan3` `ring_clk` +0.001 ns at slow, +0.087 ns at fast). The
+  flow's own view, which leaves `scan_en` free against the functional
+  clock, reads -0.123 ns at `SCE` pins of `u_regs` `ring_clk` registers
+  whose pads came out (run tree-3); sign-off holds `scan_en` constant in
+  both modes.
 - The top's sign-off leaves out the extra rule decks, as a release of over
   10,000 cells does. The partition's recorded run ran them (862 rules,
   clean), and they ran clean on route-4's top.
@@ -118,10 +115,11 @@ Open:
   3,025 um, and the top's worst load, 299.9 fF of 300 at
   `u_model1.u_car.change[6]_reg/Q`, drives a scan link of 1,320 um. The top's
   wire length grew from 2,879 to 3,171 mm.
-- The top's detailed placement is not repeated exactly: with the same
+- The top's detailed placement was not repeated exactly once: with the same
   placed-global database, release-2's `4_place` has two cells mirrored
-  differently from release-1's. The partition's databases are repeated
-  bit for bit.
+  differently from release-1's. Release-3's databases equal release-2's
+  byte for byte up to the top's detailed route, and the partition's from
+  synthesis to its final database and views.
 
 ## What you need
 
@@ -149,8 +147,8 @@ and on the top's synthesized netlist, proves five mutants that the bench
 cannot reach equal to the design at their scope's ports (and shows each proof
 failing on a changed copy), and shows each of the project's own sign-off
 scripts failing on its bad inputs. `.ci/run` installs what the tests use and
-calls it; on a clean clone with an empty home it passed in 30 minutes
-("test: 7 passed") at commit e20bab6, beside the release run's last
+calls it; on a clean clone with an empty home it passed in 31 minutes
+("test: 7 passed") at commit 8462aa4, beside run release-3's release
 sign-off (29 minutes at 94e7974 on an idle machine).
 
 ## Sign-off
@@ -172,10 +170,10 @@ the hierarchy at every corner and mode, the cell audit of every netlist,
 partition utilization, channels, hold-buffer share, TopMetal2 spacing on the
 GDS, the kit's strict antenna deck on both levels' GDS, and the IR drop of
 both levels added up. It fails on a miss that `signoff/pending` does not
-list. In run release-2 it took 2 hours 38 minutes: the partition 27 minutes
-from synthesis to its views, the top 79 minutes from its floorplan to GDS
-and 13 minutes of fill, and the top's sign-off 38 minutes (release-1: 3
-hours 7 minutes).
+list. In run release-3 it took 3 hours 14 minutes: the partition 37 minutes
+from synthesis to its views, the top 92 minutes from its floorplan to its
+final database and 16 minutes of fill and GDS, and the top's sign-off 49
+minutes (release-2: 2 hours 38 minutes, without the second balancing).
 
 ```
 make -j2 release
