@@ -453,10 +453,37 @@ olc_top   1 um            +0.274 ns     +0.108 ns       +0.081 ns     +0.083 ns
 ========  ==============  ============  ==============  ============  ==============
 
 At 0.42 um the readout paths to ``rdo_data`` missed setup, so the top's tiles
-keep 1 um from the wires. Within this bound both levels keep their margins,
-so the figures extracted without fill stand. The partition's timing views
-are written without its fill, and the top's bound does not include the
-fill's effect on the partition's arcs.
+keep 1 um from the wires. The partition's timing views are written without
+its fill, and the top's bound does not include the fill's effect on the
+partition's arcs.
+
+The same measurement on release 1.1's final layouts (run fill-2, commit
+8462aa4, build of run release-3) shows that release 1.1 does not keep its
+setup margin with the fill. With the fill taken as ground, the top alone and
+the flat design miss functional setup at slow by 0.103 ns at two readout
+registers (``u_out_buffer.rdo_data[19]_reg`` at -0.103 ns and
+``rdo_data[54]_reg`` at -0.026 ns, against +0.070 ns without fill). The
+partition keeps +0.145 ns (+0.397 ns without fill), and hold at fast moves by
+at most 0.013 ns and stays met at both levels and flat. The figures without
+fill, sign-off's own, are unchanged.
+
+==========  =====  ======  ============  ==============
+Level       Mode   Check   Without fill  Fill as ground
+==========  =====  ======  ============  ==============
+olc_chan    func   setup   +0.397 ns     +0.145 ns
+olc_chan    func   hold    +0.039 ns     +0.046 ns
+olc_chan    shift  hold    +0.047 ns     +0.046 ns
+olc_top     func   setup   +0.070 ns     -0.103 ns
+olc_top     func   hold    +0.070 ns     +0.067 ns
+olc_top     shift  hold    +0.070 ns     +0.067 ns
+flat        func   setup   +0.070 ns     -0.103 ns
+flat        func   hold    +0.039 ns     +0.052 ns
+flat        shift  hold    +0.051 ns     +0.052 ns
+==========  =====  ======  ============  ==============
+
+Setup is at slow and hold at fast. Release 1.1 should therefore not be taken
+to tape-out as it stands: its readout paths need more margin or less
+coupling.
 
 Hand-off views
 --------------

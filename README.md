@@ -26,7 +26,9 @@ scan order and its repair: the partition's sign-off figures equal release
 and outline to release 1.0's floorplan.
 
 All eight of release 1.1's clock and repair targets are met on the final
-layout, and `signoff/pending` is empty. An earlier build of 1.1, commit
+layout, and `signoff/pending` is empty. Release 1.1 is not ready for
+tape-out, though: with its fill extracted as ground, the top misses setup at
+slow by 0.103 ns on two readout paths (run fill-2, listed under Open below). An earlier build of 1.1, commit
 ea52987 (run release-2), missed four of them: it balanced the tree on
 placement parasitics only, and routing moved whole gated subtrees. Release
 1.1 now balances the clock once more on the routed, extracted wires in both
@@ -98,9 +100,14 @@ Open:
 - The top's sign-off leaves out the extra rule decks, as a release of over
   10,000 cells does. The partition's recorded run ran them (862 rules,
   clean), and they ran clean on route-4's top.
-- Timing is extracted without the fill. Run fill-1 bounds its effect with
-  the fill taken as ground (top setup +0.108 ns at slow); see the
-  integration notes, section Fill and density.
+- **Release 1.1 misses setup with the fill.** Sign-off extracts the routed
+  databases, which hold no fill. With each level's metal fill added as ground
+  and extracted (run fill-2, on release-3's final layouts at 8462aa4), the top
+  alone and the flat design miss functional setup at slow by 0.103 ns at
+  `u_out_buffer.rdo_data[19]_reg` (and -0.026 ns at `rdo_data[54]_reg`),
+  against +0.070 ns without fill. The partition keeps +0.145 ns (+0.397
+  without fill), and hold at fast stays met at both levels and flat (moves of
+  at most 0.013 ns). See the integration notes, section Fill and density.
 - Known weaknesses: the credit loop is 10 cycles for a lag word against an
   8-entry FIFO; three mutants that the bench does not kill are neither proved
   nor tested, and five others are proved equal at their scope's ports
