@@ -20,10 +20,12 @@ module olc_rx_fifo
   localparam int PTR_W = $clog2(RX_FIFO_DEPTH);
 
   // Pointers carry one wrap bit
-  // The partition never holds more credits than there are entries, so a
-  // write never finds the FIFO full and no full flag is kept.
+  // A credit returns only when a word leaves the entries for the head
+  // register, so the entries never hold more words than the partition had
+  // credits. A write never finds them full and no full flag is kept.
   logic [PTR_W:0] write_ptr;
   logic [PTR_W:0] read_ptr;
+  logic           load_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -33,13 +35,11 @@ module olc_rx_fifo
       if (write) begin
         write_ptr <= write_ptr + 1'b1;
       end
-      if (pop) begin
+      if (load_head) begin
         read_ptr <= read_ptr + 1'b1;
       end
     end
   end
-
-  assign not_empty = write_ptr != read_ptr;
 
   // Entries, each behind its own clock gate
   logic [RX_FIFO_DEPTH-1:0][64:0] entry;
@@ -62,14 +62,45 @@ module olc_rx_fifo
     assign entry[i] = word;
   end
 
-  assign {head_last, head_data} = entry[read_ptr[PTR_W-1:0]];
+  // Fill the head register when it is empty or being popped
+  // The head register starts the long wire to the arbiter and the output
+  // buffer at the east end, so the read mux stays beside the entries.
+  logic        head_valid;
+  logic        head_clk;
+  logic [64:0] head;
 
-  // Return one credit per word popped
+  assign load_head = (write_ptr != read_ptr) && (!head_valid || pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (load_head) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  olc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (load_head),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= entry[read_ptr[PTR_W-1:0]];
+  end
+
+  assign not_empty = head_valid;
+  assign {head_last, head_data} = head;
+
+  // Return one credit per entry freed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 1'b0;
     end else begin
-      credit <= pop;
+      credit <= load_head;
     end
   end
 
