@@ -301,8 +301,24 @@ to a word, which is when it sends the header or issues a lag read. It never
 holds more credits than the FIFO has free entries, so a word is never lost or
 repeated, and the FIFO keeps no full flag.
 
-With the arbiter popping every word as it arrives, a credit comes back
-through the following registers:
+The receive FIFO keeps its 8 entries of 65 bits and adds a head register of
+65 bits with a valid bit. The head register is loaded from the entry at the
+read pointer whenever an entry holds a word and the head register is empty or
+being popped. The arbiter sees only the head register (``not_empty``, the head
+word and its ``rd_last`` bit), and the top returns the credit when a word
+moves from an entry into the head register, since that frees the entry. Every
+word in the entries therefore stands for a credit that the partition has
+spent and not had back, so the entries never hold more than 8 words and a
+write never meets an unread entry. The head register adds one word of room
+beyond the 8 credits.
+
+The head register cuts the readout path in two. The read mux stays beside the
+entries, which the placer puts near the strip register that writes them, and
+the wire along the strip to the arbiter and the output buffer at the east end
+starts at a register and has a whole cycle.
+
+With the arbiter popping every word in its first cycle in the head register,
+a credit comes back through the following registers:
 
 ==========================================  =========  ======  ========
 Register                                    Level      Header  Lag word
@@ -311,9 +327,9 @@ read on the memory pins, memory output,     partition          1 to 3
 read data register
 output register (``rd_*``)                  partition  1       4
 strip register toward the FIFO              top        2       5
-receive FIFO entry, popped in its first     top        3       6
-cycle
-credit register at the pop                  top        4       7
+receive FIFO entry, moved into the head     top        3       6
+register in its first cycle
+head register and the credit register       top        4       7
 strip register toward the partition         top        5       8
 input register (``rd_credit``)              partition  6       9
 credit counter                              partition  7       10
@@ -329,7 +345,8 @@ every channel while ``rdo_ready`` stays high.
 
 The arbiter passes whole records, framed by ``rd_last``, in the round-robin
 order of the interface specification, section Readout, into a two-entry
-output buffer on ``rdo_*``.
+output buffer on ``rdo_*``. A word held in an entry in cycle t is in the head
+register in cycle t + 1 at the earliest and on ``rdo_*`` in cycle t + 2.
 
 Epochs
 ------
