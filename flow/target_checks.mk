@@ -13,11 +13,12 @@ FINAL_TOP_GDS ?= $(BUILD)/olc_top/6_final.gds
 FINAL_CHAN_GDS ?= $(BUILD)/olc_chan/6_final.gds
 
 .PHONY: target-checks target-checks-test target-check-timing target-check-audit target-check-utilization \
-  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split hold-map target-check-antenna-strict correlation
+  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split hold-map target-check-antenna-strict correlation \
+  target-check-fill-timing
 
 # The checks read what the flow has built and build none of it, so a missing
 # view fails its check instead of starting a long flow run.
-target-checks: target-check-timing target-check-audit target-check-utilization target-check-channels \
+target-checks: target-check-timing target-check-audit target-check-utilization target-check-channels target-check-fill-timing \
   target-check-hold-buffers target-check-tm2-spacing target-check-ir-split target-check-antenna-strict
 
 # Flat timing: the top's netlist with the partition under each of its four
@@ -32,6 +33,27 @@ target-check-timing: $(CELL_LIBS)
 	  --cells-dir $(CELLS_DIR) --sram-lib-dir $(SRAM_LIB_DIR) --corners $(REPORT_CORNERS) \
 	  --sdc func=constraints/olc_top.func.sdc --sdc shift=constraints/olc_top.shift.sdc \
 	  --limits signoff/olc_top.limits.toml --out $(TARGET_DIR)/flat_timing
+
+# Timing with the metal fill: the fill in each level's final GDS is added to
+# a copy of its database as wires of VSS and extracted, then each level alone
+# and the flat design are timed from those parasitics, as sign-off times the
+# databases without fill. The partition's timing views at the top hold no
+# fill. Set FILL_TIMING_OPTIONS=--without to time each session without the
+# fill beside it.
+FILL_TIMING_DIR ?= $(TARGET_DIR)/fill_timing
+FILL_TIMING_OPTIONS ?=
+
+target-check-fill-timing: $(CELL_LIBS)
+	@echo "== timing with the fill"
+	$(KLAYOUT_PYTHON) scripts/fill_timing.py --openroad $(OPENROAD) --sta $(STA) --jobs $(TARGET_JOBS) \
+	  --level olc_chan=$(CHAN_DIR)/6_final.odb,$(FINAL_CHAN_GDS),$(CHAN_DIR)/9_final.v \
+	  --level olc_top=$(TOP_DIR)/6_final.odb,$(FINAL_TOP_GDS),$(TOP_DIR)/9_final.v \
+	  --liberty 'olc_top=$(CHAN_DIR)/olc_chan_{corner}.lib' \
+	  --sdc olc_chan:func=constraints/olc_chan.func.sdc --sdc olc_chan:shift=constraints/olc_chan.shift.sdc \
+	  --sdc olc_top:func=constraints/olc_top.func.sdc --sdc olc_top:shift=constraints/olc_top.shift.sdc \
+	  --limits olc_chan=signoff/olc_chan.limits.toml --limits olc_top=signoff/olc_top.limits.toml \
+	  --flat olc_top:olc_chan --cells-dir $(CELLS_DIR) --sram-lib-dir $(SRAM_LIB_DIR) --corners $(REPORT_CORNERS) \
+	  --out $(FILL_TIMING_DIR) $(FILL_TIMING_OPTIONS)
 
 # Cell audit of every netlist: both synthesized ones, each level's final one
 # and the assembled design, which is the top's final netlist followed by the
@@ -147,7 +169,7 @@ correlation:
 # each good case must pass.
 TARGET_TEST_DIR := $(TARGET_DIR)/test
 TARGET_CASES := flat_timing audit layout_targets tm2_spacing ir_split grid_trace antenna_strict views memory_lef correlation \
-  liberty_diff clock_map
+  liberty_diff clock_map fill_timing
 
 target-checks-test: $(CELL_LISTS) $(CELL_LIBS)
 	@rm -rf $(TARGET_TEST_DIR) && mkdir -p $(TARGET_TEST_DIR)

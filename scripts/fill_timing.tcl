@@ -99,6 +99,7 @@ if {[catch {
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
+  write_sdc $::env(FILL_SDC_OUT)
   read_parasitics
 
   # slack, totals and the worst endpoints with their paths

@@ -70,6 +70,7 @@ own_checks=(
   "scan_shift:scan-shift"
   "four_state:four-state"
   "flat_timing:target-check-timing"
+  "fill_timing:target-check-fill-timing"
   "audit:target-check-audit"
   "utilization:target-check-utilization"
   "channels:target-check-channels"
