@@ -223,56 +223,98 @@ proc balance_clock {clock} {
   return $added
 }
 
-# Order a clock's scan flops by the tree: depth first from the port, the
-# registers of each leaf in order of place along a short path, so that
-# neighbours share a leaf wherever a leaf has more than one register, and
-# neighbouring leaves share a parent.
-proc tree_order {clock} {
+# Order a clock's scan flops in columns of scan_column_width from west to
+# east. A column takes its registers by leaf, the leaf's registers along a
+# short path, and the leaves from the latest clocked down: of the leaves
+# within scan_arrival_window of the latest one left, the nearest comes next.
+# The tree's own depth-first walk (release 1.1) kept neighbours on one leaf
+# but passed from one subtree to its far sibling, in links of up to 3,025 um.
+# A leaf counts in the column of its mean place, but a register over
+# scan_leaf_spread from that mean counts in its own column.
+proc scan_order {clock} {
+  global scan_column_width scan_arrival_window scan_leaf_spread dbu
   set tree [clock_tree_walk $clock]
-  set bounds [subtree_bounds $tree [register_arrivals $clock]]
+  set arrivals [register_arrivals $clock]
+
+  # gather each leaf's registers with place and arrival
+  set columns [dict create]
+  dict for {leaf iterms} [dict get $tree sinks] {
+    set members {}
+    set sum_x 0.0
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      set key [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set arrival [expr {[dict exists $arrivals $key] ? [dict get $arrivals $key] : 0.0}]
+      lassign [$inst getLocation] x y
+      lappend members [list $inst $x $y $arrival]
+      set sum_x [expr {$sum_x + $x}]
+    }
+    set mean_x [expr {$sum_x / [llength $members]}]
+    foreach member $members {
+      set x [lindex $member 1]
+      if {abs($x - $mean_x) <= $scan_leaf_spread * $dbu} {
+        set x $mean_x
+      }
+      dict lappend columns [expr {int(floor($x / ($scan_column_width * $dbu)))}] [list $leaf $member]
+    }
+  }
+
+  # walk the columns west to east
   set order {}
-  set stack [list ""]
   set last_x 0
   set last_y 0
-  while {[llength $stack] > 0} {
-    set name [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    if {[dict exists $tree sinks $name]} {
-      set flops [lmap iterm [dict get $tree sinks $name] {$iterm getInst}]
-      while {[llength $flops] > 0} {
-        set best 0
-        set best_distance ""
-        set index 0
-        foreach flop $flops {
-          lassign [$flop getLocation] x y
+  foreach column [lsort -integer [dict keys $columns]] {
+    set groups [dict create]
+    foreach entry [dict get $columns $column] {
+      dict lappend groups [lindex $entry 0] [lindex $entry 1]
+    }
+    set means [dict create]
+    dict for {leaf members} $groups {
+      set sum 0.0
+      foreach member $members {
+        set sum [expr {$sum + [lindex $member 3]}]
+      }
+      dict set means $leaf [expr {$sum / [llength $members]}]
+    }
+    while {[dict size $groups] > 0} {
+      # nearest leaf among the latest ones left
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+      set best ""
+      set best_distance ""
+      dict for {leaf members} $groups {
+        if {[dict get $means $leaf] < $latest - $scan_arrival_window} {
+          continue
+        }
+        foreach member $members {
+          lassign $member inst x y
           set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
           if {$best_distance eq "" || $distance < $best_distance} {
-            set best $index
+            set best $leaf
             set best_distance $distance
+          }
+        }
+      }
+      set members [dict get $groups $best]
+      dict unset groups $best
+      dict unset means $best
+
+      # the leaf's registers along a short path
+      while {[llength $members] > 0} {
+        set index 0
+        set nearest 0
+        set nearest_distance ""
+        foreach member $members {
+          lassign $member inst x y
+          set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+          if {$nearest_distance eq "" || $distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
           }
           incr index
         }
-        set flop [lindex $flops $best]
-        set flops [lreplace $flops $best $best]
-        lassign [$flop getLocation] last_x last_y
-        lappend order $flop
-      }
-    }
-    if {[dict exists $tree children $name]} {
-      # Visit the children latest first, so that where a chain passes from
-      # one leaf to its sibling the capturing register is clocked no later
-      # than the launching one (hold-safe); push them in reverse.
-      set ranked {}
-      foreach child [dict get $tree children $name] {
-        set mean 0.0
-        if {[dict exists $bounds $child]} {
-          lassign [dict get $bounds $child] low high
-          set mean [expr {($low + $high) / 2.0}]
-        }
-        lappend ranked [list $mean $child]
-      }
-      foreach entry [lsort -real -index 0 $ranked] {
-        lappend stack [lindex $entry 1]
+        lassign [lindex $members $nearest] inst last_x last_y
+        set members [lreplace $members $nearest $nearest]
+        lappend order $inst
       }
     }
   }
@@ -357,7 +399,7 @@ proc chain_cells {index} {
 # lengths and ports. Each chain keeps its scan_in net (with any buffer from
 # the port) and its path to scan_out is moved to the new last cell.
 proc order_scan_chains {clock indices report} {
-  global block sync_first_stage_pattern
+  global block dbu sync_first_stage_pattern
   set members {}
   set heads [dict create]
   set tails [dict create]
@@ -393,7 +435,7 @@ proc order_scan_chains {clock indices report} {
   foreach inst $members {
     dict set member_names [$inst getName] 1
   }
-  set order [lmap inst [tree_order $clock] {
+  set order [lmap inst [scan_order $clock] {
     expr {[dict exists $member_names [$inst getName]] ? $inst : [continue]}
   }]
   if {[llength $order] != [llength $members]} {
@@ -422,16 +464,27 @@ proc order_scan_chains {clock indices report} {
     }
     set previous [dict get $heads $index]
     set previous_leaf ""
+    set longest 0
+    set longest_pair {- -}
     foreach inst $cells {
       [$inst findITerm SCD] connect $previous
       set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+      lassign [$inst getLocation] x y
       if {$previous_leaf ne ""} {
         incr links
         if {$leaf eq $previous_leaf} {
           incr shared
         }
+        set length [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+        if {$length > $longest} {
+          set longest $length
+          set longest_pair [list [$previous_inst getName] [$inst getName]]
+        }
       }
       set previous_leaf $leaf
+      set previous_inst $inst
+      set previous_x $x
+      set previous_y $y
       set q_iterm [$inst findITerm Q]
       set previous [$q_iterm getNet]
       if {$previous eq "NULL"} {
@@ -450,6 +503,7 @@ proc order_scan_chains {clock indices report} {
       [[lindex $cells 0] getName] [[lindex $cells end] getName]]
     puts $line
     puts $report $line
+    puts [format "chain %d: longest link %.0f um, %s to %s" $index [expr {$longest / double($dbu)}] {*}$longest_pair]
   }
   # take out buffers that fed only old scan inputs
   set removed 0

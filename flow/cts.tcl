@@ -404,7 +404,7 @@ if {[info exists scan_order_by_tree] && $scan_order_by_tree} {
   }
   close $scan_report
   estimate_parasitics -placement
-  repair_design
+  repair_design -cap_margin $load_margin
   detailed_placement
   estimate_parasitics -placement
 }

@@ -57,12 +57,17 @@ set overload_index 0
 # A driver whose net has a pin over its slew limit counts as overloaded too:
 # in run route-4 a sg13g2_nor2b_1 (_14591_) drove a net within its load
 # limit at a 2.68 ns edge at slow, against the Liberty's 2.51 ns.
+#
+# A driver counts as overloaded once its load passes (100 - load_margin)%
+# of its limit, so that the final layout keeps that margin.
 proc overloaded_drivers {} {
   set check_text ""
-  tee -variable check_text {report_check_types -max_capacitance -violators}
+  tee -variable check_text {report_check_types -max_capacitance -max_count 10000000 -no_line_splits -digits 6}
   set drivers {}
+  set share [expr {1.0 - $::load_margin / 100.0}]
   foreach line [split $check_text "\n"] {
-    if {[regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+    if {[regexp {^(\S+)/(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> \
+      inst_name pin_name limit load] && $load > $share * $limit} {
       lappend drivers [list $inst_name $pin_name]
     }
   }

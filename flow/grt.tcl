@@ -108,7 +108,7 @@ constraints_after_parasitics
 # Repair against the routed wires with scan_en and test_mode free, as at the
 # clock tree, so that shift paths keep their hold repair.
 puts "repair design and timing on global route parasitics"
-repair_design
+repair_design -cap_margin $load_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental

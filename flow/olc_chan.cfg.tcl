@@ -88,6 +88,11 @@ set hang_tries 6
 # Clock slew at the clock ports for the timing view (see the abstract stage)
 set view_clock_transition 0.06
 
+# Every repair of loads keeps this share (percent) of each driver's load
+# limit free, as at the top. Release 1.1 ended at 298.8 fF of 300 at slow on
+# a sg13g2_mux2_1 of the dump word (_29819_), almost all of it wire.
+set load_margin 12
+
 # A hold margin of 0.03 ns was seen to leave nothing at sign-off.
 set hold_margin 0.05
 set eco_hold_margin 0.05

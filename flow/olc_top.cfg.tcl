@@ -122,8 +122,14 @@ set clock_rebalance_pads {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_rebalance_max_pads 3
 # the first round's pins aim this far short of the target
 set clock_rebalance_aim 0.03
-# Stitch the top's scan chains again after the tree, in the tree's order.
+# Stitch the top's scan chains again after the tree (flow/clock_balance.tcl):
+# columns of scan_column_width west to east, the latest leaves first within
+# scan_arrival_window, a register over scan_leaf_spread from its leaf's
+# mean place in its own column.
 set scan_order_by_tree 1
+set scan_column_width 300.0
+set scan_arrival_window 0.05
+set scan_leaf_spread 100.0
 # A memory clock pin hangs from a tree node at most this far away, since a
 # long hang chain's delay moved by 0.3 ns from placement to the routed wires
 # in release 1.0 (u_history1 A_CLK).
@@ -138,6 +144,14 @@ set hang_tries 6
 set partition_clock_buffer sg13g2_buf_16
 set partition_hang_buffer sg13g2_buf_8
 set partition_clock_tolerance 0.04
+
+# Every repair of loads keeps this share (percent) of each driver's load
+# limit free: repair_design at placement, the tree and global route, and the
+# ECO's overload pass. Release 1.1 ended at 299.9 fF of 300 on a scan link
+# and at 62.6 fF of 64 on a history memory output at slow. The final
+# layout must stay within 90% of each limit. The ECO's own new wires are
+# extracted only after its check, so the flow keeps 2% more.
+set load_margin 12
 
 # repair margins. The ECO repairs hold against the partitions' timing
 # views; in run route-2 flat timing read -0.001 ns of hold at a partition

@@ -190,7 +190,7 @@ if {$place_step eq "global"} {
 
   # repair slew, capacitance and fanout, then setup, then legalize
   estimate_parasitics -placement
-  repair_design
+  repair_design -cap_margin $load_margin
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin
   global_connect
