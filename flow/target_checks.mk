@@ -13,12 +13,14 @@ FINAL_TOP_GDS ?= $(BUILD)/olc_top/6_final.gds
 FINAL_CHAN_GDS ?= $(BUILD)/olc_chan/6_final.gds
 
 .PHONY: target-checks target-checks-test target-check-timing target-check-audit target-check-utilization \
-  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split hold-map target-check-antenna-strict correlation
+  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split hold-map target-check-antenna-strict correlation \
+  target-check-scan-load
 
 # The checks read what the flow has built and build none of it, so a missing
 # view fails its check instead of starting a long flow run.
 target-checks: target-check-timing target-check-audit target-check-utilization target-check-channels \
-  target-check-hold-buffers target-check-tm2-spacing target-check-ir-split target-check-antenna-strict
+  target-check-hold-buffers target-check-tm2-spacing target-check-ir-split target-check-antenna-strict \
+  target-check-scan-load
 
 # Flat timing: the top's netlist with the partition under each of its four
 # instances and each level's parasitics at the corner, one session per corner
@@ -64,6 +66,23 @@ target-check-hold-buffers:
 	@echo "== hold buffers"
 	$(PYTHON3) scripts/layout_targets.py --openroad $(OPENROAD) --check hold_buffers \
 	  --chan-odb $(FINAL_CHAN_ODB) --top-odb $(FINAL_TOP_ODB) --out $(TARGET_DIR)/layout
+
+# Scan links and loads at both levels: no link between two flops of a chain
+# over 1,000 um and no load over 90% of its limit at slow, on each level's
+# final database and its extracted wires. Both levels run before the verdict.
+SCAN_LOAD_CHAN_SPEF ?= $(basename $(FINAL_CHAN_ODB))_slow.spef
+SCAN_LOAD_TOP_SPEF ?= $(basename $(FINAL_TOP_ODB))_slow.spef
+
+target-check-scan-load: $(CELL_LIBS)
+	@echo "== scan links and loads"
+	status=0; \
+	$(PYTHON3) scripts/scan_load.py --openroad $(OPENROAD) --level olc_chan --odb $(FINAL_CHAN_ODB) \
+	  --spef $(SCAN_LOAD_CHAN_SPEF) --sdc constraints/olc_chan.func.sdc --cells-dir $(CELLS_DIR) \
+	  --partition-dir $(CHAN_DIR) --out $(TARGET_DIR)/scan_load || status=1; \
+	$(PYTHON3) scripts/scan_load.py --openroad $(OPENROAD) --level olc_top --odb $(FINAL_TOP_ODB) \
+	  --spef $(SCAN_LOAD_TOP_SPEF) --sdc constraints/olc_top.func.sdc --cells-dir $(CELLS_DIR) \
+	  --partition-dir $(CHAN_DIR) --out $(TARGET_DIR)/scan_load || status=1; \
+	exit $$status
 
 # Where the top's hold buffers sit and how far each partition's registers
 # are clocked from the top's, at slow and fast. Set HOLD_MAP_SPEF empty for a
@@ -147,7 +166,7 @@ correlation:
 # each good case must pass.
 TARGET_TEST_DIR := $(TARGET_DIR)/test
 TARGET_CASES := flat_timing audit layout_targets tm2_spacing ir_split grid_trace antenna_strict views memory_lef correlation \
-  liberty_diff clock_map
+  liberty_diff clock_map scan_load
 
 target-checks-test: $(CELL_LISTS) $(CELL_LIBS)
 	@rm -rf $(TARGET_TEST_DIR) && mkdir -p $(TARGET_TEST_DIR)

@@ -76,6 +76,7 @@ own_checks=(
   "hold_buffers:target-check-hold-buffers"
   "tm2_spacing:target-check-tm2-spacing"
   "antenna_strict:target-check-antenna-strict"
+  "scan_load:target-check-scan-load"
 )
 # run one own check; a miss must stand in the pending list
 own_check() {
