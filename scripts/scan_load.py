@@ -15,8 +15,8 @@ LINK_LIMIT = 1000.0
 # the constraints', whichever binds
 LOAD_SHARE_LIMIT = 0.90
 
-# the timer's worst against the listed worst
-AGREEMENT = 0.001
+# the timer's smallest load slack against the listed one, fF
+AGREEMENT = 0.01
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_load.tcl")
 
@@ -80,8 +80,8 @@ def parse(lines):
                 data["spares"].append({"pin": pin, "load": float(load), "limit": float(limit)})
             elif kind == "loads":
                 data["load_lines"] = int(fields[1])
-            elif kind == "worst_slack_ratio":
-                data["worst_slack_ratio"] = float(fields[1])
+            elif kind == "worst_slack":
+                data["worst_slack"] = (float(fields[1]), float(fields[2]))
             elif kind == "done":
                 data["done"] = True
             else:
@@ -90,7 +90,7 @@ def parse(lines):
             raise CheckError(f"unparsed line ({error}): {line}")
     if not data.get("done"):
         raise CheckError("the session's output is incomplete (no done line)")
-    for key in ("level", "parasitics", "load_lines", "worst_slack_ratio"):
+    for key in ("level", "parasitics", "load_lines", "worst_slack"):
         if key not in data:
             raise CheckError(f"no {key} line in the session's output")
     return data
@@ -146,11 +146,11 @@ def judge(data, expected_level):
     for entry in loads:
         entry["share"] = entry["load"] / entry["limit"]
     loads.sort(key=lambda entry: -entry["share"])
-    listed_worst = max([loads[0]["share"]] + [entry["load"] / entry["limit"] for entry in data["spares"]
-                                              if entry["limit"] > 0])
-    timer_worst = 1.0 - data["worst_slack_ratio"]
-    if abs(listed_worst - timer_worst) > AGREEMENT:
-        raise CheckError(f"the listed worst load share {listed_worst:.4f} differs from the timer's {timer_worst:.4f}")
+    listed_slack = min(entry["limit"] - entry["load"] for entry in data["loads"] + data["spares"])
+    timer_slack, timer_limit = data["worst_slack"]
+    if abs(listed_slack - timer_slack) > AGREEMENT:
+        raise CheckError(f"the listed smallest load slack {listed_slack:.2f} fF differs from the timer's "
+                         f"{timer_slack:.2f} fF (limit {timer_limit:.1f} fF)")
     print(f"{level}: loads nearest their limits at slow ({len(loads)} drivers, spare cells left out)")
     print(f"  {'pin':52} {'cell':24} {'load fF':>8} {'limit':>7} {'share':>6} {'fanout':>6} {'wire fF':>8}")
     for entry in loads[:10]:
