@@ -123,6 +123,5 @@ foreach line [split $check_text "\n"] {
   record load $pin_name $master $load $limit $fanout $wire
 }
 record loads $loads
-record worst_slack [format %.4f [expr {[sta::max_capacitance_check_slack] * 1e15}]] \
-  [format %.4f [expr {[sta::max_capacitance_check_limit] * 1e15}]]
+record worst_slack [format %.4f [sta::max_capacitance_check_slack]] [format %.4f [sta::max_capacitance_check_limit]]
 record done
