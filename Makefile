@@ -94,7 +94,7 @@ $(CHAN_DIR)/2_scan.odb: $(CHAN_DIR)/2_floorplan.odb flow/scan.tcl $(CHAN_DEPS)
 $(CHAN_DIR)/3_pdn.odb: $(CHAN_DIR)/2_scan.odb flow/pdn.tcl $(GRID_CHECK) $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),pdn,flow/pdn.tcl)
 
-$(CHAN_DIR)/4_place_global.odb: $(CHAN_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(CHAN_DEPS)
+$(CHAN_DIR)/4_place_global.odb: $(CHAN_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),place_global,flow/place.tcl,PLACE_STEP=global)
 
 $(CHAN_DIR)/4_place.odb: $(CHAN_DIR)/4_place_global.odb flow/place.tcl $(GRID_CHECK) $(CHAN_DEPS)
@@ -197,7 +197,7 @@ $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/scan.tcl $(TOP_DEPS)
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb flow/pdn.tcl $(GRID_CHECK) $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),pdn,flow/pdn.tcl)
 
-$(TOP_DIR)/4_place_global.odb: $(TOP_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(TOP_DEPS)
+$(TOP_DIR)/4_place_global.odb: $(TOP_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),place_global,flow/place.tcl,PLACE_STEP=global)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place_global.odb flow/place.tcl $(GRID_CHECK) $(TOP_DEPS)

@@ -142,6 +142,10 @@ proc upsize_overloaded {} {
     if {$inst eq "NULL"} {
       utl::error FLW 82 "no instance $inst_name in the database to repair"
     }
+    # spares stay as placed
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     set done 0
     if {[regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base drive]} {
       foreach stronger {2 4 8 16} {

@@ -63,6 +63,23 @@ set setup_margin 0.0
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
+# Spare cells for a metal-only change (flow/spares.tcl): each group holds
+# one gate of every two-input kind in the final netlists, two inverters, a
+# mux, a buffer and two of the design's scan flops. Every input is tied low
+# but the flops' resets, which are tied inactive as on the design's flops.
+# Groups are seeded on a diamond lattice of spare_step, under the 250 um
+# reach so that a group moved to its nearest free rows still covers its
+# diamond. Hold spare_step where the spare area comes to 1% to 2% of the
+# level's cell area.
+set spare_rows {
+  {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}
+  {sg13g2_and2_1 sg13g2_or2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand2b_1 sg13g2_nor2b_1 sg13g2_xor2_1
+   sg13g2_xnor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_buf_1}
+}
+set spare_high_pins {RESET_B}
+set spare_step 180.0
+set spare_reach 250.0
+
 # Clock tree. The kit's fanout limit of 8 binds the tree too, so leaf
 # clusters take 8 sinks at most and no tree net takes a ninth load. Buffers
 # 200 um apart gave 1.58 ns of insertion at the slow corner and 0.23 ns

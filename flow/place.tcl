@@ -93,6 +93,8 @@ if {$place_step eq "global"} {
   }
   puts "[llength $macros] macros fixed and legal"
 
+  # fix the spare groups before the cells move
+  source flow/spares.tcl
   check_supplies
 
   # place cells around the fixed macros
@@ -106,12 +108,12 @@ if {$place_step eq "global"} {
   # that global placement saw no net of thousands of pins. Each kind's pins
   # are now split by location into groups of at most tie_fanout, and every
   # group gets one tie cell at its centre, which legalization then moves onto
-  # a site.
+  # a site. The spare groups keep their own tie cells.
   set ties_report [open $report_dir/ties.txt w]
   foreach {tie_master tie_pin prefix} {sg13g2_tiehi L_HI tie_hi sg13g2_tielo L_LO tie_lo} {
     set old_ties {}
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] eq $tie_master} {
+      if {[[$inst getMaster] getName] eq $tie_master && ![string match spare_* [$inst getName]]} {
         lappend old_ties $inst
       }
     }

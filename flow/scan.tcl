@@ -173,8 +173,9 @@ if {$scan_step eq "replace"} {
   set domains [dict create]
   set members [dict create]
   foreach inst [$block getInsts] {
-    # Timing-driven placement may have sized some up, so take every cell with a scan input.
-    if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock]} {
+    # Timing-driven placement may have sized some up, so take every cell with
+    # a scan input, but never a spare, whose pins stay tied.
+    if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
       continue
     }
     set domain [clock_port [$inst findITerm CLK]]

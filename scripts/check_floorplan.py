@@ -200,11 +200,13 @@ def dump(odb_path, level, limits_path, outline):
                     straps.append({"net": net.getName(), "box": rect(wire)})
     facts["tm2_straps"] = straps
 
-    # flops by clock domain
+    # flops by clock domain; spare flops keep their clock tied and stay off the chains
     domains = {}
     first_stage_pattern = settings["sync_first_stage_pattern"]
     for inst in block.getInsts():
         if inst.findITerm("CLK") is None or "lgcp" in inst.getMaster().getName():
+            continue
+        if inst.getName().startswith("spare_"):
             continue
         if inst.getMaster().isBlock():
             continue

@@ -142,7 +142,7 @@ foreach inst [$block getInsts] {
 # the cell or port that starts it, with the buffers passed
 foreach inst [$block getInsts] {
   set scd [$inst findITerm SCD]
-  if {$scd eq "NULL" || [$scd getNet] eq "NULL"} {
+  if {$scd eq "NULL" || [$scd getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [$scd getNet]

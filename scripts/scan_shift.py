@@ -405,13 +405,19 @@ def trace_chain(design, module_name, port_bit, path):
 
 
 def count_scan_cells(design, module_name):
-    total = 0
+    """Scan cells on chains and spare scan flops, which stay off every chain"""
+    total = spares = 0
     for instance in design.modules[module_name].instances:
         if instance.master in design.modules:
-            total += count_scan_cells(design, instance.master)
+            inner, inner_spares = count_scan_cells(design, instance.master)
+            total += inner
+            spares += inner_spares
         elif design.is_scan_cell(instance.master):
-            total += 1
-    return total
+            if instance.name.lstrip("\\").startswith("spare_"):
+                spares += 1
+            else:
+                total += 1
+    return total, spares
 
 
 def write_bench(folder, top, pattern, width, clocks):
@@ -648,8 +654,9 @@ def run(args):
         print(lines[chain])
     failures.sort(key=lambda failure: int(failure.split()[1].rstrip(":")))
 
-    scan_cells = count_scan_cells(design, args.top)
-    print(f"scan_shift: {scan_cells} scan cells in {args.top}, {measured_total} measured on its chains")
+    scan_cells, spare_cells = count_scan_cells(design, args.top)
+    print(f"scan_shift: {scan_cells} scan cells in {args.top}, {measured_total} measured on its chains, "
+          f"{spare_cells} spare flops left off them")
     if not failures and scan_cells != measured_total:
         failures.append(f"{scan_cells - measured_total} scan cells are on no chain")
     return failures
