@@ -279,14 +279,23 @@ $(TOP_DIR)/reports/6_grt_%.rpt: $(TOP_DIR)/6_grt.odb flow/route_report.tcl $(TOP
 $(TOP_DIR)/reports/7_eco_%.rpt: $(TOP_DIR)/7_eco.odb flow/route_report.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),report_7_eco_$*,flow/route_report.tcl,CORNERS=$* REPORT_SOURCE=7_eco)
 
-# Start layout of sign-off's [frozen] check at the top (signoff/olc_top.toml):
-# written once from release 1.0's floorplan database, that is this target
-# run in a build of commit cee7fbb, and committed. It holds the die, core,
-# rows, macros and ports with their pins.
+# Start layouts of sign-off's [frozen] check at both levels
+# (signoff/olc_top.toml, signoff/olc_chan.toml): written once from release
+# 1.0's floorplan databases, that is this target run in a build of commit
+# cee7fbb, and committed. Each holds the die, core, rows, macros and ports
+# with their pins. Point START_LAYOUT_DB (top) and START_LAYOUT_CHAN_DB at
+# another build's floorplans to write them from there.
 START_LAYOUT_DB ?= $(TOP_DIR)/2_floorplan.odb
-.PHONY: start-layout
-start-layout:
+START_LAYOUT_CHAN_DB ?= $(CHAN_DIR)/2_floorplan.odb
+.PHONY: start-layout start-layout-chan start-layout-top
+start-layout: start-layout-chan start-layout-top
+
+start-layout-top:
 	START_DB=$(START_LAYOUT_DB) START_OUT=signoff/olc_top.start.odb $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/start_layout.tcl
+
+start-layout-chan:
+	START_DB=$(START_LAYOUT_CHAN_DB) START_OUT=signoff/olc_chan.start.odb $(OPENROAD) -no_init -no_splash -exit \
 	  scripts/start_layout.tcl
 
 # Both levels to GDS, then sign-off at each level and the own checks. The

@@ -13,12 +13,12 @@ FINAL_TOP_GDS ?= $(BUILD)/olc_top/6_final.gds
 FINAL_CHAN_GDS ?= $(BUILD)/olc_chan/6_final.gds
 
 .PHONY: target-checks target-checks-test target-check-timing target-check-audit target-check-utilization \
-  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split hold-map target-check-antenna-strict correlation
+  target-check-spares spare-pictures target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split hold-map target-check-antenna-strict correlation
 
 # The checks read what the flow has built and build none of it, so a missing
 # view fails its check instead of starting a long flow run.
-target-checks: target-check-timing target-check-audit target-check-utilization target-check-channels \
-  target-check-hold-buffers target-check-tm2-spacing target-check-ir-split target-check-antenna-strict
+target-checks: target-check-timing target-check-audit target-check-utilization target-check-spares \
+  target-check-channels target-check-hold-buffers target-check-tm2-spacing target-check-ir-split target-check-antenna-strict
 
 # Flat timing: the top's netlist with the partition under each of its four
 # instances and each level's parasitics at the corner, one session per corner
@@ -54,6 +54,29 @@ target-check-utilization:
 	@echo "== partition utilization"
 	$(PYTHON3) scripts/layout_targets.py --openroad $(OPENROAD) --check utilization \
 	  --chan-odb $(FINAL_CHAN_ODB) --out $(TARGET_DIR)/layout
+
+# Spare groups at each level: every group's contents, every register within
+# reach of a group, the spare area's share of the cells, and every spare
+# input on its own tie cell with its outputs open, so no spare is on a scan
+# chain or a clock net. Point SPARE_TOP_ODB at the placed top for a trial.
+SPARE_CHAN_ODB ?= $(FINAL_CHAN_ODB)
+SPARE_TOP_ODB ?= $(FINAL_TOP_ODB)
+SPARE_DIR ?= $(TARGET_DIR)/spares
+
+target-check-spares:
+	@echo "== spare cells"
+	$(PYTHON3) scripts/spare_check.py --openroad $(OPENROAD) --level olc_chan=$(SPARE_CHAN_ODB) \
+	  --level olc_top=$(SPARE_TOP_ODB) --out $(SPARE_DIR)
+
+# pictures of the spare groups over each level's cells, from the check's facts
+spare-pictures:
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(basename $(SPARE_CHAN_ODB)).def \
+	  --facts $(SPARE_DIR)/olc_chan_spares.json --layers $(PLATFORM_DIR)/sg13g2.lyp --out $(SPARE_DIR)/olc_chan_spares.png \
+	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(abspath $(SRAM_LEF_DIR)/$(LAG_MEMORY).lef)
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(basename $(SPARE_TOP_ODB)).def \
+	  --facts $(SPARE_DIR)/olc_top_spares.json --layers $(PLATFORM_DIR)/sg13g2.lyp --out $(SPARE_DIR)/olc_top_spares.png \
+	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(abspath $(SRAM_LEF_DIR)/$(HISTORY_MEMORY).lef $(CHAN_DIR)/olc_chan.lef)
 
 target-check-channels:
 	@echo "== channels between partitions"
@@ -147,7 +170,7 @@ correlation:
 # each good case must pass.
 TARGET_TEST_DIR := $(TARGET_DIR)/test
 TARGET_CASES := flat_timing audit layout_targets tm2_spacing ir_split grid_trace antenna_strict views memory_lef correlation \
-  liberty_diff clock_map
+  liberty_diff clock_map spares
 
 target-checks-test: $(CELL_LISTS) $(CELL_LIBS)
 	@rm -rf $(TARGET_TEST_DIR) && mkdir -p $(TARGET_TEST_DIR)

@@ -72,6 +72,7 @@ own_checks=(
   "flat_timing:target-check-timing"
   "audit:target-check-audit"
   "utilization:target-check-utilization"
+  "spares:target-check-spares"
   "channels:target-check-channels"
   "hold_buffers:target-check-hold-buffers"
   "tm2_spacing:target-check-tm2-spacing"

@@ -1,5 +1,5 @@
-# Start layout of the top for sign-off's [frozen] check, from release 1.0's
-# floorplan database (build/olc_top/2_floorplan.odb of commit cee7fbb), run
+# Start layout of a level for sign-off's [frozen] check, from release 1.0's
+# floorplan database (build/LEVEL/2_floorplan.odb of commit cee7fbb), run
 # by `make start-layout`. It keeps the die and core area, the rows, the
 # placed partitions and memories, and the ports with their pins; it drops
 # the standard cells (unplaced at this stage) and every net that reaches no
