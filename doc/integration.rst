@@ -318,6 +318,134 @@ the chains need no reset. To capture, set ``scan_en`` to 0 with
 the clocks in a capture cycle, or mask the cells that a crossing reaches, to
 avoid a race between the domains.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry groups of spare cells, so that a
+functional change after tape-out needs new metal masks only. A group holds
+the cells below, from the approved list. The two-input gates are one of
+every two-input kind that the final netlists of release 1.1 use at either
+level.
+
+=====  =============================================================  ==========================================
+Count  Cells                                                          Inputs
+=====  =============================================================  ==========================================
+2      ``sg13g2_sdfrbpq_1``, the design's scan flop                   ``RESET_B`` tied high, all others tied low
+8      one each of ``and2``, ``or2``, ``nand2``, ``nor2``,            tied low
+       ``nand2b``, ``nor2b``, ``xor2`` and ``xnor2``, all of drive 1
+2      ``sg13g2_inv_1``                                               tied low
+1      ``sg13g2_mux2_1``                                              tied low
+1      ``sg13g2_buf_1``                                               tied low
+4      ``sg13g2_tielo``                                               at most 8 loads each
+1      ``sg13g2_tiehi``                                               drives the two ``RESET_B`` pins
+=====  =============================================================  ==========================================
+
+Every output is left open. A spare flop's clock pin sits on a tie net, so
+the flop is no clock sink, takes no part in the clock tree and is on no
+scan chain, and its reset is held inactive as on every design flop. A group
+is 37.44 x 7.56 um in two rows (279.4 um2), the flops in the lower row.
+
+Groups are placed by ``flow/spares.tcl``, which the placement stage runs
+before global placement. The groups are seeded on a diamond lattice with a
+step of 180 um (points where the column and row indices add up to an even
+number), and each is moved to the nearest pair of rows that can take it.
+The rows are cut around the memories, the partitions and their 10 um halos
+by the floorplan, so no group lies under a macro, and each cell takes the
+orientation of its row so that its supply pins sit on the Metal1 rails of
+the grid. A lattice point more than 90 um from free rows is dropped, and a
+second pass adds a group wherever a point on a row lies more than 240 um
+from every group. The groups are fixed (``FIRM``) and marked dont_touch with
+their tie nets, so placement, the clock tree and every repair leave them
+where they are. Routing connects their tie nets like any other net.
+
+=========  ======  ====================  ============  ============================  ==================================
+Level      Groups  Cells                 Area          Share of the level's cells    Farthest register from a group
+=========  ======  ====================  ============  ============================  ==================================
+olc_chan   32      608                   8,941 um2     CHAN_SHARE                    CHAN_FARTHEST
+olc_top    40      760                   11,177 um2    TOP_SHARE                     TOP_FARTHEST
+=========  ======  ====================  ============  ============================  ==================================
+
+Each partition instance carries its own 32 groups, so the block holds 168
+groups. The placement stage lists every group's centre in
+``build/LEVEL/reports/spares.txt``, and ``make spare-pictures`` draws them
+over the level's cells with the 250 um reach of each. The map of run
+spares-1 is in ``runs/spares-1``.
+
+Naming
+~~~~~~
+
+Every spare cell and tie net carries the prefix ``spare_``, which no design
+cell or net uses. A metal-only change finds the spares by these names.
+
+=============  ======================================  ======================
+Object         Name                                    Example
+=============  ======================================  ======================
+spare cell     ``spare_<group>_<kind>_<n>``            ``spare_12_nand2b_0``
+tie-low cell   ``spare_<group>_tie_lo_<n>``            ``spare_12_tie_lo_2``
+tie-high cell  ``spare_<group>_tie_hi_<n>``            ``spare_12_tie_hi_0``
+tie-low net    ``spare_<group>_lo_<n>``                ``spare_12_lo_2``
+tie-high net   ``spare_<group>_hi_<n>``                ``spare_12_hi_0``
+=============  ======================================  ======================
+
+``<group>`` counts from 0 within a level. ``<kind>`` is the cell's name
+without ``sg13g2_`` and its drive (``and2``, ``nand2b``, ``xnor2``, ``inv``,
+``mux2``, ``buf``, ``sdfrbpq``). ``<n>`` counts the cells of one kind within
+the group from 0. A tie net takes the number of its tie cell. Inside the
+block a partition's spares are under its instance, for example
+``u_chan2/spare_12_mux2_0``.
+
+Checks
+~~~~~~
+
+``make target-check-spares`` runs on each level's final database and is one
+of the own checks of ``make signoff``. It fails when a group lacks a kind,
+when a register lies more than 250 um (Manhattan, centre to centre) from
+every group's centre, when the spare area falls outside 1% to 2% of the
+level's standard-cell area (fill, antenna and tap cells aside), or when a
+spare input is not on a spare tie net or a spare output has a load. A spare
+on a scan chain or a clock net therefore fails it. ``make cell-count`` lists
+the spare cells apart from the design's cells. The scan shift simulation
+counts the spare flops apart and leaves them off the chains, and the chain
+count, clocks, lengths and ports of Scan and test are unchanged. Sign-off
+takes the tied clock pins as constant, so the spare flops are neither
+unclocked nor unconstrained, and no ``[[allow]]`` entry is needed for them
+(run spares-1).
+
+Using the spares in a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Start from the released level's final database (``build/LEVEL/9_final.odb``,
+which sign-off reads as ``6_final.odb``) and change it with a script, as for
+any ECO. A change to the partition applies to all four channels, because the
+partition is one master.
+
+1. Choose a group near the logic that you change, and within it the cells
+   you need. Clear the dont_touch flag of each chosen cell and of the tie
+   nets that you take pins from.
+2. Move the chosen inputs from their tie nets onto the design nets, and
+   connect the outputs to their loads. The tie cells stay and keep driving
+   the spares that you leave.
+3. For a spare flop, connect ``CLK`` to a leaf net of the tree that has
+   fewer than 8 loads, since the kit's fanout limit of 8 binds the tree.
+   Leave ``RESET_B`` on its tie-high net. ``SCE`` and ``SCD`` may stay tied
+   low, which leaves the new register off the scan chains and its logic
+   untested by scan, or you may stitch it into a chain, which changes that
+   chain's length.
+4. Add, move, resize or remove no cell. Filler cells hold every free site,
+   so even a buffer or a tie cell needs a base-layer change. For the same
+   reason an antenna violation must be repaired by the router's layer
+   changes, not by a diode.
+5. Route the changed nets incrementally (Metal1 to Metal5 in the partition,
+   to TopMetal1 at the top), extract, rebuild the level's metal fill, and
+   run sign-off with the ECO's own configuration. Its ``[frozen]`` table
+   takes the released final database as its start and keeps
+   ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
+
+Note that the spare check fails on a changed database once a spare is used,
+because that spare's inputs are no longer tied. Name the used spares in
+``SPARE_USED`` (``*`` allowed, for example ``SPARE_USED=spare_12_*``), and
+the check leaves their pins out while it still counts them in their group.
+
 Fill and antennas
 -----------------
 

@@ -59,14 +59,16 @@ target-check-utilization:
 # reach of a group, the spare area's share of the cells, and every spare
 # input on its own tie cell with its outputs open, so no spare is on a scan
 # chain or a clock net. Point SPARE_TOP_ODB at the placed top for a trial.
+# After a metal-only change, SPARE_USED names the spares that it used.
 SPARE_CHAN_ODB ?= $(FINAL_CHAN_ODB)
 SPARE_TOP_ODB ?= $(FINAL_TOP_ODB)
 SPARE_DIR ?= $(TARGET_DIR)/spares
+SPARE_USED ?=
 
 target-check-spares:
 	@echo "== spare cells"
 	$(PYTHON3) scripts/spare_check.py --openroad $(OPENROAD) --level olc_chan=$(SPARE_CHAN_ODB) \
-	  --level olc_top=$(SPARE_TOP_ODB) --out $(SPARE_DIR)
+	  --level olc_top=$(SPARE_TOP_ODB) $(foreach pattern,$(SPARE_USED),--used '$(pattern)') --out $(SPARE_DIR)
 
 # pictures of the spare groups over each level's cells, from the check's facts
 spare-pictures:

@@ -2,6 +2,7 @@
 """Spare cell targets: contents, coverage, area share and isolation."""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -147,7 +148,7 @@ def isolation(spare):
     return problems
 
 
-def judge(level, facts):
+def judge(level, facts, used):
     print(f"spares: {level}: {len(facts['registers'])} registers, two-input kinds {', '.join(facts['two_input_kinds'])}")
     problems = list(facts["misnamed"])
     groups = {}
@@ -159,7 +160,10 @@ def judge(level, facts):
         groups.setdefault(int(match.group(1)), []).append(spare)
         if spare["status"] not in ("FIRM", "LOCKED"):
             problems.append(f"{spare['name']} is {spare['status']}, not fixed")
-        problems += isolation(spare)
+        if any(fnmatch.fnmatchcase(spare["name"], pattern) for pattern in used):
+            print(f"spares: {level}: {spare['name']} is used by a change, so its pins are not checked")
+        else:
+            problems += isolation(spare)
     if not groups:
         problems.append("no spare group")
 
@@ -225,6 +229,8 @@ def main():
     parser.add_argument("--level", action="append", default=[], help="NAME=ODB, once for each level")
     parser.add_argument("--out", help="folder for the facts of each database")
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--used", action="append", default=[],
+                        help="spares that a metal-only change has used (* allowed), whose pins are not checked")
     parser.add_argument("--dump", help="database to read (inside OpenROAD)")
     parser.add_argument("--facts", help="where --dump writes its facts")
     options = parser.parse_args()
@@ -248,7 +254,7 @@ def main():
         print(f"spares: ERROR {error}")
         print("spares: FAIL")
         return 1
-    results = [judge(level, facts) for level, facts in levels]
+    results = [judge(level, facts, options.used) for level, facts in levels]
     names = ", ".join(level for level, _ in levels)
     print(f"spares: {names}: reach {REACH_UM:g} um, share {SHARE_RANGE[0]:g}% to {SHARE_RANGE[1]:g}%, "
           f"isolated from chains and clocks: {'PASS' if all(results) else 'FAIL'}")
