@@ -73,6 +73,7 @@ own_checks=(
   "fill_timing:target-check-fill-timing"
   "audit:target-check-audit"
   "utilization:target-check-utilization"
+  "spares:target-check-spares"
   "channels:target-check-channels"
   "hold_buffers:target-check-hold-buffers"
   "tm2_spacing:target-check-tm2-spacing"
