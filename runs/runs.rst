@@ -54,6 +54,10 @@ release-3      olc_chan  filled GDS,       +0.397      0.000      +0.090 slow,  
                          release                                  +0.039 fast
 release-3      olc_top   filled GDS,       +0.070      0.000      +0.213 slow,      0         0      776,364, strip
                          release                                  +0.070 fast
+fill-2         olc_chan  fill extracted    +0.145      0.000      +0.192 slow,                       release-3's layout
+                         as ground                                +0.046 fast
+fill-2         olc_top   fill extracted    -0.103      -0.129     +0.189 slow,                       release-3's layout
+                         as ground                                +0.067 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -83,4 +87,7 @@ trial), ``tree-3.rst`` (the balancing on the routed wires in the flow's two
 ECO rounds, a trial on release-2's routed top; its row is the flow's timing
 on the second round's extracted wires), ``release-3.rst`` (release 1.1 with
 the clock balanced on the routed wires, from one ``make signoff`` on a clean
-checkout, then ``signoff run --release`` and the views).
+checkout, then ``signoff run --release`` and the views), ``fill-2.rst``
+(release-3's layouts timed with each level's fill extracted as ground, by
+the own check ``make target-check-fill-timing``; the top misses setup at
+slow at two readout registers).

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Timing of each level and the flat design with the metal fill extracted as ground."""
+"""Timing with the metal fill as ground."""
 
 import argparse
 import concurrent.futures

@@ -166,10 +166,11 @@ final straps and runs `signoff run --record` on `signoff/olc_top.toml`
 sign-off, and whose DRC runs the kit's density rules on the filled top), and
 meanwhile the project's own checks: the scan shift simulation of every chain
 on both final netlists, the four-state reset simulation, flat timing across
-the hierarchy at every corner and mode, the cell audit of every netlist,
-partition utilization, channels, hold-buffer share, TopMetal2 spacing on the
-GDS, the kit's strict antenna deck on both levels' GDS, and the IR drop of
-both levels added up. It fails on a miss that `signoff/pending` does not
+the hierarchy at every corner and mode, the timing of each level and of the
+flat design with the fill extracted as ground, the cell audit of every
+netlist, partition utilization, channels, hold-buffer share, TopMetal2
+spacing on the GDS, the kit's strict antenna deck on both levels' GDS, and
+the IR drop of both levels added up. It fails on a miss that `signoff/pending` does not
 list. In run release-3 it took 3 hours 14 minutes: the partition 37 minutes
 from synthesis to its views, the top 92 minutes from its floorplan to its
 final database and 16 minutes of fill and GDS, and the top's sign-off 49
