@@ -26,6 +26,13 @@ set growth_allowance 0.123
 # The kit's fanout limit of 8 binds tie cells too.
 set tie_fanout 8
 
+# Outline frozen at RTL freeze (commit 7fbb584), as the outline step derived
+# it then. Both levels keep it through later RTL changes.
+set frozen_outline {
+  width 998.880 height 1493.100 strip 524.660 strip_needed 523.880
+  top_width 4075.520 top_height 2037.760
+}
+
 # pins, west to east: edge, share of the edge, then ports in order
 set pin_layer Metal4
 set pin_layer_horizontal Metal3

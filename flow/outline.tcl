@@ -205,12 +205,34 @@ note [format "%-38s %7.1f %%" "partition planned utilization" [expr {100 * ($cha
 note [format "%-38s %7.2f x %7.2f um, strip %.2f um" "top outline" $top_width $top_height $strip]
 note [format "%-38s %10.0f um2, planned utilization %.1f %%" "strip rows" $strip_area [expr {100 * $top_cells / $strip_area}]]
 
+# Hold the outline frozen at RTL freeze. A later RTL change moves the
+# derived figures above (by 2 um in the partition's width for the receive
+# FIFOs' head registers), so they are only set beside the frozen outline,
+# with the strip's planned utilization on it.
+set outline [dict create width $w height $h strip $strip strip_needed $strip_needed \
+  top_width $top_width top_height $top_height]
+if {[info exists chan::frozen_outline]} {
+  dict for {name value} $chan::frozen_outline {
+    if {![dict exists $outline $name]} {
+      utl::error FLW 62 "frozen outline figure $name is not an outline figure"
+    }
+    note [format "%-38s %10.3f um, derived %.3f um" "frozen $name" $value [dict get $outline $name]]
+    dict set outline $name $value
+  }
+  set frozen_rows [strip_rows [dict get $outline width] [dict get $outline strip]]
+  set frozen_core [expr {([dict get $outline width] - 2 * $chan::core_margin_x) *
+    ([dict get $outline height] - 2 * $chan::core_margin_y)}]
+  note [format "%-38s %7.1f %%" "partition planned utilization, frozen" \
+    [expr {100 * ($chan_cells + $chan_macro_area) / $frozen_core}]]
+  note [format "%-38s %10.0f um2, planned utilization %.1f %%" "strip rows, frozen" $frozen_rows \
+    [expr {100 * $top_cells / $frozen_rows}]]
+}
+
 # write the numbers for both floorplans and the derivation for their reports
 # Rewrite the numbers only when they change, so that make rebuilds no
 # floorplan after an edit that leaves the outline as it was.
 set numbers ""
-foreach {name value} [list width $w height $h strip $strip strip_needed $strip_needed \
-  top_width $top_width top_height $top_height] {
+dict for {name value} $outline {
   append numbers [format "set outline_%s %.3f\n" $name $value]
 }
 set previous ""
