@@ -54,6 +54,8 @@ release-3      olc_chan  filled GDS,       +0.397      0.000      +0.090 slow,  
                          release                                  +0.039 fast
 release-3      olc_top   filled GDS,       +0.070      0.000      +0.213 slow,      0         0      776,364, strip
                          release                                  +0.070 fast
+readout-1      olc_top   global route      +0.588      0.000      +0.177 slow,      0                771 hold buffers
+                         (trial)                                  +0.050 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -83,4 +85,7 @@ trial), ``tree-3.rst`` (the balancing on the routed wires in the flow's two
 ECO rounds, a trial on release-2's routed top; its row is the flow's timing
 on the second round's extracted wires), ``release-3.rst`` (release 1.1 with
 the clock balanced on the routed wires, from one ``make signoff`` on a clean
-checkout, then ``signoff run --release`` and the views).
+checkout, then ``signoff run --release`` and the views), ``readout-1.rst``
+(a registered head in each receive FIFO, the bench, mutants and a trial of
+the top to global routing; its row is the flow's timing on global-route
+parasitics).
