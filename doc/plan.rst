@@ -715,9 +715,12 @@ strip, snapped                                  507.98 um (rows at 54.9%)
 RTL freeze and final outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 7fbb584, the last commit that changes ``rtl/``
-(the partition registers both resets at its edge). A later RTL change needs
-a reason from a report, a review or a failing test, and is recorded with it.
+The RTL is frozen at commit 7fbb584 (the partition registers both resets at
+its edge). A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it. One has followed: the receive FIFO's
+registered head (section Credit link), because release 1.1's worst setup
+paths ran from the FIFO's read pointer across the strip to ``rdo_data``
+(run readout-1). It keeps every port of both levels.
 
 The final outline is derived from the routed run route-2, which was built on
 the outline above. Its cells grew less than the 18% allowance in the
@@ -884,8 +887,8 @@ front end: input registers, NCOs, rotator, code         1,922
 generator
 ring node, registers, configuration sets, crossings     1,793
 partition                                               21,907
-top: models 4,640, ring registers and hold 4,587,       17,509
-receive FIFOs 4,132, histories 1,168, the rest 2,982
+top: models 4,640, ring registers and hold 4,587,       18,769
+receive FIFOs 5,392, histories 1,168, the rest 2,982
 ======================================================  =====================
 
 The partition was planned at about 17,000 cells and the top at about 11,000.
@@ -897,7 +900,10 @@ led by the receive FIFOs, the ring registers with the commit hold, and the
 models. The planned sizes are therefore corrected to the measured ones, about
 22,000 cells for the partition and about 17,500 for the top. Nothing was
 padded or cut. The run record "First synthesis and the lag count" in
-``runs/`` gives the counts and the reasons.
+``runs/`` gives the counts and the reasons. The receive FIFO's registered
+head later raised the top's count from 17,509 to the 18,769 above and its
+synthesized area by 2.5%. Most of the new cells come from the read mux, which
+synthesis now builds from AND-OR gates where it used ``mux2_1`` trees.
 
 LAGS is a multiple of eight, so the array keeps whole rows. It never exceeds
 64, because eight slots of LAGS/2 words must fit in each 256-word memory.

@@ -35,6 +35,12 @@ ECO rounds (runs tree-2 and tree-3).
 The RTL is frozen at commit 7fbb584, and the outline is partition 998.88 x
 1,493.10 um and die 4,075.52 x 2,037.76 um at 2:1 (see the plan, section RTL
 freeze and final outline); both sign-off configurations hold it as goals.
+Since release 1.1 each receive FIFO has a registered head, which cuts the
+top's worst setup paths, from the FIFO's read pointer to `rdo_data`, in two
+(run readout-1). Its bench, mutants and a trial of the top to global routing
+pass, and the readout's worst setup at global routing went from +0.605 to
++0.789 ns at slow. It has not been through a full build or sign-off, so the
+figures below are release 1.1's.
 
 Every 1.1 figure below comes from release-3 at commit 8462aa4, and every 1.0
 figure from release-1 at commit cee7fbb. Setup is at slow_1p08V_125C and hold
