@@ -155,3 +155,11 @@ Not checked, and what came up
   constraint holds them there.
 - The wire length grows by 5%, more than the 260 head flops explain.
   Congestion was not examined beyond the overflow, which stays 0.
+- The frozen outline sized the strip for 793,197 um2 of routed top cells
+  (21.6% over synthesis). Release-3 routed 776,364 um2, and the 264 new scan
+  flops and four clock gates add about 16,900 um2, so a full build is
+  estimated at the allowance. The placed strip rows stand at 48.3% against
+  the 55% target, within the floorplan check's range.
+- Gate-level simulation, equivalence, crossings and the scan shift
+  simulation were not run on the new netlist. ``signoff run --early`` on the
+  synthesized top passes (lock, exceptions, constrained, sdc).
