@@ -63,8 +63,8 @@ module olc_rx_fifo
   end
 
   // Fill the head register when it is empty or being popped
-  // The head register starts the long wire to the arbiter and the output
-  // buffer at the east end, so the read mux stays beside the entries.
+  // The register splits the read mux from the arbiter and output buffer at
+  // the east end, so the wire along the strip gets a whole cycle on one side.
   logic        head_valid;
   logic        head_clk;
   logic [64:0] head;
