@@ -58,6 +58,8 @@ fill-2         olc_chan  fill extracted    +0.145      0.000      +0.192 slow,  
                          as ground                                +0.046 fast
 fill-2         olc_top   fill extracted    -0.103      -0.129     +0.189 slow,                       release-3's layout
                          as ground                                +0.067 fast
+readout-1      olc_top   global route      +0.588      0.000      +0.177 slow,      0                771 hold buffers
+                         (trial)                                  +0.050 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -90,4 +92,7 @@ the clock balanced on the routed wires, from one ``make signoff`` on a clean
 checkout, then ``signoff run --release`` and the views), ``fill-2.rst``
 (release-3's layouts timed with each level's fill extracted as ground, by
 the own check ``make target-check-fill-timing``; the top misses setup at
-slow at two readout registers).
+slow at two readout registers), ``readout-1.rst``
+(a registered head in each receive FIFO, the bench, mutants and a trial of
+the top to global routing; its row is the flow's timing on global-route
+parasitics).
