@@ -358,18 +358,31 @@ from every group. The groups are fixed (``FIRM``) and marked dont_touch with
 their tie nets, so placement, the clock tree and every repair leave them
 where they are. Routing connects their tie nets like any other net.
 
-=========  ======  ====================  ============  ============================  ==================================
-Level      Groups  Cells                 Area          Share of the level's cells    Farthest register from a group
-=========  ======  ====================  ============  ============================  ==================================
-olc_chan   32      608                   8,941 um2     CHAN_SHARE                    CHAN_FARTHEST
-olc_top    40      760                   11,177 um2    TOP_SHARE                     TOP_FARTHEST
-=========  ======  ====================  ============  ============================  ==================================
+=========  ======  =====  ===========  ============================  ===============================
+Level      Groups  Cells  Area (um2)   Share of the level's cells    Farthest register from a group
+=========  ======  =====  ===========  ============================  ===============================
+olc_chan   32      608    8,941        1.54%, final layout           208.0 um, final layout
+olc_top    40      760    11,177       1.63% at placement            221.5 um at placement
+=========  ======  =====  ===========  ============================  ===============================
+
+The figures are from run spares-1, which built the partition to its final
+layout and the top through placement. On release 1.1's final cell area the
+top's groups come to 1.42%. The spares raise the routed partition's
+utilization from 51.62% to 52.18%.
 
 Each partition instance carries its own 32 groups, so the block holds 168
 groups. The placement stage lists every group's centre in
-``build/LEVEL/reports/spares.txt``, and ``make spare-pictures`` draws them
-over the level's cells with the 250 um reach of each. The map of run
-spares-1 is in ``runs/spares-1``.
+``build/LEVEL/reports/spares.txt`` (run spares-1's lists are in
+``runs/spares-1``), and ``make spare-pictures`` draws the groups (red) over
+the level's cells with the 250 um reach of each (orange).
+
+.. image:: ../runs/spares-1/olc_chan_spares.png
+   :width: 300
+   :alt: spare groups of olc_chan
+
+.. image:: ../runs/spares-1/olc_top_spares.png
+   :width: 420
+   :alt: spare groups of olc_top at placement
 
 Naming
 ~~~~~~

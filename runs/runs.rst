@@ -54,6 +54,10 @@ release-3      olc_chan  filled GDS,       +0.397      0.000      +0.090 slow,  
                          release                                  +0.039 fast
 release-3      olc_top   filled GDS,       +0.070      0.000      +0.213 slow,      0         0      776,364, strip
                          release                                  +0.070 fast
+spares-1       olc_chan  filled GDS,       +0.312      0.000      +0.154 slow,      0         0      580,428, 52.18%
+                         trial                                    +0.049 fast
+spares-1       olc_top   detailed place    n/a         n/a        n/a                                687,445 placed, 1.63% spares
+                         (trial)
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -83,4 +87,6 @@ trial), ``tree-3.rst`` (the balancing on the routed wires in the flow's two
 ECO rounds, a trial on release-2's routed top; its row is the flow's timing
 on the second round's extracted wires), ``release-3.rst`` (release 1.1 with
 the clock balanced on the routed wires, from one ``make signoff`` on a clean
-checkout, then ``signoff run --release`` and the views).
+checkout, then ``signoff run --release`` and the views), ``spares-1.rst``
+(release 1.2's spare groups, a trial: the partition to its filled GDS with
+sign-off, the top through placement).
