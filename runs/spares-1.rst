@@ -102,7 +102,21 @@ ports, pins, pin order and outline to release 1.0's floorplan (0 changes
 each). The timing checks' ``constrained`` item passed although OpenROAD's
 ``check_setup`` lists each spare flop's ``CLK`` as an unclocked register
 pin: sign-off takes a pin held at a constant by a tie cell as idle.
-The whole partition sign-off (``build/spares-1/signoff_full``) was still running when this record was written.
+The whole partition sign-off, in a folder of its own
+(``build/spares-1/signoff_full``, not recorded), then passed every check,
+DRC and LVS included:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 39 s
+   PASS  lvs          10 of 10 items passed, 1362 s
+   PASS  drc          3 of 3 items passed, 2964 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... cell_area_um2=5.8383e+05 wire_length_um=1.4439e+06 power_mw=41.018 period_ns=8.51 setup_slack_ns=0.31215 hold_slack_ns=0.049277 ...
+   SIGNOFF PASS olc_chan: 32 passed; not applicable: rebuilt, levels
+
+Sign-off's cell area counts the antenna cells too, so it reads more than
+the spare check's figure. The workload's power went from 41.55 to 41.02 mW.
 
 Pictures
 --------
