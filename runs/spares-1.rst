@@ -21,6 +21,7 @@ rebuilt the same outline.
 
    make THREADS=4 final-chan abstract-chan          olc_chan: outline to 6_final.gds, olc_chan.lef, olc_chan_slow.lib
    make THREADS=2 place-top                         olc_top: floorplan to 4_place, with release 1.1's partition view
+   make THREADS=3 build/olc_top/9_final.odb         olc_top: on from 4_place, stopped in detailed routing
    scripts/spare_check.py   olc_chan 9_final.odb, olc_top 4_place.odb
    scripts/layout_targets.py --check utilization    olc_chan 9_final.odb
    make check-floorplan                             olc_chan 4_place_global.odb
@@ -148,9 +149,14 @@ pass.
 Not run
 -------
 
-- The top's tree, routing, ECO, fill and sign-off. A route with the spares
-  was started (3 threads, release 1.1's partition view) and not finished in
-  the time of this run. The top's figures above are from placement.
+- The top's routing, ECO, fill and sign-off. The top ran on from
+  placement with release 1.1's partition view, 3 threads, through its tree
+  and global route, and was stopped in detailed routing after 90 minutes.
+  Its tree kept 5,826 ``clk`` and 2,185 ``ring_clk`` registers, as release
+  1.1's did, and its scan chains their lengths. On the global route
+  (``6_grt.odb``) the spare check passed again: 40 groups, 1.44% of
+  776,304 um2 of cells, farthest register 221.5 um. The top's figures in
+  the table are from placement.
 - Release 1.2's own partition view moved against release 1.1's by up to
   0.37 ns in its arcs (``scripts/liberty_diff.py``, slow), and its
   ``ring_clk`` latency went from 1.029 to 0.914 ns, so the top must be built
