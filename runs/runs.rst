@@ -60,6 +60,10 @@ fill-2         olc_top   fill extracted    -0.103      -0.129     +0.189 slow,  
                          as ground                                +0.067 fast
 readout-1      olc_top   global route      +0.588      0.000      +0.177 slow,      0                771 hold buffers
                          (trial)                                  +0.050 fast
+spares-1       olc_chan  filled GDS,       +0.312      0.000      +0.154 slow,      0         0      580,428, 52.18%
+                         trial                                    +0.049 fast
+spares-1       olc_top   detailed place    n/a         n/a        n/a                                687,445 placed, 1.63% spares
+                         (trial)
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -96,3 +100,6 @@ slow at two readout registers), ``readout-1.rst``
 (a registered head in each receive FIFO, the bench, mutants and a trial of
 the top to global routing; its row is the flow's timing on global-route
 parasitics).
+checkout, then ``signoff run --release`` and the views), ``spares-1.rst``
+(release 1.2's spare groups, a trial: the partition to its filled GDS with
+sign-off, the top through placement).
