@@ -99,7 +99,6 @@ the own check ``make target-check-fill-timing``; the top misses setup at
 slow at two readout registers), ``readout-1.rst``
 (a registered head in each receive FIFO, the bench, mutants and a trial of
 the top to global routing; its row is the flow's timing on global-route
-parasitics).
-checkout, then ``signoff run --release`` and the views), ``spares-1.rst``
+parasitics), ``spares-1.rst``
 (release 1.2's spare groups, a trial: the partition to its filled GDS with
 sign-off, the top through placement).
