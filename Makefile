@@ -162,10 +162,10 @@ $(CHAN_DIR)/8_fill.odb: $(CHAN_DIR)/7_eco.odb flow/fill.tcl $(CHAN_DEPS)
 $(CHAN_DIR)/9_final.odb: $(CHAN_DIR)/8_fill.odb flow/final.tcl $(CHAN_DEPS)
 	$(call stage,olc_chan,$(CHAN_DIR),$(CHAN_NETLIST),$(CHAN_SDC),final,flow/final.tcl)
 
+CHAN_STREAM_CELLS := -rd macro_lefs="$(SRAM_DIR)/lef/$(LAG_MEMORY).lef" -rd macro_gds="$(SRAM_DIR)/gds/$(LAG_MEMORY).gds"
 $(CHAN_DIR)/9_final.gds: $(CHAN_DIR)/9_final.odb flow/stream.py
 	PLATFORM_DIR=$(PLATFORM_DIR) timeout 1800 klayout -b -r flow/stream.py -rd def_file=$(CHAN_DIR)/9_final.def \
-	  -rd top=olc_chan -rd macro_lefs="$(SRAM_DIR)/lef/$(LAG_MEMORY).lef" -rd macro_gds="$(SRAM_DIR)/gds/$(LAG_MEMORY).gds" \
-	  -rd out=$@ >$(CHAN_DIR)/logs/stream.log 2>&1 || { tail -n 30 $(CHAN_DIR)/logs/stream.log; exit 1; }
+	  -rd top=olc_chan $(CHAN_STREAM_CELLS) -rd out=$@ >$(CHAN_DIR)/logs/stream.log 2>&1 || { tail -n 30 $(CHAN_DIR)/logs/stream.log; exit 1; }
 
 # The sign-off configuration reads the final views under these names; the
 # filled GDS is made in flow/fill.mk.
@@ -263,11 +263,11 @@ $(TOP_DIR)/8_fill.odb: $(TOP_DIR)/7_eco2.odb flow/fill.tcl $(TOP_DEPS)
 $(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_fill.odb flow/final.tcl $(TOP_DEPS)
 	$(call stage,olc_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),final,flow/final.tcl)
 
+TOP_STREAM_CELLS := -rd macro_lefs="$(SRAM_DIR)/lef/$(HISTORY_MEMORY).lef $(abspath $(CHAN_DIR))/olc_chan.lef" \
+  -rd macro_gds="$(SRAM_DIR)/gds/$(HISTORY_MEMORY).gds" -rd partition_gds="$(CHAN_DIR)/6_final.gds"
 $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.odb $(CHAN_DIR)/6_final.gds flow/stream.py
 	PLATFORM_DIR=$(PLATFORM_DIR) timeout 3600 klayout -b -r flow/stream.py -rd def_file=$(TOP_DIR)/9_final.def \
-	  -rd top=olc_top -rd macro_lefs="$(SRAM_DIR)/lef/$(HISTORY_MEMORY).lef $(abspath $(CHAN_DIR))/olc_chan.lef" \
-	  -rd macro_gds="$(SRAM_DIR)/gds/$(HISTORY_MEMORY).gds" -rd partition_gds="$(CHAN_DIR)/6_final.gds" \
-	  -rd out=$@ >$(TOP_DIR)/logs/stream.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/stream.log; exit 1; }
+	  -rd top=olc_top $(TOP_STREAM_CELLS) -rd out=$@ >$(TOP_DIR)/logs/stream.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/stream.log; exit 1; }
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/9_final.odb
 	cp $< $@
@@ -367,3 +367,6 @@ clean:
 
 # Fill of both levels' final GDS (after the level folders are set)
 include flow/fill.mk
+
+# Metal-only changes on spare cells (after the fill rules)
+include flow/spare_eco.mk

@@ -31,8 +31,9 @@ fill: $(CHAN_DIR)/6_final.gds $(TOP_DIR)/6_final.gds
 # The top's TopMetal2 straps cross the partition, so it gets no TopMetal2
 # fill. Its abstract leaves 4.8 um along its edges free for the top's wires,
 # and TopMetal1 fill needs 3 um more, so metal fill keeps 8 um inside.
+CHAN_FILL_OPTIONS := --inset 2 --metal-inset 8 --skip TopMetal2
 $(CHAN_DIR)/6_final.gds: $(CHAN_DIR)/9_final.gds $(CHAN_DIR)/6_final.odb flow/fill_gds.py flow/fill.mk
-	$(call fill_gds,olc_chan,$<,$@,$(CHAN_DIR)/fill,--inset 2 --metal-inset 8 --skip TopMetal2)
+	$(call fill_gds,olc_chan,$<,$@,$(CHAN_DIR)/fill,$(CHAN_FILL_OPTIONS))
 
 # The kit's TopMetal2 squares are 10 um tall and seldom fit between the
 # straps, so TopMetal2 gets 10 x 5 um tiles too. Metal fill keeps 3 um
@@ -40,5 +41,6 @@ $(CHAN_DIR)/6_final.gds: $(CHAN_DIR)/9_final.gds $(CHAN_DIR)/6_final.odb flow/fi
 # Metal tiles keep 1 um from the wires because at 0.42 um the readout paths
 # to rdo_data lost 0.34 ns of setup at slow with the fill extracted as
 # ground (run fill-1).
+TOP_FILL_OPTIONS := --inset 1.5 --metal-inset 3 --wire-space 1 --top-up TopMetal2
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/9_final.gds $(TOP_DIR)/6_final.odb flow/fill_gds.py flow/fill.mk
-	$(call fill_gds,olc_top,$<,$@,$(TOP_DIR)/fill,--inset 1.5 --metal-inset 3 --wire-space 1 --top-up TopMetal2)
+	$(call fill_gds,olc_top,$<,$@,$(TOP_DIR)/fill,$(TOP_FILL_OPTIONS))
