@@ -44,7 +44,7 @@ $(SPARE_ECO_CHANGES): $(SPARE_ECO_LIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(SPARE_ECO_DIR)/9_final.odb: $(SPARE_ECO_START) $(SPARE_ECO_CHANGES) flow/spare_eco.tcl $(SPARE_ECO_DEPS)
+$(SPARE_ECO_DIR)/9_final.odb: $(SPARE_ECO_START) $(SPARE_ECO_CHANGES) flow/spare_eco.tcl scripts/def_wires.py $(SPARE_ECO_DEPS)
 	$(call stage,$(SPARE_ECO_LEVEL),$(SPARE_ECO_DIR),$(SPARE_ECO_NETLIST),$(SPARE_ECO_SDC),spare_eco,flow/spare_eco.tcl,$(SPARE_ECO_ENV))
 	@cat $(SPARE_ECO_DIR)/reports/spare_eco.txt
 

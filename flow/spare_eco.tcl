@@ -39,13 +39,9 @@ proc is_spare {inst} {
   return [string match "$::spare_prefix*" [$inst getName]]
 }
 
-# note every cell, every open input and every net's wire
+# note every cell and every open input
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-proc wire_state {net} {
-  set wire [$net getWire]
-  return [expr {$wire eq "NULL" ? "none" : [$wire getLength]}]
 }
 set cells_before [dict create]
 set open_before [dict create]
@@ -55,12 +51,6 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
       dict set open_before "[$inst getName]/[[$iterm getMTerm] getName]" 1
     }
-  }
-}
-set wires_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set wires_before [$net getName] [wire_state $net]
   }
 }
 say "start: $stage_input, [dict size $cells_before] cells"
@@ -234,6 +224,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# keep the start's wires to count the rerouted nets against
+write_def $build_dir/start.def
+
 # take the wires off every changed net and route them again
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -288,20 +281,11 @@ if {$added + $removed + $moved + $resized > 0} {
   utl::error FLW 125 "the change would alter the base layers"
 }
 
-# count the rerouted nets and the router's markers
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_state $net])} {
-    incr rerouted
-  }
-}
-say "nets rerouted $rerouted (wire length changed or new)"
+# count the router's markers
 set markers [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas]
 say "router markers $markers"
 say "antenna nets $antenna_nets"
-close $report
 if {$markers > 0 || $antenna_nets > 0} {
   utl::error FLW 126 "$markers router markers and $antenna_nets antenna nets after routing"
 }
@@ -314,3 +298,21 @@ foreach object $released {
 write_db $build_dir/9_final.odb
 write_def $build_dir/9_final.def
 write_verilog -remove_cells $fill_cells $build_dir/9_final.v
+
+# The detailed router also rewires nets that the list left alone, clock
+# nets at their pins among them, so count every net whose wires differ.
+set rewired [exec python3 scripts/def_wires.py $build_dir/start.def $build_dir/9_final.def]
+set rewired_file [open $report_dir/rewired_nets.txt w]
+puts $rewired_file $rewired
+close $rewired_file
+set rerouted [regexp -all -line {^rewired } $rewired]
+set clock_nets 0
+foreach {- name} [regexp -all -line -inline {^rewired (\S+)$} $rewired] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
+}
+say "nets rerouted $rerouted, of which $clock_nets clock nets (reports/rewired_nets.txt)"
+close $report
+file delete $build_dir/start.def
