@@ -575,6 +575,141 @@ File                           ``olc_chan``     ``olc_top``
 ``approved.txt``               918 B            918 B
 =============================  ===============  ===============
 
+Metal-only changes
+------------------
+
+A metal-only change rewires cells that the layout already holds, most often
+the spare cells (instances named ``spare_...``), and leaves every cell where
+it is, fill cells included. Only the metal and via masks change. The stage
+``flow/spare_eco.tcl`` applies a short change list to a level's final
+database, routes the changed nets again, checks the result and times it at
+slow and fast, and writes the changed layout into a folder of its own.
+
+Start from the released level's final database, ``build/LEVEL/9_final.odb``,
+which sign-off read as ``6_final.odb``. Do not start from a database that
+make has rebuilt since the release, because a rebuild may place the cells
+differently, and then the change is no longer metal-only. The stage reads
+the start database and never writes it.
+
+The change list
+~~~~~~~~~~~~~~~
+
+The list is a plain text file with one command a line. Text after ``#`` is a
+comment. Names are written as the database gives them, as in
+``9_final.def`` (a bracket keeps its backslash, for example
+``u_backend.read_addr\[7\]``).
+
+=============================  ==============================  =================================================
+Command                        Effect                          Refused unless
+=============================  ==============================  =================================================
+``net NAME``                   creates a signal net            no net has that name
+``connect INSTANCE PIN NET``   puts a spare's pin on ``NET``   the instance is a spare and not a tie cell, an
+                                                               input pin is on a tie net or open, and an output
+                                                               pin is open
+``disconnect INSTANCE PIN``    takes a spare's pin off its     the pin is connected
+                               net
+``move INSTANCE PIN NET``      moves a load pin of a design    the pin is a connected input
+                               cell to ``NET``
+=============================  ==============================  =================================================
+
+A spare is an instance whose name begins with ``spare_`` (``SPARE_PREFIX``
+in the environment changes it), and a tie net is a net driven by a cell that
+has an output and no input. ``move`` is needed to put a spare ahead of a
+design cell, because the cell's input must leave its old net. This list
+inserts the inverter pair of run spare-eco-1 into net ``_11761_``, ahead of
+its only load:
+
+.. code-block:: text
+
+   net eco1_inverted
+   net eco1_restored
+   connect spare_4_inv_0 A _11761_
+   connect spare_4_inv_0 Y eco1_inverted
+   connect spare_4_inv_1 A eco1_inverted
+   connect spare_4_inv_1 Y eco1_restored
+   move _29826_ B eco1_restored
+
+Once every line is applied, each changed net must have exactly one driver
+and, unless it is a tie net, at least one load, and no input that was
+connected may be left open. The spares and their tie nets are dont_touch, so
+the stage clears that flag for the edit and sets it again before it writes
+the database.
+
+Running the stage
+~~~~~~~~~~~~~~~~~
+
+=============================================  ====================================================
+Command                                        Result
+=============================================  ====================================================
+``make spare-eco SPARE_ECO_LIST=FILE``         the list applied, routed, checked and timed
+``make spare-eco-gds SPARE_ECO_LIST=FILE``     the same, then streamed and filled as the level's
+                                               final layout
+``make spare-eco-test``                        every list in ``tests/cases/spare_eco`` refused with
+                                               its own message
+=============================================  ====================================================
+
+``SPARE_ECO_LEVEL`` selects ``olc_chan`` (the default) or ``olc_top``,
+``SPARE_ECO_START`` the start database (``build/LEVEL/9_final.odb`` by
+default) and ``SPARE_ECO_DIR`` the stage's folder
+(``build/LEVEL/spare_eco`` by default). Use ``THREADS`` as for the other
+stages.
+
+The stage starts an incremental global route before the edits, takes the
+wires off every changed net, routes those nets globally and then runs the
+detailed router, as the hold ECO does. Antennas are repaired only with
+jumpers, that is by a change of layer, because a diode is a new cell. The
+stage then compares every instance with the start and stops if any was
+added, removed, moved or resized, if the router left a marker, or if a net
+is over its antenna ratio. Nothing is written in that case.
+
+The detailed router works over the whole die and also rewires nets that it
+finds too close to others, so more nets change than the list names. The
+report counts every net whose wire length changed.
+
+=================================  =========================================================
+File in the stage's folder         Contents
+=================================  =========================================================
+``changes.txt``                    the applied list
+``9_final.odb``, ``.def``, ``.v``  changed database, DEF, and netlist without fill cells
+``9_final_CORNER.spef``            parasitics extracted from the changed layout
+``9_final.gds``, ``6_final.gds``   streamed layout, and the same with metal and front-end
+                                   fill, as ``flow/fill.mk`` fills the level
+``6_final.odb``                    copy of the changed database under sign-off's name
+``reports/spare_eco.txt``          applied lines, changed nets, cell comparison, rerouted
+                                   nets, router markers and antenna nets
+``reports/timing_start.txt``,      WNS and TNS at slow and fast, functional and with scan
+``reports/timing_eco.txt``         free, and the slack through each named net's driver
+=================================  =========================================================
+
+The start and the changed layout are extracted afresh and timed alike. The
+second timing session fails where a worst slack falls below zero and below
+the start's figure.
+
+Signing off the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+Copy the level's sign-off configuration, point ``odb`` and ``gds`` of its
+``[files]`` at ``6_final.odb`` and ``6_final.gds`` in the stage's folder,
+give it a name of its own, and add a ``[frozen]`` table with the start
+database:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/olc_chan/9_final.odb"
+   keep = ["base_layers", "logic"]
+
+``base_layers`` holds every cell, fill included, to the start, and
+``logic`` allows only changes such as an inserted inverter pair. A change
+of function fails ``logic`` and ``equiv``: it needs the changed RTL
+synthesized as ``files.synth`` instead. Run the whole configuration with an
+``--out`` folder of its own before the change is released.
+
+A change to ``olc_chan`` applies to all four partition instances. Its GDS
+and timing views must then be rebuilt from the stage's folder, and the top
+streamed again with the new partition GDS and signed off, which the stage
+does not do.
+
 Known weaknesses
 ----------------
 
