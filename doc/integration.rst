@@ -662,9 +662,10 @@ stage then compares every instance with the start and stops if any was
 added, removed, moved or resized, if the router left a marker, or if a net
 is over its antenna ratio. Nothing is written in that case.
 
-The detailed router works over the whole die and also rewires nets that it
-finds too close to others, so more nets change than the list names. The
-report counts every net whose wire length changed.
+The detailed router works over the whole die and also rewires nets where
+its own checker finds a marker, clock nets among them, so more nets change
+than the list names. The report counts every net whose wires differ from the
+start's DEF and lists them in ``reports/rewired_nets.txt``.
 
 =================================  =========================================================
 File in the stage's folder         Contents
@@ -675,8 +676,8 @@ File in the stage's folder         Contents
 ``9_final.gds``, ``6_final.gds``   streamed layout, and the same with metal and front-end
                                    fill, as ``flow/fill.mk`` fills the level
 ``6_final.odb``                    copy of the changed database under sign-off's name
-``reports/spare_eco.txt``          applied lines, changed nets, cell comparison, rerouted
-                                   nets, router markers and antenna nets
+``reports/spare_eco.txt``          applied lines, changed nets, cell comparison, router
+                                   markers, antenna nets and rerouted nets
 ``reports/timing_start.txt``,      WNS and TNS at slow and fast, functional and with scan
 ``reports/timing_eco.txt``         free, and the slack through each named net's driver
 =================================  =========================================================

@@ -196,6 +196,12 @@ layout of the top's `[frozen]` check (`signoff/olc_top.start.odb`, a
 generated database, committed with its generator `scripts/start_layout.tcl`)
 from release 1.0's floorplan.
 
+`make spare-eco SPARE_ECO_LIST=FILE` applies a metal-only change to a
+level's final database, such as a spare cell wired into a net, and routes,
+checks and times it in a folder of its own; `make spare-eco-gds` also
+streams and fills it. The integration notes, section Metal-only changes,
+give the list's commands and the sign-off configuration of such a change.
+
 ## Layout of the repository
 
 | Folder | Contents |
