@@ -54,6 +54,8 @@ release-3      olc_chan  filled GDS,       +0.397      0.000      +0.090 slow,  
                          release                                  +0.039 fast
 release-3      olc_top   filled GDS,       +0.070      0.000      +0.213 slow,      0         0      776,364, strip
                          release                                  +0.070 fast
+spare-eco-1    olc_chan  metal-only        +0.312      0.000      +0.156 slow,                0      0 cells added,
+                         ECO (trial)                              +0.050 fast                        65 nets rerouted
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -83,4 +85,7 @@ trial), ``tree-3.rst`` (the balancing on the routed wires in the flow's two
 ECO rounds, a trial on release-2's routed top; its row is the flow's timing
 on the second round's extracted wires), ``release-3.rst`` (release 1.1 with
 the clock balanced on the routed wires, from one ``make signoff`` on a clean
-checkout, then ``signoff run --release`` and the views).
+checkout, then ``signoff run --release`` and the views), ``spare-eco-1.rst``
+(a spare inverter pair wired into one net of the partition with spare
+groups by the metal-only stage, a trial; its timing is the stage's own, on
+its extraction of the changed layout).
