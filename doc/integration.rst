@@ -701,10 +701,11 @@ database:
    keep = ["base_layers", "logic"]
 
 ``base_layers`` holds every cell, fill included, to the start, and
-``logic`` allows only changes such as an inserted inverter pair. A change
-of function fails ``logic`` and ``equiv``: it needs the changed RTL
-synthesized as ``files.synth`` instead. Run the whole configuration with an
-``--out`` folder of its own before the change is released.
+``logic`` allows only changes that keep the function, such as an inserted
+inverter pair. For a change of function, leave ``logic`` out and give the
+changed RTL's synthesized netlist as ``files.synth``, which ``equiv``
+compares with. Run the whole configuration with an ``--out`` folder of its
+own before the change is released.
 
 A change to ``olc_chan`` applies to all four partition instances. Its GDS
 and timing views must then be rebuilt from the stage's folder, and the top
