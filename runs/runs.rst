@@ -64,6 +64,8 @@ spares-1       olc_chan  filled GDS,       +0.312      0.000      +0.154 slow,  
                          trial                                    +0.049 fast
 spares-1       olc_top   detailed place    n/a         n/a        n/a                                687,445 placed, 1.63% spares
                          (trial)
+spare-eco-1    olc_chan  metal-only        +0.312      0.000      +0.156 slow,                0      0 cells added,
+                         ECO (trial)                              +0.050 fast                        65 nets rerouted
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -101,4 +103,7 @@ slow at two readout registers), ``readout-1.rst``
 the top to global routing; its row is the flow's timing on global-route
 parasitics), ``spares-1.rst``
 (release 1.2's spare groups, a trial: the partition to its filled GDS with
-sign-off, the top through placement).
+sign-off, the top through placement), ``spare-eco-1.rst``
+(a spare inverter pair wired into one net of the partition with spare
+groups by the metal-only stage, a trial; its timing is the stage's own, on
+its extraction of the changed layout).
