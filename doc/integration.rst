@@ -427,32 +427,24 @@ unclocked nor unconstrained, and no ``[[allow]]`` entry is needed for them
 Using the spares in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Start from the released level's final database (``build/LEVEL/9_final.odb``,
-which sign-off reads as ``6_final.odb``) and change it with a script, as for
-any ECO. A change to the partition applies to all four channels, because the
-partition is one master.
+A change uses the spares through the metal-only stage (section Metal-only
+changes), which starts from the released level's final database. A change
+to the partition applies to all four channels, because the partition is one
+master.
 
-1. Choose a group near the logic that you change, and within it the cells
-   you need. Clear the dont_touch flag of each chosen cell and of the tie
-   nets that you take pins from.
-2. Move the chosen inputs from their tie nets onto the design nets, and
-   connect the outputs to their loads. The tie cells stay and keep driving
-   the spares that you leave.
-3. For a spare flop, connect ``CLK`` to a leaf net of the tree that has
-   fewer than 8 loads, since the kit's fanout limit of 8 binds the tree.
-   Leave ``RESET_B`` on its tie-high net. ``SCE`` and ``SCD`` may stay tied
-   low, which leaves the new register off the scan chains and its logic
-   untested by scan, or you may stitch it into a chain, which changes that
-   chain's length.
-4. Add, move, resize or remove no cell. Filler cells hold every free site,
-   so even a buffer or a tie cell needs a base-layer change. For the same
-   reason an antenna violation must be repaired by the router's layer
-   changes, not by a diode.
-5. Route the changed nets incrementally (Metal1 to Metal5 in the partition,
-   to TopMetal1 at the top), extract, rebuild the level's metal fill, and
-   run sign-off with the ECO's own configuration. Its ``[frozen]`` table
-   takes the released final database as its start and keeps
-   ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
+- Choose a group near the logic that you change, and within it the cells
+  you need. The stage clears the dont_touch flag of the chosen cells and
+  their tie nets for the edit and sets it again afterwards.
+- For a spare flop, connect ``CLK`` to a leaf net of the tree that has
+  fewer than 8 loads, since the kit's fanout limit of 8 binds the tree.
+  Leave ``RESET_B`` on its tie-high net. ``SCE`` and ``SCD`` may stay tied
+  low, which leaves the new register off the scan chains and its logic
+  untested by scan, or you may stitch it into a chain, which changes that
+  chain's length.
+- Add, move, resize or remove no cell. Filler cells hold every free site,
+  so even a buffer or a tie cell needs a base-layer change. For the same
+  reason an antenna violation must be repaired by the router's layer
+  changes, not by a diode.
 
 Note that the spare check fails on a changed database once a spare is used,
 because that spare's inputs are no longer tied. Name the used spares in
