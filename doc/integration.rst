@@ -280,13 +280,44 @@ so no chain crosses a clock domain or a level. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and the first cell below takes the bit
 that ``scan_in[k]`` holds at a shift edge. The lengths and ends are from the
 flow's chain report, and the scan shift simulation confirmed them on
-release-3's final netlists (26,647 scan cells in all). The top's chains keep
-release 1.0's count, clocks, lengths and ports, and are stitched in a new
-order after the clock tree: depth first down the tree, the latest sibling
-first, and each leaf buffer's registers along a short path. 79.5% of the
-links between two top registers launch and capture on the same leaf buffer
-(18.7% in release 1.0), the longest link runs 3,025 um, and 8 hold buffers
-sit on scan paths (2,039 in release 1.0).
+release-3's final netlists (26,647 scan cells in all).
+
+The partition's chains are stitched by place at global placement. Each
+chain takes its share of its clock's flops from west to east, and runs down
+the west half of that share and back up the east half in bands of 40 um.
+The top's chains keep release 1.0's count, clocks, lengths and ports, and are
+stitched again after the clock tree, because the tree decides which
+registers share a leaf buffer. The top's flops of one clock are ordered in
+columns 300 um wide from west to east, and the chains take that order in
+turn. Within a column, the registers of one leaf buffer stay together along a
+short path, and the leaves go from the latest clocked to the earliest: the
+next leaf is the nearest of those within 0.05 ns of the latest one left. A
+capture register is then clocked at most 0.05 ns after its launch register
+at placement, except where a chain passes into the next column.
+
+A link is the connection from one flop of a chain to the next, and its
+length is the Manhattan distance between the two cells' centres. ``make
+signoff`` holds every link to 1,000 um at both levels (own check
+``scan_load``). The ends at the scan ports are not held to it: every chain
+starts and ends at the ports in the middle of the north edge, and repair
+buffers those nets.
+
+=================================  =========  ===============  ===============
+Figure                             Partition  Top, release-3   Top, run scan-1
+=================================  =========  ===============  ===============
+longest link between two flops     320 um     3,025 um         551 um
+links inside one leaf buffer                  79.5%            78.9%
+longest port end                   449 um     2,039 um         2,400 um
+hold buffers on scan paths                    8                246
+=================================  =========  ===============  ===============
+
+The last column comes from run scan-1, a trial that took release-3's placed
+top through the new order, routing and both ECO rounds without a sign-off.
+The short links carry little wire delay, so more of them need a hold buffer
+than in release-3, well within the 600 that the release's targets allow.
+The chain table below gives release-3's first and last cells, and the new
+order changes them at the top (in scan-1, chain 0 starts at
+``u_capture.cap_smp_data[2]_reg`` at the west end of the strip).
 
 ======  ===============  ==========  ======  =========================================  ======================================
 Chain   Level            Clock       Length  First cell                                 Last cell
@@ -317,6 +348,26 @@ the chains need no reset. To capture, set ``scan_en`` to 0 with
 ``clk`` and ``ring_clk`` have no hold check in either mode. Pulse only one of
 the clocks in a capture cycle, or mask the cells that a crossing reaches, to
 avoid a race between the domains.
+
+Loads
+-----
+
+Every repair of loads in the flow keeps 12% of each driver's load limit
+free, where the limit is the Liberty's ``max_capacitance`` (300 fF for most
+cells, 64 fF for a history memory output) or the constraints', whichever
+binds. ``make signoff`` holds every load to 90% of its limit at slow on both
+final layouts (own check ``scan_load``, spare cells left out). The loads that
+come nearest are long wires on one or two loads: in the partition the
+readout's multiplexers that drive the record word up the corridor beside
+memory A, and at the top the long nets along the strip and the history
+memory outputs.
+
+==========  ========================  =======================
+Level       release-3                 run scan-1
+==========  ========================  =======================
+olc_chan    298.8 of 300 fF (99.6%)   256.4 of 300 fF (85.5%)
+olc_top     299.9 of 300 fF (99.95%)  258.0 of 300 fF (86.0%)
+==========  ========================  =======================
 
 Fill and antennas
 -----------------
@@ -592,8 +643,14 @@ weaknesses remain:
   pins come up to +0.087 ns late at fast.
 - The history memories' inputs are the slowest edges of the top: the worst
   reads 0.532 ns against its 0.595 ns limit at slow in release-3 (0.589 ns in
-  release-1). The worst load is 299.9 fF against 300 fF, at
-  ``u_model1.u_car.change[6]_reg/Q``, which drives a scan link of 1,320 um.
+  release-1).
+- The top's chains start and end at the scan ports in the middle of the
+  north edge but run along the whole strip, so their first and last links
+  reach up to 2,400 um (run scan-1). Those ends are buffered by repair and
+  are not held to the 1,000 um of the links between flops.
+- The clock balancing in the ECO rounds holds each partition clock pin
+  within 0.05 ns at slow only, and ``u_chan3`` reads about 0.07 ns later at
+  fast. In run scan-1 that left ``u_chan3`` ``clk`` at +0.116 ns at fast.
 - Timing is extracted without the fill, within the bound given in Fill and
   density.
 - No test patterns were generated, and the capture cycle was neither

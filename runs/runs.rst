@@ -54,6 +54,10 @@ release-3      olc_chan  filled GDS,       +0.397      0.000      +0.090 slow,  
                          release                                  +0.039 fast
 release-3      olc_top   filled GDS,       +0.070      0.000      +0.213 slow,      0         0      776,364, strip
                          release                                  +0.070 fast
+scan-1         olc_chan  ECO (trial)       +0.388      0.000      +0.116 slow,      0         0      51.59%
+                                                                  +0.046 fast
+scan-1         olc_top   second ECO        +0.070      0.000      +0.162 slow,      0         0      1,222 hold buffers
+                         round (trial)                            +0.068 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -83,4 +87,8 @@ trial), ``tree-3.rst`` (the balancing on the routed wires in the flow's two
 ECO rounds, a trial on release-2's routed top; its row is the flow's timing
 on the second round's extracted wires), ``release-3.rst`` (release 1.1 with
 the clock balanced on the routed wires, from one ``make signoff`` on a clean
-checkout, then ``signoff run --release`` and the views).
+checkout, then ``signoff run --release`` and the views), ``scan-1.rst``
+(the top's scan chains in columns and a 12% load margin at both levels, a
+trial from release-3's placement; the partition's row is the flow's report
+on its ECO database, the top's is sign-off's timing group on its final
+database).

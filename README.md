@@ -111,10 +111,15 @@ Open:
   which the specification leaves free. olc_top 97 is proved equal on both
   clocks, given that no commit reaches a channel before the first frame
   after a ring reset can.
-- Scan order by the tree's leaves makes some scan links long: the longest runs
-  3,025 um, and the top's worst load, 299.9 fF of 300 at
+- Release 1.1's scan order by the tree's walk makes some scan links long: the
+  longest runs 3,025 um, and the top's worst load, 299.9 fF of 300 at
   `u_model1.u_car.change[6]_reg/Q`, drives a scan link of 1,320 um. The top's
-  wire length grew from 2,879 to 3,171 mm.
+  wire length grew from 2,879 to 3,171 mm. The flow since orders the top's
+  chains in columns and keeps 12% of every load limit free; run scan-1, a
+  trial from release-3's placement without sign-off, gave links of 551 um at
+  most, worst loads of 86.0% (top) and 85.5% (partition), and 2,969 mm of
+  wire, but left `u_chan3` `clk` 0.116 ns late at fast against the 0.10 ns
+  target (see `runs/scan-1.rst`).
 - The top's detailed placement was not repeated exactly once: with the same
   placed-global database, release-2's `4_place` has two cells mirrored
   differently from release-1's. Release-3's databases equal release-2's
