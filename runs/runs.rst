@@ -66,6 +66,10 @@ spares-1       olc_top   detailed place    n/a         n/a        n/a           
                          (trial)
 spare-eco-1    olc_chan  metal-only        +0.312      0.000      +0.156 slow,                0      0 cells added,
                          ECO (trial)                              +0.050 fast                        65 nets rerouted
+scan-1         olc_chan  ECO (trial)       +0.388      0.000      +0.116 slow,      0         0      51.59%
+                                                                  +0.046 fast
+scan-1         olc_top   second ECO        +0.070      0.000      +0.162 slow,      0         0      1,222 hold buffers
+                         round (trial)                            +0.068 fast
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -106,4 +110,8 @@ parasitics), ``spares-1.rst``
 sign-off, the top through placement), ``spare-eco-1.rst``
 (a spare inverter pair wired into one net of the partition with spare
 groups by the metal-only stage, a trial; its timing is the stage's own, on
-its extraction of the changed layout).
+its extraction of the changed layout), ``scan-1.rst``
+(the top's scan chains in columns and a 12% load margin at both levels, a
+trial from release-3's placement; the partition's row is the flow's report
+on its ECO database, the top's is sign-off's timing group on its final
+database).
