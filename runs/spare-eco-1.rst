@@ -216,6 +216,40 @@ message. Four of the fourteen lines:
    open_input: refused, FLW-0124 input spare_0_inv_0/A is left open
    spare ECO: every bad change list was refused
 
+Second trial, on the release candidate's partition
+--------------------------------------------------
+
+The same change list was applied again to the partition's final database
+of run release-4 (commit c1ad859, the flow with the load margin), copied to
+a scratch build of commit d897335 and run with ``make spare-eco-gds`` and
+the same trial configuration. The net, the spare group and the cells had the
+same names and places.
+
+=================================  ==================  ==================
+Figure                             start               after the change
+=================================  ==================  ==================
+setup through ``_11761_``, slow    4.084 ns            3.938 ns
+hold through ``_11761_``, fast     0.722 ns            0.770 ns
+worst setup, functional, slow      +0.360 ns           +0.360 ns
+worst hold, functional, fast       +0.037 ns           +0.039 ns
+=================================  ==================  ==================
+
+.. code-block:: text
+
+   cells added 0, removed 0, moved 0, resized 0
+   router markers 0
+   antenna nets 0
+   nets rerouted 69, of which 53 clock nets (reports/rewired_nets.txt)
+
+   PASS  equiv        6 of 6 items passed, 65 s
+   PASS  frozen       2 of 2 items passed, 144 s
+   PASS  routing      6 of 6 items passed, 410 s
+   PASS  lvs          10 of 10 items passed, 709 s
+   PASS  drc          3 of 3 items passed, 1854 s
+   SIGNOFF PARTIAL olc_chan-spare-eco-1 (not signed off): 5 passed
+
+The stage took 671 s at 4 threads, and the five checks 31 minutes.
+
 What failed or was not checked
 ------------------------------
 
