@@ -669,6 +669,29 @@ Setup is at slow and hold at fast. Release 1.1 should therefore not be taken
 to tape-out as it stands: its readout paths need more margin or less
 coupling.
 
+Release 1.2 cuts those paths with a register at the head of each receive
+FIFO (run readout-1), and ``make signoff`` now times both levels and the
+flat design with the fill on the final layouts (own check
+``make target-check-fill-timing``, run fill-2). On release 1.2's first full
+build (run release-4, commit c1ad859) every figure is met with the fill:
+
+==========  =====  ======  ============  ==============
+Level       Mode   Check   Without fill  Fill as ground
+==========  =====  ======  ============  ==============
+olc_chan    func   setup   +0.361 ns     +0.103 ns
+olc_chan    func   hold    +0.037 ns     +0.046 ns
+olc_top     func   setup   +0.249 ns     +0.169 ns
+olc_top     func   hold    +0.068 ns     +0.057 ns
+flat        func   setup   +0.249 ns     +0.169 ns
+flat        func   hold    +0.037 ns     +0.021 ns
+flat        shift  hold    +0.054 ns     +0.021 ns
+==========  =====  ======  ============  ==============
+
+With the fill the top's worst setup endpoint is a residual capture register
+(``u_capture.cap_res_data[74]_reg``), and the readout's worst is +0.441 ns.
+The partition's worst is its ``clk`` to ``ring_clk`` crossing bound, which
+loses 0.26 ns to the fill, mostly through its clock tree.
+
 Hand-off views
 --------------
 
@@ -926,8 +949,10 @@ does not do.
 Known weaknesses
 ----------------
 
-Both levels give SIGNOFF PASS in run release-3, and ``signoff/pending`` is
-empty. The README, section Status, gives the state of the latest run. These
+Both levels give SIGNOFF PASS in run release-3 (release 1.1) and in run
+release-4 (the first build of release 1.2). ``signoff/pending`` lists the
+top's ``clk`` register spread, 0.399 ns at slow in release-4 against 0.30
+ns. The README, section Status, gives the state of the latest run. These
 weaknesses remain:
 
 - The credit loop of a lag word is 10 cycles against the 8-entry receive

@@ -70,6 +70,10 @@ scan-1         olc_chan  ECO (trial)       +0.388      0.000      +0.116 slow,  
                                                                   +0.046 fast
 scan-1         olc_top   second ECO        +0.070      0.000      +0.162 slow,      0         0      1,222 hold buffers
                          round (trial)                            +0.068 fast
+release-4      olc_chan  filled GDS        +0.361      0.000      +0.133 slow,      0         0      583,800, 52.18%
+                         (1.2 build)                              +0.037 fast
+release-4      olc_top   filled GDS        +0.249      0.000      +0.146 slow,      0         0      1,408 hold buffers,
+                         (1.2 build)                              +0.068 fast                        clk spread 0.399 ns
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -114,4 +118,7 @@ its extraction of the changed layout), ``scan-1.rst``
 (the top's scan chains in columns and a 12% load margin at both levels, a
 trial from release-3's placement; the partition's row is the flow's report
 on its ECO database, the top's is sign-off's timing group on its final
-database).
+database), ``release-4.rst`` (the first full
+build of release 1.2 from one ``make signoff`` on a clean checkout: both
+levels SIGNOFF PASS recorded, every own check passing, the top's ``clk``
+spread missed).

@@ -1,29 +1,29 @@
 name,figure,value
 olc_chan,bench_sample_rate_msps,117.509
-olc_chan,cell_area_um2,575642
+olc_chan,cell_area_um2,583800
 olc_chan,core_area_um2,1.46962e+06
 olc_chan,die_area_um2,1.49143e+06
 olc_chan,excepted_endpoints,844
 olc_chan,exceptions,12
-olc_chan,hold_slack_ns,0.038815
+olc_chan,hold_slack_ns,0.037169
 olc_chan,max_delays_ns,8.51
 olc_chan,period_ns,8.51
-olc_chan,power_mw,41.5506
-olc_chan,setup_slack_ns,0.396978
+olc_chan,power_mw,41.0222
+olc_chan,setup_slack_ns,0.361399
 olc_chan,synth_cells,23075
 olc_chan,timed_endpoints,19010
-olc_chan,wire_length_um,1.44668e+06
+olc_chan,wire_length_um,1.44396e+06
 olc_top,bench_sample_rate_msps,117.509
-olc_top,cell_area_um2,776364
+olc_top,cell_area_um2,813312
 olc_top,core_area_um2,8.20245e+06
 olc_top,die_area_um2,8.30493e+06
 olc_top,excepted_endpoints,4356
 olc_top,exceptions,16
-olc_top,hold_slack_ns,0.070026
+olc_top,hold_slack_ns,0.067743
 olc_top,max_delays_ns,8.51
 olc_top,period_ns,8.51
-olc_top,power_mw,223.587
-olc_top,setup_slack_ns,0.070088
-olc_top,synth_cells,18295
-olc_top,timed_endpoints,33676
-olc_top,wire_length_um,3.17108e+06
+olc_top,power_mw,221.512
+olc_top,setup_slack_ns,0.249395
+olc_top,synth_cells,19639
+olc_top,timed_endpoints,34740
+olc_top,wire_length_um,3.19936e+06

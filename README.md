@@ -8,67 +8,93 @@ delays. The block has two levels: the channel partition `olc_chan`, hardened
 once and placed four times, and the top `olc_top`, which holds the four residual
 histories, the model, the register ring's first node and the readout.
 
-<img src="runs/release-3/olc_top_final.png" width="360" alt="olc_top after routing">
+<img src="runs/release-4/olc_top_final.png" width="360" alt="olc_top after routing">
 
-*The routed top (run release-3): the strip with the four 512x32 history
-memories along the north edge, and the four channel partitions below it.*
+*The routed top (run release-4, the first build of release 1.2): the strip
+with the four 512x32 history memories along the north edge, and the four
+channel partitions below it.*
 
 ## Status
 
-Release 1.1 is commit 8462aa4. Run release-3 (`runs/release-3.rst`, 26
-December 2026) built both levels from a clean checkout at that commit into an
-empty build folder with one `make -j2 signoff`, then ran `make -j2 release`,
-`make views` and `make views-check`. Both levels gave **SIGNOFF PASS**
-recorded and under `--release`, every own check passed, and the views were
-read back and passed. Release 1.1 changes only the top's clock tree, its
-scan order and its repair: the partition's sign-off figures equal release
-1.0's, and sign-off's `[frozen]` check holds the top's ports, pins, pin order
-and outline to release 1.0's floorplan.
+Release 1.1 is commit 8462aa4 (run release-3): both levels gave **SIGNOFF
+PASS** recorded and under `--release`, and every own check passed. It is not
+ready for tape-out, though: with its metal fill extracted as ground, the top
+misses setup at slow by 0.103 ns on two readout paths (run fill-2).
 
-All eight of release 1.1's clock and repair targets are met on the final
-layout, and `signoff/pending` is empty. Release 1.1 is not ready for
-tape-out, though: with its fill extracted as ground, the top misses setup at
-slow by 0.103 ns on two readout paths (run fill-2, listed under Open below). An earlier build of 1.1, commit
-ea52987 (run release-2), missed four of them: it balanced the tree on
-placement parasitics only, and routing moved whole gated subtrees. Release
-1.1 now balances the clock once more on the routed, extracted wires in both
-ECO rounds (runs tree-2 and tree-3).
+Release 1.2 makes the base layers ready for tape-out and for a metal-only
+change. It is in progress and not yet released. Since 1.1 it has:
 
-The RTL is frozen at commit 7fbb584, and the outline is partition 998.88 x
-1,493.10 um and die 4,075.52 x 2,037.76 um at 2:1 (see the plan, section RTL
-freeze and final outline); both sign-off configurations hold it as goals.
-Since release 1.1 each receive FIFO has a registered head, which cuts the
-top's worst setup paths, from the FIFO's read pointer to `rdo_data`, in two
-(run readout-1). Its bench, mutants and a trial of the top to global routing
-pass, and the readout's worst setup at global routing went from +0.605 to
-+0.789 ns at slow. It has not been through a full build or sign-off, so the
-figures below are release 1.1's.
+- a registered head in each receive FIFO (RTL, `rtl/olc_rx_fifo.sv`), which
+  cuts the readout paths that missed with the fill, from a FIFO's read
+  pointer at the west end to `rdo_data` at the east end, into two register
+  stages (run readout-1); the credit loop keeps its length;
+- spare cell groups at both levels and a scripted metal-only stage that
+  wires them (runs spares-1 and spare-eco-1);
+- the top's scan chains ordered in columns of 300 um, and 12% of every load
+  limit kept free by every load repair at both levels (run scan-1);
+- own checks for the timing with the fill, the spares, and the scan links
+  and loads, in `make signoff`;
+- the outline held frozen by the flow, since the head registers would have
+  moved the outline that the flow derives from the netlists.
 
-Every 1.1 figure below comes from release-3 at commit 8462aa4, and every 1.0
-figure from release-1 at commit cee7fbb. Setup is at slow_1p08V_125C and hold
-at fast_1p32V_m40C unless stated. TNS is 0 wherever WNS is not negative,
-which holds in every mode and at every corner in both releases.
+Run release-4 (`runs/release-4.rst`, 26 and 27 December 2026) built commit
+c1ad859 from a clean checkout into an empty build folder with one `make -j2
+signoff`. The partition gave **SIGNOFF PASS** recorded, the top **SIGNOFF PASS**
+recorded too, and every own check passed, timing with the fill included.
+One target of 1.1 is missed: the top's `clk` register spread is 0.399 ns
+against 0.30 ns, and it stands in `signoff/pending`. `make release`, `make
+views` and `make views-check` have not run on 1.2.
 
-### Release 1.1 targets
+Every 1.2 figure below comes from release-4 at commit c1ad859, every 1.1
+figure from release-3 at commit 8462aa4 and every 1.0 figure from release-1
+at commit cee7fbb, unless a run is named. Setup is at slow_1p08V_125C and
+hold at fast_1p32V_m40C unless stated.
 
-| Figure (slow unless stated) | 1.0 (release-1) | Target | First 1.1 build (release-2) | 1.1 (release-3) | State |
-|---|---|---|---|---|---|
-| Top `clk` register arrival spread | 0.649 ns | at most 0.30 ns | 0.413 ns | 0.254 ns | closed |
-| Top `ring_clk` register arrival spread | 0.504 ns | at most 0.30 ns | 0.435 ns | 0.260 ns | closed |
-| Partition mean against the top's, each clock, slow and fast | within 0.094 ns | within 0.10 ns | 5 of 8 at slow (worst -0.148) | all 8 within 0.043 ns at slow and 0.087 ns at fast | closed |
-| History memory clock pins' lead | 0.495 to 0.831 ns | 0.50 ns +/- 0.10 | 0.416 to 0.676 ns | 0.475 to 0.544 ns | closed |
-| Top hold buffers | 3,226 (2.94%) | at most 1,600 | 1,137 (1.06%) | 1,049 (0.98%) | closed |
-| of those, on scan paths | 2,039 | at most 600 | 8 | 8 | closed |
-| Worst slew at a history memory input | 0.589 of 0.595 ns | at most 0.565 ns | 0.533 ns | 0.532 ns (`u_history1` `A_DIN[2]`) | closed |
-| Power, workload at typical, top | 224.2 mW, clock network 9.69 mW (4.32%) | lower | 223.5 mW, 9.02 mW (4.03%) | 223.6 mW, clock network 9.07 mW (4.06%) | closed |
-| Block size, placed standard cells (`make cell-count`) | partition 23,071 synthesized and 25,420 placed, four times; top 18,312 synthesized and 22,274 placed; 123,954 placed in all (138,824 at the end) | about 79,000 placed cells in the scope (no limit) | the same at placement; 136,950 at the end | the same at placement, 57% over the scope; 136,851 at the end | reported |
+### Release 1.2 targets
+
+| Figure (slow unless stated) | 1.1 (release-3) | Target | 1.2 candidate (release-4) | State |
+|---|---|---|---|---|
+| Func setup with the fill as ground: partition, top, flat | +0.145, -0.103, -0.103 ns (run fill-2) | at least 0 | +0.103, +0.169, +0.169 ns | closed |
+| Func and shift hold at fast with the fill as ground: partition, top, flat | +0.046 and +0.046, +0.067 and +0.067, +0.052 and +0.052 ns (run fill-2) | at least 0 | +0.046 and +0.046, +0.057 and +0.057, +0.021 and +0.021 ns | closed |
+| Spare groups, each level | none | every register within 250 um of a group | partition 32 groups, farthest register 208.0 um; top 40 groups, 219.1 um | closed |
+| Spare cell area, each level | 0 | 1% to 2% of the level's cell area | partition 8,941 um2 (1.54%), top 11,177 um2 (1.39%) | closed |
+| Partition utilization, spares included | 51.62% | 52% +/- 1 | 52.18% | closed |
+| Longest scan link between two flops, each level | partition 320 um, top 3,025 um | at most 1,000 um | partition 335 um, top 487 um | closed |
+| Worst load against its limit, each level | partition 298.8 of 300 fF, top 299.9 of 300 fF | at most 90% | partition 261.0 fF (87.0%), top 263.7 fF (87.9%) | closed |
+| Top `clk` register arrival spread | 0.254 ns | at most 0.30 ns | 0.399 ns | **open** |
+| Top `ring_clk` register arrival spread | 0.260 ns | at most 0.30 ns | 0.222 ns | closed |
+| Partition mean against the top's, each clock | within 0.043 ns at slow, 0.087 ns at fast | within 0.10 ns | within 0.063 ns at slow, 0.099 ns at fast (8 of 8) | closed |
+| History memory clock pins' lead | 0.475 to 0.544 ns | 0.50 ns +/- 0.10 | 0.418 to 0.549 ns | closed |
+| Top hold buffers | 1,049 (0.98%) | at most 1,600 | 1,408 (1.26%) | closed |
+| of those, on scan paths | 8 | at most 600 | 434 | closed |
+| Worst slew at a history memory input | 0.532 ns | at most 0.565 ns | 0.511 ns (`u_history1` `A_ADDR[6]`) | closed |
+| Power, workload at typical, top | 223.6 mW | reported | 221.5 mW, clock network 9.16 mW (4.13%); spare cells 0.5 uW of leakage in all (their inputs are tied) | reported |
 
 The spread is the latest less the earliest register at slow, and the lead
 the top's mean less the pin's arrival, both from `make hold-map` on the
-final layout with extracted wires. Power is sign-off's workload figure; the
-clock network's share is sign-off's clock group over the total.
+final layout with extracted wires. The fill figures are the own check
+`make target-check-fill-timing`, and sign-off's own figures stay those
+without fill (table below). A scan link is measured between the centres of
+two neighbouring flops of a chain; the links from the scan ports to the
+first and last flops are not held to the limit and reach 2,428 um at the
+top (392 um in the partition). The spare power is the spare cells' leakage
+at typical, read with OpenSTA from each level's final netlist.
 
-### Targets of the specification
+### Timing without fill
+
+| Figure | 1.1 (release-3) | 1.2 candidate (release-4) |
+|---|---|---|
+| Partition setup, func and shift: slow, typ, fast | +0.397, +1.881, +2.694 ns | +0.361, +1.864, +2.685 ns |
+| Partition hold, func: fast, typ, slow; shift fast | +0.039, +0.066, +0.090; +0.047 ns | +0.037, +0.081, +0.133; +0.046 ns |
+| Top setup, func: slow, typ, fast; shift slow | +0.070, +1.761, +2.099; +4.701 ns | +0.249, +1.180, +1.707; +4.771 ns |
+| Top hold, func: fast, typ, slow; shift fast | +0.070, +0.139, +0.213; +0.070 ns | +0.068, +0.106, +0.146; +0.068 ns |
+| Flat setup, func slow; hold, func and shift fast | +0.070; +0.039, +0.051 ns | +0.249; +0.037, +0.054 ns |
+| Partition power, workload at typical | 41.6 mW | 41.0 mW |
+
+### Targets of the specification in release 1.1
+
+This table holds release 1.1's figures (run release-3); release-4's timing
+is in the tables above.
 
 | Target | Specification | olc_chan (1.0 and 1.1) | olc_top 1.1 (1.0) | State |
 |---|---|---|---|---|
@@ -94,50 +120,51 @@ clock network's share is sign-off's clock group over the total.
 
 Open:
 
-- No release 1.1 target is open. What limits the clock balance: the ECO
-  rounds balance on the routed wires by timing each edit before its new
-  wires are extracted: in run tree-3 a pad's delay came out up to 0.07 ns from its
-  timed value, and a partition pin's fast offset follows its slow one only
-  roughly (`u_chan3` `ring_clk` +0.001 ns at slow, +0.087 ns at fast). The
-  flow's own view, which leaves `scan_en` free against the functional
-  clock, reads -0.123 ns at `SCE` pins of `u_regs` `ring_clk` registers
-  whose pads came out (run tree-3); sign-off holds `scan_en` constant in
-  both modes.
+- **The top's `clk` register spread misses in release-4: 0.399 ns against
+  0.30 ns** (1.1: 0.254 ns), with `ring_clk` at 0.222 ns. The tree step ended
+  at 0.365 ns with a late side it cannot pad away: the receive FIFOs' entry
+  gates come out latest (up to 3.094 ns, `u_rx_fifo1.g_entry[0]`), and the
+  models' large gated banks earliest (from 2.695 ns, `u_model1.u_sum_gate`,
+  276 registers). The whole tree is 0.19 ns slower than in 1.1 (mean 2.940
+  against 2.749 ns). The first ECO round took 47 pads out and added 23, and
+  the spread stayed at 0.399 ns. This is the first build of 1.2; the clock
+  map is in `runs/release-4/clock_map.txt`.
+- Release 1.2 is not released: `make release`, `make views` and `make
+  views-check` have not run on it, and its README figures come from the
+  recorded run alone.
+- The scan links from the scan ports to each chain's first and last flops
+  are not held to 1,000 um: at the top they reach 2,428 um (`scan_in[0]`),
+  and repair buffers them. The flops' own links are at most 487 um, but 434
+  hold buffers now sit on scan paths (8 in 1.1), because short links carry
+  little wire delay between leaves whose arrivals differ.
+- The partitions' clock means at fast follow the slow balance only roughly:
+  `u_chan2` `ring_clk` is +0.099 ns at fast against the 0.10 ns target
+  (+0.013 ns at slow). Run scan-1, a trial, had `u_chan3` `clk` at +0.116
+  ns at fast.
+- The metal-only stage rewires more than its list: the detailed router also
+  rerouted 65 other nets, 53 of them clock nets, in the trial on release-4's
+  partition (run spare-eco-1). The trial passed sign-off's frozen,
+  equivalence, routing, DRC and LVS checks; timing, antenna and the other
+  checks did not run on it. The stage stops and writes nothing when a net
+  ends over its antenna ratio, since no diode can be added.
 - The top's sign-off leaves out the extra rule decks, as a release of over
-  10,000 cells does. The partition's recorded run ran them (862 rules,
-  clean), and they ran clean on route-4's top.
-- **Release 1.1 misses setup with the fill.** Sign-off extracts the routed
-  databases, which hold no fill. With each level's metal fill added as ground
-  and extracted (run fill-2, on release-3's final layouts at 8462aa4), the top
-  alone and the flat design miss functional setup at slow by 0.103 ns at
-  `u_out_buffer.rdo_data[19]_reg` (and -0.026 ns at `rdo_data[54]_reg`),
-  against +0.070 ns without fill. The partition keeps +0.145 ns (+0.397
-  without fill), and hold at fast stays met at both levels and flat (moves of
-  at most 0.013 ns). See the integration notes, section Fill and density.
+  10,000 cells does. The partition's recorded run ran them.
+- The fill is modelled as grounded metal in the fill timing check, which
+  overstates its coupling; floating fill is not modelled. The top alone is
+  timed with the partition's views written without fill; the flat design
+  includes both levels' fill.
 - Known weaknesses: the credit loop is 10 cycles for a lag word against an
-  8-entry FIFO; three mutants that the bench does not kill are neither proved
-  nor tested, and five others are proved equal at their scope's ports
-  (`make mutant-proofs`). Of the three, olc_chan 94 (bit 12 of a channel's
-  `RECORDS` count) needs 4,096 records, which is at least 2.1 million cycles
-  and far beyond the bench's 40 s. olc_top 109 and olc_chan 107 only move
-  the cycle in which a channel's status reaches the ring after a reset,
-  which the specification leaves free. olc_top 97 is proved equal on both
-  clocks, given that no commit reaches a channel before the first frame
-  after a ring reset can.
-- Release 1.1's scan order by the tree's walk makes some scan links long: the
-  longest runs 3,025 um, and the top's worst load, 299.9 fF of 300 at
-  `u_model1.u_car.change[6]_reg/Q`, drives a scan link of 1,320 um. The top's
-  wire length grew from 2,879 to 3,171 mm. The flow since orders the top's
-  chains in columns and keeps 12% of every load limit free; run scan-1, a
-  trial from release-3's placement without sign-off, gave links of 551 um at
-  most, worst loads of 86.0% (top) and 85.5% (partition), and 2,969 mm of
-  wire, but left `u_chan3` `clk` 0.116 ns late at fast against the 0.10 ns
-  target (see `runs/scan-1.rst`).
-- The top's detailed placement was not repeated exactly once: with the same
-  placed-global database, release-2's `4_place` has two cells mirrored
-  differently from release-1's. Release-3's databases equal release-2's
-  byte for byte up to the top's detailed route, and the partition's from
-  synthesis to its final database and views.
+  8-entry FIFO (the head register adds one word of room); three mutants that
+  the bench does not kill are neither proved nor tested, and five others are
+  proved equal at their scope's ports (`make mutant-proofs`). Of the three,
+  olc_chan 94 (bit 12 of a channel's `RECORDS` count) needs 4,096 records,
+  which is at least 2.1 million cycles and far beyond the bench's 40 s.
+  olc_top 109 and olc_chan 107 only move the cycle in which a channel's
+  status reaches the ring after a reset, which the specification leaves
+  free. olc_top 97 is proved equal on both clocks, given that no commit
+  reaches a channel before the first frame after a ring reset can.
+- The block is 57% over the plan's scope of about 79,000 placed cells (no
+  limit).
 
 ## What you need
 
