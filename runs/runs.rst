@@ -121,4 +121,7 @@ on its ECO database, the top's is sign-off's timing group on its final
 database), ``release-4.rst`` (the first full
 build of release 1.2 from one ``make signoff`` on a clean checkout: both
 levels SIGNOFF PASS recorded, every own check passing, the top's ``clk``
-spread missed).
+spread missed), ``clock-1.rst`` (the top's tree step without the tree
+builder's late delay buffers, trials from release-4's placement to the end
+of the tree step), ``clock-2.rst`` (the routed balancing with timed pads in
+both ECO rounds, a trial on release-4's routed top, not adopted).
