@@ -139,79 +139,13 @@ proc pad_pins {inputs count {buffer_name ""}} {
 }
 
 
-# Take delay out of late subtrees: each of the tree builder's own delay
-# buffers (delaybuf_*) whose whole subtree comes over clock_pad_late after
-# the clock's mean register arrival is taken out, its loads joining its
-# input, at most one in any chain a pass, and passes follow, each timed
-# again, until none is left. In run release-4 the builder's chains of
-# sg13g2_buf_16 delay buffers (seven on the trunk to the east half, four
-# more on the branch to u_rx_fifo1) held the receive FIFOs' entry banks up
-# to 3.094 ns, 0.15 ns after the mean, where this step can only add delay.
-proc unpad_late {clock} {
-  global block clock_pad_late clock_pad_rounds
-  set removed 0
-  for {set pass 1} {$pass <= $clock_pad_rounds} {incr pass} {
-    estimate_parasitics -placement
-    set tree [clock_tree_walk $clock]
-    set arrivals [register_arrivals $clock]
-    set values [dict values $arrivals]
-    set total 0.0
-    foreach value $values {
-      set total [expr {$total + $value}]
-    }
-    set mean [expr {$total / [llength $values]}]
-    set bounds [subtree_bounds $tree $arrivals]
-    set taken [dict create]
-    set count 0
-    foreach name [dict get $tree order] {
-      if {![regexp {^delaybuf_\d+_} $name] || ![dict exists $bounds $name]} {
-        continue
-      }
-      set above [dict get $tree cells $name]
-      set skip 0
-      while {$above ne ""} {
-        if {[dict exists $taken $above]} {
-          set skip 1
-          break
-        }
-        set above [dict get $tree cells $above]
-      }
-      lassign [dict get $bounds $name] low high
-      if {$skip || $low <= $mean + $clock_pad_late} {
-        continue
-      }
-      set inst [$block findInst $name]
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      dict set taken $name 1
-      incr count
-    }
-    puts [format "unpad %s pass %d: mean %.3f ns, registers %.3f to %.3f ns, %d delay buffers taken out" \
-      $clock $pass $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $count]
-    incr removed $count
-    if {$count == 0} {
-      break
-    }
-  }
-  return $removed
-}
-
 # Delay the early subtrees of each clock, in rounds, each round timed again.
 # A cell whose earliest register is inside the window below the target is
-# left alone; else, where its latest register lies at least half a step
-# below the aim (clock_pad_aim under the target), its subtree gains the
-# steps that it lacks, rounded; else its children are looked at, and its
-# own early registers move behind one buffer together.
+# left alone; else, where its latest register is at least one step early,
+# its subtree gains that many steps; else its children are looked at, and
+# its own early registers move behind one buffer together.
 proc balance_clock {clock} {
-  global clock_pad_window clock_pad_step clock_pad_rounds clock_pad_max clock_pad_aim
+  global clock_pad_window clock_pad_step clock_pad_rounds clock_pad_max
   set added 0
   set target ""
   for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
@@ -234,12 +168,6 @@ proc balance_clock {clock} {
       break
     }
     set latest $target
-    # Pads aim at clock_pad_aim below the target, rounded to whole steps
-    # (the window's middle), at most clock_pad_max a round, since a pad's
-    # delay varies with what it drives: timed one by one in run clock-1,
-    # single pads added 0.03 to 0.14 ns and pairs 0.18 to 0.19 ns. What still
-    # ends after the target is resized below (resize_late_pads).
-    set aim [expr {$target - $clock_pad_aim}]
     set padded 0
     set pending [dict get $tree children ""]
     while {[llength $pending] > 0} {
@@ -252,7 +180,7 @@ proc balance_clock {clock} {
       if {$low >= $floor} {
         continue
       }
-      set steps [expr {min($clock_pad_max, round(($aim - $high) / $clock_pad_step))}]
+      set steps [expr {min($clock_pad_max, int(($latest - $high) / $clock_pad_step))}]
       if {$steps >= 1} {
         pad_cell $name $steps
         incr padded $steps
@@ -277,7 +205,7 @@ proc balance_clock {clock} {
             }
           }
           if {[llength $early] > 0} {
-            set steps [expr {min(1, round(($aim - $early_high) / $clock_pad_step))}]
+            set steps [expr {min(1, int(($latest - $early_high) / $clock_pad_step))}]
             if {$steps >= 1} {
               pad_pins $early $steps $::clock_pad_group_buffer
               incr padded $steps
@@ -292,65 +220,7 @@ proc balance_clock {clock} {
       break
     }
   }
-  if {$target ne ""} {
-    resize_late_pads $clock $target [expr {$target - $clock_pad_aim}]
-  }
   return $added
-}
-
-# A pad of this step whose subtree ends after the target gets the size,
-# of clock_pad_sizes, that brings its latest register closest to the aim, as
-# timed. In run clock-1, a group pad (sg13g2_buf_4 ahead of
-# early registers that shared a driver with tree cells) took
-# u_history1.read_data[11]_reg 0.12 ns past the target, where each pad
-# ahead of a tree cell stayed within it.
-proc resize_late_pads {clock target aim} {
-  global clock_pad_sizes
-  estimate_parasitics -placement
-  set tree [clock_tree_walk $clock]
-  set arrivals [register_arrivals $clock]
-  set bounds [subtree_bounds $tree $arrivals]
-  set resized 0
-  set done [dict create]
-  foreach name [dict get $tree order] {
-    if {![string match clock_pad_buffer_* $name] || ![dict exists $bounds $name]} {
-      continue
-    }
-    # a pad below one resized moved with it: its bounds are stale
-    set above [dict get $tree cells $name]
-    set skip 0
-    while {$above ne ""} {
-      if {[dict exists $done $above]} {
-        set skip 1
-        break
-      }
-      set above [dict get $tree cells $above]
-    }
-    lassign [dict get $bounds $name] low high
-    if {$skip || $high <= $target} {
-      continue
-    }
-    dict set done $name 1
-    set best ""
-    set best_error ""
-    foreach size $clock_pad_sizes {
-      replace_cell $name $size
-      estimate_parasitics -placement
-      lassign [dict get [subtree_bounds $tree [register_arrivals $clock]] $name] size_low size_high
-      set error [expr {abs($size_high - $aim)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $size
-        set best_error $error
-        set best_high $size_high
-      }
-    }
-    replace_cell $name $best
-    puts [format "balance %s: %s ended at %.3f ns, after the target; as %s at %.3f ns" \
-      $clock $name $high $best $best_high]
-    incr resized
-  }
-  estimate_parasitics -placement
-  return $resized
 }
 
 # Order a clock's scan flops in columns of scan_column_width from west to

@@ -15,16 +15,12 @@
 # once more on the first round's extracted wires.
 #
 # The first round (clock_rebalance_registers 1):
-# - takes out each of the tree step's pad buffers, and of the tree
-#   builder's own delay buffers (delaybuf_*), whose whole subtree comes
+# - takes out each of the tree step's pad buffers whose whole subtree comes
 #   more than clock_rebalance_late after its clock's mean register arrival,
 #   and none below one taken out;
 # - puts clock_pad_buffer pads ahead of the highest cell whose latest
 #   register is more than clock_rebalance_early before the mean, one for
-#   each clock_pad_step that it lacks, or, where the level sets
-#   clock_rebalance_sized, pads of the sizes that the timer finds closest
-#   to what it lacks (pad_load_sized).
-# With clock_rebalance_registers 2 the second round takes that step too.
+#   each clock_pad_step that it lacks.
 # Both rounds then time again, and bring each partition clock pin's
 # registers within clock_rebalance_partition of the top's mean, and each
 # memory clock pin's lead on the top's clk registers within
@@ -78,7 +74,6 @@ proc pin_arrival {pin_name clock} {
 
 proc rebalance_registers {clock} {
   global block clock_pad_step clock_pad_max clock_rebalance_late clock_rebalance_early
-  global clock_rebalance_sized clock_rebalance_sized_min clock_pad_index
   sta::worst_slack_cmd max
   set tree [clock_tree_walk $clock]
   set arrivals [register_arrivals $clock]
@@ -93,7 +88,7 @@ proc rebalance_registers {clock} {
   set removed 0
   set taken [dict create]
   foreach name [dict get $tree order] {
-    if {!([string match clock_pad_buffer* $name] || [regexp {^delaybuf_\d+_} $name]) || ![dict exists $bounds $name]} {
+    if {![string match clock_pad_buffer* $name] || ![dict exists $bounds $name]} {
       continue
     }
     # a pad below one already taken out moves with it
@@ -138,34 +133,11 @@ proc rebalance_registers {clock} {
     if {$low >= $floor} {
       continue
     }
-    if {$clock_rebalance_sized} {
-      # pads sized by the timer on the routed wires, up to
-      # clock_rebalance_max_pads of them
-      set needed [expr {$mean + 0.05 - $high}]
-      if {$needed >= $clock_rebalance_sized_min} {
-        set inst [$block findInst $name]
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-          set input [$inst findITerm CLK]
-        }
-        set first $clock_pad_index
-        set gained [pad_load_sized $input [iterm_name $input] $clock $needed]
-        rebalance_note [format "  %s: %.3f to %.3f ns, %+.3f ns lacking, %+.3f ns gained" \
-          $name $low $high $needed $gained]
-        for {set index $first} {$index < $clock_pad_index} {incr index} {
-          if {[$block findInst clock_pad_buffer_$index] ne "NULL"} {
-            incr padded
-          }
-        }
-        continue
-      }
-    } else {
-      set steps [expr {min($clock_pad_max, int(($mean + 0.05 - $high) / $clock_pad_step))}]
-      if {$steps >= 1} {
-        pad_cell $name $steps
-        incr padded $steps
-        continue
-      }
+    set steps [expr {min($clock_pad_max, int(($mean + 0.05 - $high) / $clock_pad_step))}]
+    if {$steps >= 1} {
+      pad_cell $name $steps
+      incr padded $steps
+      continue
     }
     if {[dict exists $tree children $name]} {
       set pending [concat $pending [dict get $tree children $name]]
@@ -241,14 +213,9 @@ proc remove_pin_pad {pad buffer clock} {
 # taken out again; a size whose output edge is over the clock slew limit is
 # not used. Returns the delay gained, as timed.
 proc pad_pin_sized {pin_name clock needed} {
-  set buffer [pin_buffer $pin_name]
-  return [pad_load_sized [$buffer findITerm A] $pin_name $clock $needed]
-}
-
-# The same ahead of one clock input (load), timed at the pin probe_name
-# below it.
-proc pad_load_sized {load pin_name clock needed} {
   global block clock_pad_index clock_rebalance_pads clock_sink_slew_limit clock_rebalance_max_pads
+  set buffer [pin_buffer $pin_name]
+  set load [$buffer findITerm A]
   set load_name [iterm_name $load]
   set gained 0.0
   for {set count 0} {$count < $clock_rebalance_max_pads} {incr count} {
@@ -347,8 +314,7 @@ proc balance_pin {pin_name clock offset tolerance aim} {
   return $offset
 }
 
-# clock_rebalance_registers: 1 in the first round only, 2 in both
-if {$clock_rebalance_registers >= 2 || ($clock_rebalance_registers == 1 && $::eco_prefix eq "")} {
+if {$clock_rebalance_registers && $::eco_prefix eq ""} {
   foreach clock {clk ring_clk} {
     rebalance_registers $clock
   }

@@ -224,9 +224,6 @@ set balance_report {}
 if {[info exists clock_pad_window]} {
   source flow/clock_balance.tcl
   foreach clock {clk ring_clk} {
-    if {[info exists clock_pad_late]} {
-      puts "unpad $clock: [unpad_late $clock] delay buffers taken out"
-    }
     lappend balance_report [list $clock [balance_clock $clock]]
   }
   detailed_placement

@@ -111,22 +111,12 @@ set memory_clock_buffer sg13g2_buf_4
 # balancing of the 106 gated trees left the clk registers over 0.65 ns at
 # slow.
 set clock_pad_window 0.15
-# Ahead of the rounds, the tree builder's own delay buffers come out of
-# subtrees whose earliest register is over clock_pad_late after the mean
-# (in run release-4 they held the receive FIFOs' entry banks 0.15 ns late).
-set clock_pad_late 0.06
 # The step is what a sg13g2_buf_2 ahead of a tree cell was taken to add at
 # slow; at 0.10 ns chains of several buffers overshot the target in the
 # trials, so the step errs long and later rounds add the rest.
 set clock_pad_step 0.13
 set clock_pad_rounds 16
-# at most two pads a subtree a round, aimed at the window's middle (in run
-# release-4, up to six a round aimed at its top ended 0.10 ns past it)
-set clock_pad_max 2
-set clock_pad_aim 0.075
-# sizes that a pad ending after the target is timed with, the one closest
-# to the aim kept
-set clock_pad_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_pad_max 6
 set clock_pad_buffer sg13g2_buf_2
 # the buffer that takes a group of early registers off a cell that also
 # drives tree cells
@@ -140,15 +130,7 @@ set clock_pad_group_buffer sg13g2_buf_4
 # clock_rebalance_memory gain pads of the size that the timer finds
 # closest, from clock_rebalance_pads, at most clock_rebalance_max_pads.
 set clock_rebalance 1
-# The register step runs in the first round only (1; 2 runs it in both),
-# with pads of a fixed step. Pads sized by the timer
-# (clock_rebalance_sized 1, where a subtree lacks at least
-# clock_rebalance_sized_min) and the step in both rounds were tried on
-# release-4's routed top in run clock-2: after the first round the clk
-# spread was 0.533 ns, where release-4's own first round had 0.391 ns.
 set clock_rebalance_registers 1
-set clock_rebalance_sized 0
-set clock_rebalance_sized_min 0.05
 set clock_rebalance_late 0.06
 set clock_rebalance_early 0.10
 set clock_rebalance_partition 0.05
