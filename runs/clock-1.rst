@@ -7,8 +7,8 @@ tree step (``flow/cts.tcl`` with ``flow/clock_balance.tcl``). It ran on
 copies of release-4's placed top (``4_place.odb`` of commit c1ad859) with
 release-4's partition views, each time with the flow in a snapshot of its
 own, at 8 threads (trial d at 4). Its timing is the tree step's own, at
-slow, on placement parasitics. None of the trials was routed: the tree step
-of trial e is what release 1.2's next full build (run release-5) runs.
+slow, on placement parasitics. None of the trials was routed; run release-5
+built trial e's tree step in full.
 
 Cause
 -----
@@ -82,11 +82,18 @@ The spread of ``clk`` at the end of the tree step fell from 0.368 to 0.162 ns
 and its mean by 0.117 ns. ``ring_clk`` ends where it did. The scan order
 after the tree is unchanged (79.1% and 79.4% of links inside one leaf).
 
-What this does not show
------------------------
+Routed: run release-5
+---------------------
 
-The target is judged on the final layout with extracted wires. In release
-1.1 the tree step ended near 0.15 ns and the routed, rebalanced tree at
-0.254 ns. Trial e was not routed; a continuation at 4 threads was stopped at
-global routing to leave the machine to run release-5, which carries this
-tree step, and whose final figure is the one that counts.
+The target is judged on the final layout with extracted wires. Trial e was
+not routed (a continuation at 4 threads was stopped at global routing to
+leave the machine to run release-5); run release-5 built this tree step in
+full from a clean checkout. Its tree step equalled trial e's to the
+picosecond, and its final ``clk`` spread was **0.583 ns** (release-4: 0.399
+ns): the routed wires made the models' large gated banks late, and the
+first ECO round's balancing and clock slew repair then made them the
+earliest (``release-5.rst``). It also missed three more of release 1.1's
+targets.
+
+Verdict: not adopted. The flow went back to release-4's tree step (commit
+fca2932).

@@ -69,9 +69,7 @@ Verdict
 -------
 
 Not adopted. The ``clk`` spread after both rounds (0.410 ns) is no better
-than release-4's (0.399 ns); only ``ring_clk`` gained. The flow keeps the
-register step in the first round with fixed steps
-(``clock_rebalance_registers 1``, ``clock_rebalance_sized 0``); the timed
-sizes stay in the step as an option, off. The builder delay buffers' removal
-stays in the first round: it is the same rule as for the step's own pads,
-and the tree step now takes most of them out first (run clock-1).
+than release-4's (0.399 ns); only ``ring_clk`` gained. Commit f9e14e2 kept
+the register step in the first round with fixed steps and the timed sizes
+as an option, off, and commit fca2932 took the whole change back out with
+run clock-1's tree step, so the flow's routed balancing is release-4's.

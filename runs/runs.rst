@@ -124,4 +124,7 @@ levels SIGNOFF PASS recorded, every own check passing, the top's ``clk``
 spread missed), ``clock-1.rst`` (the top's tree step without the tree
 builder's late delay buffers, trials from release-4's placement to the end
 of the tree step), ``clock-2.rst`` (the routed balancing with timed pads in
-both ECO rounds, a trial on release-4's routed top, not adopted).
+both ECO rounds, a trial on release-4's routed top, not adopted),
+``release-5.rst`` (a full build with run clock-1's tree step, stopped in the
+top's sign-off once its routed clock missed four of release 1.1's
+targets).
