@@ -167,7 +167,14 @@ takes the tree step's buffers out of subtrees that came late and pads those
 that came early, and both ECO rounds pad or speed up each partition and
 memory clock pin that is off (run tree-3). In release-3 the top's registers
 spread over 0.254 ns (``clk``) and 0.260 ns (``ring_clk``) at slow, and
-0.137 and 0.133 ns at fast.
+0.137 and 0.133 ns at fast. In release 1.2 (run release-4) they spread over
+0.399 ns (``clk``, against 0.30 ns) and 0.222 ns: the tree step ended at
+0.367 ns, the routed tree came to 0.500 ns with the models' large gated
+banks latest, and the first ECO round brought it to 0.391 ns. A tree step
+that reached 0.162 ns on placement parasitics came to 0.583 ns routed (runs
+clock-1 and release-5), since the routed wires and the ECO's clock slew
+repair, which upsized some 40 tree buffers sized for the estimated wires,
+moved whole gated subtrees after the balancing; it was not kept.
 
 Each partition's clock pins hang at the tree node that brings its registers
 to the top's mean at the slow corner, and the ECO rounds correct them on the
@@ -672,8 +679,8 @@ coupling.
 Release 1.2 cuts those paths with a register at the head of each receive
 FIFO (run readout-1), and ``make signoff`` now times both levels and the
 flat design with the fill on the final layouts (own check
-``make target-check-fill-timing``, run fill-2). On release 1.2's first full
-build (run release-4, commit c1ad859) every figure is met with the fill:
+``make target-check-fill-timing``, run fill-2). In release 1.2 (run
+release-4, commit c1ad859) every figure is met with the fill:
 
 ==========  =====  ======  ============  ==============
 Level       Mode   Check   Without fill  Fill as ground
@@ -950,10 +957,11 @@ Known weaknesses
 ----------------
 
 Both levels give SIGNOFF PASS in run release-3 (release 1.1) and in run
-release-4 (the first build of release 1.2). ``signoff/pending`` lists the
-top's ``clk`` register spread, 0.399 ns at slow in release-4 against 0.30
-ns. The README, section Status, gives the state of the latest run. These
-weaknesses remain:
+release-4 (release 1.2, commit c1ad859). ``signoff/pending`` lists the top's
+``clk`` register spread, 0.399 ns at slow in release-4 against 0.30 ns, the
+best of three attempts (runs release-4, clock-1 with release-5, and
+clock-2). The README, section Status, gives the state of the latest run.
+These weaknesses remain:
 
 - The credit loop of a lag word is 10 cycles against the 8-entry receive
   FIFO, so one channel alone sends 8 lag words in every 10 cycles. No word
