@@ -1,15 +1,15 @@
-release-4: the first full build of release 1.2
-==============================================
+release-4: release 1.2
+======================
 
 This run built both levels from a clean checkout at commit c1ad859 into an
-empty build folder with one ``make -j2 signoff``. It is the first full build
-of release 1.2. Against release 1.1 (commit 8462aa4, run release-3) it has
+empty build folder with one ``make -j2 signoff``, and then ``make -j2
+release`` and the views in the same checkout. It is release 1.2. Against release 1.1 (commit 8462aa4, run release-3) it has
 the receive FIFOs' registered heads (run readout-1), spare groups at both
 levels (run spares-1), the top's scan chains in columns and a 12% load
 margin in every load repair (run scan-1), the own checks for the timing
 with the fill, the spares and the scan links and loads, and the outline held
-frozen by the flow. The commit holds the flow inputs of the release
-candidate; the commits after it add the metal-only stage (which the flow
+frozen by the flow. The commit holds the flow inputs of the release; the
+commits after it add the metal-only stage (which the flow
 does not run), its trial and documents.
 
 The checkout was a fresh clone at ``/var/cache/katahdin/rel13_src``, with
@@ -29,7 +29,38 @@ run started again from empty.
 The machine was shared with four trial runs for most of the run, so the
 stage times are longer than release-3's: the partition's detailed route
 took 1,560 s (1,108 s in release-3) and the top's 2,416 s (1,912 s).
-``make release``, ``make views`` and ``make views-check`` did not run.
+
+Release 1.2 is this run's commit. Once three attempts at the top's ``clk``
+spread had not bettered this run's figure (runs clock-1 with release-5, and
+clock-2), the release steps ran in the same checkout and build folder, with
+the same empty home, on 27 December:
+
+.. code-block:: text
+
+   make -j2 release        05:52 to 06:43 UTC, exit 0
+   make views              05:52 to 05:58, exit 0
+   make views-check        05:58 to 06:06, exit 0
+   make correlation cell-count   06:43 to 06:44, exit 0
+
+No input of the build had changed: ``make`` ran no flow stage (the final
+databases keep their times of 26 and 27 December, 00:34), and each step
+read the databases that ``make signoff`` wrote. The machine also ran run
+release-5's last minutes and a trial (run clock-3) meanwhile.
+
+Each release run judged the same build folder and commit as the recorded
+run, wrote to ``build/signoff/release``, and found every recorded figure
+within the record's 2% (16 of 16 at each level). They left out the extra
+rule decks at both levels, as a release of over 10,000 cells does, and the
+top's took the partition as clean from its sign-off. ``signoff lock`` in
+the working checkout gives LOCK PASS; the clone has no lock folder beside
+it, so the runs' own lock check was not applicable. Excerpts:
+``release-4/olc_chan_release.txt`` and ``release-4/olc_top_release.txt``.
+``make views-check`` passed at both levels (``release-4/views_check.txt``),
+``make correlation`` found the flow's and sign-off's 10 worst setup and hold
+paths within +0.0 ps, and ``make cell-count`` lists the spares apart
+(``release-4/cell_count_correlation.txt``): 608 spare cells in the
+partition and 760 at the top, beside 27,584 and 28,442 standard cells in
+the final databases.
 
 Verdicts
 --------
@@ -38,6 +69,7 @@ Verdicts
 Run                              olc_chan                    olc_top
 ===============================  ==========================  ==========================
 ``signoff run --record``         SIGNOFF PASS (30 passed)    SIGNOFF PASS (30 passed)
+``signoff run --release``        SIGNOFF PASS (31 passed)                SIGNOFF PASS (31 passed)
 ===============================  ==========================  ==========================
 
 Every own check of ``make signoff`` passed, the new ones included:
@@ -139,9 +171,15 @@ receive FIFOs' entry banks, up to 3.094 ns (``u_rx_fifo1.g_entry[0]``),
 and the earliest the models' large gated banks, from 2.695 ns
 (``u_model1.u_sum_gate``, 276 registers). The tree's mean is 2.940 ns,
 0.19 ns later than release 1.1's 2.749 ns. The first ECO round took 47 of
-the tree step's pads out and added 23; the spread stayed at 0.399 ns. This
-is the first attempt at 1.2 for this target, and it stands in
-``signoff/pending``.
+the tree step's pads out and added 23; the spread stayed at 0.399 ns.
+
+This was the first of three attempts at the target in release 1.2. The
+second (run clock-1, built in full as run release-5) took the tree builder's
+late delay buffers out and reached 0.162 ns at the tree step, but 0.583 ns
+on the final layout; the third (run clock-2) timed the routed balancing's
+pads and ran it in both ECO rounds, and reached 0.410 ns on this run's
+routed top. Neither was kept, and the miss stands in ``signoff/pending``
+with this run's 0.399 ns as its best figure.
 
 .. code-block:: text
 
@@ -179,8 +217,6 @@ read with OpenSTA at typical from the final netlists.
 What did not run
 ----------------
 
-- ``make release``, ``make views``, ``make views-check``, ``make
-  correlation`` and ``make cell-count``.
 - The top's extra rule decks, as at every release of the top.
 - The metal-only trial ran on this run's partition in a scratch build (run
   spare-eco-1, second trial); no trial ran at the top.

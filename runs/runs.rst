@@ -118,13 +118,15 @@ its extraction of the changed layout), ``scan-1.rst``
 (the top's scan chains in columns and a 12% load margin at both levels, a
 trial from release-3's placement; the partition's row is the flow's report
 on its ECO database, the top's is sign-off's timing group on its final
-database), ``release-4.rst`` (the first full
-build of release 1.2 from one ``make signoff`` on a clean checkout: both
-levels SIGNOFF PASS recorded, every own check passing, the top's ``clk``
-spread missed), ``clock-1.rst`` (the top's tree step without the tree
+database), ``release-4.rst`` (release 1.2,
+from one ``make signoff`` on a clean checkout, then ``signoff run
+--release`` and the views: both levels SIGNOFF PASS recorded and released,
+every own check passing, the top's ``clk`` spread missed), ``clock-1.rst`` (the top's tree step without the tree
 builder's late delay buffers, trials from release-4's placement to the end
 of the tree step), ``clock-2.rst`` (the routed balancing with timed pads in
 both ECO rounds, a trial on release-4's routed top, not adopted),
 ``release-5.rst`` (a full build with run clock-1's tree step, stopped in the
 top's sign-off once its routed clock missed four of release 1.1's
-targets).
+targets), ``clock-3.rst`` (tree buffers that drive a load over 300 um away
+sized before the balancing, a trial from release-4's placement through both
+ECO rounds).
