@@ -10,19 +10,32 @@ histories, the model, the register ring's first node and the readout.
 
 <img src="runs/release-4/olc_top_final.png" width="360" alt="olc_top after routing">
 
-*The routed top (run release-4, the first build of release 1.2): the strip
+*The routed top of release 1.2 (run release-4): the strip
 with the four 512x32 history memories along the north edge, and the four
 channel partitions below it.*
 
 ## Status
 
-Release 1.1 is commit 8462aa4 (run release-3): both levels gave **SIGNOFF
-PASS** recorded and under `--release`, and every own check passed. It is not
-ready for tape-out, though: with its metal fill extracted as ground, the top
-misses setup at slow by 0.103 ns on two readout paths (run fill-2).
+**Release 1.2 is commit c1ad859 (run release-4, `runs/release-4.rst`).**
+It was built from a clean checkout into an empty build folder with one `make
+-j2 signoff` (26 December 2026, 21:29, to 27 December, 01:33 UTC); `make -j2
+release`, `make views` and `make views-check` then ran in the same checkout
+and build folder (27 December, 05:52 to 06:43 UTC). Both levels gave **SIGNOFF
+PASS** recorded and under `--release` (31 passed each), every own check passed, the timing with the
+fill as ground included, the views check passed, and `signoff lock` passes.
+
+One target of release 1.1 is missed: **the top's `clk` register spread,
+0.399 ns at slow against 0.30 ns** (1.1: 0.254 ns). Three attempts did not
+reach it: release-4's own flow (0.399 ns), a new tree step (runs clock-1 and
+release-5: 0.162 ns at the tree but 0.583 ns routed) and a timed routed
+balancing in both ECO rounds (run clock-2: 0.410 ns). It stands in
+`signoff/pending` with its best figure, 0.399 ns; what limits it is under
+Open below. Every other target of 1.2 and of 1.1 is met.
 
 Release 1.2 makes the base layers ready for tape-out and for a metal-only
-change. It is in progress and not yet released. Since 1.1 it has:
+change. Since release 1.1 (commit 8462aa4, run release-3), which missed setup
+at slow by 0.103 ns at the top with its metal fill extracted as ground (run
+fill-2), it has:
 
 - a registered head in each receive FIFO (RTL, `rtl/olc_rx_fifo.sv`), which
   cuts the readout paths that missed with the fill, from a FIFO's read
@@ -37,13 +50,9 @@ change. It is in progress and not yet released. Since 1.1 it has:
 - the outline held frozen by the flow, since the head registers would have
   moved the outline that the flow derives from the netlists.
 
-Run release-4 (`runs/release-4.rst`, 26 and 27 December 2026) built commit
-c1ad859 from a clean checkout into an empty build folder with one `make -j2
-signoff`. The partition gave **SIGNOFF PASS** recorded, the top **SIGNOFF PASS**
-recorded too, and every own check passed, timing with the fill included.
-One target of 1.1 is missed: the top's `clk` register spread is 0.399 ns
-against 0.30 ns, and it stands in `signoff/pending`. `make release`, `make
-views` and `make views-check` have not run on 1.2.
+The commits after c1ad859 add the metal-only stage (which the flow does not
+run), the trials and the documents; the flow on the main line is c1ad859's
+with the metal-only stage added.
 
 Every 1.2 figure below comes from release-4 at commit c1ad859, every 1.1
 figure from release-3 at commit 8462aa4 and every 1.0 figure from release-1
@@ -52,7 +61,7 @@ hold at fast_1p32V_m40C unless stated.
 
 ### Release 1.2 targets
 
-| Figure (slow unless stated) | 1.1 (release-3) | Target | 1.2 candidate (release-4) | State |
+| Figure (slow unless stated) | 1.1 (release-3) | Target | 1.2 (release-4) | State |
 |---|---|---|---|---|
 | Func setup with the fill as ground: partition, top, flat | +0.145, -0.103, -0.103 ns (run fill-2) | at least 0 | +0.103, +0.169, +0.169 ns | closed |
 | Func and shift hold at fast with the fill as ground: partition, top, flat | +0.046 and +0.046, +0.067 and +0.067, +0.052 and +0.052 ns (run fill-2) | at least 0 | +0.046 and +0.046, +0.057 and +0.057, +0.021 and +0.021 ns | closed |
@@ -61,7 +70,7 @@ hold at fast_1p32V_m40C unless stated.
 | Partition utilization, spares included | 51.62% | 52% +/- 1 | 52.18% | closed |
 | Longest scan link between two flops, each level | partition 320 um, top 3,025 um | at most 1,000 um | partition 335 um, top 487 um | closed |
 | Worst load against its limit, each level | partition 298.8 of 300 fF, top 299.9 of 300 fF | at most 90% | partition 261.0 fF (87.0%), top 263.7 fF (87.9%) | closed |
-| Top `clk` register arrival spread | 0.254 ns | at most 0.30 ns | 0.399 ns | **open** |
+| Top `clk` register arrival spread | 0.254 ns | at most 0.30 ns | 0.399 ns (release-5: 0.583 ns; run clock-2: 0.410 ns) | **open** |
 | Top `ring_clk` register arrival spread | 0.260 ns | at most 0.30 ns | 0.222 ns | closed |
 | Partition mean against the top's, each clock | within 0.043 ns at slow, 0.087 ns at fast | within 0.10 ns | within 0.063 ns at slow, 0.099 ns at fast (8 of 8) | closed |
 | History memory clock pins' lead | 0.475 to 0.544 ns | 0.50 ns +/- 0.10 | 0.418 to 0.549 ns | closed |
@@ -82,7 +91,7 @@ at typical, read with OpenSTA from each level's final netlist.
 
 ### Timing without fill
 
-| Figure | 1.1 (release-3) | 1.2 candidate (release-4) |
+| Figure | 1.1 (release-3) | 1.2 (release-4) |
 |---|---|---|
 | Partition setup, func and shift: slow, typ, fast | +0.397, +1.881, +2.694 ns | +0.361, +1.864, +2.685 ns |
 | Partition hold, func: fast, typ, slow; shift fast | +0.039, +0.066, +0.090; +0.047 ns | +0.037, +0.081, +0.133; +0.046 ns |
@@ -120,18 +129,26 @@ is in the tables above.
 
 Open:
 
-- **The top's `clk` register spread misses in release-4: 0.399 ns against
-  0.30 ns** (1.1: 0.254 ns), with `ring_clk` at 0.222 ns. The tree step ended
-  at 0.365 ns with a late side it cannot pad away: the receive FIFOs' entry
-  gates come out latest (up to 3.094 ns, `u_rx_fifo1.g_entry[0]`), and the
-  models' large gated banks earliest (from 2.695 ns, `u_model1.u_sum_gate`,
-  276 registers). The whole tree is 0.19 ns slower than in 1.1 (mean 2.940
-  against 2.749 ns). The first ECO round took 47 pads out and added 23, and
-  the spread stayed at 0.399 ns. This is the first build of 1.2; the clock
-  map is in `runs/release-4/clock_map.txt`.
-- Release 1.2 is not released: `make release`, `make views` and `make
-  views-check` have not run on it, and its README figures come from the
-  recorded run alone.
+- **The top's `clk` register spread misses: 0.399 ns at slow against
+  0.30 ns** (1.1: 0.254 ns), with `ring_clk` at 0.222 ns. What limits it:
+  the tree step balances the registers on placement parasitics, and the
+  routed wires move whole gated subtrees. In release-4 the tree step ended at
+  0.367 ns and the routed tree at 0.500 ns, with the models' large gated
+  banks latest. The first ECO round's balancing on the routed wires brought
+  it to 0.391 ns, but the same round's clock slew repair upsizes some 40 tree
+  buffers that were sized for the estimated wires, which moves their
+  subtrees again. Run clock-1's tree step reached 0.162 ns at the tree and
+  0.583 ns routed (run release-5): the sum banks of two models hang on one
+  sink-cluster `sg13g2_buf_4`, 570 and 270 um from their gates, whose loads
+  saw 0.737 ns of slew on the routed wires. Run clock-2 timed the routed
+  balancing's pads and ran it in both rounds: 0.410 ns. Run clock-3, a
+  trial after the release, sized tree buffers that drive a load over 300 um
+  away before the balancing: its routed tree came to 0.293 ns before any
+  ECO round (release-4: 0.500 ns), but the first ECO round's clock slew
+  repair, which still upsized 24 tree buffers, and one register 990 um from
+  its leaf buffer took it back to 0.397 ns, and 0.395 ns after the second
+  round. The next step is the slew repair's own rule in the tree step, and
+  far registers on leaves of their own.
 - The scan links from the scan ports to each chain's first and last flops
   are not held to 1,000 um: at the top they reach 2,428 um (`scan_in[0]`),
   and repair buffers them. The flops' own links are at most 487 um, but 434
