@@ -958,9 +958,9 @@ Known weaknesses
 
 Both levels give SIGNOFF PASS in run release-3 (release 1.1) and in run
 release-4 (release 1.2, commit c1ad859). ``signoff/pending`` lists the top's
-``clk`` register spread, 0.399 ns at slow in release-4 against 0.30 ns, the
-best of three attempts (runs release-4, clock-1 with release-5, and
-clock-2). The README, section Status, gives the state of the latest run.
+``clk`` register spread, 0.399 ns at slow in release-4 against 0.30 ns;
+three attempts after it did not reach the target (runs clock-1 with
+release-5, clock-2, and clock-3, a trial). The README, section Status, gives the state of the latest run.
 These weaknesses remain:
 
 - The credit loop of a lag word is 10 cycles against the 8-entry receive

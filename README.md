@@ -25,12 +25,14 @@ PASS** recorded and under `--release` (31 passed each), every own check passed, 
 fill as ground included, the views check passed, and `signoff lock` passes.
 
 One target of release 1.1 is missed: **the top's `clk` register spread,
-0.399 ns at slow against 0.30 ns** (1.1: 0.254 ns). Three attempts did not
-reach it: release-4's own flow (0.399 ns), a new tree step (runs clock-1 and
-release-5: 0.162 ns at the tree but 0.583 ns routed) and a timed routed
-balancing in both ECO rounds (run clock-2: 0.410 ns). It stands in
-`signoff/pending` with its best figure, 0.399 ns; what limits it is under
-Open below. Every other target of 1.2 and of 1.1 is met.
+0.399 ns at slow against 0.30 ns** (1.1: 0.254 ns). Three attempts after
+release-4's miss did not reach it: a new tree step (runs clock-1 and
+release-5: 0.162 ns at the tree but 0.583 ns on the final layout), a timed
+routed balancing in both ECO rounds (run clock-2: 0.410 ns) and far-driving
+tree buffers sized before the balancing (run clock-3, a trial after the
+release: 0.293 ns routed, 0.395 ns after the ECO rounds). It stands in
+`signoff/pending` with its best released figure, 0.399 ns; what limits it is
+under Open below. Every other target of 1.2 and of 1.1 is met.
 
 Release 1.2 makes the base layers ready for tape-out and for a metal-only
 change. Since release 1.1 (commit 8462aa4, run release-3), which missed setup
