@@ -130,27 +130,29 @@ never faster, and enters at x = 88.80 um. In shift mode both run at 25 MHz.
 Each clock port drives the root of the top's own tree, and each partition
 clock pin hangs on that tree through a buffer of its own. The insertion delay
 below is the mean clock arrival at the top's own registers, measured from the
-port with extracted parasitics on run release-3's final top (``make
-hold-map``), with release 1.0's (run release-1) beside it. It is the
+port with extracted parasitics on run release-4's final top (``make
+hold-map``), with release 1.1's (run release-3) beside it. It is the
 reference that the port budgets count from (see the interface
 specification, section Timing reference of the port budgets).
 
 ============  =======  ===========================  ===========================
-Clock         Corner   Release 1.1: mean and range  Release 1.0: mean and range
+Clock         Corner   Release 1.2: mean and range  Release 1.1: mean and range
 ============  =======  ===========================  ===========================
-``clk``       slow     2.720 (2.619 to 2.874) ns    2.422 (1.974 to 2.623) ns
-``clk``       typ      1.708 ns                     1.524 ns
-``clk``       fast     1.141 (1.070 to 1.207) ns    1.020 (0.831 to 1.132) ns
-``ring_clk``  slow     2.978 (2.825 to 3.085) ns    2.642 (2.372 to 2.875) ns
-``ring_clk``  typ      1.892 ns                     1.684 ns
-``ring_clk``  fast     1.288 (1.230 to 1.363) ns    1.150 (1.025 to 1.253) ns
+``clk``       slow     2.940 (2.695 to 3.094) ns    2.720 (2.619 to 2.874) ns
+``clk``       typ      1.851 ns                     1.708 ns
+``clk``       fast     1.244 (1.113 to 1.375) ns    1.141 (1.070 to 1.207) ns
+``ring_clk``  slow     2.817 (2.687 to 2.909) ns    2.978 (2.825 to 3.085) ns
+``ring_clk``  typ      1.788 ns                     1.892 ns
+``ring_clk``  fast     1.213 (1.153 to 1.280) ns    1.288 (1.230 to 1.363) ns
 ============  =======  ===========================  ===========================
 
 The typical means are sign-off's reference arrivals in the same run, which
-equal the hold map's means at slow and fast to the picosecond. Release 1.1
-adds 0.30 ns at slow to ``clk`` and 0.34 ns to ``ring_clk``: the tree step
-delays each early part of the tree towards the latest (see below), so the
-insertion delay follows its latest registers.
+equal the hold map's means at slow and fast to the picosecond. Release 1.2
+adds 0.22 ns at slow to ``clk`` and takes 0.16 ns from ``ring_clk`` (release
+1.1 had added 0.30 and 0.34 ns to release 1.0's). The tree step delays each
+early part of the tree towards the latest (see below), so the insertion
+delay follows its latest registers, which in release 1.2 are the receive
+FIFOs' entry banks behind the tree builder's delay buffers (run clock-1).
 
 The tree builder builds a tree under each of the top's 106 clock gates, and
 the flow then balances it twice. At the tree (``flow/clock_balance.tcl``) it
@@ -286,21 +288,30 @@ Chains 3, 7, 11, 15 and 19 run on ``ring_clk`` and the others on ``clk``,
 so no chain crosses a clock domain or a level. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and the first cell below takes the bit
 that ``scan_in[k]`` holds at a shift edge. The lengths and ends are from the
-flow's chain report, and the scan shift simulation confirmed them on
-release-3's final netlists (26,647 scan cells in all).
+flow's chain reports of run release-4 (release 1.2), and that run's scan
+shift simulation confirmed them on the final netlists. The simulation
+counts 26,911 scan cells in the block (8,275 at the top and 4,659 in each
+partition) and measured every one on its chain, and the lengths below add
+up to the same. The spare flops (80 at the top and 64 in each partition)
+are on no chain.
 
 The partition's chains are stitched by place at global placement. Each
 chain takes its share of its clock's flops from west to east, and runs down
 the west half of that share and back up the east half in bands of 40 um.
-The top's chains keep release 1.0's count, clocks, lengths and ports, and are
+The top's chains keep release 1.0's count, clocks and ports, and are
 stitched again after the clock tree, because the tree decides which
-registers share a leaf buffer. The top's flops of one clock are ordered in
-columns 300 um wide from west to east, and the chains take that order in
-turn. Within a column, the registers of one leaf buffer stay together along a
-short path, and the leaves go from the latest clocked to the earliest: the
-next leaf is the nearest of those within 0.05 ns of the latest one left. A
-capture register is then clocked at most 0.05 ns after its launch register
-at placement, except where a chain passes into the next column.
+registers share a leaf buffer. The receive FIFOs' head registers of release
+1.2 add 264 flops, so each of the three ``clk`` chains grows from 1,942 to
+2,030 flops. The top's flops of one clock are ordered in columns 300 um
+wide from west to east, and the chains take that order in turn. Within a
+column, the registers of one leaf buffer stay together along a short path,
+and the leaves go from the latest clocked to the earliest: the next leaf is
+the nearest of those within 0.05 ns of the latest one left. A capture
+register is then clocked at most 0.05 ns after its launch register at
+placement, except where a chain passes into the next column. On
+release-4's final top, with extracted wires at slow, 149 of the 8,271 links
+between two top registers capture more than 0.1 ns after their launch, and
+the most is 0.349 ns (``make clock-map``).
 
 A link is the connection from one flop of a chain to the next, and its
 length is the Manhattan distance between the two cells' centres. ``make
@@ -309,39 +320,37 @@ signoff`` holds every link to 1,000 um at both levels (own check
 starts and ends at the ports in the middle of the north edge, and repair
 buffers those nets.
 
-=================================  =========  ===============  ===============
-Figure                             Partition  Top, release-3   Top, run scan-1
-=================================  =========  ===============  ===============
-longest link between two flops     320 um     3,025 um         551 um
-links inside one leaf buffer                  79.5%            78.9%
-longest port end                   449 um     2,039 um         2,400 um
-hold buffers on scan paths                    8                246
-=================================  =========  ===============  ===============
+=================================  ===========  ===============  ===============
+Figure                             Partition,   Top, release-3   Top, release-4
+                                   release-4
+=================================  ===========  ===============  ===============
+longest link between two flops     335 um       3,025 um         487 um
+links inside one leaf buffer                    79.5%            79.2%
+longest port end                   392 um       2,039 um         2,428 um
+hold buffers on scan paths                      8                434
+=================================  ===========  ===============  ===============
 
-The last column comes from run scan-1, a trial that took release-3's placed
-top through the new order, routing and both ECO rounds without a sign-off.
-The short links carry little wire delay, so more of them need a hold buffer
-than in release-3, well within the 600 that the release's targets allow.
-The chain table below gives release-3's first and last cells, and the new
-order changes them at the top (in scan-1, chain 0 starts at
-``u_capture.cap_smp_data[2]_reg`` at the west end of the strip).
+The short links carry little wire delay between leaves whose arrivals
+differ, so more of them need a hold buffer than in release-3, within the
+600 that the release 1.1 targets allow. Run scan-1, a trial of the same
+order from release-3's placement, had 246.
 
-======  ===============  ==========  ======  =========================================  ======================================
-Chain   Level            Clock       Length  First cell                                 Last cell
-======  ===============  ==========  ======  =========================================  ======================================
-0       ``olc_top``      clk         1,942   ``u_model3.u_code.sum[27]_reg``            ``u_rx_fifo2.g_entry[4].word[43]_reg``
-1       ``olc_top``      clk         1,942   ``u_model2.u_code.pending_r[37]_reg``      ``u_model1.u_code.step[53]_reg``
-2       ``olc_top``      clk         1,942   ``u_model1.u_code.step[37]_reg``           ``u_history2.read_data[14]_reg``
-3       ``olc_top``      ring_clk    2,185   ``u_ring_rst_sync.u_sync.meta_reg``        ``u_regs.g_chan[2].u_car_r1.value[6]_reg``
-4k      ``u_chan(k-1)``  clk         1,407   ``u_frontend.smp_valid_q_reg``             ``u_frontend.car_rate_q[8]_reg``
-4k + 1  ``u_chan(k-1)``  clk         1,407   ``u_frontend.code_rate_q[21]_reg``         ``u_backend.u_readout.rd_data[0]_reg``
-4k + 2  ``u_chan(k-1)``  clk         1,408   ``u_backend.u_readout.rd_data[16]_reg``    ``u_backend.u_readout.rd_data[55]_reg``
-4k + 3  ``u_chan(k-1)``  ring_clk    437     ``ring_in_frame_q_reg``                    ``u_node.out_data[3]_reg``
-======  ===============  ==========  ======  =========================================  ======================================
+======  ===============  ==========  ======  ==========================================  ==========================================
+Chain   Level            Clock       Length  First cell                                  Last cell
+======  ===============  ==========  ======  ==========================================  ==========================================
+0       ``olc_top``      clk         2,030   ``u_strip0.chan_smp_data[1]_reg``           ``u_history1.read_addr[4]_reg``
+1       ``olc_top``      clk         2,030   ``u_model1.u_car.sum[26]_reg``              ``u_model3.u_car.rate[17]_reg``
+2       ``olc_top``      clk         2,030   ``u_model3.u_car.rate[16]_reg``             ``u_out_buffer.spare_data[27]_reg``
+3       ``olc_top``      ring_clk    2,185   ``u_commit_xfer.u_dst_down.meta_reg``       ``u_regs.hold_car_r[231]_reg``
+4k      ``u_chan(k-1)``  clk         1,407   ``u_frontend.res_data_q[11]_reg``           ``u_frontend.car_rate_q[7]_reg``
+4k + 1  ``u_chan(k-1)``  clk         1,407   ``u_frontend.code_rate_q[14]_reg``          ``u_frontend.u_code.step_reg``
+4k + 2  ``u_chan(k-1)``  clk         1,408   ``u_backend.u_readout.rd_data[16]_reg``     ``u_backend.u_readout.rd_data[53]_reg``
+4k + 3  ``u_chan(k-1)``  ring_clk    437     ``ring_in_frame_q_reg``                     ``u_node.out_data[1]_reg``
+======  ===============  ==========  ======  ==========================================  ==========================================
 
 In the table k runs from 1 to 4, and the partition cells are under their
-instance (for example ``u_chan0/u_frontend.smp_valid_q_reg`` on chain 4). A
-full load takes 2,185 shift cycles.
+instance (for example ``u_chan0/u_frontend.res_data_q[11]_reg`` on chain
+4). A full load takes 2,185 shift cycles.
 
 Hold ``test_mode`` at 1 for the whole test. It holds every memory enable low
 so that no pattern touches a memory, and your patterns must treat the memory
@@ -956,32 +965,45 @@ does not do.
 Known weaknesses
 ----------------
 
-Both levels give SIGNOFF PASS in run release-3 (release 1.1) and in run
-release-4 (release 1.2, commit c1ad859). ``signoff/pending`` lists the top's
-``clk`` register spread, 0.399 ns at slow in release-4 against 0.30 ns;
-three attempts after it did not reach the target (runs clock-1 with
-release-5, clock-2, and clock-3, a trial). The README, section Status, gives the state of the latest run.
-These weaknesses remain:
+Both levels give SIGNOFF PASS, recorded and under ``--release``, in run
+release-4 (release 1.2, commit c1ad859). ``signoff/pending`` lists the
+top's ``clk`` register spread, 0.399 ns at slow in release-4 against
+0.30 ns, and three attempts after that run did not reach the target (runs
+clock-1 with release-5, clock-2, and clock-3, a trial). The README, section
+Status, gives the state of the latest release. These weaknesses remain:
 
-- The credit loop of a lag word is 10 cycles against the 8-entry receive
-  FIFO, so one channel alone sends 8 lag words in every 10 cycles. No word
-  is lost, and the rate costs nothing while several channels share ``rdo_*``.
-- The clock balance on the routed wires rests on the ECO's timing of each
-  edit before its new wires are extracted: in run tree-3 a pad came out up
-  to 0.07 ns from its timed delay. The top's registers spread over 0.254 ns
-  (``clk``) and 0.260 ns (``ring_clk``) at slow, and the padded partition
-  pins come up to +0.087 ns late at fast.
+- The credit loop of a lag word is 10 cycles against the 8 credits of a
+  receive FIFO, so one channel alone sends 8 lag words in every 10 cycles.
+  The head register of release 1.2 (run readout-1) adds a word of room but
+  no credit. No word is lost, and the rate costs nothing while several
+  channels share ``rdo_*``.
+- The tree step balances the top's clock on placement parasitics, and the
+  routed wires and the first ECO round's clock slew repair then move whole
+  gated subtrees and single far registers. The ECO rounds balance again on
+  the routed wires, timing each edit before its new wires are extracted (in
+  run tree-3 a pad came out up to 0.07 ns from its timed delay). In run
+  release-4 the top's registers spread over 0.399 ns (``clk``) and 0.222 ns
+  (``ring_clk``) at slow, and 0.262 and 0.127 ns at fast.
+- The ECO rounds aim each partition clock pin at the top's mean at slow
+  only, and a pad adds less delay at fast than at slow, so padded pins come
+  late at fast. In run release-4 the partitions lie within 0.063 ns of the
+  top's mean at slow but up to +0.099 ns at fast (``u_chan2``
+  ``ring_clk``), against 0.10 ns. In run scan-1, a trial, ``u_chan3``
+  ``clk`` read +0.116 ns at fast.
 - The history memories' inputs are the slowest edges of the top: the worst
-  reads 0.532 ns against its 0.595 ns limit at slow in release-3 (0.589 ns in
-  release-1).
+  reads 0.511 ns (``u_history1`` ``A_ADDR[6]``) against its 0.595 ns limit
+  at slow in run release-4 (0.532 ns in release-3).
 - The top's chains start and end at the scan ports in the middle of the
   north edge but run along the whole strip, so their first and last links
-  reach up to 2,400 um (run scan-1). Those ends are buffered by repair and
-  are not held to the 1,000 um of the links between flops.
-- The clock balancing in the ECO rounds holds each partition clock pin
-  within 0.05 ns at slow only, and ``u_chan3`` reads about 0.07 ns later at
-  fast. In run scan-1 that left ``u_chan3`` ``clk`` at +0.116 ns at fast.
-- Timing is extracted without the fill, within the bound given in Fill and
-  density.
+  reach up to 2,428 um in run release-4 (``scan_in[0]`` to the first flop
+  of chain 0). Those ends are buffered by repair and are not held to the
+  1,000 um of the links between flops.
+- Sign-off times each level without its fill. The own check
+  ``fill_timing`` extracts the fill as ground, which overstates its
+  coupling, and in run release-4 gives setup +0.103, +0.169 and +0.169 ns
+  at slow and hold +0.046, +0.057 and +0.021 ns at fast for the partition,
+  the top and the flat design (section Fill and density). Floating fill is
+  not modelled, and the top alone is timed with partition views that hold
+  no fill.
 - No test patterns were generated, and the capture cycle was neither
   constrained as a mode of its own nor simulated.

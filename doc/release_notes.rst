@@ -1,0 +1,145 @@
+Katahdin-OLC release notes
+==========================
+
+Katahdin-OLC is released as a whole: the channel partition ``olc_chan``, the
+top ``olc_top`` and their hand-off views, built from one commit in a clean
+checkout with ``make -j2 signoff`` and then ``make -j2 release``. Each
+release below names that commit and the run that built it, and the runs
+that led to it or tried to improve on it. The records are in ``runs/``.
+
+The three releases beside each other. Setup is at slow_1p08V_125C and hold
+at fast_1p32V_m40C. The spreads, leads and hold buffers are from ``make
+hold-map`` on each release's final top, the other figures from sign-off and
+the own checks of the same run.
+
+==========================================  ==================  ==================  ==================
+Figure                                      1.0                 1.1                 1.2
+==========================================  ==================  ==================  ==================
+commit                                      cee7fbb             8462aa4             c1ad859
+run                                         release-1           release-3           release-4
+partition setup                             +0.397 ns           +0.397 ns           +0.361 ns
+top setup, func                             +0.092 ns           +0.070 ns           +0.249 ns
+top setup with the fill as ground           not measured        -0.103 ns           +0.169 ns
+                                                                (run fill-2)
+partition hold, func                        +0.039 ns           +0.039 ns           +0.037 ns
+top hold, func                              +0.063 ns           +0.070 ns           +0.068 ns
+top ``clk`` register spread                 0.649 ns            0.254 ns            0.399 ns
+top ``ring_clk`` register spread            0.504 ns            0.260 ns            0.222 ns
+history memory clock leads                  0.495 to 0.831 ns   0.475 to 0.544 ns   0.418 to 0.549 ns
+top hold buffers (on scan paths)            3,226 (2,039)       1,049 (8)           1,408 (434)
+worst slew at a history memory input        0.589 ns            0.532 ns            0.511 ns
+longest top scan link between two flops     not measured        3,025 um            487 um
+scan cells on the 20 chains                 26,647              26,647              26,911
+spare groups, partition and top             none                none                32 and 40
+partition utilization                       51.62%              51.62%              52.18%
+IR drop of both levels, VDD and VSS         0.602%, 0.554%      0.602%, 0.554%      0.589%, 0.530%
+top power, workload at typical              224.2 mW            223.6 mW            221.5 mW
+``make -j2 signoff``                        3 h 07 min          3 h 14 min          4 h 03 min, on a
+                                                                                    shared machine
+sign-off, recorded and ``--release``        PASS, both levels   PASS, both levels   PASS, both levels
+==========================================  ==================  ==================  ==================
+
+Release 1.2
+-----------
+
+Release 1.2 is commit c1ad859, built by run release-4 on 26 and 27 December
+2026 (``make -j2 signoff`` from 21:29 to 01:33 UTC, then ``make -j2
+release``, ``make views`` and ``make views-check`` in the same checkout and
+build folder). Both levels give SIGNOFF PASS recorded (30 passed each) and
+under ``--release`` (31 passed each), and every own check passed. A first
+start at commit 0ca062c was stopped in the partition's routing, because the
+outline step had derived a larger outline from the new top netlist. Commit
+c1ad859 holds the outline frozen.
+
+Release 1.2 makes the base layers ready for a metal-only change and closes
+release 1.1's miss with the fill. Against 1.1 it has:
+
+- A registered head in each receive FIFO cuts the readout path from a
+  FIFO's read pointer at the west end to ``rdo_data`` at the east end into
+  two register stages. The credit loop keeps its length (run readout-1).
+- Spare cell groups are placed at both levels, 608 cells in the partition
+  and 760 at the top (run spares-1).
+- The top's scan chains are ordered in columns of 300 um, and every load
+  repair keeps 12% of the load limit free (run scan-1).
+- ``make signoff`` runs the own checks ``fill_timing``, ``spares`` and
+  ``scan_load``.
+
+The head registers add 264 flops to the top's ``clk`` chains, which grow
+from 1,942 to 2,030 flops each.
+
+The release meets every target of the specification and of releases 1.1
+and 1.2 but one. The top's ``clk`` register spread is 0.399 ns at slow
+against 0.30 ns, and stands in ``signoff/pending`` with that figure. Three
+attempts after release-4 did not reach it:
+
+================  ====================================================  ===========================
+Run               Change                                                ``clk`` spread, final
+================  ====================================================  ===========================
+clock-1,          tree step without the builder's late delay            0.162 ns at the tree,
+release-5         buffers, pads aimed at the window's middle            0.583 ns final
+clock-2           routed balancing with timed pads in both ECO rounds   0.410 ns
+clock-3 (trial)   far-driving tree buffers sized before the balancing   0.293 ns routed,
+                                                                        0.395 ns after the ECO
+                                                                        rounds
+================  ====================================================  ===========================
+
+Run release-5 was a full build of commit f9e14e2 and was stopped in the
+top's sign-off, since it also missed three other 1.1 targets (6 of 8
+partitions within 0.10 ns, a memory clock lead of 0.387 ns, 1,893 hold
+buffers). Commit fca2932 took its flow change back out. Run clock-3 ran
+after the release and was neither filled nor signed off.
+
+The commits after c1ad859 add the metal-only stage (``make spare-eco``),
+which the flow does not run. Run spare-eco-1 tried it twice, the second
+time on release-4's partition: one spare inverter pair wired into a net, 0
+cells changed, 69 nets rerouted (53 of them clock nets), and sign-off's
+frozen, equivalence, routing, DRC and LVS checks passed on the result. No
+trial ran at the top.
+
+Not run in release 1.2: the top's extra rule decks, as at every release of
+the top.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 8462aa4, built by run release-3 on 26 December 2026.
+It changes the top's clock tree, its scan order and its repairs. The RTL,
+the partition, the outline, the pins and the testbench are release 1.0's,
+and the partition's databases equal release 1.0's byte for byte.
+
+Run tree-1 read release 1.0's top tree sink by sink and tried the tree step
+that balances each subtree on placement parasitics. The first build of 1.1,
+run release-2 at commit ea52987, met the hold buffer, scan and slew targets
+but missed four: ``clk`` spread 0.413 ns, ``ring_clk`` 0.435 ns, 5 of 8
+partitions within 0.10 ns at slow, and memory clock leads of 0.416 to 0.676
+ns. Runs tree-2 and tree-3 then tried a second balancing on the routed,
+extracted wires in the ECO rounds, which release-3 carries. Release-3 met
+all eight 1.1 targets.
+
+After the release, run fill-2 timed release-3's layouts with each level's
+fill extracted as ground. The top missed setup at slow by 0.103 ns at two
+readout registers (+0.070 ns without the fill), which release 1.2 fixes.
+
+Release 1.1 left out the top's extra rule decks and did not time the fill.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit cee7fbb, built by run release-1 on 26 December 2026.
+It is the first build of both levels whose GDS carries the metal and
+front-end fill and whose top sign-off runs the kit's density rules. Both
+levels gave SIGNOFF PASS recorded (29 passed each) and under ``--release``
+(30 passed each).
+
+The runs before it took the design from its lag count (run synth-1-lags)
+and first placement to sign-off: place-1 and place-2 (the strip and the partition's tree), route-1 to
+route-4 (routing, the frozen outline, supplies and port budgets), close-1
+and close-2 (one ``make signoff`` from a clean checkout and the ECO rounds
+mended), and fill-1 (the fill and density rules on route-4's layouts).
+
+Release 1.0 left these for 1.1: the top's ``clk`` registers spread over
+0.649 ns at slow, 2,039 of the top's 3,226 hold buffers sat on scan paths,
+``u_history1`` ``A_CLK`` led the top's registers by 0.831 ns against 0.50
+ns, and the worst slew at a history memory input read 0.589 ns against its
+0.595 ns limit. The top's extra rule decks were left out, and the timing
+with the fill rested on run fill-1's bound.
