@@ -20,7 +20,7 @@ FINAL_CHAN_GDS ?= $(BUILD)/olc_chan/6_final.gds
 # view fails its check instead of starting a long flow run.
 target-checks: target-check-timing target-check-audit target-check-utilization target-check-spares \
   target-check-channels target-check-fill-timing target-check-hold-buffers target-check-tm2-spacing \
-  target-check-ir-split target-check-antenna-strict target-check-scan-load
+  target-check-ir-split target-check-antenna-strict target-check-scan-load target-check-clock-spread
 
 # Flat timing: the top's netlist with the partition under each of its four
 # instances and each level's parasitics at the corner, one session per corner
@@ -130,6 +130,19 @@ target-check-scan-load: $(CELL_LIBS)
 	  --partition-dir $(CHAN_DIR) --out $(TARGET_DIR)/scan_load || status=1; \
 	exit $$status
 
+# The top's clock targets in the functional mode, on its final database and
+# extracted wires: each clock's register spread at slow, each partition's
+# register mean against the top's at slow and fast, and the history memories'
+# clock lead at slow. The limits are the defaults of scripts/clock_spread.py.
+CLOCK_SPREAD_SPEF ?= $(basename $(FINAL_TOP_ODB))_{corner}.spef
+CLOCK_SPREAD_DIR ?= $(TARGET_DIR)/clock_spread
+
+.PHONY: target-check-clock-spread
+target-check-clock-spread:
+	@echo "== clock spread of the top"
+	$(PYTHON3) scripts/clock_spread.py --openroad $(OPENROAD) --odb $(FINAL_TOP_ODB) --spef '$(CLOCK_SPREAD_SPEF)' \
+	  --cells-dir $(CELLS_DIR) --partition-dir $(CHAN_DIR) --sdc constraints/olc_top.func.sdc --out $(CLOCK_SPREAD_DIR)
+
 # Where the top's hold buffers sit and how far each partition's registers
 # are clocked from the top's, at slow and fast. Set HOLD_MAP_SPEF empty for a
 # database before routing, whose parasitics are then estimated from placement.
@@ -212,7 +225,7 @@ correlation:
 # each good case must pass.
 TARGET_TEST_DIR := $(TARGET_DIR)/test
 TARGET_CASES := flat_timing audit layout_targets tm2_spacing ir_split grid_trace antenna_strict views memory_lef correlation \
-  liberty_diff clock_map fill_timing scan_load spares
+  liberty_diff clock_map fill_timing scan_load spares clock_spread
 
 target-checks-test: $(CELL_LISTS) $(CELL_LIBS)
 	@rm -rf $(TARGET_TEST_DIR) && mkdir -p $(TARGET_TEST_DIR)

@@ -79,6 +79,7 @@ own_checks=(
   "tm2_spacing:target-check-tm2-spacing"
   "antenna_strict:target-check-antenna-strict"
   "scan_load:target-check-scan-load"
+  "clock_spread:target-check-clock-spread"
 )
 # run one own check; a miss must stand in the pending list
 own_check() {
