@@ -32,7 +32,7 @@ def run_session(options):
     environment = dict(os.environ, LEVEL="olc_top", BUILD_DIR=os.path.join(options.out, options.corner),
                        CELLS_DIR=options.cells_dir, PARTITION_DIR=options.partition_dir, SDC=options.sdc,
                        CORNERS=options.corner, THREADS="1", CLOCK_MAP_DB=options.odb,
-                       CLOCK_MAP_SPEF=options.spef or "")
+                       CLOCK_MAP_SPEF=options.spef or "", CLOCK_MAP_WIRE_RC=options.clock_wire_rc or "")
     command = [options.openroad, "-no_init", "-no_splash", "-threads", "1", "-exit", SCRIPT]
     with open(log_path, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment,
@@ -185,6 +185,9 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--bins", type=int, default=10)
+    parser.add_argument("--clock-wire-rc", default="",
+                        help="estimate clock wires with these per-um values instead of the flow's: "
+                             "'HRES HCAP VRES VCAP' (a study of the wire model, not the flow)")
     parser.add_argument("--scale", nargs=2, type=float, metavar=("LOW", "HIGH"), default=(-0.35, 0.35),
                         help="range of the picture's colours, ns from each clock's mean (default -0.35 0.35)")
     parser.add_argument("--timeout", type=int, default=3600)

@@ -20,8 +20,15 @@ if {$spef ne ""} {
   read_spef $spef
   record parasitics extracted $spef
 } else {
+  if {[info exists ::env(CLOCK_MAP_WIRE_RC)] && $::env(CLOCK_MAP_WIRE_RC) ne ""} {
+    lassign $::env(CLOCK_MAP_WIRE_RC) h_resistance h_capacitance v_resistance v_capacitance
+    set_wire_rc -clock -h_resistance $h_resistance -h_capacitance $h_capacitance \
+      -v_resistance $v_resistance -v_capacitance $v_capacitance
+    record parasitics placement with clock wires $::env(CLOCK_MAP_WIRE_RC)
+  } else {
+    record parasitics placement
+  }
   estimate_parasitics -placement
-  record parasitics placement
 }
 constraints_after_parasitics
 set_case_analysis 0 [get_ports {scan_en test_mode}]
