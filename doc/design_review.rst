@@ -181,9 +181,95 @@ architecture gets the same review.
        with its actual count, flagged short, and is read out, also on a
        disable. The new configuration starts a new slot.
      - ``+test=slots``, ``+test=commit``
+   * - R16
+     - A receive FIFO that returns the credit at the pop, as before the
+       registered head, makes the credit loop 8 cycles for a header and 11
+       for a lag word. A partition that leaves reset with 7 credits loses
+       one word of room until the next ``rst_n``. With either change applied
+       to a copy of the RTL all 11 bench runs pass, so no test held the
+       credit count or the loop of the plan's credit table, on which the
+       readout rate rests.
+     - medium
+     - No RTL change, since the design holds both. A test of the credit link
+       runs the partition's readout, the strip stage, the receive FIFOs, the
+       arbiter and the output buffer together. In every cycle it checks that
+       the credits, the words in flight, the entries and the returning
+       credits of each channel add up to 8. It times the credit of every
+       word of a record against 7 and 10 cycles and checks the records,
+       ``rd_last`` and the state after ``rst_n``.
+     - ``make credit-link``, and ``make credit-link-test`` on three changed
+       copies (credit at the pop, 7 credits, a credit register that resets
+       high)
+   * - R17
+     - The plan's section Credit link says that the read mux stays beside the
+       entries and that the wire to the east end starts at the head register.
+       In run readout-1 the placer put the head register of ``u_rx_fifo0``
+       beside the arbiter (median x 3,075 um, entries at x 23 to 709 um), so
+       its 3 mm wire ends at the head register instead.
+     - low
+     - Correct the plan's text, for release 1.3. The register splits the
+       path into two cycles wherever it is placed, with the long wire either
+       ahead of it or after it, so the RTL needs no change.
+     - run readout-1, placement of the head registers (entries to a head
+       register +1.567 ns at global route)
+   * - C5
+     - ``rst_n`` alone or together with ``ring_rst_n``, in any cycle of a
+       record. Both ends of the link take the same distributed reset and
+       leave it in the same cycle. The partition then holds 8 credits, the
+       entries and the head register are empty, and the credit registers of
+       the FIFO and the strip stage are clear. The partition's input register
+       of ``rd_credit`` has no reset and is flushed at the second reset edge,
+       so no credit from before the reset arrives after it. ``ring_rst_n``
+       alone does not reach the link.
+     - none
+     - None needed.
+     - ``+test=reset_clk``, ``+test=reset_both``, ``+test=reset_ring``,
+       ``make credit-link`` (``rst_n`` low for 16 and for 3 cycles at each of
+       140 offsets into a transfer)
+   * - C6
+     - ``rdo_ready`` is held low for a long time. Each channel fills its 8
+       entries and its head register and stops with no credit left, and the
+       output buffer holds 2 words, so 38 words wait in the top. No word is
+       written into a full entry. When ``rdo_ready`` returns, each word that
+       moves into a head register returns one credit. A credit too many would
+       write over an unread entry.
+     - none
+     - None needed.
+     - ``+test=backpressure``, ``make credit-link`` (5,000 cycles),
+       ``make credit-link-test`` (a credit register that resets high)
+   * - C7
+     - A credit reaches the partition's counter in a cycle in which the
+       partition takes one, which leaves the count unchanged. In the FIFO a
+       word is written, another moves into the head register and the credit
+       of an earlier move leaves, all in one cycle. The write goes to a free
+       entry and the move reads a stored one, so they never meet in one
+       entry.
+     - none
+     - None needed.
+     - ``+test=backpressure``, ``+test=workload``, ``make credit-link``
+   * - C8
+     - The partition's 8 credits still match the 8 entries, and the head
+       register is one word of room beyond them that stands for no credit.
+       The loop stays 7 cycles for a header and 10 for a lag word, a record
+       of 49 words takes 62 cycles on ``rd_*``, and four records released
+       together leave ``rdo_*`` within 245 cycles. ``rd_last`` moves with its
+       word. A word reaches ``rdo_*`` 4 cycles after ``rd_*`` at the
+       earliest, and the arbiter sees the records of every channel one cycle
+       later than before. A slot is freed as its last word leaves ``rd_*``,
+       so the head register does not move the point at which an overrun is
+       counted.
+     - none
+     - None needed.
+     - ``make credit-link``, ``+test=slots``, ``+test=backpressure``
 
 During implementation the crossing's reset scheme of C2 was changed again, to
 the down and echo flags of the plan, section Clocks, resets and crossings,
 because the scheme of C2 gave duplicate transfers when a reset was short
 compared with the other clock, and ``+test=reset_ring`` and
 ``+test=reset_both`` cover the change.
+
+The receive FIFO's registered head (run readout-1) changed the credit link
+after RTL freeze and got the same review. R16 and R17 are its findings, and
+C5 to C8 are the cases that held, worked cycle by cycle through the
+partition's readout, the strip stages, the receive FIFOs, the arbiter and the
+output buffer.
