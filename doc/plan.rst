@@ -314,8 +314,10 @@ beyond the 8 credits.
 
 The head register cuts the readout path in two. The read mux stays beside the
 entries, which the placer puts near the strip register that writes them, and
-the wire along the strip to the arbiter and the output buffer at the east end
-starts at a register and has a whole cycle.
+the long wire along the strip to the arbiter and the output buffer at the east
+end lies on one side of the head register or the other, wherever the placer
+puts it, with a whole cycle of its own. In run readout-1 the head register of
+``u_rx_fifo0`` sat beside the arbiter, so the wire ended at it.
 
 With the arbiter popping every word in its first cycle in the head register,
 a credit comes back through the following registers:
@@ -578,6 +580,130 @@ as shadows, pending sets and the model's registers. ``test_mode`` holds every
 memory enable low, so shift patterns never touch a memory. In shift mode both
 clocks run at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
 
+Top clock tree
+--------------
+
+Each clock port on the north edge drives one tree over the top's strip. Its
+sinks are the top's own registers (6,090 on ``clk`` and 2,185 on
+``ring_clk`` in release 1.2), the clock pins of the clock gates, the four
+partitions' clock pins and the history memories' clock pins. The tree step
+(``flow/cts.tcl``) builds the tree, holds every stage to the reach and slew
+rules below, balances the registers and then hangs the partition and memory
+pins on it, each through buffers of its own, at the lead that their timing
+asks. The routed ECO rounds balance it once more on the extracted wires.
+
+The tree is built so that the routed wires change little of what the tree
+step decided. From the tree step to the routed tree, each gated subtree's
+mean arrival should move by at most 0.05 ns against its clock's mean move,
+and each partition and memory pin by at most 0.05 ns, and the ECO rounds
+should upsize no tree buffer. ``scripts/clock_moves.py`` reports these moves
+from the clock maps of the tree, routed and final databases.
+
+Reach of a stage
+~~~~~~~~~~~~~~~~
+
+A stage is a tree cell and the wire that it drives. Every tree buffer drives
+loads at most 25 um away (Manhattan, from its pin) for each unit of its
+drive strength, so a ``sg13g2_buf_4`` reaches 100 um and a
+``sg13g2_buf_16`` 400 um. The tree step upsizes each builder buffer to the
+smallest size that reaches its farthest load, and moves loads beyond a
+``sg13g2_buf_16``'s reach behind a chain of ``sg13g2_buf_16`` toward their
+centre, one for each 400 um. Hang chains to partition and memory pins are
+built of ``sg13g2_buf_16`` spaced at most 400 um apart.
+
+The rule comes from release 1.2 (run clock-4). Its routed arrivals moved
+against the tree step's estimate by 0.097 ns (standard deviation) on the
+same cells, and the move followed the longest stage on each register's
+path: registers behind stages of 25 to 50 um per unit of drive came
+0.056 ns earlier than the mean move, and those behind a stage of over
+200 um per unit 0.158 ns later. Every one of the 45 tree buffers that the
+ECO rounds upsized for slew drove a stage of 46 to 267 um per unit. A long
+stage driven by a small buffer has a slow edge, and its delay is what the
+placement estimate misses.
+
+Clusters and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder clusters the registers of large trees into groups of at most 8
+behind a ``sg13g2_buf_4``, and clock gate pins into groups of at most 4
+within 100 um. It does not cluster small trees, such as a receive FIFO's
+banks of 65 registers, so the tree step then splits every net whose
+registers spread over more than 100 um into groups within 100 um, each
+behind a ``sg13g2_buf_4`` at its centre. In release 1.2 one leaf of
+``u_rx_fifo0``'s head bank drove two registers 1,000 um apart, which
+arrived 0.28 ns apart.
+
+Each clock gate is placed by the placer near the registers that it gates,
+and the builder gives each gate a subtree of its own. Gates are not cloned
+in release 1.3. The widest gate, ``u_regs.u_hold_gate``, spans 2.85 mm of
+the strip with 980 registers, and its subtree reaches every register
+through stages held to the reach rule.
+
+Layers and wire model
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock's trunk nets, those that reach no register or macro clock pin,
+route on Metal4 (vertical) and Metal5 (horizontal). The router keeps a net
+that reaches a register or macro clock pin on the signal layers (Metal2 to
+TopMetal1), and the cluster diameter keeps those nets short. The tree step
+estimates every clock wire with the two layers' values as the flow's
+extraction gives them, horizontal and vertical apart, and scales the
+capacitance by the corner's factor as the extracted files do (1.12 at slow,
+0.88 at fast). The values were fitted to the nets of release 1.2's routed
+top that lie more than 85% on one layer (run clock-4, ``scripts/wire_fit.py``).
+They are set in the top's configuration (``clock_wire_rc``) and must be
+fitted again when the extraction rules change.
+
+===========  ==========  ==============  ===================
+Direction    Layer       Resistance      Capacitance
+===========  ==========  ==============  ===================
+horizontal   Metal5      0.55 ohm/um     0.20 fF/um
+vertical     Metal4      0.84 ohm/um     0.14 fF/um
+===========  ==========  ==============  ===================
+
+The values set the mean insertion delay, not the spread: in run clock-4
+the routed tree estimated with Metal4's values for every wire, with the
+layers as routed, or with the fitted values moved by 0.097, 0.086 and
+0.103 ns against the extracted arrivals.
+
+Slew rule
+~~~~~~~~~
+
+Every load of a clock net stays within 0.14 ns of slew at the slow corner
+on the tree step's estimate. The routed ECO holds the same loads to
+0.16 ns on the extracted wires (see Memory clocks below), so the tree step
+keeps 0.02 ns in hand. The rule is met by upsizing the net's driver, or,
+for a register that is still over it, by a buffer beside the register. The
+tree step applies it after the reach rule and before the balancing, so that
+the balancing times the final sizes, and once more after the pads and
+hangs. Every repair of loads keeps 12% of each driver's load limit free.
+
+Balancing and the corners
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree step times every register at the slow corner and puts small
+buffers ahead of each subtree whose registers come early, until they lie in
+a 0.15 ns window below the latest. The registers are balanced at slow only.
+A partition's clock pin leads the top's registers by the register latency
+of the partition's timing view, so that the partition's registers and the
+top's see the clock together. Its hang is chosen on both corners, by the
+worse of its slow and fast error, because the partition's latency and a
+long hang path scale differently from the top's tree: in release 1.2 the
+partitions' difference from the top's mean rose by up to 0.11 ns from slow
+to fast. A history memory's clock pins lead the registers by 0.50 ns at
+slow (see Memory clocks). The targets are read on the final layout by the
+own check ``clock_spread`` of ``make signoff``:
+
+==========================================  ============================
+Figure                                      Target
+==========================================  ============================
+``clk`` and ``ring_clk`` register spread,   at most 0.30 ns
+slow
+partition register mean against the top's,  within 0.10 ns
+each clock, slow and fast
+history memory clock lead, slow             0.50 ns +/- 0.10
+==========================================  ============================
+
 Memory clocks
 -------------
 
@@ -587,7 +713,8 @@ setup and uncertainty, fits in 8.51 ns without help. Read data is registered
 beside the macro with no logic in between.
 
 Memory clock pins are placed on the tree about 0.5 ns ahead of the register
-leaves at the slow corner, which is about 0.25 ns at the fast corner. The early
+leaves at the slow corner, which is about 0.2 ns at the fast corner (0.18 to
+0.25 ns in release 1.2). The early
 clock adds margin to the read paths and halves the hold requirement at the memory
 inputs at the slow corner. At clock slews of 0.1 to 0.2 ns the data-in hold is
 about 1.0 ns at the slow corner and 0.37 ns at the fast corner. No delay cell
