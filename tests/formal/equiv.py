@@ -308,6 +308,10 @@ def main():
         if proof.get("expect") not in ("equal", "differ"):
             sys.exit(f"equiv: proof {proof['name']} must expect equal or differ")
 
+    # Start the proofs with the longest time-outs first, so that they do not
+    # wait behind the short ones for a job
+    proofs.sort(key=lambda proof: -proof.get("timeout", 0))
+
     def job(proof):
         work = options.work.resolve() / proof["name"]
         timeout = max(options.timeout, proof.get("timeout", 0))

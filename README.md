@@ -92,13 +92,14 @@ IHP SG13G2 kit at `$PDK_ROOT` and the flow scripts' platform at `$FLOW_HOME`.
 ## Test command
 
 ```
-make test
+make -j5 --output-sync=target --keep-going test
 ```
 
 This runs the model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` and `--early` at both levels, synthesis
 and the audit, the partition through global placement with its floorplan
-and scan checks, the mutant proofs, and each own check on bad inputs.
+and scan checks, the mutant proofs, the credit link test, and each own
+check on bad inputs, side by side on about ten cores (run ci-1).
 `.ci/run` passed at 7835972 in 39 minutes.
 
 ## Sign-off
