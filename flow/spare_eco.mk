@@ -35,7 +35,7 @@ endif
 SPARE_ECO_CHANGES := $(SPARE_ECO_DIR)/changes.txt
 SPARE_ECO_ENV := ECO_START=$(SPARE_ECO_START) ECO_CHANGES=$(SPARE_ECO_CHANGES)
 
-.PHONY: spare-eco spare-eco-gds spare-eco-test
+.PHONY: spare-eco spare-eco-gds spare-eco-test spare-eco-wires-test
 spare-eco: $(SPARE_ECO_DIR)/9_final.odb $(SPARE_ECO_DIR)/reports/timing_eco.txt
 spare-eco-gds: spare-eco $(SPARE_ECO_DIR)/6_final.gds $(SPARE_ECO_DIR)/6_final.odb
 
@@ -76,7 +76,7 @@ SPARE_ECO_TEST_DIR := $(BUILD)/spare_eco_test
 SPARE_ECO_TEST_ENV := LEVEL=$(SPARE_ECO_LEVEL) NETLIST=$(SPARE_ECO_NETLIST) SDC=$(SPARE_ECO_SDC) CELLS_DIR=$(CELLS_DIR) \
   PARTITION_DIR=$(CHAN_DIR) OUTLINE_DIR=$(OUTLINE_DIR) THREADS=$(THREADS) ECO_START=$(SPARE_ECO_START)
 
-spare-eco-test: $(SPARE_ECO_START) flow/spare_eco.tcl $(SPARE_ECO_DEPS)
+spare-eco-test: spare-eco-wires-test $(SPARE_ECO_START) flow/spare_eco.tcl $(SPARE_ECO_DEPS)
 	@rm -rf $(SPARE_ECO_TEST_DIR) && mkdir -p $(SPARE_ECO_TEST_DIR)
 	@echo "== spare ECO cases on $(SPARE_ECO_START)"
 	@ECO_START=$(SPARE_ECO_START) NAMES_OUT=$(SPARE_ECO_TEST_DIR)/names.txt timeout 600 $(OPENROAD) -no_init -no_splash \
@@ -99,3 +99,32 @@ spare-eco-test: $(SPARE_ECO_START) flow/spare_eco.tcl $(SPARE_ECO_DEPS)
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ] && echo "spare ECO: every bad change list was refused"
+
+# Each wire case is compared with wires_start.def as the stage compares its
+# result with the start. Its "# expect:" line gives the verdict (pass or
+# fail) and a line that the comparison must print, and its "# list:" line
+# names the list's nets.
+SPARE_ECO_WIRES_DIR := $(BUILD)/spare_eco_wires_test
+
+spare-eco-wires-test: scripts/def_wires.py
+	@rm -rf $(SPARE_ECO_WIRES_DIR) && mkdir -p $(SPARE_ECO_WIRES_DIR)
+	@echo "== wire comparison cases against tests/cases/spare_eco/wires_start.def"
+	@failed=0; \
+	for case in tests/cases/spare_eco/wires_*.def; do \
+	  name=$$(basename $$case .def); \
+	  [ $$name = wires_start ] && continue; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  verdict=$${expect%% *}; line=$${expect#* }; \
+	  sed -n 's/^# list: //p' $$case | tr ' ' '\n' >$(SPARE_ECO_WIRES_DIR)/$$name.nets; \
+	  if $(PYTHON3) scripts/def_wires.py --list $(SPARE_ECO_WIRES_DIR)/$$name.nets --hold-clocks \
+	      tests/cases/spare_eco/wires_start.def $$case >$(SPARE_ECO_WIRES_DIR)/$$name.log 2>&1; then \
+	    got=pass; else got=fail; fi; \
+	  if [ -z "$$expect" ] || [ "$$verdict" != pass -a "$$verdict" != fail ]; then \
+	    echo "$$name: no expected verdict"; failed=1; \
+	  elif [ $$got = $$verdict ] && grep -qxF "$$line" $(SPARE_ECO_WIRES_DIR)/$$name.log; then \
+	    echo "$$name: $$got, $$line"; \
+	  else \
+	    echo "$$name: $$got without '$$line'"; tail -n 3 $(SPARE_ECO_WIRES_DIR)/$$name.log; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "spare ECO: every wire case gave its verdict"

@@ -224,8 +224,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# keep the start's wires to count the rerouted nets against
+# Keep the start's wires, the list's nets and the clock nets, to hold the
+# result against. A clock net is one that the timer traces a clock through
+# or one marked as a clock.
 write_def $build_dir/start.def
+set list_nets_file [open $build_dir/list_nets.txt w]
+puts $list_nets_file [join [lsort [dict keys $touched]] "\n"]
+close $list_nets_file
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets [$net getName] 1
+  }
+}
+set clock_nets_file [open $build_dir/clock_nets.txt w]
+puts $clock_nets_file [join [lsort [dict keys $clock_nets]] "\n"]
+close $clock_nets_file
+say "clock nets [dict size $clock_nets]"
+
+# Park a copy of every clock net's wire outside the list, to put back once
+# the router has kept their shapes. The router writes every net again, and
+# with the rules' spacing held down it drops the TAPER tags of the clock
+# segments that the tree's route gave the default rule.
+set parked {}
+dict for {name -} $clock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $touched $name] && [$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    lappend parked $net $copy
+  }
+}
 
 # take the wires off every changed net and route them again
 dict for {name net} $touched {
@@ -236,6 +268,33 @@ dict for {name net} $touched {
 }
 say "nets changed by the list: [dict size $touched] ([join [lsort [dict keys $touched]] {, }])"
 global_route -end_incremental
+
+# Hold the tree's non-default rules to the layers' own spacing while
+# routing, and restore them before anything is written. Read back from the
+# routed database, their double spacing gives the router spacing markers at
+# the clock buffers' pins on an unchanged layout, and its repair iterations
+# then reroute every net near them, clock nets among them (run spare-eco-2).
+set tech [ord::get_db_tech]
+set rule_spacings {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+      lappend rule_spacings $layer_rule [$layer_rule getSpacing]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
+}
+say "non-default layer rules held to the layers' spacing while routing: [expr {[llength $rule_spacings] / 2}]"
+dict for {name net} $touched {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    say "note: $name is routed at the layers' spacing, not its rule's"
+  }
+}
+
 proc route_details {} {
   global report_dir route_end_iteration
   detailed_route -output_drc $report_dir/spare_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
@@ -251,6 +310,9 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   repair_antennas $antenna_cell -jumper_only -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   route_details
+}
+foreach {layer_rule spacing} $rule_spacings {
+  $layer_rule setSpacing $spacing
 }
 
 # Hold the base layers to the start: no cell added, removed, moved or resized.
@@ -281,7 +343,7 @@ if {$added + $removed + $moved + $resized > 0} {
   utl::error FLW 125 "the change would alter the base layers"
 }
 
-# count the router's markers
+# count the router's markers, found with the rules' spacing held down
 set markers [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas]
 say "router markers $markers"
@@ -295,24 +357,47 @@ foreach object $released {
   $object setDoNotTouch 1
 }
 
-write_db $build_dir/9_final.odb
-write_def $build_dir/9_final.def
-write_verilog -remove_cells $fill_cells $build_dir/9_final.v
-
-# The detailed router also rewires nets that the list left alone, clock
-# nets at their pins among them, so count every net whose wires differ.
-set rewired [exec python3 scripts/def_wires.py $build_dir/start.def $build_dir/9_final.def]
-set rewired_file [open $report_dir/rewired_nets.txt w]
-puts $rewired_file $rewired
-close $rewired_file
-set rerouted [regexp -all -line {^rewired } $rewired]
-set clock_nets 0
-foreach {- name} [regexp -all -line -inline {^rewired (\S+)$} $rewired] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-    incr clock_nets
+# Compare the router's wires with the start's, and stop if it gave a clock
+# net outside the list other shapes.
+proc compare_wires {def_file report_file args} {
+  global build_dir report_dir
+  set failed [catch {exec python3 scripts/def_wires.py --list $build_dir/list_nets.txt \
+    --clock-nets $build_dir/clock_nets.txt {*}$args $build_dir/start.def $def_file} result]
+  set handle [open $report_dir/$report_file w]
+  puts $handle $result
+  close $handle
+  if {![regexp -line {^def_wires: rerouted (\d+) of the list, (\d+) other signal, (\d+) clock$} $result \
+      -> list_count signal_count clock_count]
+      || ![regexp -line {^def_wires: clock nets outside the list with other shapes (\d+),} $result -> clock_shapes]} {
+    puts $result
+    utl::error FLW 128 "the wire comparison of $def_file gave no count"
   }
+  return [list $failed $list_count $signal_count $clock_count $clock_shapes $result]
 }
-say "nets rerouted $rerouted, of which $clock_nets clock nets (reports/rewired_nets.txt)"
+write_def $build_dir/routed.def
+lassign [compare_wires $build_dir/routed.def rewired_routed.txt] - list_count signal_count clock_count clock_shapes result
+say "nets rerouted by the router: $list_count of the list, $signal_count other signal, $clock_count clock,\
+  $clock_shapes clock nets with other shapes (reports/rewired_routed.txt)"
+if {$clock_shapes > 0} {
+  puts [join [regexp -all -line -inline {^rewired clock shapes .*$} $result] "\n"]
+  utl::error FLW 127 "the router gave $clock_shapes clock nets outside the list other shapes"
+}
+
+# put back the clock wires and hold every one to the start's
+foreach {net copy} $parked {
+  $copy attach $net
+}
+write_def $build_dir/9_final.def
+lassign [compare_wires $build_dir/9_final.def rewired_nets.txt --hold-clocks] failed list_count signal_count clock_count
+say "nets rerouted: $list_count of the list, $signal_count other signal, $clock_count clock (reports/rewired_nets.txt)"
+if {$clock_count > 0} {
+  utl::error FLW 127 "$clock_count clock nets outside the list have other wires"
+}
+if {$failed} {
+  utl::error FLW 128 "the wire comparison of 9_final.def failed"
+}
 close $report
-file delete $build_dir/start.def
+file delete $build_dir/start.def $build_dir/routed.def
+
+write_db $build_dir/9_final.odb
+write_verilog -remove_cells $fill_cells $build_dir/9_final.v
