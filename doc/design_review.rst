@@ -273,3 +273,243 @@ after RTL freeze and got the same review. R16 and R17 are its findings, and
 C5 to C8 are the cases that held, worked cycle by cycle through the
 partition's readout, the strip stages, the receive FIFOs, the arbiter and the
 output buffer.
+
+The top's clock tree for release 1.3 (the plan, section Top clock tree) got
+the same review before it was built. T1 to T10 are its findings and T11 to
+T15 are the cases that held. The figures in the failing cases were read on
+release 1.2's stage databases and extracted wires (run release-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - T1
+     - Clock nets are to route on Metal4 and Metal5 only, and a register's
+       clock pin is to be reached from Metal4 through a via stack. The
+       router applies ``set_routing_layers -clock`` only to nets that drive
+       no register clock pin. In a global route of a small test design, a
+       buffer-to-buffer net and a net into a clock gate took Metal4 and
+       Metal5, while the nets into flop clock pins, a mixed net and the net
+       into a 512x32 memory's ``A_CLK`` kept Metal2 and Metal3. The flop
+       nets did so with and without a clock defined. In release-4 such nets
+       carry 52% of the clock wire (1,708 nets, 217 mm, 89% of it on Metal2
+       and Metal3). The tree step still estimates them with the Metal4 and
+       Metal5 values. Short leaves cost little, since on release-4's routed
+       top the 1.3 values put 90% of the register stages within -0.006 to
+       +0.009 ns of the extracted delay. The eight memory pin stages, on hang
+       wires of up to 529 um, were off by -0.051 to +0.033 ns.
+     - medium
+     - The section is corrected. Only trunk nets, which reach no register
+       or macro clock pin, are held to Metal4 and Metal5. Nets into
+       register and macro clock pins route on the signal layers, and the
+       builder's clusters and the reach rule keep them short.
+     - run clock-5 (clock wire by layer from both trials' routed DEFs)
+   * - T2
+     - The section holds that balancing at slow also holds the fast corner,
+       because every arrival scales by about the same factor. In release-4
+       the top's means scale by 0.423 (``clk``) and 0.431 (``ring_clk``),
+       but the ``clk`` spread falls only from 0.399 to 0.262 ns (0.66).
+       The 1,106 ``clk`` registers within 0.02 ns of the slow mean span
+       -0.034 to +0.052 ns at fast, and registers with 4 to 6 mm of wire
+       on their tree path come 0.044 to 0.077 ns late at fast. The
+       partition view's latency scales by 0.443 (``clk``, 1.332 to
+       0.590 ns) and 0.453 (``ring_clk``), which alone moves every partition
+       0.02 to 0.03 ns later at fast, and the hang paths with long wires scale
+       by up to 0.473. Each partition's difference from the top's mean rises
+       by -0.012 to +0.111 ns from slow to fast (``u_chan3`` ``ring_clk``
+       -0.019 to +0.092, ``u_chan2`` ``ring_clk`` +0.013 to +0.099). The
+       tree step (0.04 ns) and the ECO (0.05 ns) place the pins at slow only,
+       so a pin accepted at +0.05 ns at slow can read +0.16 ns at fast. Run
+       release-5 had only 6 of 8 within 0.10 ns at each corner.
+     - high
+     - Each partition pin's hang in the tree step is chosen by the worse of
+       its slow and fast error (``partition_hang_fast``), and the section
+       no longer holds that fast scales with slow. The ECO's pin balancing
+       still times slow only, which is listed as a weakness.
+     - run clock-5, own check ``clock_spread`` (both corners)
+   * - T3
+     - No tree wire is to be longer than 250 um, but ``repair_clock_nets``
+       runs once, before the splits, pads and hangs. The hang chains keep
+       ``hang_span`` 1,000 um and ``hang_max_distance`` 600 um. In release-4
+       every partition hang has spans of 363 to 902 um (``u_chan3``
+       ``ring_clk`` crosses 3.3 mm in four spans of about 840 um), and three
+       memory hangs end on wires of 361 to 529 um. On the final layout the
+       inputs of the hang buffers read up to 0.199 ns at slow and 0.166 ns
+       at typical (``macro_clock_buffer_15_1``,
+       ``macro_clock_buffer_13_1``). Their drivers are already
+       ``sg13g2_buf_16`` and their loads are buffers, so neither remedy of
+       the slew rule applies, and the 0.14 ns rule is broken on exactly the
+       pins with targets (cases 3 and 4). These long-wire paths are also the
+       ones that scale apart at fast (T2).
+     - high
+     - Every hang chain, memory hangs included, is built of
+       ``sg13g2_buf_16`` at most 400 um apart, the reach of a
+       ``sg13g2_buf_16`` under the section's reach rule, which replaces the
+       250 um wire length. The tree step's report lists every clock net
+       beyond its driver's reach. No buffer is added in the middle of a
+       wire.
+     - run clock-5 (tree reports)
+   * - T4
+     - Registers are to be driven in clusters of at most 8 within 100 um. In
+       release-4's builder log a clustering solution was found only for
+       nets of 236 sinks or more. The 102 gated and ungated trees of 193
+       registers or fewer (the 36 receive FIFO banks of 65, ``ring_clk``'s
+       own 193, the model's rate and change banks, the ring-side shadow banks
+       of 4 to 32) got no clusters, and their level buffers drove up to 8
+       registers wherever they lay. ``clkbuf_4_14__f_u_rx_fifo0.head_clk`` drove
+       ``head[60]`` at x = 3,041 um and ``head[64]`` 1,000 um away at
+       x = 1,989 um. On the final top the two arrive 0.281 ns apart at slow,
+       and ``u_rx_fifo0.u_head_gate``'s bank spreads 0.282 ns, almost the
+       whole 0.30 ns (cases 1 and 2). The wire repair breaks such a leaf
+       into a chain, so the far register still trails its leaf-mates by
+       several stages. For the nets that are clustered, 100 um doubles the
+       50 um that the builder used in release 1.2. The widest gate is
+       ``u_regs.u_hold_gate`` (980 registers over 2,851 um), not about
+       1.2 mm. ``u_rx_fifo0.u_head_gate`` sat 320 um west of its bank, not
+       among its registers.
+     - high
+     - The reach rule moves loads beyond a ``sg13g2_buf_16``'s 400 um
+       behind chains of their own, the head bank's far register among them.
+       A split of every leaf wider than 100 um was tried and not kept,
+       since it added 873 leaf buffers and 944 pads to ``clk``. The
+       section's spans and gate placement are corrected.
+     - run clock-5
+   * - T5
+     - A history memory's clock pins are to lead by 0.50 ns. They hang from
+       any node within 600 um through one ``sg13g2_buf_4``, to 0.05 ns at
+       slow on the estimate, and the hang net ends on a memory pin, so it
+       routes on the signal layers (T1). In release-4 the leads moved by
+       -0.097 to +0.155 ns from the tree to the routed wires. The ECO can
+       delay an early pin with pads, but for a late pin it only takes out its
+       own pad or upsizes its buffer. In run release-5 ``u_history0`` stayed
+       at a lead of 0.387 ns, outside 0.50 +/- 0.10 ns, with no pad to take
+       out and no size that helped.
+     - medium
+     - Every hung pin aims 0.03 ns early (``hang_aim``), so that the ECO's
+       pads can bring it back. The ECO still does not hang a late memory
+       pin again, which is listed as a weakness.
+     - run clock-5, own check ``clock_spread``
+   * - T6
+     - The slew rule is applied again after the pads and hangs, and the ECO
+       repairs slews once more after its rebalancing. An upsized driver speeds
+       its whole subtree, and a buffer beside a register delays that register
+       by one stage, with no timing or balancing after it. In release-4's
+       first ECO round five clock buffers were upsized after the
+       rebalancing, and the tree step's second pass is new in release 1.3.
+       The size of the moves was not measured.
+     - low
+     - After the balancing the tree step only upsizes and adds no buffer
+       beside a register, and after upsizing the pads it balances again.
+       The ECO's order is unchanged.
+     - run clock-5 (tree reports read after the last repair)
+   * - T7
+     - The section rests on the routed wires changing nothing that the tree
+       step decided, but it gives no figure to check this against. The
+       0.15 ns window at the tree leaves 0.15 ns for every later move. In
+       release-4 the ``clk`` registers moved with a standard deviation of
+       0.097 ns from the estimate to the routed wires, and single registers
+       by up to 0.25 ns.
+     - medium
+     - The section states the limits: each gated subtree's mean and each
+       macro pin within 0.05 ns of the mean move from the tree to the
+       routed wires, and no tree buffer upsized by the ECO.
+       ``scripts/clock_moves.py`` reports them.
+     - run clock-5
+   * - T8
+     - Several decisions are left open. Gate cloning is allowed but no step,
+       check or scan restitching does it. The slew remedies need a
+       ``sg13g2_buf`` driver, so a net driven by a clock gate (only
+       ``slgcp_1`` and ``lgcp_1`` are approved) or by a
+       ``sg13g2_buf_16`` cannot be repaired. A hang that misses its
+       tolerance after ``hang_tries`` keeps its best try without notice.
+     - low
+     - The section says that no gate is cloned in release 1.3. The tree
+       step reports, and does not fail, where a net stays over the reach or
+       slew rule or a hang ends outside its tolerance. This is listed as a
+       weakness.
+     - run clock-5 (tree reports)
+   * - T9
+     - The wire values are said to be the extraction's values for the two
+       layers. Among the nets over 85% on one layer, Metal4 has 134 signal
+       nets and 2 clock nets, too few to fit, and Metal5 has 793 signal nets
+       and 27 clock nets, so the values are those of signal buses. The
+       fitted resistance is 0.84 ohm/um on Metal4 against 0.54 on Metal5,
+       while the kit gives both layers 0.103 ohm/sq at 0.21 um (0.49 ohm/um).
+       The slope takes in via stacks (20 ohm a cut in the tech LEF), and the
+       fit's per-net terms (74 to 187 ohm, about 1 fF) are dropped. Run
+       clock-4, which the section cites, has no record in ``runs/``.
+     - low
+     - Run clock-4 records the fit with its net counts and per-net terms
+       (``wire_fit.txt``). The fit on the trials' routed trunk nets is in
+       run clock-5.
+     - runs clock-4 and clock-5
+   * - T10
+     - Memory clocks says that the 0.5 ns lead is about 0.25 ns at the fast
+       corner, and the hold estimate at the memory inputs rests on it. In
+       release-4 the leads at fast are 0.180 to 0.250 ns.
+     - low
+     - Corrected to about 0.2 ns (0.18 to 0.25 ns in release 1.2).
+     - own check ``clock_spread`` does not read fast leads; hold map
+   * - T11
+     - The 250 um rule must reach every tree net, not only the port's.
+       ``repair_clock_nets -max_wire_length 250`` on release-4's tree
+       database broke all 148 nets over the length with 293 buffers
+       (``sg13g2_buf_2`` to ``sg13g2_buf_16``) and left none over 256 um.
+       The tool warns that these wires' optimum spacing is 1,471 um, so the
+       rule costs stages of insertion delay.
+     - none
+     - Held for the builder's nets. The fixed length was then replaced by
+       the reach rule, which adds no stage where a strong buffer reaches.
+     - run clock-5
+   * - T12
+     - The slew margin was checked between 0.14 ns at the tree on the
+       estimate, 0.16 ns in the ECO on extracted wires and sign-off's 150 ps
+       at typical. On
+       release-4's routed top with the 1.3 wire values, extracted minus
+       estimated slew at register clock pins is -0.003 to +0.010 ns (5% to
+       95%), and no register, gate or buffer pin under 0.14 ns estimated
+       reads over 0.16 ns extracted. On the final top the register clock
+       pins read at most 0.154 ns at slow and 108 ps at typical. Typical is
+       0.51 to 0.78 of slow, so 0.16 ns at slow is at most 0.125 ns at
+       typical.
+     - none
+     - Held, except for the hang chains (T3).
+     - release 1.3 sign-off clock-pin slew
+   * - T13
+     - Routing resources and pin access were checked for Metal4 and Metal5.
+       Release-4's
+       global route used 15.5% of Metal4 and 30.1% of Metal5. The non-leaf
+       clock wire is 195 mm, of which 37% already ran on those layers. The
+       clock ports sit in the gaps between the history memories. In the
+       small-design route the restricted nets got guides on Metal1 to Metal3
+       at their pins, so the Metal1 pins of buffers and gates are reached
+       through via stacks.
+     - none
+     - Held.
+     - run clock-5 (congestion report, router markers)
+   * - T14
+     - Case 2 was worked with a model's sum bank (276 registers over
+       1.25 mm). Nets of
+       this size are clustered (``u_model0.sum_clk`` had 53 clusters in
+       release-4), and the bank's trunk nets drive no register pin, so they
+       take Metal4 and Metal5 in release 1.3. In release-4 the bank's own
+       spread was 0.118 ns at the tree and 0.138 ns at the end. The whole
+       subtree moved by 0.16 ns when routed, behind a long stage ahead of
+       its gate (run clock-4), which the reach rule removes.
+     - none
+     - Held on the section's rules, subject to T7's limits.
+     - run clock-5
+   * - T15
+     - The wire model's corners and directions were checked. The
+       capacitance is scaled by 1.12 at slow and 0.88 at fast from the same
+       list that writes the extracted corner files, and resistance is not
+       scaled in either. Horizontal values go to Metal5 and vertical values
+       to Metal4, as the tech LEF's preferred directions are.
+     - none
+     - Held.
+     - none, since nothing was changed

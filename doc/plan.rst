@@ -627,11 +627,13 @@ Clusters and clock gates
 The builder clusters the registers of large trees into groups of at most 8
 behind a ``sg13g2_buf_4``, and clock gate pins into groups of at most 4
 within 100 um. It does not cluster small trees, such as a receive FIFO's
-banks of 65 registers, so the tree step then splits every net whose
-registers spread over more than 100 um into groups within 100 um, each
-behind a ``sg13g2_buf_4`` at its centre. In release 1.2 one leaf of
+banks of 65 registers, so their level buffers may drive registers far
+apart. The reach rule bounds these too: in release 1.2 one leaf of
 ``u_rx_fifo0``'s head bank drove two registers 1,000 um apart, which
-arrived 0.28 ns apart.
+arrived 0.28 ns apart, and the tree step now moves the far one behind a
+chain of its own, which the balancing then times. A trial that also split
+every leaf wider than 100 um added 873 leaf buffers and 944 pads to the
+``clk`` tree, and was not kept (run clock-5).
 
 Each clock gate is placed by the placer near the registers that it gates,
 and the builder gives each gate a subtree of its own. Gates are not cloned
@@ -675,8 +677,10 @@ on the tree step's estimate. The routed ECO holds the same loads to
 keeps 0.02 ns in hand. The rule is met by upsizing the net's driver, or,
 for a register that is still over it, by a buffer beside the register. The
 tree step applies it after the reach rule and before the balancing, so that
-the balancing times the final sizes, and once more after the pads and
-hangs. Every repair of loads keeps 12% of each driver's load limit free.
+the balancing times the final sizes. It then upsizes any pad that breaks
+it and balances once more, and upsizes any hang buffer that breaks it. It
+adds no buffer beside a register after the balancing, since that register
+would then come one stage late. Every repair of loads keeps 12% of each driver's load limit free.
 
 Balancing and the corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -691,7 +695,8 @@ worse of its slow and fast error, because the partition's latency and a
 long hang path scale differently from the top's tree: in release 1.2 the
 partitions' difference from the top's mean rose by up to 0.11 ns from slow
 to fast. A history memory's clock pins lead the registers by 0.50 ns at
-slow (see Memory clocks). The targets are read on the final layout by the
+slow (see Memory clocks). Every hung pin aims 0.03 ns early, because the ECO
+rounds can delay an early pin with pads but cannot speed up a late one. The targets are read on the final layout by the
 own check ``clock_spread`` of ``make signoff``:
 
 ==========================================  ============================

@@ -14,6 +14,9 @@ if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
   set corners $::env(CORNERS)
 }
 
+# capacitance scale of the extracted wires at each corner
+set extraction_cap_scale {slow 1.12 typ 1 fast 0.88}
+
 # name the Liberty file of one corner, failing if it is missing
 proc corner_liberty {pattern} {
   set files [lsort [glob -nocomplain $pattern]]
@@ -88,8 +91,30 @@ source $platform_dir/setRC.tcl
 # values the partition's tree read 1.58 ns of insertion before routing and
 # 0.93 ns once extracted, and the memory clock lead shrank with it.
 set_wire_rc -clock -layer Metal4
+
+# Where the level routes its clock on a layer pair of its own (the top),
+# estimate clock wires with that pair's extracted values, horizontal and
+# vertical apart, and with each corner's capacitance scale as extracted.
+if {[info exists clock_routing_layers]} {
+  lassign $clock_wire_rc h_resistance h_capacitance v_resistance v_capacitance
+  foreach corner $corners {
+    set scale [dict get $extraction_cap_scale $corner]
+    set_wire_rc -clock -corner $corner -h_resistance $h_resistance -v_resistance $v_resistance \
+      -h_capacitance [expr {$h_capacitance * $scale}] -v_capacitance [expr {$v_capacitance * $scale}]
+  }
+}
+
+# set the routing layers of signals and clocks
+proc set_level_routing_layers {} {
+  global min_routing_layer max_routing_layer clock_routing_layers
+  if {[info exists clock_routing_layers]} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+  } else {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  }
+}
 if {[file extension $stage_input] eq ".odb"} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  set_level_routing_layers
 }
 
 # Read the constraints while capturing the log, and stop on any object that
@@ -138,7 +163,7 @@ proc write_corner_spefs {base} {
   set handle [open $base.spef]
   set nominal [read $handle]
   close $handle
-  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+  foreach {corner scale} $::extraction_cap_scale {
     if {[regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled] != 1} {
       utl::error FLW 80 "no *C_UNIT 1 PF line in $base.spef"
     }

@@ -50,7 +50,13 @@ if {[info exists partition_clock_buffer]} {
       if {$net eq "NULL" || ![dict exists $latencies $pin_name]} {
         utl::error FLW 71 "partition pin [$inst getName]/$pin_name has no clock net or no latency in its view"
       }
-      lappend partition_pins [list $iterm $net $pin_name [dict get $latencies $pin_name]]
+      set fast_latency ""
+      if {[info exists partition_hang_fast] && $partition_hang_fast} {
+        set fast_file [open $::env(PARTITION_DIR)/[$master getName]_[lindex $corners end].latency]
+        set fast_latency [dict get [string trim [read $fast_file]] $pin_name]
+        close $fast_file
+      }
+      lappend partition_pins [list $iterm $net $pin_name [dict get $latencies $pin_name] $fast_latency]
       $iterm disconnect
     }
   }
@@ -62,6 +68,9 @@ if {[info exists partition_clock_buffer]} {
 set cts_extra {}
 if {[info exists cts_sink_buffer]} {
   lappend cts_extra -sink_clustering_buffer $cts_sink_buffer
+}
+if {[info exists cts_gate_cluster_diameter]} {
+  lappend cts_extra -macro_clustering_max_diameter $cts_gate_cluster_diameter -macro_clustering_size $cts_gate_cluster_size
 }
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
@@ -217,6 +226,30 @@ foreach net [$block getNets] {
   }
 }
 
+# Size the tree's buffers for their wires where the level sets a reach,
+# twice, since a chain's last buffer may itself drive a wide group.
+set tree_slew_report {}
+if {[info exists clock_reach_per_drive]} {
+  source flow/clock_slew.tcl
+  foreach pass {1 2} {
+    lappend tree_slew_report "reach, pass $pass: [size_clock_drivers $clock_reach_per_drive tree_${pass}_]"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Meet the ECO's clock slew rule before balancing, where the level sets a
+# limit for the tree, so that the balancing sees the final sizes.
+if {[info exists clock_tree_slew_limit]} {
+  source flow/clock_slew.tcl
+  foreach pass {1 2 3} {
+    lappend tree_slew_report "before balancing, pass $pass: [repair_clock_slew $clock_tree_slew_limit tree_ 0]"
+  }
+  lappend tree_slew_report "before balancing: [repair_clock_slew $clock_tree_slew_limit tree_]"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Balance the tree where the level asks (the top): delay each subtree whose
 # registers come early, before any macro pin is hung on it, so that the
 # hangs follow the balanced mean (flow/clock_balance.tcl).
@@ -228,6 +261,20 @@ if {[info exists clock_pad_window]} {
   }
   detailed_placement
   estimate_parasitics -placement
+
+  # Upsize the pads that broke the slew rule, then balance once more, since
+  # an upsized pad speeds its registers. Buffers beside registers after the
+  # balancing made the latest registers of a trial 0.08 ns late.
+  if {[info exists clock_tree_slew_limit]} {
+    foreach pass {1 2} {
+      lappend tree_slew_report "after the pads, pass $pass: [repair_clock_slew $clock_tree_slew_limit tree_pads_ 0]"
+    }
+    foreach clock {clk ring_clk} {
+      lappend balance_report [list $clock [balance_clock $clock]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 
 # Drive each partition clock pin from a buffer of its own beside the pin,
@@ -240,7 +287,7 @@ if {[llength $partition_pins] > 0} {
   set redrive_master [[ord::get_db] findMaster $partition_clock_buffer]
   set index 0
   foreach entry $partition_pins {
-    lassign $entry iterm net clock latency
+    lassign $entry iterm net clock latency fast_latency
     set inst [$iterm getInst]
     set box [$inst getBBox]
     lassign [pin_location $iterm] pin_x pin_y
@@ -259,7 +306,7 @@ if {[llength $partition_pins] > 0} {
     $buffer setLocation [expr {$x - [$redrive_master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
     lappend hung_pins [list [$buffer findITerm A] $net $clock $latency "[$inst getName]/[[$iterm getMTerm] getName]" \
-      $partition_clock_tolerance $partition_hang_buffer]
+      $partition_clock_tolerance $partition_hang_buffer $fast_latency]
     incr index
   }
   puts "drove [llength $partition_pins] partition clock pins from buffers of their own"
@@ -306,13 +353,24 @@ proc hang_chain {old_chain iterm net x y pin_x pin_y master prefix} {
 # buffer sits at a node on the path from the root to the leaf nearest the
 # pin, and nodes are tried in the order of their predicted lead until one
 # lands within the tolerance, or else the best of hang_tries is kept.
+# A hang's error counts a late pin three times over, because the ECO rounds
+# can bring an early pin back with pads but cannot speed up a late one.
+proc hang_error {miss} {
+  return [expr {$miss > 0 ? 3.0 * $miss : -$miss}]
+}
+
 set hang_report {}
 set index 0
 foreach entry $hung_pins {
-  lassign $entry iterm old_net clock lead pin_name tolerance hang_buffer
+  lassign $entry iterm old_net clock lead pin_name tolerance hang_buffer fast_lead
   set hang_master [[ord::get_db] findMaster $hang_buffer]
   set register_mean [register_latency $clock $slow]
-  set target [expr {$register_mean - $lead}]
+  set aim [expr {[info exists hang_aim] ? $hang_aim : 0.0}]
+  set target [expr {$register_mean - $lead - $aim}]
+  set fast [lindex $corners end]
+  if {$fast_lead ne ""} {
+    set fast_target [expr {[register_latency $clock $fast] - $fast_lead - $aim}]
+  }
   puts [format "%s: %s registers at %.3f ns (%s), lead %.3f, target %.3f ns" $pin_name $clock $register_mean \
     $slow $lead $target]
   lassign [pin_location $iterm] pin_x pin_y
@@ -364,7 +422,12 @@ foreach entry $hung_pins {
     set chain [hang_chain $chain $iterm $net $x $y $pin_x $pin_y $hang_master macro_clock_$index]
     estimate_parasitics -placement
     set latency [pin_latency $pin_name $clock $slow]
-    set error [expr {abs($latency - $target)}]
+    set error [hang_error [expr {$latency - $target}]]
+    # A partition's registers must meet the top's at fast too, and a hang
+    # that fits at slow came 0.11 ns off at fast in release 1.2.
+    if {$fast_lead ne ""} {
+      set error [expr {max($error, [hang_error [expr {[pin_latency $pin_name $clock $fast] - $fast_target}]])}]
+    }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$try == $tries} {
       break
@@ -387,6 +450,13 @@ foreach entry $hung_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Upsize what the hangs left over the slew rule, and report it.
+if {[info exists clock_tree_slew_limit]} {
+  lappend tree_slew_report "after the hangs: [repair_clock_slew $clock_tree_slew_limit tree_after_ 0]"
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Stitch the scan chains again in the tree's order where the level asks
 # (the top), so that a chain's neighbours share a leaf, then repair the
@@ -469,6 +539,22 @@ foreach clock [list clk ring_clk] {
     set high [tcl::mathfunc::max {*}$values]
     set line [format "%-8s %-5s %5d registers, latency %.3f to %.3f ns, mean %.3f, spread %.3f ns" \
       $clock $corner [llength $values] $low $high [ns [dict get $means $corner]] [expr {$high - $low}]]
+    puts $line
+    puts $report $line
+  }
+}
+foreach entry $tree_slew_report {
+  set line "clock slew $entry"
+  puts $line
+  puts $report $line
+}
+if {[info exists clock_reach_per_drive]} {
+  set misses [clock_reach_misses $clock_reach_per_drive]
+  set line "clock nets beyond their driver's reach: [llength $misses]"
+  puts $line
+  puts $report $line
+  foreach miss [lrange [lsort -real -decreasing -index 3 $misses] 0 9] {
+    set line [format "  %s from %s (%s), a load %.0f um away" {*}$miss]
     puts $line
     puts $report $line
   }

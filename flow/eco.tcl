@@ -194,81 +194,10 @@ upsize_overloaded
 # this flow does not load. In run route-3 a register pin read 0.214 ns at
 # the slow corner in the flow and 174 ps at typical in sign-off (0.81 of
 # it), behind a buf_16 that could grow no more. So the ECO holds register
-# clock pins to clock_sink_slew_limit at the slow corner in two passes:
-# first it upsizes the clock buffer of each net with a load over the limit,
-# then it drives each register clock pin still over it from a buffer of its
-# own beside the register.
-proc clock_load_slews {net} {
-  set driver [$net getFirstOutput]
-  set slews {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver || ![$iterm isInputSignal]} {
-      continue
-    }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin ne ""} {
-      lappend slews [list $iterm [get_property $pin slew_max]]
-    }
-  }
-  return $slews
-}
-proc repair_clock_slew {} {
-  global block clock_sink_slew_limit clock_slew_buffer
-  set upsized 0
-  set redriven 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    set worst 0.0
-    foreach entry [clock_load_slews $net] {
-      set worst [expr {max($worst, [lindex $entry 1])}]
-    }
-    if {$worst <= $clock_sink_slew_limit} {
-      continue
-    }
-    set inst [[$net getFirstOutput] getInst]
-    set inst_name [$inst getName]
-    if {![regexp {^(sg13g2_buf)_(\d+)$} [[$inst getMaster] getName] -> base drive]} {
-      continue
-    }
-    foreach stronger {2 4 8 16} {
-      if {$stronger > $drive && [get_lib_cells -quiet */${base}_$stronger] ne ""} {
-        puts [format "clock net %s: %.3f ns at its loads, upsizing %s to %s_%d" [$net getName] $worst $inst_name $base $stronger]
-        replace_cell $inst_name ${base}_$stronger
-        incr upsized
-        break
-      }
-    }
-  }
-  set master [[ord::get_db] findMaster $clock_slew_buffer]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    foreach entry [clock_load_slews $net] {
-      lassign $entry iterm slew
-      set load [$iterm getInst]
-      if {$slew <= $clock_sink_slew_limit || [[$load getMaster] isBlock] || [$load findITerm SCD] eq "NULL"} {
-        continue
-      }
-      set buffer [odb::dbInst_create $block $master ${::eco_prefix}clock_slew_buffer_$redriven]
-      set pin_net [odb::dbNet_create $block ${::eco_prefix}clock_slew_$redriven]
-      $pin_net setSigType CLOCK
-      $iterm disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $pin_net
-      $iterm connect $pin_net
-      lassign [$load getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      puts [format "clock pin %s/%s: %.3f ns, driven from %s beside it" [$load getName] [[$iterm getMTerm] getName] $slew [$buffer getName]]
-      incr redriven
-    }
-  }
-  return "$upsized clock buffers upsized, $redriven register clock pins given a buffer"
-}
-set line "clock slew: [repair_clock_slew]"
+# clock pins to clock_sink_slew_limit at the slow corner
+# (flow/clock_slew.tcl).
+source flow/clock_slew.tcl
+set line "clock slew: [repair_clock_slew $clock_sink_slew_limit $::eco_prefix]"
 puts $line
 puts $report $line
 # The top balances its clock once more on the routed wires (see there),
@@ -277,7 +206,7 @@ puts $report $line
 # the net above it, so the slews are repaired once more.
 if {[info exists clock_rebalance] && $clock_rebalance} {
   source flow/clock_rebalance.tcl
-  set line "clock slew after balancing: [repair_clock_slew]"
+  set line "clock slew after balancing: [repair_clock_slew $clock_sink_slew_limit $::eco_prefix]"
   puts $line
   puts $report $line
 }

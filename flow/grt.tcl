@@ -92,7 +92,7 @@ if {[info exists partition_edge_diodes] && $partition_edge_diodes} {
 foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 
 # route and keep the overflow table
 puts "global route"

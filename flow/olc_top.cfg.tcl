@@ -100,10 +100,34 @@ set cts_cluster_size 8
 set cts_sink_buffer sg13g2_buf_4
 set cts_buffer_distance 200
 set max_clock_fanout 8
+
+# The clock's trunk nets route on Metal4 and Metal5, and the tree step
+# estimates its wires with those layers' values as the flow's extraction
+# gives them (run clock-4): per um, Metal5 (horizontal) 0.55 ohm and
+# 0.20 fF, Metal4 (vertical) 0.84 ohm and 0.14 fF, before the corner's
+# scale. The router keeps a net that reaches a register or macro clock pin
+# on the signal layers, and the cluster diameter below keeps those short.
+set clock_routing_layers Metal4-Metal5
+set clock_wire_rc {0.55e-3 0.20e-3 0.84e-3 0.14e-3}
+# The builder clustered clock gates 1.6 mm apart on one sink buffer (a
+# 1,060 um wire to u_model2's gate in release 1.2), so clusters of gates
+# are held to cts_gate_cluster_diameter. Then each tree buffer is sized so that
+# it drives at most clock_reach_per_drive um for each unit of drive (a
+# sg13g2_buf_4 100 um, a sg13g2_buf_16 400 um), and loads beyond a
+# sg13g2_buf_16's reach move behind buffers of their own. In release 1.2
+# the registers behind a wire of over 200 um per unit of drive came 0.16 ns
+# later once routed, against the rest, than the tree step had timed them;
+# those behind at most 50 um per unit came 0.06 ns earlier (run clock-4).
+set cts_gate_cluster_diameter 100
+set cts_gate_cluster_size 4
+set clock_reach_per_drive 25.0
+# The tree step meets the ECO's clock slew rule with this margin, so that
+# the ECO's repair finds nothing to change.
+set clock_tree_slew_limit 0.14
 set memory_clock_pins {A_CLK B_CLK}
 set memory_clock_lead 0.5
 set memory_clock_tolerance 0.05
-set memory_clock_buffer sg13g2_buf_4
+set memory_clock_buffer sg13g2_buf_16
 # Balance the tree after the builder (flow/clock_balance.tcl): rounds of
 # delay buffers ahead of each subtree whose registers arrive earlier than
 # the window below the latest register, one buffer for each step of delay
@@ -118,9 +142,10 @@ set clock_pad_step 0.13
 set clock_pad_rounds 16
 set clock_pad_max 6
 set clock_pad_buffer sg13g2_buf_2
-# the buffer that takes a group of early registers off a cell that also
-# drives tree cells
-set clock_pad_group_buffer sg13g2_buf_4
+# The buffer that takes a group of early registers off a cell that also
+# drives tree cells. A sg13g2_buf_4 broke the slew rule on its registers in
+# a trial (run clock-5).
+set clock_pad_group_buffer sg13g2_buf_8
 # Balance once more on the routed wires, in the ECO rounds
 # (flow/clock_rebalance.tcl): in the first, pad buffers come out of subtrees
 # whose earliest register is over clock_rebalance_late after the mean, and
@@ -151,16 +176,23 @@ set scan_leaf_spread 100.0
 # long hang chain's delay moved by 0.3 ns from placement to the routed wires
 # in release 1.0 (u_history1 A_CLK).
 set hang_max_distance 600.0
-# a hung clock pin gets one more buffer for each span of distance
-set hang_span 1000.0
+# A hung clock pin gets one more buffer for each span of distance, the
+# reach of a sg13g2_buf_16 under the tree's rule above.
+set hang_span 400.0
 set hang_tries 6
 # Each partition clock pin gets a buffer of its own beside it, so that its
 # edge stays near the slew that the partition's timing view is taken at.
 # That buffer hangs on the tree through a buffer at a tree node, chosen so
 # that the partition's registers meet the top's mean arrival at slow.
 set partition_clock_buffer sg13g2_buf_16
-set partition_hang_buffer sg13g2_buf_8
+set partition_hang_buffer sg13g2_buf_16
 set partition_clock_tolerance 0.04
+# choose each partition pin's hang by the worse of its slow and fast error
+set partition_hang_fast 1
+# Hang every macro clock pin this much early. The ECO rounds can delay an
+# early pin with pads but cannot speed up a late one, and in a trial the
+# routed wires moved the pins by up to +0.06 ns (run clock-5).
+set hang_aim 0.03
 
 # Every repair of loads keeps this share (percent) of each driver's load
 # limit free: repair_design at placement, the tree and global route, and the
