@@ -353,10 +353,11 @@ proc hang_chain {old_chain iterm net x y pin_x pin_y master prefix} {
 # buffer sits at a node on the path from the root to the leaf nearest the
 # pin, and nodes are tried in the order of their predicted lead until one
 # lands within the tolerance, or else the best of hang_tries is kept.
-# A hang's error counts a late pin three times over, because the ECO rounds
-# can bring an early pin back with pads but cannot speed up a late one.
+# A hang's error, with a late pin counted hang_late_weight times over where
+# the level sets it
 proc hang_error {miss} {
-  return [expr {$miss > 0 ? 3.0 * $miss : -$miss}]
+  set weight [expr {[info exists ::hang_late_weight] ? $::hang_late_weight : 1.0}]
+  return [expr {$miss > 0 ? $weight * $miss : -$miss}]
 }
 
 set hang_report {}

@@ -189,10 +189,12 @@ set partition_hang_buffer sg13g2_buf_16
 set partition_clock_tolerance 0.04
 # choose each partition pin's hang by the worse of its slow and fast error
 set partition_hang_fast 1
-# Hang every macro clock pin this much early. The ECO rounds can delay an
-# early pin with pads but cannot speed up a late one, and in a trial the
-# routed wires moved the pins by up to +0.06 ns (run clock-5).
+# Hang every macro clock pin this much early, and count a late miss three
+# times over in choosing its hang. The ECO rounds can delay an early pin with
+# pads but cannot speed up a late one, and in a trial the routed wires moved
+# the pins by up to +0.06 ns (run clock-5).
 set hang_aim 0.03
+set hang_late_weight 3.0
 
 # Every repair of loads keeps this share (percent) of each driver's load
 # limit free: repair_design at placement, the tree and global route, and the
