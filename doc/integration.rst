@@ -912,10 +912,20 @@ stage then compares every instance with the start and stops if any was
 added, removed, moved or resized, if the router left a marker, or if a net
 is over its antenna ratio. Nothing is written in that case.
 
-The detailed router works over the whole die and also rewires nets where
-its own checker finds a marker, clock nets among them, so more nets change
-than the list names. The report counts every net whose wires differ from the
-start's DEF and lists them in ``reports/rewired_nets.txt``.
+Read back from a final database, the detailed router finds markers of its
+own at the clock tree's non-default rules, whose spacing is wider than the
+kit's, and would rewire those clock nets to clear them (53 clock nets on
+release 1.2's unchanged partition, run spare-eco-2). So the stage holds
+those rules to each layer's own spacing while it routes, keeps a copy of
+every clock net's wires and puts it back afterwards, and restores the rules
+before it writes anything. It then compares each net's wires with the
+start's DEF (``scripts/def_wires.py``) and stops with FLW-0127 if a clock
+net outside the list differs by a single shape or tag. A list that names a
+clock net must therefore be held to the top's own check ``clock_spread``
+too. The report splits the rerouted nets into the list's nets, other signal
+nets and clock nets and lists them in ``reports/rewired_nets.txt``. In run
+spare-eco-2 the trials at both levels rerouted the four nets of their lists
+and no other net.
 
 =================================  =========================================================
 File in the stage's folder         Contents

@@ -71,9 +71,10 @@ Open:
   metal, and floating fill is not modelled.
 - The top's sign-off leaves out the extra rule decks, as releases of over
   10,000 cells do.
-- The metal-only stage rerouted 65 nets beyond its list in its trial on
-  release-4's partition (run spare-eco-1), where only frozen, equivalence,
-  routing, DRC and LVS ran.
+- No metal-only change has been through a full sign-off yet. The stage now
+  reroutes the nets of its list alone and keeps every clock net's wires
+  (run spare-eco-2, trials at both levels on copies of release 1.2), and
+  only the stage's own checks and timing ran on those trials.
 - `u_chan2` `ring_clk` comes +0.099 ns after the top's mean at fast,
   against 0.10 ns, and one channel alone reads out 8 lag words in 10 cycles.
 - Three mutants are neither caught nor proved equal (olc_chan 94 and 107,
