@@ -74,6 +74,10 @@ release-4      olc_chan  filled GDS        +0.361      0.000      +0.133 slow,  
                          (1.2 build)                              +0.037 fast
 release-4      olc_top   filled GDS        +0.249      0.000      +0.146 slow,      0         0      1,408 hold buffers,
                          (1.2 build)                              +0.068 fast                        clk spread 0.399 ns
+spare-eco-2    olc_chan  metal-only        +0.360      0.000      +0.133 slow,                0      4 nets rerouted,
+                         ECO (trial)                              +0.037 fast                        no clock net
+spare-eco-2    olc_top   metal-only        +0.250      0.000      +0.146 slow,                0      4 nets rerouted,
+                         ECO (trial)                              +0.068 fast                        no clock net
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -129,4 +133,9 @@ both ECO rounds, a trial on release-4's routed top, not adopted),
 top's sign-off once its routed clock missed four of release 1.1's
 targets), ``clock-3.rst`` (tree buffers that drive a load over 300 um away
 sized before the balancing, a trial from release-4's placement through both
-ECO rounds).
+ECO rounds), ``clock-4.rst`` (release-4's top clock arrivals compared sink
+by sink at the tree, routed, after the first ECO round and final, and the
+moves split by cause; no flow stage), ``ci-1.rst`` (``make test`` side by
+side; no flow stage), ``spare-eco-2.rst`` (the metal-only stage keeping
+every clock net's wires, trials at both levels on copies of release-4's
+final databases; its rows give the stage's own timing sessions).
