@@ -131,3 +131,15 @@ the CI host. The failure path was shown with a short make, not with a full
 ``.ci/run`` in which one branch fails. The flow's own stage checks on bad
 inputs (``make flow-check-test``) are not part of ``make test``, before or
 after, because they need the partition's abstract from a routed build.
+
+Later measurements
+------------------
+
+Two more clean clones ran ``.ci/run`` with an empty home after the change
+was committed. At commit 781d18f it passed in 1,342 s, while two ECO rounds of
+eight threads each, two runs of the tree step and a metal-only trial kept
+the load at 25 to 30. At commit
+527940d, which adds the credit link test to ``make test``, it passed in
+752 s, with two runs of the tree step beside it. The top's bench with its
+mutants was the last step to end in both (1,342 s and 751 s).
+

@@ -21,6 +21,18 @@ the hand-off views read back. The design is signed off, and one release
 target is open. Figures are release-4's unless a run is named. Setup is at
 slow_1p08V_125C, hold at fast_1p32V_m40C, and pairs are partition, top.
 
+The main line after c1ad859 carries the next release's tree step for the
+top (commit 8602fd2), which has not been released. It sizes every tree
+buffer for the wire it drives, meets the ECO's clock slew rule before the
+balancing, and routes the clock's trunk on Metal4 and Metal5 (the plan,
+section Top clock tree). In trials through both ECO rounds without fill or
+sign-off (run clock-5), the top's `clk` spread came to TRIAL_H on release
+1.2's placement and 0.230 ns on release 1.1's, every clock target of the
+own check `clock_spread` was met, and the ECO rounds' clock slew repair
+changed no tree buffer. The clock network draws about a quarter more power
+in an estimate without workload, which may take the top above release 1.1's
+power target.
+
 | Target | Specification | Release 1.2 | Run | State |
 |---|---|---|---|---|
 | `clk` setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.361, +0.249 ns, flat +0.249 ns | release-4 | closed |
@@ -64,7 +76,9 @@ Open:
   `signoff/pending` as its best figure. The routed wires and the ECO's
   clock slew repair move subtrees that the tree step balanced, and three
   attempts did not reach it (runs clock-1 with release-5, clock-2, and
-  clock-3, a trial). The next release takes it up.
+  clock-3, a trial). Run clock-4 traced it to long stages driven by small
+  buffers, and the next release's tree step meets it in trials (run
+  clock-5).
 - The scan ports' links to the chains' end flops are not held to 1,000 um
   and reach 2,428 um at the top.
 - Sign-off times without fill. The own check takes the fill as grounded
@@ -101,7 +115,8 @@ lock,design,bench,mutants,coverage` and `--early` at both levels, synthesis
 and the audit, the partition through global placement with its floorplan
 and scan checks, the mutant proofs, the credit link test, and each own
 check on bad inputs, side by side on about ten cores (run ci-1).
-`.ci/run` passed at 7835972 in 39 minutes.
+`.ci/run` passed at 527940d in 752 s (12.5 minutes) on a clean clone with
+an empty home, with other runs on the machine (run ci-1).
 
 ## Sign-off
 
