@@ -74,6 +74,14 @@ release-4      olc_chan  filled GDS        +0.361      0.000      +0.133 slow,  
                          (1.2 build)                              +0.037 fast
 release-4      olc_top   filled GDS        +0.249      0.000      +0.146 slow,      0         0      1,408 hold buffers,
                          (1.2 build)                              +0.068 fast                        clk spread 0.399 ns
+clock-5 b      olc_top   second ECO        +0.394      0.000      +0.123 slow,      0         0      1,003 hold buffers,
+               (trial)   round                                    +0.041 fast                        clk spread 0.208 ns
+clock-5 c      olc_top   second ECO        +0.061      0.000      +0.110 slow,      0         0      1,041 hold buffers,
+               (trial)   round, 1.1                               +0.007 fast                        clk spread 0.288 ns
+clock-5 h      olc_top   second ECO        +0.374      0.000      +0.073 slow,      0         0      954 hold buffers,
+               (trial)   round                                    +0.024 fast                        clk spread 0.216 ns
+clock-5 i      olc_top   second ECO        +0.132      0.000      +0.100 slow,      0         0      1,244 hold buffers,
+               (trial)   round, 1.1                               +0.033 fast                        clk spread 0.230 ns
 spare-eco-2    olc_chan  metal-only        +0.360      0.000      +0.133 slow,                0      4 nets rerouted,
                          ECO (trial)                              +0.037 fast                        no clock net
 spare-eco-2    olc_top   metal-only        +0.250      0.000      +0.146 slow,                0      4 nets rerouted,
@@ -138,4 +146,8 @@ by sink at the tree, routed, after the first ECO round and final, and the
 moves split by cause; no flow stage), ``ci-1.rst`` (``make test`` side by
 side; no flow stage), ``spare-eco-2.rst`` (the metal-only stage keeping
 every clock net's wires, trials at both levels on copies of release-4's
-final databases; its rows give the stage's own timing sessions).
+final databases; its rows give the stage's own timing sessions),
+``clock-5.rst`` (release 1.3's tree step, trials from release-4's and
+release-3's placements through both ECO rounds; its rows give the flow's
+own timing after the second round, and trials c and i start from release
+1.1's placement).
