@@ -129,6 +129,9 @@ Files
 - ``wire_fit.txt``: the extraction's values per layer (``scripts/wire_fit.py``
   on ``7_route.def`` written from ``7_route.odb`` and ``7_route.spef``).
 - ``eco_clock_repairs.txt``: the ECO rounds' clock repairs with each
-  driver's reach.
+  driver's reach, written by ``eco_clock_repairs.py``.
+- ``path_trace.tcl``: the stage-by-stage trace of a sink's path on
+  placement parasitics and on the extracted wires, which gave the two paths
+  above.
 
 Not run: the fast corner's maps, and the same split for release-5.

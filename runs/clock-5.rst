@@ -183,5 +183,20 @@ out. The model's 0.55 ohm/um for Metal5 is low by that, so long stages come
 late. The ECO rounds' balancing on the extracted wires then brings the
 spread back under the target.
 
+Files
+-----
+
+- ``trial_*_clock_moves.txt``: spreads by stage and the moves split by
+  cause (``scripts/clock_moves.py``).
+- ``trial_*_clock_spread.txt``: the own check on the second ECO round.
+- ``trial_*_wire_fit.txt``, ``trial_*_trunk_fit.txt``: the extraction's
+  values (``scripts/wire_fit.py``, ``scripts/trunk_fit.py``).
+- ``clock_layers.py``: the routed clock wire by layer, trunk and leaf nets
+  apart, from a DEF written from ``7_route.odb``.
+- ``clock_power.tcl``: the clock network's power without workload and its
+  cells.
+- ``trial_h_clock_sinks.png``, ``trial_h_clk_move_tree_routed.png``: the
+  pictures named above.
+
 Not run: fill, GDS, sign-off and flat timing on any trial, and the hold
 map's scan-path count.
