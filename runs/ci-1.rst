@@ -135,11 +135,12 @@ after, because they need the partition's abstract from a routed build.
 Later measurements
 ------------------
 
-Two more clean clones ran ``.ci/run`` with an empty home after the change
+Three more clean clones ran ``.ci/run`` with an empty home after the change
 was committed. At commit 781d18f it passed in 1,342 s, while two ECO rounds of
 eight threads each, two runs of the tree step and a metal-only trial kept
 the load at 25 to 30. At commit
 527940d, which adds the credit link test to ``make test``, it passed in
-752 s, with two runs of the tree step beside it. The top's bench with its
-mutants was the last step to end in both (1,342 s and 751 s).
+752 s, with two runs of the tree step beside it. At commit d049bef, on a
+machine with no other run, it passed in 710 s. The top's bench with its
+mutants was the last step to end in all three (1,342 s, 751 s and 709 s).
 

@@ -115,8 +115,8 @@ lock,design,bench,mutants,coverage` and `--early` at both levels, synthesis
 and the audit, the partition through global placement with its floorplan
 and scan checks, the mutant proofs, the credit link test, and each own
 check on bad inputs, side by side on about ten cores (run ci-1).
-`.ci/run` passed at 527940d in 752 s (12.5 minutes) on a clean clone with
-an empty home, with other runs on the machine (run ci-1).
+`.ci/run` passed at d049bef in 710 s (12 minutes) on a clean clone with an
+empty home and no other run on the machine (run ci-1).
 
 ## Sign-off
 
