@@ -1000,6 +1000,17 @@ Status, gives the state of the latest release. These weaknesses remain:
   top's mean at slow but up to +0.099 ns at fast (``u_chan2``
   ``ring_clk``), against 0.10 ns. In run scan-1, a trial, ``u_chan3``
   ``clk`` read +0.116 ns at fast.
+- The next release's tree step, on the main line since commit c5c7204 and
+  not yet released, met every clock target in trials from two placements
+  (run clock-5, without fill or sign-off), with these limits. The gated
+  banks of the models still moved by up to 0.117 ns against the mean once
+  routed, over the 0.05 ns that the plan asks, because the placement
+  estimate leaves out about 200 ohm of vias a net and takes Metal5's
+  resistance low. The ECO rounds still time partition pins at slow only,
+  and they cannot hang a late memory pin again. The tree step reports, and
+  does not stop on, a net beyond its driver's reach (12 in trial h, most of
+  them pads) or a hang outside its tolerance. The clock network drew about
+  a quarter more power than release 1.2's in an estimate without workload.
 - The history memories' inputs are the slowest edges of the top: the worst
   reads 0.511 ns (``u_history1`` ``A_ADDR[6]``) against its 0.595 ns limit
   at slow in run release-4 (0.532 ns in release-3).
