@@ -279,6 +279,16 @@ the same review before it was built. T1 to T10 are its findings and T11 to
 T15 are the cases that held. The figures in the failing cases were read on
 release 1.2's stage databases and extracted wires (run release-4).
 
+Run release-6 then built release 1.3 in full. On its final top the own
+check ``clock_spread`` passed (``clk`` 0.222 ns, ``ring_clk`` 0.219 ns,
+partitions within 0.049 ns at slow and 0.044 ns at fast, memory leads
+0.451 to 0.542 ns), the ECO rounds' slew repair changed no tree buffer,
+the tree step left 13 clock nets beyond their driver's reach, the models'
+gated banks moved up to +0.10 ns from the tree step to the routed tree
+(T7's limit), and sign-off's clock-pin slew at typical was 83.1 ps
+(T12's case). The table's runs are the ones that covered each finding
+when it was reviewed.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 34 18

@@ -130,79 +130,87 @@ never faster, and enters at x = 88.80 um. In shift mode both run at 25 MHz.
 Each clock port drives the root of the top's own tree, and each partition
 clock pin hangs on that tree through a buffer of its own. The insertion delay
 below is the mean clock arrival at the top's own registers, measured from the
-port with extracted parasitics on run release-4's final top (``make
-hold-map``), with release 1.1's (run release-3) beside it. It is the
+port with extracted parasitics on run release-6's final top (``make
+hold-map``), with release 1.2's (run release-4) beside it. It is the
 reference that the port budgets count from (see the interface
 specification, section Timing reference of the port budgets).
 
 ============  =======  ===========================  ===========================
-Clock         Corner   Release 1.2: mean and range  Release 1.1: mean and range
+Clock         Corner   Release 1.3: mean and range  Release 1.2: mean and range
 ============  =======  ===========================  ===========================
-``clk``       slow     2.940 (2.695 to 3.094) ns    2.720 (2.619 to 2.874) ns
-``clk``       typ      1.851 ns                     1.708 ns
-``clk``       fast     1.244 (1.113 to 1.375) ns    1.141 (1.070 to 1.207) ns
-``ring_clk``  slow     2.817 (2.687 to 2.909) ns    2.978 (2.825 to 3.085) ns
-``ring_clk``  typ      1.788 ns                     1.892 ns
-``ring_clk``  fast     1.213 (1.153 to 1.280) ns    1.288 (1.230 to 1.363) ns
+``clk``       slow     2.929 (2.842 to 3.064) ns    2.940 (2.695 to 3.094) ns
+``clk``       typ      1.863 ns                     1.851 ns
+``clk``       fast     1.271 (1.221 to 1.343) ns    1.244 (1.113 to 1.375) ns
+``ring_clk``  slow     3.466 (3.375 to 3.594) ns    2.817 (2.687 to 2.909) ns
+``ring_clk``  typ      2.211 ns                     1.788 ns
+``ring_clk``  fast     1.522 (1.472 to 1.581) ns    1.213 (1.153 to 1.280) ns
 ============  =======  ===========================  ===========================
 
 The typical means are sign-off's reference arrivals in the same run, which
-equal the hold map's means at slow and fast to the picosecond. Release 1.2
-adds 0.22 ns at slow to ``clk`` and takes 0.16 ns from ``ring_clk`` (release
-1.1 had added 0.30 and 0.34 ns to release 1.0's). The tree step delays each
-early part of the tree towards the latest (see below), so the insertion
-delay follows its latest registers, which in release 1.2 are the receive
-FIFOs' entry banks behind the tree builder's delay buffers (run clock-1).
+equal the hold map's means at slow and fast to the picosecond. Release 1.3
+keeps ``clk``'s insertion delay within 0.03 ns of release 1.2's and adds
+0.65 ns at slow to ``ring_clk``. The top's timing view moves with it: a
+``ring_clk`` output of the top comes later and an input's setup is easier
+by about that amount, within each port's budget, since the budgets count
+from these means.
 
-The tree builder builds a tree under each of the top's 106 clock gates, and
-the flow then balances it twice. At the tree (``flow/clock_balance.tcl``) it
-times every register on placement parasitics and puts small buffers ahead of
-each subtree whose registers come early, until every register lies in a
-0.15 ns window below the latest (0.198 ns ``clk``, 0.162 ns ``ring_clk`` in
-release-2 and release-3). Routing then moves whole gated subtrees: on
-release-3's routed wires, once the first ECO round's clock slew repair had
-upsized 48 clock buffers, the ``clk`` registers spread over 0.413 ns and the
-``ring_clk`` registers over 0.357 ns (release-2 ended at 0.413 and
-0.435 ns). So the first ECO round
-balances again on the extracted wires (``flow/clock_rebalance.tcl``): it
-takes the tree step's buffers out of subtrees that came late and pads those
-that came early, and both ECO rounds pad or speed up each partition and
-memory clock pin that is off (run tree-3). In release-3 the top's registers
-spread over 0.254 ns (``clk``) and 0.260 ns (``ring_clk``) at slow, and
-0.137 and 0.133 ns at fast. In release 1.2 (run release-4) they spread over
-0.399 ns (``clk``, against 0.30 ns) and 0.222 ns: the tree step ended at
-0.367 ns, the routed tree came to 0.500 ns with the models' large gated
-banks latest, and the first ECO round brought it to 0.391 ns. A tree step
-that reached 0.162 ns on placement parasitics came to 0.583 ns routed (runs
-clock-1 and release-5), since the routed wires and the ECO's clock slew
-repair, which upsized some 40 tree buffers sized for the estimated wires,
-moved whole gated subtrees after the balancing; it was not kept.
+Release 1.3 builds the tree as it is routed (the plan, section Top clock
+tree). The tree builder builds a tree under each of the top's 106 clock
+gates, and clusters the clock gate pins into groups of at most 4 within
+100 um. The tree step then
+sizes every tree buffer for the wire that it drives, at most 25 um per unit
+of drive, and puts loads beyond a ``sg13g2_buf_16``'s 400 um behind chains;
+in run release-6 it upsized 225 buffers and chained 29 nets. It meets the
+ECO's clock slew rule of 0.14 ns before it balances, times every register
+on placement parasitics with the extraction's values for the trunk's
+Metal4 and Metal5, and puts small buffers ahead of each subtree whose
+registers come early (``flow/clock_balance.tcl``). Both ECO rounds balance
+again on the extracted wires (``flow/clock_rebalance.tcl``): they take pads
+out of subtrees that came late, pad those that came early, and pad or speed
+up each partition and memory clock pin that is off.
 
-Each partition's clock pins hang at the tree node that brings its registers
-to the top's mean at the slow corner, and the ECO rounds correct them on the
-routed wires. In release-3 every partition's registers lie within 0.10 ns of
-the top's mean at slow and at fast:
+==========================================  ====================  ====================
+``clk`` spread at slow                      Release 1.3           Release 1.2
+==========================================  ====================  ====================
+tree step, placement parasitics             0.207 ns              0.367 ns
+routed, before the ECO rounds               0.317 ns              0.500 ns
+after ECO round 1                           0.218 ns              0.391 ns
+final                                       0.222 ns              0.399 ns
+tree buffers upsized by the ECO's slew      0                     45
+repair
+==========================================  ====================  ====================
+
+The ``ring_clk`` registers spread over 0.219 ns at slow (0.222 ns in
+release 1.2), and at fast the two clocks spread over 0.122 and 0.109 ns.
+From the tree step to the routed tree the registers moved against the
+mean by a standard deviation of 0.044 ns (0.097 ns in release 1.2). The
+largest moves are the models' large gated banks, which came up to 0.10 ns
+late once routed, and the first ECO round took 62 of the tree step's pads
+out of them (run release-6).
+
+Each partition's clock pins hang at the tree node that brings its
+registers to the top's mean, chosen on the worse of the slow and fast
+errors, and the ECO rounds correct them on the routed wires. In release 1.3
+every partition's registers lie within 0.05 ns of the top's mean at slow
+and at fast:
 
 =========  ========  ===============  ===============
 Partition  Clock     Slow difference  Fast difference
 =========  ========  ===============  ===============
-u_chan0    clk       -0.008 ns        +0.070 ns
-u_chan0    ring_clk  -0.034 ns        +0.011 ns
-u_chan1    clk       -0.015 ns        +0.030 ns
-u_chan1    ring_clk  +0.043 ns        +0.039 ns
-u_chan2    clk       -0.020 ns        +0.028 ns
-u_chan2    ring_clk  +0.030 ns        +0.074 ns
-u_chan3    clk       -0.019 ns        +0.078 ns
-u_chan3    ring_clk  +0.001 ns        +0.087 ns
+u_chan0    clk       +0.035 ns        +0.044 ns
+u_chan0    ring_clk  -0.049 ns        +0.009 ns
+u_chan1    clk       -0.013 ns        +0.012 ns
+u_chan1    ring_clk  -0.043 ns        +0.015 ns
+u_chan2    clk       +0.004 ns        +0.021 ns
+u_chan2    ring_clk  -0.026 ns        +0.026 ns
+u_chan3    clk       +0.006 ns        +0.036 ns
+u_chan3    ring_clk  +0.013 ns        +0.044 ns
 =========  ========  ===============  ===============
 
-The difference is the partition's mean register arrival less the top's. A
-pad ahead of a partition's pin buffer adds less delay at fast than at slow,
-so the padded pins come a little late at fast. The history memories' clock
-pins each hang from a tree node within 600 um of the pin, and lead the top's
-registers by 0.475 to 0.544 ns at slow (release-1: 0.495 to 0.537 ns, and
-``u_history1`` ``A_CLK`` at 0.831 ns from a node 1.2 mm away; release-2:
-0.416 to 0.676 ns). At fast they lead by 0.188 to 0.221 ns.
+The difference is the partition's mean register arrival less the top's. The
+history memories' clock pins each hang from a chain of ``sg13g2_buf_16``
+and lead the top's registers by 0.451 to 0.542 ns at slow and by 0.190 to
+0.235 ns at fast (release 1.2: 0.418 to 0.549 ns at slow).
 
 How far the top's timing view moved
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -925,7 +933,10 @@ clock net must therefore be held to the top's own check ``clock_spread``
 too. The report splits the rerouted nets into the list's nets, other signal
 nets and clock nets and lists them in ``reports/rewired_nets.txt``. In run
 spare-eco-2 the trials at both levels rerouted the four nets of their lists
-and no other net.
+and no other net. In run spare-eco-3, on release 1.3, the partition's
+trial did the same, and the top's also rerouted one signal net beside the
+change (``net15623``) to clear two Metal2 shorts; no clock net's wires
+changed at either level.
 
 =================================  =========================================================
 File in the stage's folder         Contents
@@ -965,7 +976,13 @@ database:
 inverter pair. For a change of function, leave ``logic`` out and give the
 changed RTL's synthesized netlist as ``files.synth``, which ``equiv``
 compares with. Run the whole configuration with an ``--out`` folder of its
-own before the change is released.
+own before the change is released, with ``--record`` once, since the
+``record`` check fails on a configuration that ``runs/signoff.csv`` has no
+row for. Run spare-eco-3 signed off a change at each level of release 1.3
+so (``runs/spare-eco-3/olc_chan.toml`` and ``olc_top.toml``): both
+results gave SIGNOFF PASS recorded (30 passed each), the partition's also
+under ``--release`` (31 passed), with no cell changed and every slack and
+power figure equal to the release's.
 
 A change to ``olc_chan`` applies to all four partition instances. Its GDS
 and timing views must then be rebuilt from the stage's folder, and the top
@@ -976,44 +993,35 @@ Known weaknesses
 ----------------
 
 Both levels give SIGNOFF PASS, recorded and under ``--release``, in run
-release-4 (release 1.2, commit c1ad859). ``signoff/pending`` lists the
-top's ``clk`` register spread, 0.399 ns at slow in release-4 against
-0.30 ns, and three attempts after that run did not reach the target (runs
-clock-1 with release-5, clock-2, and clock-3, a trial). The README, section
-Status, gives the state of the latest release. These weaknesses remain:
+release-6 (release 1.3, commit 0fdaf41), and every own check passes, the
+top's ``clock_spread`` included. The README, section Status, gives the
+state of the latest release. These weaknesses remain:
 
+- The top's power at typical is 224.4 mW in run release-6, over release
+  1.1's bar of staying below 224.2 mW. The clock network draws 12.10 mW
+  against 9.16 mW in release 1.2: release 1.3's tree step upsizes tree
+  buffers for their reach and builds a longer ``ring_clk`` tree. Which part
+  costs most was not measured.
 - The credit loop of a lag word is 10 cycles against the 8 credits of a
   receive FIFO, so one channel alone sends 8 lag words in every 10 cycles.
   The head register of release 1.2 (run readout-1) adds a word of room but
   no credit. No word is lost, and the rate costs nothing while several
   channels share ``rdo_*``.
 - The tree step balances the top's clock on placement parasitics, and the
-  routed wires and the first ECO round's clock slew repair then move whole
-  gated subtrees and single far registers. The ECO rounds balance again on
-  the routed wires, timing each edit before its new wires are extracted (in
-  run tree-3 a pad came out up to 0.07 ns from its timed delay). In run
-  release-4 the top's registers spread over 0.399 ns (``clk``) and 0.222 ns
-  (``ring_clk``) at slow, and 0.262 and 0.127 ns at fast.
-- The ECO rounds aim each partition clock pin at the top's mean at slow
-  only, and a pad adds less delay at fast than at slow, so padded pins come
-  late at fast. In run release-4 the partitions lie within 0.063 ns of the
-  top's mean at slow but up to +0.099 ns at fast (``u_chan2``
-  ``ring_clk``), against 0.10 ns. In run scan-1, a trial, ``u_chan3``
-  ``clk`` read +0.116 ns at fast.
-- The next release's tree step, on the main line since commit c5c7204 and
-  not yet released, met every clock target in trials from two placements
-  (run clock-5, without fill or sign-off), with these limits. The gated
-  banks of the models still moved by up to 0.117 ns against the mean once
-  routed, over the 0.05 ns that the plan asks, because the placement
-  estimate leaves out about 200 ohm of vias a net and takes Metal5's
-  resistance low. The ECO rounds still time partition pins at slow only,
-  and they cannot hang a late memory pin again. The tree step reports, and
-  does not stop on, a net beyond its driver's reach (12 in trial h, most of
-  them pads) or a hang outside its tolerance. The clock network drew about
-  a quarter more power than release 1.2's in an estimate without workload.
+  routed wires then move whole gated subtrees. In run release-6 the models'
+  gated banks came up to +0.10 ns late once routed (``u_model3.u_sum_gate``,
+  276 registers), over the 0.05 ns that the plan asks, because the
+  placement estimate leaves out about 200 ohm of vias a net and takes
+  Metal5's resistance low (run clock-5). The ECO rounds balance again on
+  the routed wires, timing each edit before its new wires are extracted, so
+  the final spread (0.222 ns) depends on that second balancing.
+- The ECO rounds can pad a partition or memory clock pin but cannot hang
+  a late memory pin again. The tree step reports, and does not stop on, a
+  net beyond its driver's reach (13 in run release-6) or a hang outside
+  its tolerance.
 - The history memories' inputs are the slowest edges of the top: the worst
-  reads 0.511 ns (``u_history1`` ``A_ADDR[6]``) against its 0.595 ns limit
-  at slow in run release-4 (0.532 ns in release-3).
+  reads 0.536 ns (``u_history1`` ``A_ADDR[6]``) against its 0.595 ns limit
+  at slow in run release-6 (0.511 ns in release-4).
 - The top's chains start and end at the scan ports in the middle of the
   north edge but run along the whole strip, so their first and last links
   reach up to 2,428 um in run release-4 (``scan_in[0]`` to the first flop
@@ -1021,8 +1029,8 @@ Status, gives the state of the latest release. These weaknesses remain:
   1,000 um of the links between flops.
 - Sign-off times each level without its fill. The own check
   ``fill_timing`` extracts the fill as ground, which overstates its
-  coupling, and in run release-4 gives setup +0.103, +0.169 and +0.169 ns
-  at slow and hold +0.046, +0.057 and +0.021 ns at fast for the partition,
+  coupling, and in run release-6 gives setup +0.103, +0.166 and +0.166 ns
+  at slow and hold +0.046, +0.065 and +0.056 ns at fast for the partition,
   the top and the flat design (section Fill and density). Floating fill is
   not modelled, and the top alone is timed with partition views that hold
   no fill.

@@ -7,37 +7,93 @@ checkout with ``make -j2 signoff`` and then ``make -j2 release``. Each
 release below names that commit and the run that built it, and the runs
 that led to it or tried to improve on it. The records are in ``runs/``.
 
-The three releases beside each other. Setup is at slow_1p08V_125C and hold
+The four releases beside each other. Setup is at slow_1p08V_125C and hold
 at fast_1p32V_m40C. The spreads, leads and hold buffers are from ``make
 hold-map`` on each release's final top, the other figures from sign-off and
 the own checks of the same run.
 
-==========================================  ==================  ==================  ==================
-Figure                                      1.0                 1.1                 1.2
-==========================================  ==================  ==================  ==================
-commit                                      cee7fbb             8462aa4             c1ad859
-run                                         release-1           release-3           release-4
-partition setup                             +0.397 ns           +0.397 ns           +0.361 ns
-top setup, func                             +0.092 ns           +0.070 ns           +0.249 ns
-top setup with the fill as ground           not measured        -0.103 ns           +0.169 ns
+==========================================  ==================  ==================  ==================  ==================
+Figure                                      1.0                 1.1                 1.2                 1.3
+==========================================  ==================  ==================  ==================  ==================
+commit                                      cee7fbb             8462aa4             c1ad859             0fdaf41
+run                                         release-1           release-3           release-4           release-6
+partition setup                             +0.397 ns           +0.397 ns           +0.361 ns           +0.361 ns
+top setup, func                             +0.092 ns           +0.070 ns           +0.249 ns           +0.315 ns
+top setup with the fill as ground           not measured        -0.103 ns           +0.169 ns           +0.166 ns
                                                                 (run fill-2)
-partition hold, func                        +0.039 ns           +0.039 ns           +0.037 ns
-top hold, func                              +0.063 ns           +0.070 ns           +0.068 ns
-top ``clk`` register spread                 0.649 ns            0.254 ns            0.399 ns
-top ``ring_clk`` register spread            0.504 ns            0.260 ns            0.222 ns
-history memory clock leads                  0.495 to 0.831 ns   0.475 to 0.544 ns   0.418 to 0.549 ns
-top hold buffers (on scan paths)            3,226 (2,039)       1,049 (8)           1,408 (434)
-worst slew at a history memory input        0.589 ns            0.532 ns            0.511 ns
-longest top scan link between two flops     not measured        3,025 um            487 um
-scan cells on the 20 chains                 26,647              26,647              26,911
-spare groups, partition and top             none                none                32 and 40
-partition utilization                       51.62%              51.62%              52.18%
-IR drop of both levels, VDD and VSS         0.602%, 0.554%      0.602%, 0.554%      0.589%, 0.530%
-top power, workload at typical              224.2 mW            223.6 mW            221.5 mW
-``make -j2 signoff``                        3 h 07 min          3 h 14 min          4 h 03 min, on a
-                                                                                    shared machine
+partition hold, func                        +0.039 ns           +0.039 ns           +0.037 ns           +0.037 ns
+top hold, func                              +0.063 ns           +0.070 ns           +0.068 ns           +0.063 ns
+top ``clk`` register spread                 0.649 ns            0.254 ns            0.399 ns            0.222 ns
+top ``ring_clk`` register spread            0.504 ns            0.260 ns            0.222 ns            0.219 ns
+history memory clock leads                  0.495 to 0.831 ns   0.475 to 0.544 ns   0.418 to 0.549 ns   0.451 to 0.542 ns
+top hold buffers (on scan paths)            3,226 (2,039)       1,049 (8)           1,408 (434)         949 (182)
+worst slew at a history memory input        0.589 ns            0.532 ns            0.511 ns            0.536 ns
+longest top scan link between two flops     not measured        3,025 um            487 um              893 um
+scan cells on the 20 chains                 26,647              26,647              26,911              26,911
+spare groups, partition and top             none                none                32 and 40           32 and 40
+partition utilization                       51.62%              51.62%              52.18%              52.18%
+IR drop of both levels, VDD and VSS         0.602%, 0.554%      0.602%, 0.554%      0.589%, 0.530%      0.591%, 0.531%
+top power, workload at typical              224.2 mW            223.6 mW            221.5 mW            224.4 mW
+``make -j2 signoff``                        3 h 07 min          3 h 14 min          4 h 03 min, on a    3 h 27 min, beside
+                                                                                    shared machine      two trial runs
 sign-off, recorded and ``--release``        PASS, both levels   PASS, both levels   PASS, both levels
-==========================================  ==================  ==================  ==================
+==========================================  ==================  ==================  ==================  ==================
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 0fdaf41, built by run release-6 on 27 December 2026
+(``make -j2 signoff`` from 13:39 to 17:06 UTC, then ``make hold-map``,
+``make -j2 release``, ``make views`` and ``make views-check`` in the same
+checkout and build folder). Both levels give SIGNOFF PASS recorded (30
+passed each) and under ``--release`` (31 passed each), and every own check
+passed, the new ``clock_spread`` included.
+
+Release 1.3 builds the top's clock tree as it will be routed, and closes
+release 1.2's miss of the ``clk`` spread. The RTL, the partition, the
+outline, the ports, pins and pin order and the testbench are release
+1.2's, and the partition's databases equal release 1.2's byte for byte.
+Against 1.2 it has:
+
+- The top's tree step sizes each tree buffer for the wire it drives (25 um
+  per unit of drive, loads beyond a ``sg13g2_buf_16``'s 400 um behind
+  chains), meets the ECO's clock slew rule of 0.14 ns before the balancing,
+  upsizes the pads and balances again, clusters clock gates within 100 um,
+  hangs partition and memory pins from chains of ``sg13g2_buf_16`` and
+  routes the trunk on Metal4 and Metal5, estimated with the extraction's
+  values (the plan, section Top clock tree; commits c5c7204 and 8602fd2).
+  Run clock-4 traced release 1.2's miss to long stages driven by small
+  buffers, and run clock-5 tried the step on release 1.2's and release
+  1.1's placements.
+- The own check ``clock_spread`` in ``make signoff`` holds both spreads,
+  each partition's mean at slow and fast and the memory clock leads on the
+  final layout.
+- The metal-only stage keeps every clock net's wires and fails where one
+  differs (run spare-eco-2), and one change at each level of 1.3 was signed
+  off in full (run spare-eco-3).
+- ``make test`` runs its steps side by side (run ci-1), and a credit link
+  test of the receive FIFO joins it (design review R16).
+
+========================================================  ==========================  ==========================
+Figure at slow                                            1.2 (release-4)             1.3 (release-6)
+========================================================  ==========================  ==========================
+``clk`` spread: tree step, routed, ECO round 1, final     0.367, 0.500, 0.391,        0.207, 0.317, 0.218,
+                                                          0.399 ns                    0.222 ns
+tree buffers upsized by the ECO rounds' slew repair       45                          0
+partitions against the top's mean, slow and fast          0.063, 0.099 ns             0.049, 0.044 ns
+clock network power, workload at typical                  9.16 mW                     12.10 mW
+========================================================  ==========================  ==========================
+
+Release 1.3 misses one release target: the top's power at typical is
+224.4 mW against release 1.1's bar of staying below release 1.0's
+224.2 mW. The clock network draws 2.94 mW more than in release 1.2 and
+the rest of the top slightly less. The rise comes with the new tree step,
+its larger buffers and its longer ``ring_clk`` tree; which part costs most
+was not measured. No attempt at it was made in this
+release.
+
+Not run in release 1.3: the top's extra rule decks, as at every release
+of the top.
 
 Release 1.2
 -----------

@@ -86,6 +86,14 @@ spare-eco-2    olc_chan  metal-only        +0.360      0.000      +0.133 slow,  
                          ECO (trial)                              +0.037 fast                        no clock net
 spare-eco-2    olc_top   metal-only        +0.250      0.000      +0.146 slow,                0      4 nets rerouted,
                          ECO (trial)                              +0.068 fast                        no clock net
+release-6      olc_chan  filled GDS        +0.361      0.000      +0.133 slow,      0         0      583,800, 52.18%
+                         (1.3 build)                              +0.037 fast
+release-6      olc_top   filled GDS        +0.315      0.000      +0.184 slow,      0         0      949 hold buffers,
+                         (1.3 build)                              +0.063 fast                        clk spread 0.222 ns
+spare-eco-3    olc_chan  metal-only,       +0.361      0.000      +0.133 slow,      0         0      4 nets rerouted,
+                         sign-off (trial)                         +0.037 fast                        no clock net
+spare-eco-3    olc_top   metal-only,       +0.315      0.000      +0.184 slow,      0         0      5 nets rerouted,
+                         sign-off (trial)                         +0.063 fast                        no clock net
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -150,4 +158,9 @@ final databases; its rows give the stage's own timing sessions),
 ``clock-5.rst`` (release 1.3's tree step, trials from release-4's and
 release-3's placements through both ECO rounds; its rows give the flow's
 own timing after the second round, and trials c and i start from release
-1.1's placement).
+1.1's placement), ``release-6.rst`` (release 1.3, from one ``make
+signoff`` on a clean checkout, then ``signoff run --release`` and the
+views: both levels SIGNOFF PASS recorded and released, every own check
+passing, ``clock_spread`` included), ``spare-eco-3.rst`` (one metal-only
+change at each level of release 1.3, each signed off in full with a
+configuration of its own; its rows are sign-off's).

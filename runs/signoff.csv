@@ -14,16 +14,16 @@ olc_chan,synth_cells,23075
 olc_chan,timed_endpoints,19010
 olc_chan,wire_length_um,1.44396e+06
 olc_top,bench_sample_rate_msps,117.509
-olc_top,cell_area_um2,813312
+olc_top,cell_area_um2,820998
 olc_top,core_area_um2,8.20245e+06
 olc_top,die_area_um2,8.30493e+06
 olc_top,excepted_endpoints,4356
 olc_top,exceptions,16
-olc_top,hold_slack_ns,0.067743
+olc_top,hold_slack_ns,0.062983
 olc_top,max_delays_ns,8.51
 olc_top,period_ns,8.51
-olc_top,power_mw,221.512
-olc_top,setup_slack_ns,0.249395
+olc_top,power_mw,224.376
+olc_top,setup_slack_ns,0.315341
 olc_top,synth_cells,19639
 olc_top,timed_endpoints,34740
-olc_top,wire_length_um,3.19936e+06
+olc_top,wire_length_um,3.15918e+06
