@@ -980,8 +980,8 @@ own before the change is released, with ``--record`` once, since the
 ``record`` check fails on a configuration that ``runs/signoff.csv`` has no
 row for. Run spare-eco-3 signed off a change at each level of release 1.3
 so (``runs/spare-eco-3/olc_chan.toml`` and ``olc_top.toml``): both
-results gave SIGNOFF PASS recorded (30 passed each), the partition's also
-under ``--release`` (31 passed), with no cell changed and every slack and
+results gave SIGNOFF PASS recorded (30 passed each) and under
+``--release`` (31 passed each), with no cell changed and every slack and
 power figure equal to the release's.
 
 A change to ``olc_chan`` applies to all four partition instances. Its GDS
