@@ -1000,8 +1000,9 @@ state of the latest release. These weaknesses remain:
 - The top's power at typical is 224.4 mW in run release-6, over release
   1.1's bar of staying below 224.2 mW. The clock network draws 12.10 mW
   against 9.16 mW in release 1.2: release 1.3's tree step upsizes tree
-  buffers for their reach and builds a longer ``ring_clk`` tree. Which part
-  costs most was not measured.
+  buffers for their reach, and in an estimate without workload 276 more
+  ``sg13g2_buf_16`` clock buffers than in release 1.2 add 4.0 mW, of which
+  the smaller buffers that they replace take 1.4 mW back (run release-6).
 - The credit loop of a lag word is 10 cycles against the 8 credits of a
   receive FIFO, so one channel alone sends 8 lag words in every 10 cycles.
   The head register of release 1.2 (run readout-1) adds a word of room but

@@ -87,9 +87,10 @@ clock network power, workload at typical                  9.16 mW               
 Release 1.3 misses one release target: the top's power at typical is
 224.4 mW against release 1.1's bar of staying below release 1.0's
 224.2 mW. The clock network draws 2.94 mW more than in release 1.2 and
-the rest of the top slightly less. The rise comes with the new tree step,
-its larger buffers and its longer ``ring_clk`` tree; which part costs most
-was not measured. No attempt at it was made in this
+the rest of the top slightly less. The rise comes with the new tree step: in an
+estimate without workload, 276 more ``sg13g2_buf_16`` clock buffers add
+4.0 mW, and the smaller buffers that they replace take 1.4 mW back (run
+release-6). No attempt at it was made in this
 release.
 
 Not run in release 1.3: the top's extra rule decks, as at every release

@@ -144,3 +144,8 @@ the load at 25 to 30. At commit
 machine with no other run, it passed in 710 s. The top's bench with its
 mutants was the last step to end in all three (1,342 s, 751 s and 709 s).
 
+
+At commit 7fcce5a, the record of release 1.3, a clean clone passed in
+780 s (17:58 to 18:11 UTC, 27 December), with the top's metal-only trial
+being signed off beside it at six cores; the top's bench with its mutants
+ended last again (779 s).

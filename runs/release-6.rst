@@ -279,13 +279,35 @@ mW (8.57), combinational 2.45 mW (2.55) and the macros 201.2 mW (201.2).
 The partition's power is unchanged at 41.0 mW. The rise is the tree
 step's, which upsizes 225 buffers for their reach, chains 29 nets and
 builds a longer ``ring_clk`` tree (mean insertion 3.466 ns at slow against
-2.817 ns); which of these costs most was not measured. Run clock-5 had
-foreseen the rise in an estimate without workload. No
-attempt at the power was made in this release.
+2.817 ns). Run clock-5 had foreseen it in an estimate without workload.
+No attempt at the power was made in this release.
+
+After the release, ``release-6/clock_cells.tcl`` summed each clock cell's
+own power at typical on both releases' final tops, with the extracted
+wires and the inputs at an activity of 0.1 instead of the workload
+(``release-6/clock_cells.txt``). The ``sg13g2_buf_16`` tree buffers carry
+the rise:
+
+==================  ======================  ======================
+Clock cells         release-4               release-6
+==================  ======================  ======================
+``sg13g2_buf_16``   1,066, 6.79 mW          1,342, 10.82 mW
+``sg13g2_buf_8``    662, 3.31 mW            613, 2.41 mW
+``sg13g2_buf_4``    744, 2.28 mW            648, 1.79 mW
+``sg13g2_buf_2``    179, 0.28 mW            346, 0.76 mW
+``sg13g2_slgcp_1``  110, 0.29 mW            110, 0.28 mW
+total               12.95 mW                16.06 mW
+==================  ======================  ======================
+
+276 more ``sg13g2_buf_16`` add 4.04 mW in this estimate, and fewer
+``sg13g2_buf_8`` and ``sg13g2_buf_4`` take 1.39 mW back; 167 more
+``sg13g2_buf_2`` pads add 0.48 mW. The estimate's rise, 3.11 mW, is near
+sign-off's 2.94 mW.
 
 What did not run
 ----------------
 
 - The top's extra rule decks, as at every release of the top.
-- The power of the clock tree was not split by buffer kind or net.
+- The clock power was split by cell kind only in the estimate without
+  workload above, not in sign-off's workload run, and not by net.
 - The metal-only trials on this run's layouts are run spare-eco-3.

@@ -79,9 +79,10 @@ Open:
 - **The top's power at typical, 224.4 mW, misses release 1.1's bar of
   224.2 mW by 0.18 mW.** The clock network draws 12.10 mW against 9.16 mW
   in release 1.2, and the rest of the top draws slightly less. The new tree
-  step upsizes 225 tree buffers for their reach and builds a longer
-  `ring_clk` tree; which of these costs most was not measured, and no
-  attempt at the power was made in this release.
+  step upsizes tree buffers for their reach: in an estimate without
+  workload, 276 more `sg13g2_buf_16` clock buffers than in release 1.2 add
+  4.0 mW and the smaller buffers that they replace take 1.4 mW back (run
+  release-6). No attempt at the power was made in this release.
 - The models' gated banks still move by up to +0.10 ns against the mean
   between the tree step and the routed tree, over the plan's 0.05 ns, and
   the ECO rounds' balancing takes that back (run release-6).
@@ -117,7 +118,8 @@ and the audit, the partition through global placement with its floorplan
 and scan checks, the mutant proofs, the credit link test, and each own
 check on bad inputs, side by side on about ten cores (run ci-1).
 `.ci/run` passed at d049bef in 710 s (12 minutes) on a clean clone with an
-empty home and no other run on the machine (run ci-1).
+empty home and no other run on the machine, and at 7fcce5a in 780 s beside
+a sign-off run (run ci-1).
 
 ## Sign-off
 
