@@ -94,8 +94,12 @@ of both sign-off logs are in ``release-6/olc_chan_signoff.txt`` and
 The partition against release 1.2
 ---------------------------------
 
-The partition's flow did not change, and every database it wrote equals
-release-4's byte for byte (MD5 over the file):
+The partition's flow did not change, and every file of the partition's
+folder that was compared equals release-4's byte for byte: the netlists,
+every stage database from ``2_floorplan.odb`` to ``9_final.odb``, the
+DEFs, the LEF, the three timing views and their latency files (MD5 over
+the file; a few below). Its extracted SPEF files differ only in their
+``*DATE`` line.
 
 =====================  ================================
 File                   MD5 in release-4 and release-6
@@ -110,6 +114,7 @@ File                   MD5 in release-4 and release-6
 ``olc_chan.lef``       08f66d57e07a...
 ``olc_chan_slow.lib``  b6df1254a451...
 ``olc_chan_fast.lib``  da85af9a8ea4...
+``olc_chan_typ.lib``   282177e5c97b...
 =====================  ================================
 
 Its filled GDS differs only in the time stamps of its library and
