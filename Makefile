@@ -380,3 +380,4 @@ include flow/fill.mk
 # Metal-only changes on spare cells (after the fill rules)
 include flow/spare_eco.mk
 include flow/rx_fifo_test.mk
+include flow/residual_test.mk

@@ -47,9 +47,11 @@ test-early-top: synth-top
 	$(CI_TIME) $(SIGNOFF) run signoff/olc_top.toml --early $(TOP_DIR)/1_synth.v -j 1 --out $(CI_DIR)/olc_top.early
 
 # Show each sign-off script of the project failing on its bad inputs, and
-# run the credit link test with its changed copies of the RTL
+# run the credit link and residual latency tests with their changed copies of
+# the RTL
 test-checks: CREDIT_LINK_JOBS = 2
-test-checks: target-checks-test scan-shift-test four-state-test credit-link credit-link-test
+test-checks: target-checks-test scan-shift-test four-state-test credit-link credit-link-test residual-latency \
+  residual-latency-test
 
 # Check the reference model and its committed vectors
 test-model:
