@@ -6,9 +6,9 @@ import os
 import subprocess
 import sys
 
-# A link joins two neighbouring flops of one chain. Its length is the
-# Manhattan distance between the two cells' centres, as the clock map
-# measures it. The ends at the scan ports are listed but not held to it.
+# A link joins two neighbouring flops of one chain, or a chain's end flop
+# and its scan port. Its length is the Manhattan distance between the two
+# centres, as the clock map measures it.
 LINK_LIMIT = 1000.0
 
 # load over its limit at the slow corner, the limit being the Liberty's or
@@ -96,46 +96,75 @@ def parse(lines):
     return data
 
 
-def judge(data, expected_level):
-    failures = []
+def check_source(data, expected_level):
     level = data["level"]
     if level != expected_level or data["design"] != expected_level:
         raise CheckError(f"the database holds {data['design']} read as {level}, expected {expected_level}")
     if data["parasitics"] != "extracted":
         raise CheckError("the loads were not read with extracted parasitics")
+
+
+def is_port_link(link):
+    return link["from"].startswith("port:") or link["to"].startswith("port:")
+
+
+def judge_links(data):
+    failures = []
+    level = data["level"]
     for index, reason in data["broken"]:
         failures.append(f"chain {index} {reason}")
     if not data["chains"]:
         raise CheckError("no scan chain traced")
 
-    # links between flops, each chain and in all
+    # links of each chain, between flops and at its ports
     print(f"{level}: scan chains")
-    print(f"  {'chain':>5} {'clock':9} {'flops':>6} {'longest link (um)':>18}  between")
+    print(f"  {'chain':>5} {'clock':9} {'flops':>6} {'scan_in (um)':>12} {'scan_out (um)':>13} "
+          f"{'longest link (um)':>18}  between")
     longest = None
+    longest_port = None
     for index in sorted(data["chains"]):
         clock, flops = data["chains"][index]
-        links = [link for link in data["links"] if link["chain"] == index and not link["from"].startswith("port:")
-                 and not link["to"].startswith("port:")]
+        chain_links = [link for link in data["links"] if link["chain"] == index]
+        links = [link for link in chain_links if not is_port_link(link)]
         if flops > 1 and len(links) != flops - 1:
             failures.append(f"chain {index} has {flops} flops but {len(links)} links between them")
-        if not links:
-            continue
-        worst = max(links, key=lambda link: link["length"])
-        print(f"  {index:>5} {clock:9} {flops:>6} {worst['length']:>18.0f}  {worst['from']} to {worst['to']}")
-        if longest is None or worst["length"] > longest["length"]:
-            longest = worst
-    ends = [link for link in data["links"] if link["from"].startswith("port:") or link["to"].startswith("port:")]
-    for link in sorted(ends, key=lambda link: -link["length"])[:4]:
-        print(f"  port end {link['from']} to {link['to']}: {link['length']:.0f} um (not held to the limit)")
-    over = [link for link in data["links"] if link["length"] > LINK_LIMIT and not link["from"].startswith("port:")
-            and not link["to"].startswith("port:")]
+        ends = {}
+        for side, port in (("from", f"port:scan_in[{index}]"), ("to", f"port:scan_out[{index}]")):
+            found = [link for link in chain_links if link[side] == port]
+            if flops > 0 and len(found) != 1:
+                raise CheckError(f"chain {index} has {len(found)} links {side} {port}, expected 1")
+            ends[port] = found[0] if found else None
+        for link in ends.values():
+            if link is not None and (longest_port is None or link["length"] > longest_port["length"]):
+                longest_port = link
+        lengths = [f"{link['length']:.0f}" if link else "-" for link in ends.values()]
+        if links:
+            worst = max(links, key=lambda link: link["length"])
+            between = f"{worst['length']:>18.0f}  {worst['from']} to {worst['to']}"
+            if longest is None or worst["length"] > longest["length"]:
+                longest = worst
+        else:
+            between = f"{'-':>18}"
+        print(f"  {index:>5} {clock:9} {flops:>6} {lengths[0]:>12} {lengths[1]:>13} {between}")
     if longest is None:
         raise CheckError("no link between two flops")
-    verdict = "FAIL" if over else "PASS"
-    print(f"{level}: longest scan link {longest['length']:.0f} um (chain {longest['chain']}, {longest['from']} to "
-          f"{longest['to']}), {len(over)} over {LINK_LIMIT:.0f} um: {verdict}")
-    if over:
-        failures.append(f"{len(over)} scan links over {LINK_LIMIT:.0f} um, the longest {longest['length']:.0f} um")
+    if longest_port is None:
+        raise CheckError("no link between a flop and a scan port")
+
+    # verdicts, flop links and then port links
+    for name, kind, worst in (("scan link", False, longest), ("scan port link", True, longest_port)):
+        over = [link for link in data["links"] if is_port_link(link) == kind and link["length"] > LINK_LIMIT]
+        verdict = "FAIL" if over else "PASS"
+        print(f"{level}: longest {name} {worst['length']:.0f} um (chain {worst['chain']}, {worst['from']} to "
+              f"{worst['to']}), {len(over)} over {LINK_LIMIT:.0f} um: {verdict}")
+        if over:
+            failures.append(f"{len(over)} {name}s over {LINK_LIMIT:.0f} um, the longest {worst['length']:.0f} um")
+    return failures
+
+
+def judge_loads(data):
+    failures = []
+    level = data["level"]
 
     # loads against their limits, spare cells left out
     loads = [entry for entry in data["loads"] if entry["limit"] > 0]
@@ -186,7 +215,9 @@ def main():
                 lines = log.read().splitlines()
         else:
             lines = run_session(options)
-        failures = judge(parse(lines), options.level)
+        data = parse(lines)
+        check_source(data, options.level)
+        failures = judge_links(data) + judge_loads(data)
     except (CheckError, OSError) as error:
         print(f"scan_load: {options.level} FAIL {error}")
         return 1
