@@ -113,9 +113,10 @@ target-check-hold-buffers:
 	$(PYTHON3) scripts/layout_targets.py --openroad $(OPENROAD) --check hold_buffers \
 	  --chan-odb $(FINAL_CHAN_ODB) --top-odb $(FINAL_TOP_ODB) --out $(TARGET_DIR)/layout
 
-# Scan links and loads at both levels: no link between two flops of a chain
-# over 1,000 um and no load over 90% of its limit at slow, on each level's
-# final database and its extracted wires. Both levels run before the verdict.
+# Scan links and loads at both levels: no link of a chain over 1,000 um,
+# between two flops or from a scan port to its end flop, and no load over 90%
+# of its limit at slow, on each level's final database and its extracted
+# wires. Both levels run before the verdict.
 SCAN_LOAD_CHAN_SPEF ?= $(basename $(FINAL_CHAN_ODB))_slow.spef
 SCAN_LOAD_TOP_SPEF ?= $(basename $(FINAL_TOP_ODB))_slow.spef
 
@@ -176,6 +177,23 @@ clock-map:
 	$(PYTHON3) scripts/clock_map.py --openroad $(OPENROAD) --odb $(CLOCK_MAP_ODB) --spef '$(CLOCK_MAP_SPEF)' \
 	  --corner $(CLOCK_MAP_CORNER) --cells-dir $(CELLS_DIR) --partition-dir $(CHAN_DIR) \
 	  --sdc constraints/olc_top.func.sdc --scale $(CLOCK_MAP_SCALE) --out $(CLOCK_MAP_DIR)
+
+# The top's clock network by role: cells by kind, power from sign-off's
+# power table of the same layout (its workload, typical) and each role's
+# share of the insertion delay at typical and slow (a report for the run
+# records, not a check). Run it after make signoff.
+CLOCK_ROLES_ODB ?= $(FINAL_TOP_ODB)
+CLOCK_ROLES_POWER ?= $(BUILD)/signoff/olc_top/power
+CLOCK_ROLES_DIR ?= $(BUILD)/clock_roles
+CLOCK_ROLES_LABEL ?= $(CLOCK_ROLES_ODB)
+
+.PHONY: clock-roles
+clock-roles:
+	@echo "== clock network by role"
+	$(PYTHON3) scripts/clock_roles.py --openroad $(OPENROAD) --odb $(CLOCK_ROLES_ODB) \
+	  --spef $(basename $(CLOCK_ROLES_ODB))_typ.spef $(basename $(CLOCK_ROLES_ODB))_slow.spef \
+	  --power-dir $(CLOCK_ROLES_POWER) --cells-dir $(CELLS_DIR) --partition-dir $(CHAN_DIR) \
+	  --sdc constraints/olc_top.func.sdc --label '$(CLOCK_ROLES_LABEL)' --out $(CLOCK_ROLES_DIR)
 
 # Standard cells of each level at placement and at the end, for the block's
 # size against the plan (a report, not a check)
