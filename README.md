@@ -39,7 +39,7 @@ full in a trial of its own (run spare-eco-3).
 | `clk` setup | 8.51 ns at slow with OCV, 0.25 ns uncertainty | +0.361, +0.315 ns, flat +0.315 ns (+0.249) | release-6 | closed |
 | Hold | every corner, 50 ps uncertainty | +0.037, +0.063 ns (+0.068), flat +0.037 ns | release-6 | closed |
 | Throughput | one sample per cycle | 117.51 MS/s | release-6 | closed |
-| Residual latency at D = 0 | at most 8 cycles | 7 cycles by the plan's pipeline | not measured | closed by design |
+| Residual latency at D = 0 | at most 8 cycles | 7 cycles on every channel, 517 at D = 510 | residual-1 | closed |
 | Partition utilization | 52% | 52.18% | release-6 | closed |
 | Channels between partitions | at most 25 um | 20.00 um | release-6 | closed |
 | Hold buffers | under 8% of cell area | 530 (0.66%), 949 (0.84%) (1,408, 1.26%) | release-6 | closed |
