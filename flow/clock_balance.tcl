@@ -223,50 +223,186 @@ proc balance_clock {clock} {
   return $added
 }
 
-# Order a clock's scan flops in columns of scan_column_width from west to
-# east. A column takes its registers by leaf, the leaf's registers along a
-# short path, and the leaves from the latest clocked down: of the leaves
-# within scan_arrival_window of the latest one left, the nearest comes next.
-# The tree's own depth-first walk (release 1.1) kept neighbours on one leaf
-# but passed from one subtree to its far sibling, in links of up to 3,025 um.
-# A leaf counts in the column of its mean place, but a register over
-# scan_leaf_spread from that mean counts in its own column.
-proc scan_order {clock} {
-  global scan_column_width scan_arrival_window scan_leaf_spread dbu
+# Order the flops of one clock's chains so that each chain runs out from
+# its ports and back. Every column of scan_column_width is dealt out from
+# the north in shares of the chains' lengths, so that each chain holds a
+# band of every column. A chain runs west from its ports along the upper
+# half of its band, east along the lower half to the far end and west along
+# the upper half again, back to its ports. In release 1.3 the chains ran
+# from the west edge to the east edge, and the links to the ports in the
+# middle of the north edge reached 2,389 um. Bands across the whole strip
+# would leave the northern chain only the gaps between the history
+# memories, in links of up to 860 um.
+proc scan_order {clock indices lengths members} {
+  global scan_leaf_spread scan_column_width block dbu
   set tree [clock_tree_walk $clock]
   set arrivals [register_arrivals $clock]
+  set spread [expr {$scan_leaf_spread * $dbu}]
+  set width [expr {$scan_column_width * $dbu}]
 
-  # gather each leaf's registers with place and arrival
+  # gather each leaf's chain registers with place and arrival
   set columns [dict create]
+  set total 0
   dict for {leaf iterms} [dict get $tree sinks] {
-    set members {}
+    set registers {}
     set sum_x 0.0
     foreach iterm $iterms {
       set inst [$iterm getInst]
+      if {![dict exists $members [$inst getName]]} {
+        continue
+      }
       set key [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
       set arrival [expr {[dict exists $arrivals $key] ? [dict get $arrivals $key] : 0.0}]
       lassign [$inst getLocation] x y
-      lappend members [list $inst $x $y $arrival]
+      lappend registers [list $inst $x $y $arrival]
       set sum_x [expr {$sum_x + $x}]
     }
-    set mean_x [expr {$sum_x / [llength $members]}]
-    foreach member $members {
-      set x [lindex $member 1]
-      if {abs($x - $mean_x) <= $scan_leaf_spread * $dbu} {
+    if {[llength $registers] == 0} {
+      continue
+    }
+    incr total [llength $registers]
+
+    # A leaf's registers count in the column of their mean place, but one
+    # over scan_leaf_spread from it counts in its own column.
+    set mean_x [expr {$sum_x / [llength $registers]}]
+    set leaf_columns [dict create]
+    foreach register $registers {
+      set x [lindex $register 1]
+      if {abs($x - $mean_x) <= $spread} {
         set x $mean_x
       }
-      dict lappend columns [expr {int(floor($x / ($scan_column_width * $dbu)))}] [list $leaf $member]
+      dict lappend leaf_columns [expr {int(floor($x / $width))}] [list $x $register]
+    }
+
+    # take the leaf's registers in one column as one unit
+    dict for {column entries} $leaf_columns {
+      set sum_x 0.0
+      set sum_y 0.0
+      set unit {}
+      foreach entry $entries {
+        lassign $entry x register
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + [lindex $register 2]}]
+        lappend unit $register
+      }
+      dict lappend columns $column \
+        [list $leaf [expr {$sum_x / [llength $unit]}] [expr {$sum_y / [llength $unit]}] $unit]
     }
   }
 
-  # walk the columns west to east
-  set order {}
-  set last_x 0
-  set last_y 0
+  # Deal each column's units from the north to the chains' bands, whole, a
+  # unit to the band that holds its middle register. Every band keeps its
+  # share over the columns dealt so far and ends within about half a unit
+  # of its chain's length, so the cut by length in order_scan_chains moves
+  # only a few registers beside the ports from one chain to the next.
+  set bounds {}
+  set sum 0
+  foreach length $lengths {
+    incr sum $length
+    lappend bounds $sum
+  }
+  set dealt [lrepeat [llength $lengths] 0]
+  set seen 0
+  set bands [dict create]
   foreach column [lsort -integer [dict keys $columns]] {
+    set column_units [lsort -real -decreasing -index 2 [dict get $columns $column]]
+    set count 0
+    foreach unit $column_units {
+      incr count [llength [lindex $unit 3]]
+    }
+    set before $dealt
+    set rank 0
+    foreach unit $column_units {
+      set size [llength [lindex $unit 3]]
+      set middle [expr {$rank + $size / 2.0}]
+      set above 0
+      for {set band 0} {$band < [llength $lengths] - 1} {incr band} {
+        incr above [lindex $before $band]
+        if {$above + $middle <= double([lindex $bounds $band]) * ($seen + $count) / $total} {
+          break
+        }
+      }
+      dict lappend bands $band [list $column $unit]
+      lset dealt $band [expr {[lindex $dealt $band] + $size}]
+      incr rank $size
+    }
+    incr seen $count
+  }
+
+  # run each chain out from its ports and back
+  set order {}
+  foreach index $indices band [lsort -integer [dict keys $bands]] {
+    if {$band eq ""} {
+      break
+    }
+    lassign [box_centre [[$block findBTerm "scan_in\[$index\]"] getBBox]] in_x in_y
+    lassign [box_centre [[$block findBTerm "scan_out\[$index\]"] getBBox]] out_x
+    set middle [expr {($in_x + $out_x) / 2.0}]
+
+    # split the band at its median register in every column
+    set band_columns [dict create]
+    foreach entry [dict get $bands $band] {
+      dict lappend band_columns {*}$entry
+    }
+    set upper_west {}
+    set upper_east {}
+    set lower {}
+    dict for {column column_units} $band_columns {
+      set count 0
+      foreach unit $column_units {
+        incr count [llength [lindex $unit 3]]
+      }
+      set rank 0
+      foreach unit [lsort -real -decreasing -index 2 $column_units] {
+        if {2 * $rank >= $count} {
+          lappend lower $unit
+        } elseif {[lindex $unit 1] < $middle} {
+          lappend upper_west $unit
+        } else {
+          lappend upper_east $unit
+        }
+        incr rank [llength [lindex $unit 3]]
+      }
+    }
+    set place [list $in_x $in_y ""]
+    foreach {stretch direction} [list $upper_west west $lower east $upper_east west] {
+      set walk [scan_walk $stretch $direction $place]
+      lappend order {*}[lindex $walk 0]
+      set place [lrange $walk 1 3]
+    }
+  }
+  return $order
+}
+
+# centre of a box in database units
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Walk units in columns of scan_column_width, west or east from a place. A
+# column takes its registers by leaf, the leaf's registers along a short
+# path, and the leaves from the latest clocked down: of the leaves within
+# scan_arrival_window of the latest one left, the nearest comes next. The
+# last register's leaf goes on first where it has registers in the next
+# column, so that the link between the columns stays inside one leaf.
+# Returns the registers in order and the last one's place and leaf.
+proc scan_walk {units direction place} {
+  global scan_column_width scan_arrival_window dbu
+  lassign $place last_x last_y last_leaf
+  set columns [dict create]
+  foreach unit $units {
+    lassign $unit leaf x y registers
+    dict lappend columns [expr {int(floor($x / ($scan_column_width * $dbu)))}] [list $leaf $registers]
+  }
+  set keys [lsort -integer [dict keys $columns]]
+  if {$direction eq "west"} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  foreach column $keys {
     set groups [dict create]
     foreach entry [dict get $columns $column] {
-      dict lappend groups [lindex $entry 0] [lindex $entry 1]
+      dict lappend groups [lindex $entry 0] {*}[lindex $entry 1]
     }
     set means [dict create]
     dict for {leaf members} $groups {
@@ -277,26 +413,29 @@ proc scan_order {clock} {
       dict set means $leaf [expr {$sum / [llength $members]}]
     }
     while {[dict size $groups] > 0} {
-      # nearest leaf among the latest ones left
-      set latest [tcl::mathfunc::max {*}[dict values $means]]
-      set best ""
-      set best_distance ""
-      dict for {leaf members} $groups {
-        if {[dict get $means $leaf] < $latest - $scan_arrival_window} {
-          continue
-        }
-        foreach member $members {
-          lassign $member inst x y
-          set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-          if {$best_distance eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+      # the last register's leaf, else the nearest leaf among the latest ones left
+      set best $last_leaf
+      if {![dict exists $groups $best]} {
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set best_distance ""
+        dict for {leaf members} $groups {
+          if {[dict get $means $leaf] < $latest - $scan_arrival_window} {
+            continue
+          }
+          foreach member $members {
+            lassign $member inst x y
+            set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+              set best $leaf
+              set best_distance $distance
+            }
           }
         }
       }
       set members [dict get $groups $best]
       dict unset groups $best
       dict unset means $best
+      set last_leaf $best
 
       # the leaf's registers along a short path
       while {[llength $members] > 0} {
@@ -318,7 +457,7 @@ proc scan_order {clock} {
       }
     }
   }
-  return $order
+  return [list $order $last_x $last_y $last_leaf]
 }
 
 # the clock port that reaches a flop, through buffers and clock gates
@@ -435,9 +574,7 @@ proc order_scan_chains {clock indices report} {
   foreach inst $members {
     dict set member_names [$inst getName] 1
   }
-  set order [lmap inst [scan_order $clock] {
-    expr {[dict exists $member_names [$inst getName]] ? $inst : [continue]}
-  }]
+  set order [scan_order $clock $indices [lmap index $indices {dict get $lengths $index}] $member_names]
   if {[llength $order] != [llength $members]} {
     utl::error FLW 132 "the $clock tree reaches [llength $order] of the [llength $members] flops on chains $indices"
   }
@@ -504,6 +641,15 @@ proc order_scan_chains {clock indices report} {
     puts $line
     puts $report $line
     puts [format "chain %d: longest link %.0f um, %s to %s" $index [expr {$longest / double($dbu)}] {*}$longest_pair]
+
+    # report the links from the ports to the chain's ends
+    set ends {}
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] inst [list [lindex $cells 0] [lindex $cells end]] {
+      lassign [box_centre [[$block findBTerm $port] getBBox]] port_x port_y
+      lassign [box_centre [$inst getBBox]] x y
+      lappend ends $port [expr {(abs($x - $port_x) + abs($y - $port_y)) / double($dbu)}] [$inst getName]
+    }
+    puts [format "chain %d: %s link %.0f um to %s, %s link %.0f um from %s" $index {*}$ends]
   }
   # take out buffers that fed only old scan inputs
   set removed 0
