@@ -709,6 +709,98 @@ each clock, slow and fast
 history memory clock lead, slow             0.50 ns +/- 0.10
 ==========================================  ============================
 
+Power of the tree
+~~~~~~~~~~~~~~~~~
+
+The clock network draws its power where the clock runs all the time: the
+trunk from each port, the leaves of the ungated registers, the wires, and
+every cell that sits ahead of a clock gate. A gated bank loads rarely, so the
+cells behind its gate draw little under the workload. In release 1.3 the
+network drew 12.10 mW at typical with sign-off's workload (run power-1):
+
+==================================  =======  ========  ==================
+Role                                Cells    Power     ``clk`` delay, slow
+==================================  =======  ========  ==================
+trunk                               163      2.24 mW   1.02 ns
+builder delay buffers               162      2.01 mW   0.50 ns
+balance pads                        397      0.88 mW   0.38 ns
+reach chains                        62       0.91 mW   0.15 ns
+hang chains                         50       0.75 mW   none
+clock gates and gated subtrees      583      0.24 mW   0.50 ns
+leaf drivers                        1,642    2.03 mW   0.16 ns
+dummy loads of the builder          569      0.23 mW   none
+wire                                         2.82 mW   0.23 ns
+==================================  =======  ========  ==================
+
+The delay that every register of a clock shares is the latency of its
+latest subtree, in release 1.3 the gated banks behind a gate and a subtree
+of three levels. Every other subtree is brought up to it, and the delay is
+placed where the tree is still one net for the registers that need it. The
+builder's delay buffers sit on the trunk ahead of the subtree that they
+delay (``ring_clk`` has one chain of 20 in front of the root of its
+ungated registers), and the balancing's pads sit at the highest cell whose
+whole subtree is early. Neither adds delay at a leaf unless that leaf alone
+comes early.
+
+The builder makes every delay buffer a ``sg13g2_buf_16``, its root buffer,
+even where it drives only the next one beside it. Such a stage costs about
+six times the power of a ``sg13g2_buf_2`` stage and gives about the same
+delay. The tree step therefore rebuilds each chain of delay buffers before
+the reach rule. Each member takes at least the size that its reach asks,
+and the chain takes the smallest floor size of ``sg13g2_buf_2``, ``_4`` and
+``_8`` at which it can give its old delay again, to within 0.03 ns late,
+after members are taken out where the previous member still reaches their
+loads. A chain that finds no such floor keeps its ``sg13g2_buf_16``.
+
+A gated bank loads rarely, so a delay that only gated banks need is placed
+behind their gates, where it toggles only while a gate is open. After the
+rebuild, each delay buffer whose loads lead to clock gates alone, and whose
+driver reaches those loads under the reach rule, is taken out of its net,
+and a copy of it is placed between each gate below it and the gate's loads.
+In release 1.3, 110 delay buffers fed clock gates and nothing else, and they
+drew 1.39 mW. The gate then sees its clock earlier by the moved delay, up to
+0.7 ns on ``clk``. Its enable is timed against that clock by sign-off's clock
+gating check in every mode and corner, and the tree
+step's setup repair runs after the move.
+
+A hang of a partition or memory pin may start at a node of a rebuilt chain,
+since on ``ring_clk`` only the chain's nodes come early enough near the
+partitions. Where the node's driver is smaller than ``sg13g2_buf_8``, the
+hang starts with a ``sg13g2_buf_2`` beside the node, so that the chain sees
+one small input and the hang's ``sg13g2_buf_16`` loads the tap alone. In a
+trial without the tap (run power-1), hangs on ``sg13g2_buf_2`` members
+slowed the ungated ``ring_clk`` registers and spread them to 0.39 ns.
+
+Each role uses these sizes:
+
+- Trunk and leaf drivers keep the builder's sizes, upsized by the reach and
+  slew rules and never downsized. Downsizing every builder buffer to its
+  reach (run power-1, attempt 1) cut the estimated power by a quarter but
+  made each stage slower, moved the mean insertion up by 0.3 ns, spread
+  ``ring_clk`` to 0.42 ns at the tree step and missed setup by 0.44 ns.
+- Delay buffers are rebuilt as above.
+- Balance pads are ``sg13g2_buf_2``, each driving the next or the cell that
+  it delays beside it. A pad that takes the early registers off a cell is
+  ``sg13g2_buf_8``, since it drives registers. The slew rule alone upsizes
+  a pad.
+- Reach and hang chains are ``sg13g2_buf_16`` at most 400 um apart, the
+  reach rule at its longest. A chain of ``sg13g2_buf_8`` at 200 um would
+  take twice the cells for about the same power and more delay.
+- Clock gates are ``sg13g2_slgcp_1``, the only gate on the cell list.
+
+The reach rule and the slew rule stay as in release 1.3. The rebuild sizes
+the chains for their reach itself, so the reach rule finds nothing to change
+in them, and the slew rule then runs before the balancing as before, so the
+balancing times the final sizes and the ECO rounds keep 0.02 ns of slew in
+hand. Uncertainty and derates are unchanged.
+
+``ring_clk`` runs at 40 MHz, so one of its buffers draws about a third of a
+``clk`` buffer of the same size. It is balanced like ``clk`` at slow, and
+each partition's ``ring_clk`` pin is hung by the worse of its slow and fast
+errors against the top's mean. Its delay chains are the longest of the tree
+(10 to 13 buffers, 1.05 to 1.27 ns at slow), so the rebuild keeps their
+delay and takes out up to three members of each.
+
 Memory clocks
 -------------
 

@@ -226,6 +226,18 @@ foreach net [$block getNets] {
   }
 }
 
+# Rebuild the builder's delay chains from small buffers where the level asks
+set delay_report {}
+if {[info exists clock_delay_rebuild] && $clock_delay_rebuild} {
+  source flow/clock_delay.tcl
+  set delay_report [rebuild_delay_chains $clock_reach_per_drive $clock_delay_tolerance]
+  if {[info exists clock_delay_behind_gates] && $clock_delay_behind_gates} {
+    lappend delay_report [move_delay_behind_gates $clock_reach_per_drive]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Size the tree's buffers for their wires where the level sets a reach,
 # twice, since a chain's last buffer may itself drive a wide group.
 set tree_slew_report {}
@@ -327,6 +339,23 @@ proc hang_chain {old_chain iterm net x y pin_x pin_y master prefix} {
   set count [expr {max(1, int(ceil($distance / $hang_span)))}]
   set chain {}
   set input $net
+
+  # Tap a node driven by a small buffer (a rebuilt delay chain's member)
+  # with a sg13g2_buf_2 beside it: the chain's own sg13g2_buf_16 would load
+  # the node and slow every register below it.
+  set node_master [[[$net getFirstOutput] getInst] getMaster]
+  if {[regexp {^sg13g2_buf_([24])$} [$node_master getName]]} {
+    set tap_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set buffer [odb::dbInst_create $block $tap_master [string map {macro_clock macro_clock_buffer} ${prefix}_tap]]
+    set output [odb::dbNet_create $block ${prefix}_tap]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {int($x - [$tap_master getWidth] / 2)}] [expr {int($y - [$tap_master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+    set input $output
+  }
   for {set stage 0} {$stage < $count} {incr stage} {
     set name [expr {$stage == 0 ? $prefix : "${prefix}_$stage"}]
     set buffer [odb::dbInst_create $block $master [string map {macro_clock macro_clock_buffer} $name]]
@@ -543,6 +572,9 @@ foreach clock [list clk ring_clk] {
     puts $line
     puts $report $line
   }
+}
+foreach line $delay_report {
+  puts $report $line
 }
 foreach entry $tree_slew_report {
   set line "clock slew $entry"

@@ -121,6 +121,12 @@ set clock_wire_rc {0.55e-3 0.20e-3 0.84e-3 0.14e-3}
 set cts_gate_cluster_diameter 100
 set cts_gate_cluster_size 4
 set clock_reach_per_drive 25.0
+# The builder's delay chains are rebuilt from the smallest buffers that
+# reach their loads, as many as give each chain's delay again. The builder
+# made every delay buffer a sg13g2_buf_16, and they drew a sixth of the
+# clock network's power in release 1.3 (run power-1).
+set clock_delay_rebuild 1
+set clock_delay_tolerance 0.03
 # The tree step meets the ECO's clock slew rule with this margin, so that
 # the ECO's repair finds nothing to change.
 set clock_tree_slew_limit 0.14
@@ -165,13 +171,16 @@ set clock_rebalance_max_pads 3
 # the first round's pins aim this far short of the target
 set clock_rebalance_aim 0.03
 # Stitch the top's scan chains again after the tree (flow/clock_balance.tcl):
-# columns of scan_column_width west to east, the latest leaves first within
+# each chain takes a band of every column of scan_column_width and runs out
+# from its ports and back, the latest leaves first within
 # scan_arrival_window, a register over scan_leaf_spread from its leaf's
-# mean place in its own column.
+# mean place in its own column. On release 1.3's tree a spread of 150 um
+# keeps 12 (clk) and 10 (ring_clk) more links inside one leaf than that
+# release's order, where 100 um keeps 2 and none.
 set scan_order_by_tree 1
 set scan_column_width 300.0
 set scan_arrival_window 0.05
-set scan_leaf_spread 100.0
+set scan_leaf_spread 150.0
 # A memory clock pin hangs from a tree node at most this far away, since a
 # long hang chain's delay moved by 0.3 ns from placement to the routed wires
 # in release 1.0 (u_history1 A_CLK).
