@@ -341,11 +341,11 @@ proc hang_chain {old_chain iterm net x y pin_x pin_y master prefix} {
   set input $net
 
   # Tap a node driven by a small buffer (a rebuilt delay chain's member)
-  # with a sg13g2_buf_2 beside it: the chain's own sg13g2_buf_16 would load
-  # the node and slow every register below it.
+  # with a small buffer beside it where the level names one: the chain's own
+  # sg13g2_buf_16 would load the node and slow every register below it.
   set node_master [[[$net getFirstOutput] getInst] getMaster]
-  if {[regexp {^sg13g2_buf_([24])$} [$node_master getName]]} {
-    set tap_master [[ord::get_db] findMaster sg13g2_buf_2]
+  if {[info exists ::hang_tap_buffer] && [regexp {^sg13g2_buf_([24])$} [$node_master getName]]} {
+    set tap_master [[ord::get_db] findMaster $::hang_tap_buffer]
     set buffer [odb::dbInst_create $block $tap_master [string map {macro_clock macro_clock_buffer} ${prefix}_tap]]
     set output [odb::dbNet_create $block ${prefix}_tap]
     $output setSigType CLOCK

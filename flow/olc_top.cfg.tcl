@@ -127,6 +127,9 @@ set clock_reach_per_drive 25.0
 # clock network's power in release 1.3 (run power-1).
 set clock_delay_rebuild 1
 set clock_delay_tolerance 0.03
+# A hang from a rebuilt chain's sg13g2_buf_2 or _4 starts with this tap, so
+# that the chain sees one small input (run power-1).
+set hang_tap_buffer sg13g2_buf_2
 # The tree step meets the ECO's clock slew rule with this margin, so that
 # the ECO's repair finds nothing to change.
 set clock_tree_slew_limit 0.14
