@@ -425,6 +425,11 @@ foreach entry $hung_pins {
     if {[string match clock_pad_buffer* [[$driver getInst] getName]]} {
       continue
     }
+    # Nor is another pin's hang, so that each pin keeps buffers of its own.
+    if {[string match macro_clock_buffer* [[$driver getInst] getName]]
+        || [string match partition_clock_buffer* [[$driver getInst] getName]]} {
+      continue
+    }
     set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
     lappend nodes [concat [list $net $driver_name [pin_latency $driver_name $clock $slow]] [pin_location $driver]]
   }
