@@ -523,3 +523,172 @@ when it was reviewed.
      - none
      - Held.
      - none, since nothing was changed
+
+The power rule of the top's clock tree for release 1.4 (the plan, section
+Top clock tree, subsection Power of the tree) got the same review. P1 to P8
+are its findings and P9 to P13 are the cases that held. The figures were
+read on release 1.3's databases (run release-6) and on the tree step of the
+trials of run power-1, some of them in replays of the tree step stopped
+before the balancing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - P1
+     - The move of delay behind the clock gates gives each moved gate its
+       clock earlier by the moved delay, and so takes it out of the gate's
+       enable setup slack. In trial t5c ``u_rx_fifo0.u_head_gate`` got its
+       clock 0.281 ns earlier and its enable setup at slow went from
+       +0.024 to -0.041 ns after the tree step's setup repair. Gates on
+       ``ring_clk`` moved up to 1.41 ns. 67 buffers became 400 copies, up to
+       11 behind one gate, and the subtrees beside a moved buffer came up to
+       0.08 ns later, since its loads moved to its driver. The section
+       stated the move as part of the rule, while the flow left it off.
+     - medium
+     - The move is not part of the rule. It stays off in the flow
+       (``clock_delay_behind_gates``), and the section gives it as a
+       trial with its figures. A move would need each gate's enable slack
+       before the move to exceed the moved delay with a margin.
+     - run power-1 (trials t5c and t6c)
+   * - P2
+     - A rebuilt chain is timed to its last member's output, so the slower
+       edge at its loads is not counted. Replayed on release 1.3's
+       placement, the 20-member ``ring_clk`` chain changed by +0.024 ns but
+       its 193 registers by +0.051 ns, the latest register of each clock
+       came 0.020 (``clk``) and 0.025 ns (``ring_clk``) later, which raised
+       the balancing's target, and the pads rose from 340 to 378 and from
+       110 to 123. Three chains came over the 0.03 ns on their own measure,
+       since each floor is timed with every chain at it. In trial t4c the
+       reach pass still upsized 5 rebuilt members.
+     - medium
+     - No rule change, and the section says what the rule costs. A rule
+       that held every chain to its old delay at its loads, timed again in
+       the final mix, kept 28 of 61 chains at ``sg13g2_buf_16`` against 4
+       (replay on release 1.3's tree step database), so it would give up
+       most of the saving for 0.02 ns of insertion. The text no longer
+       says that the reach rule finds nothing to change in the chains.
+     - run power-1 (trials t3c, t4c, replay)
+   * - P3
+     - The partition's view scales from slow to fast by 0.443 (``clk``)
+       and 0.453 (``ring_clk``), the top's tree by about 0.42. With the
+       0.03 ns early aim and a late miss weighted three times, the best
+       hang lies about 0.10 ns early at slow, beyond the 0.04 ns tolerance,
+       so every hang keeps the best of its tries. At release 1.3's tree
+       step the ``ring_clk`` pins read -0.109 to -0.152 ns at slow, and in
+       trial t6c ``u_chan0/clk`` read -0.178 ns. The targets are met only
+       after the ECO rounds' pads.
+     - medium
+     - The section states the split, the weight and that the ECO rounds
+       bring the pins in, and ``clock_spread`` reads the final layout at
+       both corners. No rule change for release 1.4, since the finals of
+       release 1.3 and of the trials meet the 0.10 ns at both corners and
+       a hang centred on both corners needs a trial of its own.
+     - ``clock_spread`` in run power-1 (t3c, t4c, t6c) and in the release
+   * - P4
+     - A hang from a node of a rebuilt chain can end late, and the ECO
+       rounds cannot speed a late pin up. In trial t3c ``u_chan0/ring_clk``
+       took a node 0.035 ns late at slow over one 0.175 ns early, and the
+       taps of ``u_chan1`` to ``u_chan3`` upstream on the same chain then
+       made it later still, to +0.054 ns at slow and +0.045 ns at fast at
+       the tree step. In trial t6c the rebuild left two candidates 0.29 ns
+       apart around a partition's target.
+     - medium
+     - Not fixed in release 1.4. On the final layouts of the trials every
+       partition lies within 0.06 ns of the top's mean at both corners, so
+       the targets hold, but a late hang is listed among the known
+       weaknesses. A fix would time every hung pin again after the last
+       hang and hang a late one again.
+     - run power-1 (t3c, t6c); integration notes, Known weaknesses
+   * - P5
+     - The slew rule's remedies do not apply to a clock gate's output: the
+       only gate on the cell list cannot be upsized, and its loads are
+       buffers. At release 1.3's tree step 11 gate loads read over 0.14 ns
+       and on its final layout 8 (0.158 ns at worst). In trials t3c and
+       t5c the rule gave 17 register clock pins a buffer beside them at
+       0.207 to 0.221 ns, values equal to the pins' slews before the reach
+       step: a replay read 0.036 to 0.038 ns there and added none.
+     - low
+     - The section states that gate outputs are held to the ECO's 0.16 ns
+       alone. The 17 buffers come from slews read before the timer caught
+       up with the rebuilt chains. They are not fixed in release 1.4 and
+       are listed among the known weaknesses. The routed trials kept every
+       clock pin within the ECO's rule, which upsized nothing.
+     - run power-1 (t3c, t5c, ECO reports)
+   * - P6
+     - The reach rule does not hold for every tree buffer: every run
+       reports 12 to 17 nets beyond reach, such as ``clock_pad_295``, a
+       group pad upsized to ``sg13g2_buf_16`` with a load 657 um away, and
+       ``tree_2_clock_reach_0`` with one 453 um away.
+     - low
+     - The section states where the rule is applied and that the tree
+       step lists, and does not stop on, the nets beyond reach.
+     - the tree step's report in every run
+   * - P7
+     - In trial t5c ``u_history1``'s ``B_CLK`` hung from
+       ``macro_clock_buffer_2``, the first buffer of its ``A_CLK`` hang,
+       against the section's own buffers for each pin, since the node
+       search left out the pads only.
+     - low
+     - The node search leaves out other pins' hang buffers and the
+       partition clock buffers too (commit cd2a219). Trial t3c, on release
+       1.3's placement, tried no such node.
+     - the release's tree step report
+   * - P8
+     - Text that the data contradicts: the longest ``ring_clk`` chain has
+       20 members, not 10 to 13; the tree step's report reads 0.20 to
+       0.23 ns of ``clk`` spread, not the 0.15 ns window; release 1.3 moved
+       ``u_model3.u_sum_gate`` by +0.102 ns from the tree to the routed
+       tree, against the 0.05 ns goal; and the move behind the gates was
+       stated as done.
+     - low
+     - The text is corrected: the goals of the tree-to-route moves are
+       goals that the ECO rounds' balancing takes back, and the window
+       widens after the balancing.
+     - none, since only text changed
+   * - P9
+     - Case 1, a register next to the ``clk`` port
+       (``u_model1.u_code.step[41]_reg``, 20 um from it, behind a gate and
+       five builder delay buffers): against the mean at slow -0.048 ns at
+       release 1.3's tree step, -0.012 ns final, +0.027 ns in t3c's tree
+       step, +0.041 ns in t5c's.
+     - none
+     - Held.
+     - run power-1
+   * - P10
+     - Case 2, gated banks at the far ends: ``u_rx_fifo0.g_entry[3]``
+       (west) at slow +0.008 ns at release 1.3's tree step, +0.055 ns in
+       t3c's, +0.020 ns final; ``u_rx_fifo3.g_entry[2]`` (east) +0.005,
+       -0.019 and -0.033 ns.
+     - none
+     - Held.
+     - run power-1
+   * - P11
+     - Case 3, partition clock pins: within 0.10 ns of the top's mean on
+       release 1.3's final layout at both corners (-0.049 to +0.035 ns at
+       slow, +0.009 to +0.044 ns at fast), through the ECO rounds (P3, P4).
+     - none
+     - Held on the final layouts.
+     - ``clock_spread``
+   * - P12
+     - Case 4, history memory clock pins: leads of 0.474 to 0.598 ns at
+       the trials' tree steps, 0.451 to 0.542 ns on release 1.3's final
+       layout at slow and 0.186 to 0.244 ns at fast, all within
+       0.50 +/- 0.10 ns.
+     - none
+     - Held.
+     - ``clock_spread``
+   * - P13
+     - Case 5, a ``ring_clk`` link into a partition: with the partition's
+       registers -0.049 ns at slow and +0.009 ns at fast against the top's
+       mean, and the 12.5 ns and 10.0 ns budgets on 25 ns, the top to
+       partition hop keeps about 12.4 ns and the partition to top hop about
+       14.7 ns of slack. t3c's late pin moves that by 0.05 ns.
+     - none
+     - Held.
+     - run power-1

@@ -311,8 +311,13 @@ stitched again after the clock tree, because the tree decides which
 registers share a leaf buffer. The receive FIFOs' head registers of release
 1.2 add 264 flops, so each of the three ``clk`` chains grows from 1,942 to
 2,030 flops. The top's flops of one clock are ordered in columns 300 um
-wide from west to east, and the chains take that order in turn. Within a
-column, the registers of one leaf buffer stay together along a short path,
+wide, and each column is dealt out from the north among the clock's chains
+in shares of their lengths, so that each chain holds a band of every
+column. A chain runs west from its ports in the middle of the north edge
+along the upper half of its band, east along the lower half to the far end,
+and west again to its ports, so that its first and last flops lie near its
+ports. Releases 1.2 and 1.3 ran each chain from west to east instead.
+Within a column, the registers of one leaf buffer stay together along a short path,
 and the leaves go from the latest clocked to the earliest: the next leaf is
 the nearest of those within 0.05 ns of the latest one left. A capture
 register is then clocked at most 0.05 ns after its launch register at
@@ -324,9 +329,11 @@ the most is 0.349 ns (``make clock-map``).
 A link is the connection from one flop of a chain to the next, and its
 length is the Manhattan distance between the two cells' centres. ``make
 signoff`` holds every link to 1,000 um at both levels (own check
-``scan_load``). The ends at the scan ports are not held to it: every chain
-starts and ends at the ports in the middle of the north edge, and repair
-buffers those nets.
+``scan_load``), the links from ``scan_in[k]`` to the chain's first flop and
+from its last flop to ``scan_out[k]`` included. In release 1.3 the top's
+port links reached 2,389 um and were not held. With the order above, the
+routed trials of run power-1 give port links of at most 491 um on release
+1.3's placement and 459 um on release 1.1's.
 
 =================================  ===========  ===============  ===============
 Figure                             Partition,   Top, release-3   Top, release-4
@@ -1003,6 +1010,16 @@ state of the latest release. These weaknesses remain:
   buffers for their reach, and in an estimate without workload 276 more
   ``sg13g2_buf_16`` clock buffers than in release 1.2 add 4.0 mW, of which
   the smaller buffers that they replace take 1.4 mW back (run release-6).
+  Split by role with the workload (run power-1), the builder's delay
+  buffers drew 2.01 mW. The flow on main rebuilds them from small buffers,
+  which in a routed trial brought the clock network to 11.12 mW. The trunk,
+  leaves, reach chains and wire, which run all the time, draw 8.7 mW.
+- In the flow on main, a partition pin hung from a node of a rebuilt delay
+  chain can end late, and the ECO rounds cannot speed a late pin up. In
+  run power-1's trial t3c ``u_chan3``'s ``ring_clk`` registers ended
+  +0.056 ns against the top's mean at fast, within the 0.10 ns. The tree
+  step's slew rule also gave 17 register clock pins a buffer beside them on
+  slews read before the timer had caught up with the rebuilt chains.
 - The credit loop of a lag word is 10 cycles against the 8 credits of a
   receive FIFO, so one channel alone sends 8 lag words in every 10 cycles.
   The head register of release 1.2 (run readout-1) adds a word of room but
@@ -1023,11 +1040,12 @@ state of the latest release. These weaknesses remain:
 - The history memories' inputs are the slowest edges of the top: the worst
   reads 0.536 ns (``u_history1`` ``A_ADDR[6]``) against its 0.595 ns limit
   at slow in run release-6 (0.511 ns in release-4).
-- The top's chains start and end at the scan ports in the middle of the
-  north edge but run along the whole strip, so their first and last links
-  reach up to 2,428 um in run release-4 (``scan_in[0]`` to the first flop
-  of chain 0). Those ends are buffered by repair and are not held to the
-  1,000 um of the links between flops.
+- Release 1.3's top chains start and end at the scan ports in the middle
+  of the north edge but run along the whole strip, so their first and last
+  links reach 2,389 um (2,428 um in run release-4). The scan links check
+  now holds those links to 1,000 um, and release 1.3's top fails it. The
+  flow on main orders each chain out from its ports and back, and meets it
+  in run power-1's trials.
 - Sign-off times each level without its fill. The own check
   ``fill_timing`` extracts the fill as ground, which overstates its
   coupling, and in run release-6 gives setup +0.103, +0.166 and +0.166 ns

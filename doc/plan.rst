@@ -597,7 +597,11 @@ step decided. From the tree step to the routed tree, each gated subtree's
 mean arrival should move by at most 0.05 ns against its clock's mean move,
 and each partition and memory pin by at most 0.05 ns, and the ECO rounds
 should upsize no tree buffer. ``scripts/clock_moves.py`` reports these moves
-from the clock maps of the tree, routed and final databases.
+from the clock maps of the tree, routed and final databases. They are goals,
+not checks: release 1.3 moved ``u_model3.u_sum_gate`` by +0.102 ns and
+``u_history2``'s ``A_CLK`` by -0.103 ns, and the ECO rounds' balancing on
+the extracted wires took those moves back before ``clock_spread`` read the
+final layout.
 
 Reach of a stage
 ~~~~~~~~~~~~~~~~
@@ -610,6 +614,13 @@ smallest size that reaches its farthest load, and moves loads beyond a
 ``sg13g2_buf_16``'s reach behind a chain of ``sg13g2_buf_16`` toward their
 centre, one for each 400 um. Hang chains to partition and memory pins are
 built of ``sg13g2_buf_16`` spaced at most 400 um apart.
+
+The rule is applied before the balancing, and the cells added after it can
+break it. The tree step lists the clock nets still beyond their driver's
+reach and does not stop on them: 12 to 17 in release 1.3 and its trials,
+such as group pads that the slew rule upsized to ``sg13g2_buf_16`` with
+registers up to 657 um away, and reach chains whose last load lies up to
+453 um from the chain's end.
 
 The rule comes from release 1.2 (run clock-4). Its routed arrivals moved
 against the tree step's estimate by 0.097 ns (standard deviation) on the
@@ -682,12 +693,22 @@ it and balances once more, and upsizes any hang buffer that breaks it. It
 adds no buffer beside a register after the balancing, since that register
 would then come one stage late. Every repair of loads keeps 12% of each driver's load limit free.
 
+A clock gate's output is the exception. The only gate on the cell list is
+``sg13g2_slgcp_1``, which cannot be upsized, and its loads are buffers, so
+neither remedy applies. Its loads are held to the ECO's 0.16 ns alone: in
+release 1.3, 11 of them read over 0.14 ns at the tree step and 8 on the
+final layout, the worst at 0.158 ns.
+
 Balancing and the corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree step times every register at the slow corner and puts small
 buffers ahead of each subtree whose registers come early, until they lie in
 a 0.15 ns window below the latest. The registers are balanced at slow only.
+The hangs, the scan order's fanout repair and the setup and hold repair
+come after the balancing and widen the window: the tree step's report
+reads 0.20 to 0.23 ns for ``clk`` in release 1.3 and its trials, and the
+ECO rounds balance again on the extracted wires.
 A partition's clock pin leads the top's registers by the register latency
 of the partition's timing view, so that the partition's registers and the
 top's see the clock together. Its hang is chosen on both corners, by the
@@ -695,9 +716,19 @@ worse of its slow and fast error, because the partition's latency and a
 long hang path scale differently from the top's tree: in release 1.2 the
 partitions' difference from the top's mean rose by up to 0.11 ns from slow
 to fast. A history memory's clock pins lead the registers by 0.50 ns at
-slow (see Memory clocks). Every hung pin aims 0.03 ns early, because the ECO
-rounds can delay an early pin with pads but cannot speed up a late one. The targets are read on the final layout by the
-own check ``clock_spread`` of ``make signoff``:
+slow (see Memory clocks). Every hung pin aims 0.03 ns early, and a late
+miss counts three times an early one, because the ECO rounds can delay an
+early pin with pads but cannot speed up a late one.
+
+The partition's view scales from slow to fast by 0.443 (``clk``) and 0.453
+(``ring_clk``), and the top's tree by about 0.42, so no hang point puts a
+partition at the top's mean at both corners. With the early aim and the
+weight, the best hang lies about 0.10 ns early at slow and on the mean at
+fast, beyond the 0.04 ns tolerance, so each hang keeps the best of its
+tries. The ECO rounds then pad each partition pin that is over 0.05 ns
+early at slow, which moves it later at fast too. The targets are read on
+the final layout at both corners by the own check ``clock_spread`` of
+``make signoff``:
 
 ==========================================  ============================
 Figure                                      Target
@@ -752,16 +783,19 @@ and the chain takes the smallest floor size of ``sg13g2_buf_2``, ``_4`` and
 after members are taken out where the previous member still reaches their
 loads. A chain that finds no such floor keeps its ``sg13g2_buf_16``.
 
-A gated bank loads rarely, so a delay that only gated banks need is placed
-behind their gates, where it toggles only while a gate is open. After the
-rebuild, each delay buffer whose loads lead to clock gates alone, and whose
-driver reaches those loads under the reach rule, is taken out of its net,
-and a copy of it is placed between each gate below it and the gate's loads.
-In release 1.3, 110 delay buffers fed clock gates and nothing else, and they
-drew 1.39 mW. The gate then sees its clock earlier by the moved delay, up to
-0.7 ns on ``clk``. Its enable is timed against that clock by sign-off's clock
-gating check in every mode and corner, and the tree
-step's setup repair runs after the move.
+The rebuild times each chain to its last member's output, so a chain may
+end up to 0.03 ns late at its loads' edge. On release 1.3's placement the
+latest register of each clock came 0.020 ns (``clk``) and 0.025 ns
+(``ring_clk``) later, which added 38 and 13 pads. Holding every chain to its
+old delay at its loads instead kept 28 of 61 chains at ``sg13g2_buf_16``
+against 4, and gave up most of the saving for 0.02 ns of insertion.
+
+A delay that only gated banks need could sit behind their gates, where it
+toggles only while a gate is open, and a trial moved it there (run power-1,
+trials t5c and t6c). It is not part of the rule. The gate then sees its
+clock earlier by the moved delay (up to 0.64 ns on ``clk`` and 1.41 ns on
+``ring_clk``), which comes out of its enable's setup slack, and the trial
+left ``u_rx_fifo0.u_head_gate``'s enable 0.041 ns short at the tree step.
 
 A hang of a partition or memory pin may start at a node of a rebuilt chain,
 since on ``ring_clk`` only the chain's nodes come early enough near the
@@ -778,7 +812,9 @@ Each role uses these sizes:
   reach (run power-1, attempt 1) cut the estimated power by a quarter but
   made each stage slower, moved the mean insertion up by 0.3 ns, spread
   ``ring_clk`` to 0.42 ns at the tree step and missed setup by 0.44 ns.
-- Delay buffers are rebuilt as above.
+- Delay buffers are rebuilt as above, from ``sg13g2_buf_2`` where they
+  stand together and from ``sg13g2_buf_8`` or ``sg13g2_buf_16`` where they
+  are spaced along the trunk as repeaters.
 - Balance pads are ``sg13g2_buf_2``, each driving the next or the cell that
   it delays beside it. A pad that takes the early registers off a cell is
   ``sg13g2_buf_8``, since it drives registers. The slew rule alone upsizes
@@ -789,17 +825,19 @@ Each role uses these sizes:
 - Clock gates are ``sg13g2_slgcp_1``, the only gate on the cell list.
 
 The reach rule and the slew rule stay as in release 1.3. The rebuild sizes
-the chains for their reach itself, so the reach rule finds nothing to change
-in them, and the slew rule then runs before the balancing as before, so the
-balancing times the final sizes and the ECO rounds keep 0.02 ns of slew in
-hand. Uncertainty and derates are unchanged.
+the chains for their reach itself, and the reach rule, which runs after it,
+upsizes any member whose loads still lie beyond its reach. The slew rule
+then runs before the balancing as before, so the balancing times the final
+sizes and the ECO rounds keep 0.02 ns of slew in hand. Uncertainty and
+derates are unchanged.
 
 ``ring_clk`` runs at 40 MHz, so one of its buffers draws about a third of a
 ``clk`` buffer of the same size. It is balanced like ``clk`` at slow, and
 each partition's ``ring_clk`` pin is hung by the worse of its slow and fast
 errors against the top's mean. Its delay chains are the longest of the tree
-(10 to 13 buffers, 1.05 to 1.27 ns at slow), so the rebuild keeps their
-delay and takes out up to three members of each.
+(20 buffers and 1.97 ns at slow ahead of its ungated registers, and 10 to 13
+buffers ahead of its gated banks). They stand in one place, so they are
+rebuilt from ``sg13g2_buf_2`` and lose up to three members each.
 
 Memory clocks
 -------------

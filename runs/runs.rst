@@ -94,6 +94,10 @@ spare-eco-3    olc_chan  metal-only,       +0.361      0.000      +0.133 slow,  
                          sign-off (trial)                         +0.037 fast                        no clock net
 spare-eco-3    olc_top   metal-only,       +0.315      0.000      +0.184 slow,      0         0      5 nets rerouted,
                          sign-off (trial)                         +0.063 fast                        no clock net
+power-1 t3c    olc_top   final (trial,     +0.355      0.000      +0.086 slow,      0         0      1,203 hold buffers,
+                         1.3 placement)                           +0.032 fast                        clk spread 0.228 ns
+power-1 t4c    olc_top   final (trial,     +0.061      0.000      +0.136 slow,      0         0      1,276 hold buffers,
+                         1.1 placement)                           +0.034 fast                        clk spread 0.242 ns
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -163,4 +167,9 @@ signoff`` on a clean checkout, then ``signoff run --release`` and the
 views: both levels SIGNOFF PASS recorded and released, every own check
 passing, ``clock_spread`` included), ``spare-eco-3.rst`` (one metal-only
 change at each level of release 1.3, each signed off in full with a
-configuration of its own; its rows are sign-off's).
+configuration of its own; its rows are sign-off's), ``residual-1.rst`` (the
+residual latency measured on the RTL, no flow stage), ``power-1.rst`` (the
+top's clock power split by role on releases 1.2 and 1.3, and three
+attempts at the tree step; its rows are the flow's own timing after the
+second ECO round of the routed trials of the kept attempt, with sign-off's
+power check alone).

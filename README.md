@@ -24,6 +24,19 @@ Figures are release-6's unless a run is named, with release 1.2's (run
 release-4) in brackets where they moved. Setup is at slow_1p08V_125C, hold
 at fast_1p32V_m40C, and pairs are partition, top.
 
+Work toward release 1.4 has landed on main after 1.3 but is not yet built
+as a release. Run power-1 split the top's clock power by role and changed
+the tree step: the builder's delay chains, all `sg13g2_buf_16` and 2.01 mW
+of the 12.10 mW, are rebuilt from the smallest buffers that keep their
+delay. On a routed trial from release 1.3's placement (trial t3c) the clock
+network draws 11.12 mW at typical with sign-off's workload, every clock
+target holds (`clk` and `ring_clk` spreads 0.228 ns), and the top's power
+is estimated at 223.45 mW. The top's scan chains now start and end near
+their ports, so the scan links check holds the port links too: 491 um at
+most in that trial, against 2,389 um in release 1.3, whose top fails the
+extended check. The residual latency is measured: 7 cycles at D = 0 and 517
+at D = 510 (run residual-1).
+
 Release 1.3 builds the top's clock tree as it is routed (the plan, section
 Top clock tree). Each tree buffer is sized for the wire it drives, the
 ECO's clock slew rule is met before the balancing, and the trunk routes on
@@ -82,12 +95,19 @@ Open:
   step upsizes tree buffers for their reach: in an estimate without
   workload, 276 more `sg13g2_buf_16` clock buffers than in release 1.2 add
   4.0 mW and the smaller buffers that they replace take 1.4 mW back (run
-  release-6). No attempt at the power was made in this release.
+  release-6). Run power-1 made three attempts after the release. The
+  kept one, the delay chains rebuilt from small buffers, brings the clock
+  network to 11.12 mW and the top to an estimated 223.45 mW in a routed
+  trial. The next release's bar of at most 9.16 mW for the clock network is
+  missed: the trunk, leaves, reach chains and wire that run all the time
+  draw 8.7 mW of it.
 - The models' gated banks still move by up to +0.10 ns against the mean
   between the tree step and the routed tree, over the plan's 0.05 ns, and
   the ECO rounds' balancing takes that back (run release-6).
-- The scan ports' links to the chains' end flops are not held to 1,000 um
-  and reach 2,428 um at the top (run release-4).
+- The scan ports' links to the chains' end flops reach 2,389 um on release
+  1.3's top. The scan links check now holds them to 1,000 um, so that
+  layout fails it. The flow on main meets it in run power-1's trials
+  (491 um and 459 um).
 - Sign-off times without fill. The own check takes the fill as grounded
   metal, and floating fill is not modelled.
 - The top's sign-off leaves out the extra rule decks, as releases of over
