@@ -126,37 +126,30 @@ clock-roles``. Trials t3c and t5c start from release 1.3's placed top with
 its partition views, t4c and t6c from release 1.1's (commit 8462aa4) with
 its own. Clock figures are the own checks' on the final layouts.
 
-==========================================  ===========  ===========  ===========  ===========  ===========
-Figure                                      Release 1.3  t3c          t4c          t5c          t6c
-==========================================  ===========  ===========  ===========  ===========  ===========
-Placement                                   1.3          1.3          1.1          1.3          1.1
-Attempt                                                  2            2            3            3
-Clock network power, workload, typical      12.101 mW    11.123 mW    10.956 mW    10.571 mW    10.941 mW
-Builder delay buffers: cells, mW            162, 2.010   146, 0.963   130, 0.723   479, 0.578   279, 0.614
-``clk`` spread: tree, routed, final         0.207,       0.200,       0.226,       0.231,       0.203,
-                                            0.317, 0.222 0.232, 0.228 0.283, 0.242 0.280, 0.222 0.280, 0.217
-``ring_clk`` spread: tree, routed, final    0.172,       0.172,       0.206,       0.173,       0.205,
-                                            0.217, 0.219 0.302, 0.228 0.266, 0.228 0.307, 0.210 0.280, 0.220
-Fast spread, final, ``clk`` / ``ring_clk``  0.122 /      0.133 /      0.151 /      0.125 /      0.126 /
-                                            0.109 ns     0.164 ns     0.160 ns     0.128 ns     0.149 ns
-Partitions against the top's mean, slow     -0.049 to    -0.044 to    -0.040 to    -0.047 to    -0.038 to
-                                            +0.035 ns    +0.018 ns    -0.005 ns    +0.023 ns    +0.039 ns
-Partitions against the top's mean, fast     +0.009 to    +0.005 to    -0.020 to    -0.025 to    -0.009 to
-                                            +0.044 ns    +0.056 ns    +0.029 ns    +0.054 ns    +0.059 ns
-History memory leads, slow                  0.451 to     0.454 to     0.456 to     0.472 to     0.468 to
-                                            0.542 ns     0.536 ns     0.528 ns     0.548 ns     0.526 ns
-ECO slew repair, tree buffers changed       0            0            0            0            0
-Hold buffers, on scan paths                 949, 182     1,203, 194   1,276, 200   1,082, 197   1,234, 166
-Longest scan link, flop / port              893 /        759 /        627 /        673 /        635 /
-                                            2,389 um     491 um       459 um       540 um       458 um
-Flow's timing after ECO round 2: setup      +0.315       +0.355       +0.061       +0.300       +0.059
-slow, hold fast (ns)                        (sign-off)   +0.032       +0.034       +0.048       +0.027
-==========================================  ===========  ===========  ===========  ===========  ===========
+==============================================  ===================  ===================  ===================  ===================  ===================
+Figure                                          Release 1.3          t3c                  t4c                  t5c                  t6c
+==============================================  ===================  ===================  ===================  ===================  ===================
+Placement                                       1.3                  1.3                  1.1                  1.3                  1.1
+Attempt                                                              2                    2                    3                    3
+Clock network power, workload, typical          12.101 mW            11.123 mW            10.956 mW            10.571 mW            10.941 mW
+Builder delay buffers: cells, mW                162, 2.010           146, 0.963           130, 0.723           479, 0.578           279, 0.614
+``clk`` spread, slow: tree, routed, final       0.207, 0.317, 0.222  0.200, 0.232, 0.228  0.226, 0.283, 0.242  0.231, 0.280, 0.222  0.203, 0.280, 0.217
+``ring_clk`` spread, slow: tree, routed, final  0.172, 0.217, 0.219  0.172, 0.302, 0.228  0.206, 0.266, 0.228  0.173, 0.307, 0.210  0.205, 0.280, 0.220
+Fast spread, final, ``clk`` and ``ring_clk``    0.122, 0.109         0.133, 0.164         0.151, 0.160         0.125, 0.128         0.126, 0.149
+Partitions against the top's mean, slow         -0.049 to +0.035     -0.044 to +0.018     -0.040 to -0.005     -0.047 to +0.023     -0.038 to +0.039
+Partitions against the top's mean, fast         +0.009 to +0.044     +0.005 to +0.056     -0.020 to +0.029     -0.025 to +0.054     -0.009 to +0.059
+History memory leads, slow                      0.451 to 0.542       0.454 to 0.536       0.456 to 0.528       0.472 to 0.548       0.468 to 0.526
+ECO slew repair, tree buffers changed           0                    0                    0                    0                    0
+Hold buffers, on scan paths                     949, 182             1,203, 194           1,276, 200           1,082, 197           1,234, 166
+Longest scan link, flop and port (um)           893, 2,389           759, 491             627, 459             673, 540             635, 458
+Setup slow, hold fast (ns)                      +0.315, +0.063       +0.355, +0.032       +0.061, +0.034       +0.300, +0.048       +0.059, +0.027
+==============================================  ===================  ===================  ===================  ===================  ===================
 
 The release 1.3 column is sign-off's and the own checks' figures of run
-release-6. The trials' routed spreads are the ECO's first reading on the
-extracted wires, before its balancing, and their timing is the flow's own
-report of the second ECO round (``reports/7_eco2.txt``), not sign-off's.
+release-6. Spreads are in ns. The trials' routed spreads are the ECO's first
+reading on the extracted wires, before its balancing, and their timing is the
+flow's own report of the second ECO round (``reports/7_eco2.txt``), not
+sign-off's.
 
 From the split of t3c (``power-1/clock_roles_t3c.txt``), the rebuilt chains
 draw 0.963 mW against 2.010 mW, the pads 0.933 against 0.878 mW, and the 17
