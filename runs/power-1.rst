@@ -193,6 +193,10 @@ sign-off ran in the trial, plus the partitions' 164.09 mW of release 1.3,
 whose partition the trial uses unchanged. That is below release 1.1's bar of
 224.2 mW, but it is not a sign-off figure, and the release must read it.
 
+The partition's tree step is unchanged: the flow of commit 6966a7a, run at
+8 threads on release 1.3's placed partition, wrote a ``5_cts.odb`` equal to
+release 1.3's byte for byte. The partition's later stages were not run.
+
 Not checked
 -----------
 
