@@ -149,3 +149,8 @@ At commit 7fcce5a, the record of release 1.3, a clean clone passed in
 780 s (17:58 to 18:11 UTC, 27 December), with the top's metal-only trial
 being signed off beside it at six cores; the top's bench with its mutants
 ended last again (779 s).
+
+At commit cd2a219, which adds the residual latency test and its self-test
+to ``make test`` and the extended scan links cases, a clean clone passed in
+808 s (23:18 to 23:32 UTC, 27 December), with a run of the partition's tree step at eight threads beside it for three minutes; the
+top's bench with its mutants ended last (807 s).

@@ -135,11 +135,12 @@ make -j5 --output-sync=target --keep-going test
 This runs the model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` and `--early` at both levels, synthesis
 and the audit, the partition through global placement with its floorplan
-and scan checks, the mutant proofs, the credit link test, and each own
-check on bad inputs, side by side on about ten cores (run ci-1).
-`.ci/run` passed at d049bef in 710 s (12 minutes) on a clean clone with an
-empty home and no other run on the machine, and at 7fcce5a in 780 s beside
-a sign-off run (run ci-1).
+and scan checks, the mutant proofs, the credit link and residual latency
+tests, and each own check on bad inputs, side by side on about ten cores
+(run ci-1). `.ci/run` passed at d049bef in 710 s (12 minutes) on a clean
+clone with an empty home and no other run on the machine, at 7fcce5a in
+780 s beside a sign-off run, and at cd2a219, with the residual latency
+test, in 808 s (run ci-1).
 
 ## Sign-off
 
