@@ -171,7 +171,13 @@ the final layout)::
 
 ``power-1/t3c_final.png`` is t3c's final layout, ``t3c_clock_sinks.png``
 its clock sinks coloured by arrival at slow, and ``t3c_clock_map.txt`` the
-clock map that made it.
+clock map that made it. ``t3c_clock_roles.png`` and
+``release-6_clock_roles.png`` show the strip's clock cells coloured by role
+(``make clock-roles``), with the key along the bottom from the left: trunk
+(black), builder delay buffers (red), balance pads (orange), reach chains
+(purple), slew buffers (olive), hang chains (green), clock gates (blue),
+gated subtrees (light blue) and leaf drivers (grey). The builder's dummy
+loads drive no net and are not drawn.
 
 Result
 ------

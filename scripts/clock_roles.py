@@ -7,6 +7,9 @@ import os
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_map import write_png  # noqa: E402
+
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_roles.tcl")
 
 ROLES = [
@@ -50,21 +53,85 @@ def run_session(options):
     return lines
 
 
+# colour of each role in the picture
+COLOURS = {
+    "trunk": (0, 0, 0), "builder_delay": (230, 30, 30), "balance_pad": (245, 150, 0),
+    "reach_chain": (150, 0, 200), "slew_buffer": (130, 110, 0), "hang": (0, 160, 0),
+    "gate": (0, 80, 255), "gated_tree": (110, 190, 255), "leaf": (170, 170, 170),
+}
+
+
+def picture(cells, die, macros, path):
+    """Clock cells as dots coloured by role over the strip that holds them,
+    macros outlined, and a key of the roles' colours in ROLES order along
+    the bottom."""
+    x0, _, x1, _ = die
+    ys = [cell["y"] for cell in cells.values()]
+    y0, y1 = min(ys) - 40, max(ys) + 40
+    width = 1600
+    scale = width / (x1 - x0)
+    plot_height = int((y1 - y0) * scale)
+    key = 40
+    height = plot_height + key
+    pixels = bytearray([255] * (width * height * 3))
+
+    def put(px, py, rgb):
+        if 0 <= px < width and 0 <= py < height:
+            offset = (py * width + px) * 3
+            pixels[offset:offset + 3] = bytes(rgb)
+
+    def to_pixel(x, y):
+        return int((x - x0) * scale), int((y1 - y) * scale)
+
+    for mx0, my0, mx1, my1 in macros:
+        ax, ay = to_pixel(mx0, min(my1, y1))
+        bx, by = to_pixel(mx1, max(my0, y0))
+        for px in range(ax, bx + 1):
+            put(px, ay, (150, 150, 150))
+            put(px, by, (150, 150, 150))
+        for py in range(ay, by + 1):
+            put(ax, py, (150, 150, 150))
+            put(bx, py, (150, 150, 150))
+    order = [role for role, _ in ROLES if role in COLOURS]
+    for role in ["leaf", "gated_tree"] + [r for r in order if r not in ("leaf", "gated_tree")]:
+        size = 1 if role in ("leaf", "gated_tree") else 2
+        for cell in cells.values():
+            if cell["role"] != role:
+                continue
+            px, py = to_pixel(cell["x"], cell["y"])
+            for dx in range(-size, size + 1):
+                for dy in range(-size, size + 1):
+                    put(px + dx, py + dy, COLOURS[role])
+    block = width // len(order)
+    for index, role in enumerate(order):
+        for px in range(index * block + 4, (index + 1) * block - 4):
+            for py in range(plot_height + 10, height - 4):
+                put(px, py, COLOURS[role])
+    write_png(path, width, height, pixels)
+
+
 def parse_session(lines):
     cells = {}
     registers = collections.defaultdict(list)
+    die = None
+    macros = []
     done = False
     for line in lines:
         if not line.startswith("ROLES "):
             continue
         fields = line.split()[1:]
         kind = fields[0]
-        if kind == "cell":
+        if kind == "die":
+            die = [float(v) for v in fields[1:5]]
+        elif kind == "macro":
+            macros.append([float(v) for v in fields[2:6]])
+        elif kind == "cell":
             name, master, role = fields[1:4]
             caps = fields[7:]
             if len(caps) != 6 or caps[0] != "typ" or "-" in caps:
                 fail(f"cell {name} has no capacitance at typical: {' '.join(caps)}")
-            cells[name.replace("\\", "")] = {"master": master, "role": role, "wire": float(caps[1]), "pin": float(caps[2])}
+            cells[name.replace("\\", "")] = {"master": master, "role": role, "wire": float(caps[1]), "pin": float(caps[2]),
+                                              "x": float(fields[4]), "y": float(fields[5])}
         elif kind == "register":
             clock, name, total, count = fields[1:5]
             parts = {}
@@ -77,9 +144,9 @@ def parse_session(lines):
             done = True
     if not done:
         fail("the OpenROAD session did not finish (no done line)")
-    if not cells or not registers:
-        fail("the session listed no clock cells or no registers")
-    return cells, registers
+    if not cells or not registers or die is None:
+        fail("the session listed no clock cells, no registers or no die")
+    return cells, registers, die, macros
 
 
 def read_power(power_dir):
@@ -125,7 +192,7 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="read an earlier session's log in --out")
     options = parser.parse_args()
 
-    cells, registers = parse_session(run_session(options))
+    cells, registers, die, macros = parse_session(run_session(options))
     power = read_power(options.power_dir)
 
     # Split each driver's switching power by its output net's wire and pin
@@ -194,6 +261,9 @@ def main():
     with open(os.path.join(options.out, "clock_roles.txt"), "w") as report:
         report.write(text)
     print(text, end="")
+    picture(cells, die, macros, os.path.join(options.out, "clock_roles.png"))
+    print(f"clock_roles: picture {os.path.join(options.out, 'clock_roles.png')}, key from the left: "
+          + ", ".join(role for role, _ in ROLES if role in COLOURS))
 
 
 if __name__ == "__main__":

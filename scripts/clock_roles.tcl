@@ -71,6 +71,18 @@ foreach corner $corners {
   lappend scenes $corner [sta::parse_scene keys]
 }
 
+# die and macros for the picture
+set die [$block getDieArea]
+record die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    record macro [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+  }
+}
+
 # every cell that drives a clock net, with its output net's wire and pin
 # capacitance at each corner
 array set roles {}
