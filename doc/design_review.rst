@@ -569,7 +569,7 @@ before the balancing.
      - medium
      - No rule change, and the section says what the rule costs. A rule
        that held every chain to its old delay at its loads, timed again in
-       the final mix, kept 28 of 61 chains at ``sg13g2_buf_16`` against 4
+       the final mix, kept 28 of 61 chains at ``sg13g2_buf_16`` against 5
        (replay on release 1.3's tree step database), so it would give up
        most of the saving for 0.02 ns of insertion. The text no longer
        says that the reach rule finds nothing to change in the chains.

@@ -774,9 +774,12 @@ whole subtree is early. Neither adds delay at a leaf unless that leaf alone
 comes early.
 
 The builder makes every delay buffer a ``sg13g2_buf_16``, its root buffer,
-even where it drives only the next one beside it. Such a stage costs about
-six times the power of a ``sg13g2_buf_2`` stage and gives about the same
-delay. The tree step therefore rebuilds each chain of delay buffers before
+even where it drives only the next one beside it. Such a stage gives about
+the same delay as a ``sg13g2_buf_2`` stage (the 20-member ``ring_clk``
+chain: 0.098 ns a stage, and 0.110 ns rebuilt from 18 ``sg13g2_buf_2``),
+and far more power: in the tree step's estimate of run power-1 (trial t3c,
+inputs at activity 0.1) a ``sg13g2_buf_16`` delay buffer drew 24 uW and a
+``sg13g2_buf_2`` 1.4 uW. The tree step therefore rebuilds each chain of delay buffers before
 the reach rule. Each member takes at least the size that its reach asks,
 and the chain takes the smallest floor size of ``sg13g2_buf_2``, ``_4`` and
 ``_8`` at which it can give its old delay again, to within 0.03 ns late,
@@ -788,7 +791,8 @@ end up to 0.03 ns late at its loads' edge. On release 1.3's placement the
 latest register of each clock came 0.020 ns (``clk``) and 0.025 ns
 (``ring_clk``) later, which added 38 and 13 pads. Holding every chain to its
 old delay at its loads instead kept 28 of 61 chains at ``sg13g2_buf_16``
-against 4, and gave up most of the saving for 0.02 ns of insertion.
+against 5 with the rule as it stands (a replay on release 1.3's tree step
+database), and gave up most of the saving for 0.02 ns of insertion.
 
 A delay that only gated banks need could sit behind their gates, where it
 toggles only while a gate is open, and a trial moved it there (run power-1,
