@@ -123,30 +123,33 @@ both ECO rounds, the fill and the final stage, then sign-off's power check
 alone (``signoff run signoff/olc_top.toml --only power``) and the own checks
 ``clock_spread`` and ``scan_load``, ``make hold-map`` and ``make
 clock-roles``. Trials t3c and t5c start from release 1.3's placed top with
-its partition views, t4c and t6c from release 1.1's (commit 8462aa4) with
-its own. Clock figures are the own checks' on the final layouts.
+its partition views, t4c, t6c and t7 from release 1.1's (commit 8462aa4)
+with its own. Trial t7 ran the flow of commit c663a8d, which has the
+change of commit cd2a219 (no hang from another pin's hang buffers) on top
+of attempt 2, at 4 threads beside the release 1.4 build. Clock figures are
+the own checks' on the final layouts.
 
-==============================================  ===================  ===================  ===================  ===================  ===================
-Figure                                          Release 1.3          t3c                  t4c                  t5c                  t6c
-==============================================  ===================  ===================  ===================  ===================  ===================
-Placement                                       1.3                  1.3                  1.1                  1.3                  1.1
-Attempt                                                              2                    2                    3                    3
-Clock network power, workload, typical          12.101 mW            11.123 mW            10.956 mW            10.571 mW            10.941 mW
-Builder delay buffers: cells, mW                162, 2.010           146, 0.963           130, 0.723           479, 0.578           279, 0.614
-``clk`` spread, slow: tree, routed, final       0.207, 0.317, 0.222  0.200, 0.232, 0.228  0.226, 0.283, 0.242  0.231, 0.280, 0.222  0.203, 0.280, 0.217
-``ring_clk`` spread, slow: tree, routed, final  0.172, 0.217, 0.219  0.172, 0.302, 0.228  0.206, 0.266, 0.228  0.173, 0.307, 0.210  0.205, 0.280, 0.220
-Fast spread, final, ``clk`` and ``ring_clk``    0.122, 0.109         0.133, 0.164         0.151, 0.160         0.125, 0.128         0.126, 0.149
-Partitions against the top's mean, slow         -0.049 to +0.035     -0.044 to +0.018     -0.040 to -0.005     -0.047 to +0.023     -0.038 to +0.039
-Partitions against the top's mean, fast         +0.009 to +0.044     +0.005 to +0.056     -0.020 to +0.029     -0.025 to +0.054     -0.009 to +0.059
-History memory leads, slow                      0.451 to 0.542       0.454 to 0.536       0.456 to 0.528       0.472 to 0.548       0.468 to 0.526
-ECO slew repair, tree buffers changed           0                    0                    0                    0                    0
-Hold buffers, on scan paths                     949, 182             1,203, 194           1,276, 200           1,082, 197           1,234, 166
-Longest scan link, flop and port (um)           893, 2,389           759, 491             627, 459             673, 540             635, 458
-Setup slow, hold fast (ns)                      +0.315, +0.063       +0.355, +0.032       +0.061, +0.034       +0.300, +0.048       +0.059, +0.027
-==============================================  ===================  ===================  ===================  ===================  ===================
+==============================================  ===================  ===================  ===================  ===================  ===================  ===================
+Figure                                          Release 1.3          t3c                  t4c                  t5c                  t6c                  t7
+==============================================  ===================  ===================  ===================  ===================  ===================  ===================
+Placement                                       1.3                  1.3                  1.1                  1.3                  1.1                  1.1
+Attempt                                                              2                    2                    3                    3                    2, with cd2a219
+Clock network power, workload, typical          12.101 mW            11.123 mW            10.956 mW            10.571 mW            10.941 mW            10.951 mW
+Builder delay buffers: cells, mW                162, 2.010           146, 0.963           130, 0.723           479, 0.578           279, 0.614           130, 0.722
+``clk`` spread, slow: tree, routed, final       0.207, 0.317, 0.222  0.200, 0.232, 0.228  0.226, 0.283, 0.242  0.231, 0.280, 0.222  0.203, 0.280, 0.217  0.226, 0.295, 0.216
+``ring_clk`` spread, slow: tree, routed, final  0.172, 0.217, 0.219  0.172, 0.302, 0.228  0.206, 0.266, 0.228  0.173, 0.307, 0.210  0.205, 0.280, 0.220  0.206, 0.275, 0.240
+Fast spread, final, ``clk`` and ``ring_clk``    0.122, 0.109         0.133, 0.164         0.151, 0.160         0.125, 0.128         0.126, 0.149         0.128, 0.164
+Partitions against the top's mean, slow         -0.049 to +0.035     -0.044 to +0.018     -0.040 to -0.005     -0.047 to +0.023     -0.038 to +0.039     -0.046 to -0.002
+Partitions against the top's mean, fast         +0.009 to +0.044     +0.005 to +0.056     -0.020 to +0.029     -0.025 to +0.054     -0.009 to +0.059     -0.023 to +0.026
+History memory leads, slow                      0.451 to 0.542       0.454 to 0.536       0.456 to 0.528       0.472 to 0.548       0.468 to 0.526       0.445 to 0.537
+ECO slew repair, tree buffers changed           0                    0                    0                    0                    0                    0
+Hold buffers, on scan paths                     949, 182             1,203, 194           1,276, 200           1,082, 197           1,234, 166           1,328, 189
+Longest scan link, flop and port (um)           893, 2,389           759, 491             627, 459             673, 540             635, 458             627, 459
+Setup slow, hold fast (ns)                      +0.315, +0.063       +0.355, +0.032       +0.061, +0.034       +0.300, +0.048       +0.059, +0.027       +0.148, +0.024
+==============================================  ===================  ===================  ===================  ===================  ===================  ===================
 
-The release 1.3 column is sign-off's and the own checks' figures of run
-release-6. Spreads are in ns. The trials' routed spreads are the ECO's first
+The release 1.3 column is sign-off's and the own checks' figures of run                                                                                  
+release-6. Spreads are in ns. The trials' routed spreads are the ECO's first                                                                             
 reading on the extracted wires, before its balancing, and their timing is the
 flow's own report of the second ECO round (``reports/7_eco2.txt``), not
 sign-off's.
@@ -214,4 +217,8 @@ Not checked
   partition's worst load (99.6%), which release 1.2 repaired, and passes at
   the top.
 - The flow change of commit cd2a219 (no hang from another pin's hang
-  buffers) came after the trials; t3c tried no such node.
+  buffers) came after trials t3c to t6c; t3c tried no such node, and t4c's
+  tree step tried one. Trial t7 repeats t4c with it: clock network
+  10.951 mW against 10.956 mW, ``clk`` final spread 0.216 ns against
+  0.242 ns and ``ring_clk`` 0.240 ns against 0.228 ns
+  (``power-1/clock_roles_t7.txt``, ``power-1/t7_clock_spread.txt``).
