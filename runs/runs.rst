@@ -98,6 +98,12 @@ power-1 t3c    olc_top   final (trial,     +0.355      0.000      +0.086 slow,  
                          1.3 placement)                           +0.032 fast                        clk spread 0.228 ns
 power-1 t4c    olc_top   final (trial,     +0.061      0.000      +0.136 slow,      0         0      1,276 hold buffers,
                          1.1 placement)                           +0.034 fast                        clk spread 0.242 ns
+power-1 t7     olc_top   final (trial,     +0.148      0.000      +0.077 slow,      0         0      1,328 hold buffers,
+                         1.1 placement)                           +0.024 fast                        clk spread 0.216 ns
+release-7      olc_chan  filled GDS        +0.361      0.000      +0.133 slow,      0         0      583,800, 52.18%
+                         (1.4 build)                              +0.037 fast
+release-7      olc_top   filled GDS        +0.354      0.000      +0.219 slow,      0         0      1,203 hold buffers,
+                         (1.4 build)                              +0.066 fast                        clk spread 0.228 ns
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -172,4 +178,8 @@ residual latency measured on the RTL, no flow stage), ``power-1.rst`` (the
 top's clock power split by role on releases 1.2 and 1.3, and three
 attempts at the tree step; its rows are the flow's own timing after the
 second ECO round of the routed trials of the kept attempt, with sign-off's
-power check alone).
+power check alone; trial t7 runs the release 1.4 flow on release 1.1's
+placement), ``release-7.rst`` (release 1.4, from one ``make signoff`` on a
+clean checkout, then ``signoff run --release``, the views and the spare
+ECO cases: both levels SIGNOFF PASS recorded and released, every own check
+passing; the top's clock network power target missed).
