@@ -589,7 +589,9 @@ before the balancing.
        both corners. No rule change for release 1.4, since the finals of
        release 1.3 and of the trials meet the 0.10 ns at both corners and
        a hang centred on both corners needs a trial of its own.
-     - ``clock_spread`` in run power-1 (t3c, t4c, t6c) and in the release
+     - ``clock_spread`` in run power-1 (t3c, t4c, t6c, t7) and in run
+       release-7 (release 1.4: -0.044 to +0.018 ns at slow, +0.005 to
+       +0.056 ns at fast)
    * - P4
      - A hang from a node of a rebuilt chain can end late, and the ECO
        rounds cannot speed a late pin up. In trial t3c ``u_chan0/ring_clk``
@@ -604,7 +606,8 @@ before the balancing.
        the targets hold, but a late hang is listed among the known
        weaknesses. A fix would time every hung pin again after the last
        hang and hang a late one again.
-     - run power-1 (t3c, t6c); integration notes, Known weaknesses
+     - run power-1 (t3c, t6c); run release-7 (``u_chan3``'s ``ring_clk``
+       +0.056 ns at fast); integration notes, Known weaknesses
    * - P5
      - The slew rule's remedies do not apply to a clock gate's output: the
        only gate on the cell list cannot be upsized, and its loads are
@@ -619,7 +622,8 @@ before the balancing.
        up with the rebuilt chains. They are not fixed in release 1.4 and
        are listed among the known weaknesses. The routed trials kept every
        clock pin within the ECO's rule, which upsized nothing.
-     - run power-1 (t3c, t5c, ECO reports)
+     - run power-1 (t3c, t5c, ECO reports); run release-7, whose top
+       equals t3c's
    * - P6
      - The reach rule does not hold for every tree buffer: every run
        reports 12 to 17 nets beyond reach, such as ``clock_pad_295``, a
@@ -637,8 +641,10 @@ before the balancing.
      - low
      - The node search leaves out other pins' hang buffers and the
        partition clock buffers too (commit cd2a219). Trial t3c, on release
-       1.3's placement, tried no such node.
-     - the release's tree step report
+       1.3's placement, tried no such node, and trial t7 repeats t4c
+       with the change.
+     - run release-7, whose tree step equals trial t3c's; trial t7 of
+       run power-1
    * - P8
      - Text that the data contradicts: the longest ``ring_clk`` chain has
        20 members, not 10 to 13; the tree step's report reads 0.20 to

@@ -130,87 +130,108 @@ never faster, and enters at x = 88.80 um. In shift mode both run at 25 MHz.
 Each clock port drives the root of the top's own tree, and each partition
 clock pin hangs on that tree through a buffer of its own. The insertion delay
 below is the mean clock arrival at the top's own registers, measured from the
-port with extracted parasitics on run release-6's final top (``make
-hold-map``), with release 1.2's (run release-4) beside it. It is the
+port with extracted parasitics on run release-7's final top (``make
+hold-map``), with release 1.3's (run release-6) beside it. It is the
 reference that the port budgets count from (see the interface
 specification, section Timing reference of the port budgets).
 
 ============  =======  ===========================  ===========================
-Clock         Corner   Release 1.3: mean and range  Release 1.2: mean and range
+Clock         Corner   Release 1.4: mean and range  Release 1.3: mean and range
 ============  =======  ===========================  ===========================
-``clk``       slow     2.929 (2.842 to 3.064) ns    2.940 (2.695 to 3.094) ns
-``clk``       typ      1.863 ns                     1.851 ns
-``clk``       fast     1.271 (1.221 to 1.343) ns    1.244 (1.113 to 1.375) ns
-``ring_clk``  slow     3.466 (3.375 to 3.594) ns    2.817 (2.687 to 2.909) ns
-``ring_clk``  typ      2.211 ns                     1.788 ns
-``ring_clk``  fast     1.522 (1.472 to 1.581) ns    1.213 (1.153 to 1.280) ns
+``clk``       slow     2.957 (2.860 to 3.088) ns    2.929 (2.842 to 3.064) ns
+``clk``       typ      1.873 ns                     1.863 ns
+``clk``       fast     1.273 (1.221 to 1.354) ns    1.271 (1.221 to 1.343) ns
+``ring_clk``  slow     3.506 (3.407 to 3.635) ns    3.466 (3.375 to 3.594) ns
+``ring_clk``  typ      2.222 ns                     2.211 ns
+``ring_clk``  fast     1.516 (1.429 to 1.592) ns    1.522 (1.472 to 1.581) ns
 ============  =======  ===========================  ===========================
 
 The typical means are sign-off's reference arrivals in the same run, which
-equal the hold map's means at slow and fast to the picosecond. Release 1.3
-keeps ``clk``'s insertion delay within 0.03 ns of release 1.2's and adds
-0.65 ns at slow to ``ring_clk``. The top's timing view moves with it: a
-``ring_clk`` output of the top comes later and an input's setup is easier
-by about that amount, within each port's budget, since the budgets count
-from these means.
+equal the hold map's means at slow and fast to the picosecond. Release 1.4
+keeps both clocks' insertion delay within 0.04 ns of release 1.3's, so the
+top's timing view moves little (release 1.3 added 0.65 ns at slow to
+``ring_clk`` against release 1.2). A ``ring_clk`` output of the top comes
+later and an input's setup is easier by about that amount, within each
+port's budget, since the budgets count from these means.
 
-Release 1.3 builds the tree as it is routed (the plan, section Top clock
+The top's tree is built as it is routed (the plan, section Top clock
 tree). The tree builder builds a tree under each of the top's 106 clock
 gates, and clusters the clock gate pins into groups of at most 4 within
-100 um. The tree step then
-sizes every tree buffer for the wire that it drives, at most 25 um per unit
-of drive, and puts loads beyond a ``sg13g2_buf_16``'s 400 um behind chains;
-in run release-6 it upsized 225 buffers and chained 29 nets. It meets the
-ECO's clock slew rule of 0.14 ns before it balances, times every register
-on placement parasitics with the extraction's values for the trunk's
-Metal4 and Metal5, and puts small buffers ahead of each subtree whose
-registers come early (``flow/clock_balance.tcl``). Both ECO rounds balance
-again on the extracted wires (``flow/clock_rebalance.tcl``): they take pads
-out of subtrees that came late, pad those that came early, and pad or speed
-up each partition and memory clock pin that is off.
+100 um. The tree step then sizes every tree buffer for the wire that it
+drives, at most 25 um per unit of drive, and puts loads beyond a
+``sg13g2_buf_16``'s 400 um behind chains; in run release-7 it upsized 225
+buffers and chained 27 nets. It rebuilds the builder's delay chains from
+the smallest ``sg13g2_buf_2``, ``_4`` or ``_8`` that give each chain's
+delay again within 0.03 ns (release 1.4; release 1.3 left them as
+``sg13g2_buf_16``). It meets the ECO's clock slew rule of 0.14 ns before it
+balances, times every register on placement parasitics with the
+extraction's values for the trunk's Metal4 and Metal5, and puts small
+buffers ahead of each subtree whose registers come early
+(``flow/clock_balance.tcl``). Both ECO rounds balance again on the
+extracted wires (``flow/clock_rebalance.tcl``): they take pads out of
+subtrees that came late, pad those that came early, and pad or speed up
+each partition and memory clock pin that is off.
 
 ==========================================  ====================  ====================
-``clk`` spread at slow                      Release 1.3           Release 1.2
+Spread at slow                              Release 1.4           Release 1.3
 ==========================================  ====================  ====================
-tree step, placement parasitics             0.207 ns              0.367 ns
-routed, before the ECO rounds               0.317 ns              0.500 ns
-after ECO round 1                           0.218 ns              0.391 ns
-final                                       0.222 ns              0.399 ns
-tree buffers upsized by the ECO's slew      0                     45
+``clk``: tree step, placement parasitics    0.200 ns              0.207 ns
+``clk``: routed, before the ECO rounds      0.232 ns              0.317 ns
+``clk``: after ECO round 1                  0.226 ns              0.218 ns
+``clk``: final                              0.228 ns              0.222 ns
+``ring_clk``: tree, routed, ECO 1, final    0.172, 0.302, 0.229,  0.172, 0.217, 0.220,
+                                            0.228 ns              0.219 ns
+tree buffers upsized by the ECO's slew      0                     0
 repair
 ==========================================  ====================  ====================
 
-The ``ring_clk`` registers spread over 0.219 ns at slow (0.222 ns in
-release 1.2), and at fast the two clocks spread over 0.122 and 0.109 ns.
-From the tree step to the routed tree the registers moved against the
-mean by a standard deviation of 0.044 ns (0.097 ns in release 1.2). The
-largest moves are the models' large gated banks, which came up to 0.10 ns
-late once routed, and the first ECO round took 62 of the tree step's pads
-out of them (run release-6).
+At fast the two clocks spread over 0.133 and 0.164 ns (0.122 and
+0.109 ns in release 1.3). From the tree step to the routed tree the
+``clk`` registers moved against the mean by a standard deviation of
+0.039 ns (0.044 ns in release 1.3); the largest moves are the models'
+gated banks, which came up to 0.10 ns late once routed. ``ring_clk``'s 193
+registers without a clock gate came 0.154 ns early once routed: they hang
+below a delay chain that the tree step rebuilt from 18 ``sg13g2_buf_2``
+and timed on placement parasitics, and the first ECO round padded them
+back (run release-7).
 
 Each partition's clock pins hang at the tree node that brings its
 registers to the top's mean, chosen on the worse of the slow and fast
-errors, and the ECO rounds correct them on the routed wires. In release 1.3
-every partition's registers lie within 0.05 ns of the top's mean at slow
+errors, and the ECO rounds correct them on the routed wires. In release 1.4
+every partition's registers lie within 0.06 ns of the top's mean at slow
 and at fast:
 
 =========  ========  ===============  ===============
 Partition  Clock     Slow difference  Fast difference
 =========  ========  ===============  ===============
-u_chan0    clk       +0.035 ns        +0.044 ns
-u_chan0    ring_clk  -0.049 ns        +0.009 ns
-u_chan1    clk       -0.013 ns        +0.012 ns
-u_chan1    ring_clk  -0.043 ns        +0.015 ns
-u_chan2    clk       +0.004 ns        +0.021 ns
-u_chan2    ring_clk  -0.026 ns        +0.026 ns
-u_chan3    clk       +0.006 ns        +0.036 ns
-u_chan3    ring_clk  +0.013 ns        +0.044 ns
+u_chan0    clk       -0.044 ns        +0.007 ns
+u_chan0    ring_clk  +0.013 ns        +0.005 ns
+u_chan1    clk       -0.010 ns        +0.010 ns
+u_chan1    ring_clk  -0.007 ns        +0.008 ns
+u_chan2    clk       -0.004 ns        +0.012 ns
+u_chan2    ring_clk  +0.018 ns        +0.050 ns
+u_chan3    clk       -0.006 ns        +0.027 ns
+u_chan3    ring_clk  +0.015 ns        +0.056 ns
 =========  ========  ===============  ===============
 
 The difference is the partition's mean register arrival less the top's. The
 history memories' clock pins each hang from a chain of ``sg13g2_buf_16``
-and lead the top's registers by 0.451 to 0.542 ns at slow and by 0.190 to
-0.235 ns at fast (release 1.2: 0.418 to 0.549 ns at slow).
+and lead the top's registers by 0.454 to 0.536 ns at slow and by 0.189 to
+0.222 ns at fast (release 1.3: 0.451 to 0.542 ns at slow).
+
+Clock power
+~~~~~~~~~~~
+
+At typical with sign-off's workload the top draws 223.5 mW in run
+release-7 (224.4 mW in release 1.3), of which 201.2 mW are the memories
+and the partitions and 11.12 mW the clock network (12.10 mW). ``make
+clock-roles`` splits the clock network by role on the final top; in
+release 1.4 the trunk draws 2.22 mW, the leaf drivers 2.03 mW, the wire
+2.79 mW, the reach chains 0.91 mW, the hang chains to partition and memory
+pins 0.76 mW, the builder's delay chains 0.96 mW and the balance pads
+0.93 mW (``runs/release-7/clock_roles.txt``). Each partition draws 41.0 mW
+in its own sign-off, 15.8 mW of it in its clock network. The clock network
+is on whenever the clocks run: the clock gates stop only their banks.
 
 How far the top's timing view moved
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,8 +317,8 @@ Chains 3, 7, 11, 15 and 19 run on ``ring_clk`` and the others on ``clk``,
 so no chain crosses a clock domain or a level. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and the first cell below takes the bit
 that ``scan_in[k]`` holds at a shift edge. The lengths and ends are from the
-flow's chain reports of run release-4 (release 1.2), and that run's scan
-shift simulation confirmed them on the final netlists. The simulation
+flow's chain reports of run release-7 (release 1.4), and that run's scan
+shift simulation measured every chain's length on the final netlists. The simulation
 counts 26,911 scan cells in the block (8,275 at the top and 4,659 in each
 partition) and measured every one on its chain, and the lengths below add
 up to the same. The spare flops (80 at the top and 64 in each partition)
@@ -331,19 +352,21 @@ length is the Manhattan distance between the two cells' centres. ``make
 signoff`` holds every link to 1,000 um at both levels (own check
 ``scan_load``), the links from ``scan_in[k]`` to the chain's first flop and
 from its last flop to ``scan_out[k]`` included. In release 1.3 the top's
-port links reached 2,389 um and were not held. With the order above, the
-routed trials of run power-1 give port links of at most 491 um on release
-1.3's placement and 459 um on release 1.1's.
+port links reached 2,389 um and were not held. With the order above,
+release 1.4's longest port link is 491 um (``u_model2.u_car.step[30]_reg``
+to ``scan_out[1]``) and its longest link between two flops 759 um (run
+release-7); run power-1's trial t7 on release 1.1's placement gave 459 um
+and 627 um.
 
-=================================  ===========  ===============  ===============
-Figure                             Partition,   Top, release-3   Top, release-4
+=================================  ===========  ===============  ===============  ===============
+Figure                             Partition,   Top, release-3   Top, release-4   Top, release-7
                                    release-4
-=================================  ===========  ===============  ===============
-longest link between two flops     335 um       3,025 um         487 um
-links inside one leaf buffer                    79.5%            79.2%
-longest port end                   392 um       2,039 um         2,428 um
-hold buffers on scan paths                      8                434
-=================================  ===========  ===============  ===============
+=================================  ===========  ===============  ===============  ===============
+longest link between two flops     335 um       3,025 um         487 um           759 um
+links inside one leaf buffer                    79.5%            79.2%            not measured
+longest port end                   392 um       2,039 um         2,428 um         491 um
+hold buffers on scan paths                      8                434              194
+=================================  ===========  ===============  ===============  ===============
 
 The short links carry little wire delay between leaves whose arrivals
 differ, so more of them need a hold buffer than in release-3, within the
@@ -353,10 +376,10 @@ order from release-3's placement, had 246.
 ======  ===============  ==========  ======  ==========================================  ==========================================
 Chain   Level            Clock       Length  First cell                                  Last cell
 ======  ===============  ==========  ======  ==========================================  ==========================================
-0       ``olc_top``      clk         2,030   ``u_strip0.chan_smp_data[1]_reg``           ``u_history1.read_addr[4]_reg``
-1       ``olc_top``      clk         2,030   ``u_model1.u_car.sum[26]_reg``              ``u_model3.u_car.rate[17]_reg``
-2       ``olc_top``      clk         2,030   ``u_model3.u_car.rate[16]_reg``             ``u_out_buffer.spare_data[27]_reg``
-3       ``olc_top``      ring_clk    2,185   ``u_commit_xfer.u_dst_down.meta_reg``       ``u_regs.hold_car_r[231]_reg``
+0       ``olc_top``      clk         2,030   ``u_model3.u_code.step[9]_reg``             ``u_model3.u_code.change[8]_reg``
+1       ``olc_top``      clk         2,030   ``u_model2.u_code.pending_d[30]_reg``       ``u_model2.u_car.step[30]_reg``
+2       ``olc_top``      clk         2,030   ``u_model2.u_car.step[31]_reg``             ``u_model2.u_code.sum[13]_reg``
+3       ``olc_top``      ring_clk    2,185   ``u_regs.g_chan[3].u_code_a.value[5]_reg``  ``u_regs.g_chan[2].u_code_d1.value[4]_reg``
 4k      ``u_chan(k-1)``  clk         1,407   ``u_frontend.res_data_q[11]_reg``           ``u_frontend.car_rate_q[7]_reg``
 4k + 1  ``u_chan(k-1)``  clk         1,407   ``u_frontend.code_rate_q[14]_reg``          ``u_frontend.u_code.step_reg``
 4k + 2  ``u_chan(k-1)``  clk         1,408   ``u_backend.u_readout.rd_data[16]_reg``     ``u_backend.u_readout.rd_data[53]_reg``
@@ -1000,56 +1023,54 @@ Known weaknesses
 ----------------
 
 Both levels give SIGNOFF PASS, recorded and under ``--release``, in run
-release-6 (release 1.3, commit 0fdaf41), and every own check passes, the
+release-7 (release 1.4, commit c663a8d), and every own check passes, the
 top's ``clock_spread`` included. The README, section Status, gives the
 state of the latest release. These weaknesses remain:
 
-- The top's power at typical is 224.4 mW in run release-6, over release
-  1.1's bar of staying below 224.2 mW. The clock network draws 12.10 mW
-  against 9.16 mW in release 1.2: release 1.3's tree step upsizes tree
-  buffers for their reach, and in an estimate without workload 276 more
-  ``sg13g2_buf_16`` clock buffers than in release 1.2 add 4.0 mW, of which
-  the smaller buffers that they replace take 1.4 mW back (run release-6).
-  Split by role with the workload (run power-1), the builder's delay
-  buffers drew 2.01 mW. The flow on main rebuilds them from small buffers,
-  which in a routed trial brought the clock network to 11.12 mW. The trunk,
-  leaves, reach chains and wire, which run all the time, draw 8.7 mW.
-- In the flow on main, a partition pin hung from a node of a rebuilt delay
-  chain can end late, and the ECO rounds cannot speed a late pin up. In
-  run power-1's trial t3c ``u_chan3``'s ``ring_clk`` registers ended
-  +0.056 ns against the top's mean at fast, within the 0.10 ns. The tree
-  step's slew rule also gave 17 register clock pins a buffer beside them on
-  slews read before the timer had caught up with the rebuilt chains.
+- The top's clock network draws 11.12 mW at typical in run release-7,
+  over release 1.4's bar of at most 9.16 mW (release 1.2's figure). The
+  trunk, the leaf drivers, the reach chains and the wire run all the time
+  and draw 7.95 mW of it; the reach rule that holds release 1.3's spread
+  sizes them. The rebuilt delay chains and the balance pads draw 1.90 mW
+  and the hang chains 0.76 mW. Delay chains spaced along the trunk were
+  not tried (run power-1).
+- A delay chain that the tree step rebuilds from ``sg13g2_buf_2`` is timed
+  on placement parasitics, and the routed wires can move it: ``ring_clk``'s
+  193 ungated registers, below such a chain of 18, came 0.154 ns early
+  against the mean once routed in run release-7 (0.052 ns in release 1.3),
+  and the routed ``ring_clk`` spread was 0.302 ns. The first ECO round
+  padded them back, so the final spread (0.228 ns) depends on the ECO
+  rounds' balancing.
+- A partition pin hung from a node of a rebuilt delay chain can end late,
+  and the ECO rounds cannot speed a late pin up. In run release-7
+  ``u_chan3``'s ``ring_clk`` registers end +0.056 ns against the top's
+  mean at fast, within the 0.10 ns (design review, P4). The tree step's
+  slew rule also gave 17 register clock pins a buffer beside them on slews
+  read before the timer had caught up with the rebuilt chains (P5).
 - The credit loop of a lag word is 10 cycles against the 8 credits of a
   receive FIFO, so one channel alone sends 8 lag words in every 10 cycles.
   The head register of release 1.2 (run readout-1) adds a word of room but
   no credit. No word is lost, and the rate costs nothing while several
   channels share ``rdo_*``.
 - The tree step balances the top's clock on placement parasitics, and the
-  routed wires then move whole gated subtrees. In run release-6 the models'
-  gated banks came up to +0.10 ns late once routed (``u_model3.u_sum_gate``,
-  276 registers), over the 0.05 ns that the plan asks, because the
-  placement estimate leaves out about 200 ohm of vias a net and takes
+  routed wires then move whole gated subtrees. In run release-7 the
+  models' gated banks came up to +0.098 ns late once routed
+  (``u_model3.u_sum_gate``, 276 registers; +0.10 ns in run release-6),
+  over the 0.05 ns that the plan asks, because the placement estimate leaves out about 200 ohm of vias a net and takes
   Metal5's resistance low (run clock-5). The ECO rounds balance again on
   the routed wires, timing each edit before its new wires are extracted, so
-  the final spread (0.222 ns) depends on that second balancing.
+  the final spread (0.228 ns) depends on that second balancing.
 - The ECO rounds can pad a partition or memory clock pin but cannot hang
   a late memory pin again. The tree step reports, and does not stop on, a
-  net beyond its driver's reach (13 in run release-6) or a hang outside
-  its tolerance.
+  net beyond its driver's reach (14 in run release-7, 13 in run
+  release-6) or a hang outside its tolerance.
 - The history memories' inputs are the slowest edges of the top: the worst
-  reads 0.536 ns (``u_history1`` ``A_ADDR[6]``) against its 0.595 ns limit
-  at slow in run release-6 (0.511 ns in release-4).
-- Release 1.3's top chains start and end at the scan ports in the middle
-  of the north edge but run along the whole strip, so their first and last
-  links reach 2,389 um (2,428 um in run release-4). The scan links check
-  now holds those links to 1,000 um, and release 1.3's top fails it. The
-  flow on main orders each chain out from its ports and back, and meets it
-  in run power-1's trials.
+  reads 0.541 ns (``u_history3`` ``A_DIN[20]``) against its 0.595 ns limit
+  at slow in run release-7 (0.536 ns in release-6).
 - Sign-off times each level without its fill. The own check
   ``fill_timing`` extracts the fill as ground, which overstates its
-  coupling, and in run release-6 gives setup +0.103, +0.166 and +0.166 ns
-  at slow and hold +0.046, +0.065 and +0.056 ns at fast for the partition,
+  coupling, and in run release-7 gives setup +0.103, +0.214 and +0.214 ns
+  at slow and hold +0.046, +0.064 and +0.064 ns at fast for the partition,
   the top and the flat design (section Fill and density). Floating fill is
   not modelled, and the top alone is timed with partition views that hold
   no fill.

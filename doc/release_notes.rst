@@ -7,37 +7,91 @@ checkout with ``make -j2 signoff`` and then ``make -j2 release``. Each
 release below names that commit and the run that built it, and the runs
 that led to it or tried to improve on it. The records are in ``runs/``.
 
-The four releases beside each other. Setup is at slow_1p08V_125C and hold
+The five releases beside each other. Setup is at slow_1p08V_125C and hold
 at fast_1p32V_m40C. The spreads, leads and hold buffers are from ``make
 hold-map`` on each release's final top, the other figures from sign-off and
 the own checks of the same run.
 
-==========================================  ==================  ==================  ==================  ==================
-Figure                                      1.0                 1.1                 1.2                 1.3
-==========================================  ==================  ==================  ==================  ==================
-commit                                      cee7fbb             8462aa4             c1ad859             0fdaf41
-run                                         release-1           release-3           release-4           release-6
-partition setup                             +0.397 ns           +0.397 ns           +0.361 ns           +0.361 ns
-top setup, func                             +0.092 ns           +0.070 ns           +0.249 ns           +0.315 ns
-top setup with the fill as ground           not measured        -0.103 ns           +0.169 ns           +0.166 ns
+==========================================  ==================  ==================  ==================  ==================  ==================
+Figure                                      1.0                 1.1                 1.2                 1.3                 1.4
+==========================================  ==================  ==================  ==================  ==================  ==================
+commit                                      cee7fbb             8462aa4             c1ad859             0fdaf41             c663a8d
+run                                         release-1           release-3           release-4           release-6           release-7
+partition setup                             +0.397 ns           +0.397 ns           +0.361 ns           +0.361 ns           +0.361 ns
+top setup, func                             +0.092 ns           +0.070 ns           +0.249 ns           +0.315 ns           +0.354 ns
+top setup with the fill as ground           not measured        -0.103 ns           +0.169 ns           +0.166 ns           +0.214 ns
                                                                 (run fill-2)
-partition hold, func                        +0.039 ns           +0.039 ns           +0.037 ns           +0.037 ns
-top hold, func                              +0.063 ns           +0.070 ns           +0.068 ns           +0.063 ns
-top ``clk`` register spread                 0.649 ns            0.254 ns            0.399 ns            0.222 ns
-top ``ring_clk`` register spread            0.504 ns            0.260 ns            0.222 ns            0.219 ns
-history memory clock leads                  0.495 to 0.831 ns   0.475 to 0.544 ns   0.418 to 0.549 ns   0.451 to 0.542 ns
-top hold buffers (on scan paths)            3,226 (2,039)       1,049 (8)           1,408 (434)         949 (182)
-worst slew at a history memory input        0.589 ns            0.532 ns            0.511 ns            0.536 ns
-longest top scan link between two flops     not measured        3,025 um            487 um              893 um
-scan cells on the 20 chains                 26,647              26,647              26,911              26,911
-spare groups, partition and top             none                none                32 and 40           32 and 40
-partition utilization                       51.62%              51.62%              52.18%              52.18%
-IR drop of both levels, VDD and VSS         0.602%, 0.554%      0.602%, 0.554%      0.589%, 0.530%      0.591%, 0.531%
-top power, workload at typical              224.2 mW            223.6 mW            221.5 mW            224.4 mW
-``make -j2 signoff``                        3 h 07 min          3 h 14 min          4 h 03 min, on a    3 h 27 min, beside
-                                                                                    shared machine      two trial runs
-sign-off, recorded and ``--release``        PASS, both levels   PASS, both levels   PASS, both levels
-==========================================  ==================  ==================  ==================  ==================
+partition hold, func                        +0.039 ns           +0.039 ns           +0.037 ns           +0.037 ns           +0.037 ns
+top hold, func                              +0.063 ns           +0.070 ns           +0.068 ns           +0.063 ns           +0.066 ns
+top ``clk`` register spread                 0.649 ns            0.254 ns            0.399 ns            0.222 ns            0.228 ns
+top ``ring_clk`` register spread            0.504 ns            0.260 ns            0.222 ns            0.219 ns            0.228 ns
+history memory clock leads                  0.495 to 0.831 ns   0.475 to 0.544 ns   0.418 to 0.549 ns   0.451 to 0.542 ns   0.454 to 0.536 ns
+top hold buffers (on scan paths)            3,226 (2,039)       1,049 (8)           1,408 (434)         949 (182)           1,203 (194)
+worst slew at a history memory input        0.589 ns            0.532 ns            0.511 ns            0.536 ns            0.541 ns
+longest top scan link between two flops     not measured        3,025 um            487 um              893 um              759 um
+scan cells on the 20 chains                 26,647              26,647              26,911              26,911              26,911
+spare groups, partition and top             none                none                32 and 40           32 and 40           32 and 40
+partition utilization                       51.62%              51.62%              52.18%              52.18%              52.18%
+IR drop of both levels, VDD and VSS         0.602%, 0.554%      0.602%, 0.554%      0.589%, 0.530%      0.591%, 0.531%      0.590%, 0.530%
+top power, workload at typical              224.2 mW            223.6 mW            221.5 mW            224.4 mW            223.5 mW
+``make -j2 signoff``                        3 h 07 min          3 h 14 min          4 h 03 min, on a    3 h 27 min, beside  3 h 21 min, beside
+                                                                                    shared machine      two trial runs      a trial run
+sign-off, recorded and ``--release``        PASS, both levels   PASS, both levels   PASS, both levels   PASS, both levels   PASS, both levels
+==========================================  ==================  ==================  ==================  ==================  ==================
+
+Release 1.4
+-----------
+
+Release 1.4 is commit c663a8d, built by run release-7 on 28 December 2026
+(``make -j2 signoff`` from 00:09 to 03:30 UTC, then ``make hold-map``,
+``make -j2 release``, ``make views``, ``make views-check`` and ``make
+spare-eco-test`` in the same checkout and build folder). Both levels give
+SIGNOFF PASS recorded (30 passed each) and under ``--release``
+(31 passed each), and every own check passed, ``clock_spread`` included.
+
+Release 1.4 cuts the top's clock power and keeps release 1.3's clock. The
+RTL, the partition, the outline, the ports, pins and pin order, the
+constraints and the testbench are release 1.3's, and the partition's
+databases equal release 1.3's byte for byte. Against 1.3 it has:
+
+- The tree step rebuilds the builder's delay chains, all
+  ``sg13g2_buf_16`` in release 1.3, from the smallest ``sg13g2_buf_2``,
+  ``_4`` or ``_8`` that give each chain's delay again within 0.03 ns, puts
+  a ``sg13g2_buf_2`` tap ahead of a hang from a rebuilt chain, and takes no
+  other pin's hang buffers as a hang point (the plan, section Top clock
+  tree, subsection Power of the tree; ``flow/clock_delay.tcl``). Run
+  power-1 split the clock power by role and tried three changes.
+- The top's scan chains run out from their ports and back in bands of each
+  300 um column, and the scan links check holds the port links to
+  1,000 um too.
+- The residual latency test measures the latency at both ends of the
+  programmed delay (run residual-1), and ``make clock-roles`` splits the
+  clock network's power by role.
+
+========================================================  ==========================  ==========================
+Figure at slow unless stated                              1.3 (release-6)             1.4 (release-7)
+========================================================  ==========================  ==========================
+clock network power, workload at typical                  12.10 mW                    11.12 mW
+top power, workload at typical                            224.4 mW                    223.5 mW
+builder delay buffers: cells, power                       162, 2.01 mW                146, 0.96 mW
+``clk`` spread: tree step, routed, ECO round 1, final     0.207, 0.317, 0.218,        0.200, 0.232, 0.226,
+                                                          0.222 ns                    0.228 ns
+``ring_clk`` spread: the same stages                      0.172, 0.217, 0.220,        0.172, 0.302, 0.229,
+                                                          0.219 ns                    0.228 ns
+partitions against the top's mean, slow and fast          0.049, 0.044 ns             0.044, 0.056 ns
+top hold buffers (on scan paths)                          949 (182)                   1,203 (194)
+longest scan port link at the top                         2,389 um                    491 um
+========================================================  ==========================  ==========================
+
+Release 1.4 meets release 1.1's bar on the top's power, which release 1.3
+missed, and misses one target of its own: the clock network draws
+11.12 mW against at most 9.16 mW, after three attempts (run power-1). The
+trunk, the leaf drivers, the reach chains and the wire draw 7.95 mW of it,
+sized by the reach rule that holds release 1.3's spread.
+
+Not run in release 1.4: the top's extra rule decks, as at every release of
+the top, and a metal-only change signed off in full on its layouts (run
+spare-eco-3 did that on release 1.3's).
 
 Release 1.3
 -----------
