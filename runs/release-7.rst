@@ -118,7 +118,7 @@ Figure (slow unless stated)                     release-6 (1.3)              rel
 top clock network power, workload at typical    12.10 mW                     **11.12 mW** (target at most
                                                                              9.16 mW: missed)
 top power, workload at typical                  224.4 mW                     223.5 mW (223.45)
-top clock buffers, cells driving a clock net    3,628                        3,721
+top clock buffers (no gates or dummy loads)     2,949                        3,042
 top ``clk`` register spread, final              0.222 ns                     0.228 ns
 top ``ring_clk`` register spread, final         0.219 ns                     0.228 ns
 ``clk`` spread: tree, routed, ECO 1, final      0.207, 0.317, 0.218,         0.200, 0.232, 0.226,
@@ -142,8 +142,11 @@ The spreads and leads are the own check ``clock_spread``
 (``release-7/clock_spread.txt``) and ``make hold-map``
 (``release-7/hold_map.txt``), which agree to the picosecond. The power
 figures are sign-off's (``power_mw`` and ``clock_power_mw`` of the top's
-report). The clock buffers are the cells of ``make clock-roles``
-(``release-7/clock_roles.txt``), dummy loads and clock gates included. The
+report). The clock buffers are the buffers of ``make clock-roles``
+(``release-7/clock_roles.txt``) that drive a clock net: 3,721 cells less
+the 110 clock gates and the 569 dummy loads (3,628, 110 and 569 in release
+1.3). By kind they are 1,206 ``sg13g2_buf_16``, 676 ``buf_8``, 664
+``buf_4`` and 496 ``buf_2``, against 1,342, 613, 648 and 346. The
 hold buffers are the hold map's count: 551 from the tree step, 16 from
 global route, 575 from ECO round 1 and 61 from ECO round 2. The port link
 is the scan links check's (``release-7/scan_load.txt``): 491 um from

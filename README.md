@@ -77,7 +77,7 @@ testbench are release 1.3's.
 | 1.3: spread after the tree step, routed, ECO round 1, final | given | `clk` 0.200, 0.232, 0.226, 0.228 ns; `ring_clk` 0.172, 0.302, 0.229, 0.228 ns | `clk` 0.207, 0.317, 0.218, 0.222 ns; `ring_clk` 0.172, 0.217, 0.220, 0.219 ns | given |
 | 1.3: metal-only change signed off in full | one trial at each level | not repeated on 1.4 (run spare-eco-3 on 1.3) | SIGNOFF PASS at both levels | closed on 1.3 |
 | 1.4: top clock network power at typical | at most 9.16 mW | 11.12 mW | 12.10 mW | **open** |
-| 1.4: top clock buffers by kind and role | given | 3,721 cells by role and kind (`runs/release-7/clock_roles.txt`) | 3,628 (run power-1) | given |
+| 1.4: top clock buffers by kind and role | given | 3,042 buffers: 1,206 `buf_16`, 676 `buf_8`, 664 `buf_4`, 496 `buf_2`; by role in `runs/release-7/clock_roles.txt` | 2,949: 1,342, 613, 648, 346 | given |
 | 1.4: tree buffers changed by the ECO rounds' slew repair | 0, or each with its cause | 0 | 0 | closed |
 | 1.4: scan port to its chain's end flop | at most 1,000 um | 392, 491 um | 2,389 um at the top | closed |
 
