@@ -154,3 +154,8 @@ At commit cd2a219, which adds the residual latency test and its self-test
 to ``make test`` and the extended scan links cases, a clean clone passed in
 808 s (23:18 to 23:32 UTC, 27 December), with a run of the partition's tree step at eight threads beside it for three minutes; the
 top's bench with its mutants ended last (807 s).
+
+At commit 11cf08c, the record of release 1.4, a clean clone passed in
+771 s of ``make test`` (12 min 52 s for the whole of ``.ci/run``, 04:23
+to 04:36 UTC, 28 December) with no other run on the machine; the top's
+bench with its mutants ended last (750 s).

@@ -131,7 +131,8 @@ tests, and each own check on bad inputs, side by side on about ten cores
 (run ci-1). `.ci/run` passed at d049bef in 710 s (12 minutes) on a clean
 clone with an empty home and no other run on the machine, at 7fcce5a in
 780 s beside a sign-off run, and at cd2a219, with the residual latency
-test, in 808 s (run ci-1).
+test, in 808 s, and at 11cf08c, the record of release 1.4, in 771 s (run
+ci-1).
 
 ## Sign-off
 
