@@ -18,7 +18,8 @@ testbench are release 1.3's.
 The checkout was a fresh clone at ``/var/cache/katahdin/rel17_src``, with
 ``build`` linked to the empty folder ``/var/cache/katahdin/rel17_build``
 and an empty home. The machine ran trial t7 of run power-1 beside it until
-02:40 UTC, at 4 threads.
+03:01 UTC, at 4 threads, and the per-stage clock maps below beside ``make
+release``.
 
 .. code-block:: text
 
