@@ -208,7 +208,7 @@ class Ring:
                 name, low, width = MODEL_FIELDS[k]
                 setattr(cfg, name, _set_bits(getattr(cfg, name), low, width, data))
             elif k == 12:
-                cfg.delay = min(data & 0x1FF, DELAY_MAX)
+                cfg.delay = min(data & 0xFFFFFFFF, DELAY_MAX)
         return None
 
     def _write_channel(self, cfg, address, data):

@@ -196,10 +196,14 @@ module olc_chan_regs
     end
   end
 
-  // Commit: a complete write to the top node's COMMIT that names this channel
+  // Commit: a complete write to COMMIT, addressed to the top node (node 0)
+  // or broadcast (node 7), that names this channel. A broadcast COMMIT also
+  // writes CODE_PHASE at the same edge as the hold below, so the hold keeps
+  // the CODE_PHASE from before the frame.
   logic [3:0] commit_mask;
   assign commit_mask = snoop_wdata[31:28];
-  assign commit = snoop_write && (snoop_node == 3'd0) && (snoop_addr == ADDR_COMMIT) && commit_mask[chan_id];
+  assign commit = snoop_write && ((snoop_node == 3'd0) || (snoop_node == 3'd7))
+                  && (snoop_addr == ADDR_COMMIT) && commit_mask[chan_id];
 
   // Copy the shadows into the hold. The crossing takes the same commit only
   // when it is idle, so the hold changes exactly when a transfer starts.

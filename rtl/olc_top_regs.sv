@@ -198,7 +198,9 @@ module olc_top_regs (
     assign chan_word[16 * c + 15] = 32'd0;
   end
 
-  // Take a commit unless the previous one is still in transfer
+  // Take a commit unless the previous one is still in transfer. reg_write
+  // covers frames to this node (node 0) and broadcasts (node 7), so a
+  // broadcast COMMIT is a commit here as at the channel nodes.
   logic       commit_write;
   logic       commit_take;
   logic [3:0] commit_wait;

@@ -125,16 +125,8 @@ package olc_ring_pkg;
 
       // apply a complete write to the shadows, unless it is sent where no node takes it
       if (op == OP_WRITE && length == 6 && !in_reset_ok) begin
-        for (int target = 0; target < NODES; target++) begin
-          if (node != target && node != BROADCAST) continue;
-          if (store_is_ambiguous(target, addr, data))
-            bench_fault($sformatf("write of %h to node %0d register %h has no single stored value", data, target, addr));
-          if (target == 0 && top_writable(addr)) shadow[0][addr] = top_store(addr, data);
-          if (target > 0 && chan_writable(addr)) shadow[target][addr] = chan_store(addr, data);
-        end
-        if (node == BROADCAST && addr == TOP_COMMIT)
-          bench_fault("a broadcast write to register 04 is both a commit and a code phase write");
-        if (node == 0 && addr == TOP_COMMIT) begin
+        // Take a commit's set before the frame's own write, since a broadcast COMMIT also writes CODE_PHASE.
+        if ((node == 0 || node == BROADCAST) && addr == TOP_COMMIT) begin
           logic [31:0] regs [16];
           commit = 1;
           post.mask = data[31:28];
@@ -145,6 +137,13 @@ package olc_ring_pkg;
             for (int k = 0; k < 16; k++) regs[k] = shadow[0][TOP_MODEL + 16 * c + k];
             post.model[c] = model_cfg_of(regs);
           end
+        end
+        for (int target = 0; target < NODES; target++) begin
+          if (node != target && node != BROADCAST) continue;
+          if (store_is_ambiguous(target, addr, data))
+            bench_fault($sformatf("write of %h to node %0d register %h has no single stored value", data, target, addr));
+          if (target == 0 && top_writable(addr)) shadow[0][addr] = top_store(addr, data);
+          if (target > 0 && chan_writable(addr)) shadow[target][addr] = chan_store(addr, data);
         end
       end
 

@@ -409,7 +409,7 @@ module olc_tb;
   endtask
 
   // Commit the shadows of the named channels to the epoch a number of epochs ahead.
-  task automatic commit(logic [3:0] mask, int ahead, bit back_to_back = 0);
+  task automatic commit(logic [3:0] mask, int ahead, bit back_to_back = 0, int node = 0);
     logic [27:0] target;
     if (!back_to_back) u_ring.wait_idle();
     if (!back_to_back) begin
@@ -419,7 +419,7 @@ module olc_tb;
     end
     target = 28'(st_epoch_count + 32'(ahead));
     $display("[%t] commit mask %b to epoch %0d (now %0d)", $realtime, mask, target, st_epoch_count);
-    u_ring.write(0, TOP_COMMIT, {mask, target});
+    u_ring.write(node, TOP_COMMIT, {mask, target});
     if (!back_to_back) u_ring.wait_idle();
   endtask
 
@@ -1269,6 +1269,15 @@ module olc_tb;
     wait_epochs(3);
     commit(4'h8, 2);
     wait_epochs(3);
+
+    // A broadcast COMMIT is a commit in every channel node too. Its CODE_PHASE write reaches the shadows after the
+    // named channels have taken their set.
+    $display("[%t] commit: broadcast commit", $realtime);
+    write_setup(1, random_chan(2), random_model(300));
+    write_setup(2, random_chan(1), random_model(400));
+    commit(4'h6, 2, 0, BROADCAST);
+    wait_epochs(4);
+    check_status();
 
     // a second COMMIT frame right behind the first is dropped
     $display("[%t] commit: dropped commit", $realtime);
