@@ -152,7 +152,8 @@ architecture gets the same review.
        top had already been copied by the partitions.
      - high
      - Each named channel copies its shadows into a hold register as the
-       frame passes, the top starts its own transfer 12 ``ring_clk`` cycles
+       frame passes, whether the frame is addressed to the top node or
+       broadcast, the top starts its own transfer 12 ``ring_clk`` cycles
        later, only an accepted commit pulses ``cfg_stage`` (staged set to
        pending set), and ``cfg_load`` loads at the target epoch.
      - ``+test=commit``

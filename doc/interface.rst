@@ -14,6 +14,7 @@ Conventions
 Cycle numbers below count rising edges of ``clk``. A value "arrives in cycle
 t" when it is sampled by the rising edge t. ``ring_clk`` runs at 40 MHz and is
 asynchronous to ``clk``. Its frequency must not exceed that of ``clk``.
+``ring_clk`` may stop while both resets are high.
 Multi-byte ring values are sent most significant byte first. Every counter
 wraps unless its row says that it saturates.
 
@@ -78,19 +79,9 @@ corner, mode and clock, and fails when a budget counts from any other point
 (a partition register, the ideal clock edge, or a top register more than
 1 ps further from the mean than the nearest one).
 
-The figures below are from flat timing of route-4's top after its ECO rounds
-were rebuilt. Both modes gave the same figures. The last column is the mean
-over every register of the chip, partitions included, which is earlier
-because the partitions' registers are clocked earlier than the top's.
-
-========  ======  ========  ====================================  ==============
-Clock     Corner  Mean      Reference register (clock pin)        All registers
-========  ======  ========  ====================================  ==============
-clk       slow    3.141 ns  ``u_strip1.rd_data[29]_reg``          2.844 ns
-clk       fast    1.343 ns  ``u_history2.read_addr[4]_reg``       1.219 ns
-ring_clk  slow    2.795 ns  ``u_regs.hold_car_r[57]_reg``         2.709 ns
-ring_clk  fast    1.228 ns  ``ring_in_frame_q_reg``               1.206 ns
-========  ======  ========  ====================================  ==============
+The reference register and the mean of each clock at each corner on the
+delivered layout are given in one place, the integration notes, section
+Clocks, with the mean over every register of the chip beside them.
 
 Partition ports
 ---------------
@@ -142,7 +133,8 @@ A frame is six bytes on consecutive ``ring_clk`` cycles, with
 Byte  Content
 ====  ======================================================================
 0     header: [7:6] operation (00 none, 01 write, 10 read, 11 reserved),
-      [5:3] node address, [2] acknowledge, [1:0] zero
+      [5:3] node address, [2] acknowledge (send 0; a node acts on a frame
+      whatever this bit holds), [1:0] zero
 1     register address
 2-5   data, bits 31:24 first
 ====  ======================================================================
@@ -157,15 +149,21 @@ unchanged and otherwise ignored.
   register after byte 5 has arrived. The node sets the acknowledge bit.
 * A read whose node address matches replaces bytes 2 to 5 with the register's
   value and sets the acknowledge bit. The value is taken in the cycle when the
-  address byte has arrived. A read of address 7 is answered by no node.
+  address byte has arrived. Outside a reset and the 16 ``ring_clk`` cycles
+  after it, a status register gives a value that the ``clk`` domain held at
+  most 10 ``ring_clk`` cycles plus 8 ``clk`` cycles before that cycle. A read
+  of address 7 is answered by no node.
 * An unmapped address reads as zero. A write to an unmapped or read-only
   register changes nothing but is acknowledged.
 * A frame marker before byte 5 of the previous frame ends that frame, which is
   dropped (no write). Operations 00 and 11 are forwarded and ignored.
 
+While the ring logic is in reset, ``ring_out_*`` carry zero with no frame
+marker.
+
 Consecutive frames may follow each other with no gap, except that two commit
-frames must be at least 32 ``ring_clk`` cycles apart (see Commit). A
-broadcast write reaches every node at its address, so a broadcast write to
+frames must be at least 32 ``ring_clk`` cycles apart (see Commit). A frame
+cut short is no commit frame. A broadcast write reaches every node at its address, so a broadcast write to
 0x04 is both a commit and a ``CODE_PHASE`` write.
 
 Top node, address 0
@@ -179,7 +177,10 @@ Address                    Access  Content
                                    replaced, [3] commit dropped, [4] epoch interval
                                    over 131,072 cycles, [11:8] history filled, one
                                    bit per channel. Bits 1 to 4 are sticky until
-                                   ``rst_n``.
+                                   ``rst_n``. A commit dropped while ``rst_n`` is
+                                   low sets bit 3 when the reset ends. At a load,
+                                   bits [11:8] follow bit 0 within 8 ``clk``
+                                   cycles.
 0x02 ``EPOCH_COUNT``       RO      accepted epochs since ``rst_n``, 32 bits
 0x03 ``EPOCH_IGNORED``     RO      [15:0] strobes ignored, saturating
 0x04 ``COMMIT``            RW      [31:28] channel mask (bit c names channel c),
@@ -210,7 +211,7 @@ k   Register               Bits
 12  ``DELAY``              D[8:0], reflected-minus-direct delay in cycles
 ==  =====================  ===========
 
-A ``DELAY`` write above 510 is stored as 510. Reads return the values written
+A ``DELAY`` write of any value above 510 is stored as 510. Reads return the values written
 (the ring-side shadows), not the running model.
 
 Channel node, address c + 1
@@ -221,8 +222,9 @@ Address              Access  Content
 ===================  ======  ==========================================================
 0x00 ``ID``          RO      [7:0] LAGS, [9:8] ``chan_id``
 0x01 ``CTRL``        RW      [0] enable
-0x02 ``SLOT_LEN``    RW      [10:0] epochs per slot, 1 to 1024 (0 is stored as 1,
-                             above 1024 as 1024)
+0x02 ``SLOT_LEN``    RW      [10:0] epochs per slot, 1 to 1024 (bits 31:11 are
+                             ignored, then 0 is stored as 1 and above 1024 as
+                             1024)
 0x03 ``CAR_PHASE``   RW      carrier NCO phase [39:8] at load, [7:0] load as 0
 0x04 ``CODE_PHASE``  RW      code NCO phase [39:8] at load, [7:0] load as 0
 0x05 ``G1_STATE``    RW      [9:0] first LFSR state at load
@@ -231,12 +233,14 @@ Address              Access  Content
 0x08 ``G2_INIT``     RW      [9:0] second LFSR state at each code wrap
 0x09 ``G1_TAPS``     RW      [9:0] first LFSR feedback taps
 0x0A ``G2_TAPS``     RW      [9:0] second LFSR feedback taps
-0x0B ``CODE_LEN``    RW      [9:0] chips per code period, 1 to 1023 (0 is stored as 1)
+0x0B ``CODE_LEN``    RW      [9:0] chips per code period, 1 to 1023 (bits 31:10 are
+                             ignored, then 0 is stored as 1)
 0x0C ``CHIP_INDEX``  RW      [9:0] chip index at load
 0x10 ``STATUS``      RO      [0] running, [1] stage missed (sticky), [2] residual
                              invalid inside an open slot (sticky), [31:16]
                              overruns, saturating
-0x11 ``RECORDS``     RO      [15:0] records whose last word has left, since ``rst_n``
+0x11 ``RECORDS``     RO      [15:0] records whose last word has left the partition
+                             (``rd_last``), since ``rst_n``
 ===================  ======  ==========================================================
 
 Every RW register of both node types is a shadow. It takes effect only when a
@@ -260,7 +264,9 @@ the target. The committed set of channel c is its channel node's registers
 1. Each channel node whose bit is set copies its shadows into a hold register
    when the ``COMMIT`` frame passes it. The top node does the same for the
    model and delay shadows when it takes the frame. Later writes to the
-   shadows do not reach this commit.
+   shadows do not reach this commit. A broadcast ``COMMIT`` frame also writes
+   ``CODE_PHASE``, and the hold keeps the ``CODE_PHASE`` from before the
+   frame.
 2. The top starts its own transfer to the ``clk`` domain 12 ``ring_clk``
    cycles after the frame, so that the channels' sets have arrived in the
    ``clk`` domain first.
@@ -293,14 +299,14 @@ Epoch filter
 The first strobe after ``rst_n`` is accepted. A strobe less than 512 cycles
 after the previous accepted one is ignored and counted in
 ``EPOCH_IGNORED``. An interval longer than 131,072 cycles between accepted
-strobes sets ``STATUS`` [4]. ``EPOCH_COUNT`` counts accepted strobes, so the
+strobes sets ``STATUS`` [4] when the strobe that ends it is accepted. ``EPOCH_COUNT`` counts accepted strobes, so the
 first accepted epoch has number 1.
 
 Residual history
 ~~~~~~~~~~~~~~~~
 
 Residual r(t) is the last ``resN_data`` that arrived with ``resN_valid`` = 1
-up to and including cycle t (zero before the first). Sample n is rotated by the
+up to and including cycle t (zero before the first since ``rst_n``). Sample n is rotated by the
 phase that includes r(n - D). While fewer than D + 1 cycles have passed since
 the ``clk`` domain left reset, the replayed residual is zero and the channel
 reports ``res_valid`` = 0. ``STATUS`` [11:8] show which histories are filled.
@@ -375,7 +381,8 @@ A closed slot is sent as one record, and its storage is reused only after its
 record has been read out. If the next slot is still in use when a slot should
 open, the channel integrates nothing for ``SLOT_LEN`` intervals, counts one
 overrun, and tries again at the next slot boundary. A dropped slot takes no
-slot number and no sequence number.
+slot number and no sequence number. A load during a dropped slot ends the
+drop, and a slot opens at the load epoch as at a slot boundary.
 
 Records
 ~~~~~~~
@@ -393,9 +400,10 @@ Bits     Content
 47:40    sequence number (records since ``rst_n``, modulo 256)
 39:24    number of the slot's first epoch, bits 15:0
 23:8     code phase at the slot's first epoch: {chip index[9:0], q[39:34]}
-7:4      overruns since the previous record, saturating at 15
-3:0      [0] residual invalid during the slot, [1] short (closed by a load before ``SLOT_LEN`` intervals),
-         [3:2] zero
+7:4      overruns since the channel's previous slot opened, saturating at 15
+3:0      [0] a sample of the slot, from its first epoch's sample to the sample before its closing
+         epoch, was rotated with ``res_valid`` = 0, [1] short (closed by a load before ``SLOT_LEN``
+         intervals), [3:2] zero
 =======  =============================================================
 
 Lag word k, in lag order: {I[31:0], Q[31:0]}, the slot's sums, two's
@@ -406,7 +414,11 @@ Readout
 
 Records leave ``rdo_*`` whole, never interleaved. The arbiter takes channels in
 round-robin order: after a record of channel c, it serves the first of c + 1,
-c + 2, ... (modulo 4) whose next record has begun to arrive. ``rdo_data``
+c + 2, ... (modulo 4) whose next record has begun to arrive. After ``rst_n``,
+channel 3 counts as the last served, so channel 0 comes first. A record has
+begun to arrive at the latest 200 ``clk`` cycles after the strobe of the epoch
+that closes its slot, or 40 cycles after its channel's previous record has
+left ``rdo_*``, whichever is later. ``rdo_data``
 holds while ``rdo_valid`` = 1 and ``rdo_ready`` = 0, and ``rdo_valid`` never
 falls without a transfer except in reset. The records of one channel leave in
 the order of their sequence numbers.
@@ -420,7 +432,8 @@ Reset              Effect
 ``rst_n`` alone    The ``clk`` domain returns to its reset state: channels
                    disabled, epoch count and flags cleared, lags, slots and
                    FIFOs emptied, ``rdo_valid`` low, histories marked unfilled,
-                   rates zero. Ring shadows keep their values. Channels run
+                   rates and delays zero, pending sets cleared (channels
+                   disabled). Ring shadows keep their values. Channels run
                    again only after a new commit.
 ``ring_rst_n``     Ring shadows return to their reset values and a partial
 alone              frame is dropped. The ``clk`` domain's working and pending
@@ -439,7 +452,10 @@ at which its reset is sampled high. The top's logic then leaves reset at edge
 3 of ``clk``, and the first frame taken starts with its header at edge 3 of
 ``ring_clk``. The four partitions leave reset in the same cycle as the top.
 The top node keeps a commit that its crossing cannot yet take and starts it
-when the crossing runs. A channel node whose crossing is still held by a reset
+when the crossing runs. After ``rst_n`` alone, a commit whose header enters at
+or after edge 3 of ``clk`` reaches every channel. After ``ring_rst_n`` alone,
+a commit in the first frame taken reaches every channel at every allowed ratio
+of the clocks. A channel node whose crossing is still held by a reset
 drops the commit, and the channel then reports stage missed (``STATUS`` [1])
 when the top stages it.
 

@@ -983,10 +983,14 @@ RTL freeze and final outline
 
 The RTL is frozen at commit 7fbb584 (the partition registers both resets at
 its edge). A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded with it. One has followed: the receive FIFO's
+failing test, and is recorded with it. Two have followed. The receive FIFO's
 registered head (section Credit link), because release 1.1's worst setup
 paths ran from the FIFO's read pointer across the strip to ``rdo_data``
-(run readout-1). It keeps every port of both levels.
+(run readout-1). And the channel node's commit decode, which takes a
+``COMMIT`` frame addressed to the top node or broadcast, as the top node's
+does (the interface specification, sections Register ring and Commit),
+because ``+test=commit`` with a broadcast commit failed without it (release
+1.5). Both keep every port of both levels.
 
 The final outline is derived from the routed run route-2, which was built on
 the outline above. Its cells grew less than the 18% allowance in the
@@ -1211,7 +1215,8 @@ Run                           Contents
                               of a sweep, late, replaced and dropped commits,
                               coefficient writes between a commit and its epoch, a code
                               phase load with the correlation peak on the expected
-                              lag, a commit seen by the top but not by a channel
+                              lag, a commit seen by the top but not by a channel,
+                              a broadcast commit naming two channels
 ``+test=backpressure``        long and random ``rdo_ready`` stalls, every record checked
                               for length, framing and content
 ``+test=reset_clk``           ``rst_n`` alone at its minimum length in mid-traffic, from
