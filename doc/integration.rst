@@ -1076,3 +1076,27 @@ state of the latest release. These weaknesses remain:
   no fill.
 - No test patterns were generated, and the capture cycle was neither
   constrained as a mode of its own nor simulated.
+- Three of sign-off's mutants are neither caught by the bench nor proved
+  equal by ``make mutant-proofs`` (the same numbers in ``make test``'s
+  mutant runs at 4cb0621). Why no test at the ports sees them is read
+  from the RTL and the bench's logs; no run or proof shows it.
+
+  - ``olc_chan`` 94: bit 12 of the ``RECORDS`` counter
+    (``rtl/olc_readout.sv``, ``records[12]``) stuck at 0. It matters only
+    after 4,096 records of one channel since ``rst_n``, and no bench run
+    sends more than 137 records.
+  - ``olc_chan`` 107: in the status crossing (``rtl/olc_xfer.sv``,
+    ``u_status_xfer``), the source half lowers its down flag one cycle
+    after its reset ends instead of waiting for the destination's echo.
+    At the bench's clocks the ``ring_clk`` half sees the flag anyway,
+    since ``rst_n`` lasts at least 16 ``clk`` cycles, several
+    ``ring_clk`` cycles at 40 MHz. A much slower ``ring_clk`` could miss
+    it, and the bench runs none.
+  - ``olc_top`` 109: the destination half of ``u_chan3``'s status crossing
+    runs in reset too (``dst_run`` stuck at 1), so after a reset it can take
+    one transfer of the status held from before the reset. The next
+    transfer replaces it a few ``ring_clk`` cycles later, close to the 16
+    cycles after a reset in which the interface specification, section
+    Register ring, bounds no status value; the bench's status reads did not
+    fall in that window. How long the stale value stands was not
+    measured.
