@@ -130,107 +130,123 @@ never faster, and enters at x = 88.80 um. In shift mode both run at 25 MHz.
 Each clock port drives the root of the top's own tree, and each partition
 clock pin hangs on that tree through a buffer of its own. The insertion delay
 below is the mean clock arrival at the top's own registers, measured from the
-port with extracted parasitics on run release-7's final top (``make
-hold-map``), with release 1.3's (run release-6) beside it. It is the
-reference that the port budgets count from (see the interface
-specification, section Timing reference of the port budgets).
+port with extracted parasitics on run release-8's final top (``make
+hold-map``), with release 1.4's (run release-7) beside it.
 
 ============  =======  ===========================  ===========================
-Clock         Corner   Release 1.4: mean and range  Release 1.3: mean and range
+Clock         Corner   Release 1.5: mean and range  Release 1.4: mean and range
 ============  =======  ===========================  ===========================
-``clk``       slow     2.957 (2.860 to 3.088) ns    2.929 (2.842 to 3.064) ns
-``clk``       typ      1.873 ns                     1.863 ns
-``clk``       fast     1.273 (1.221 to 1.354) ns    1.271 (1.221 to 1.343) ns
-``ring_clk``  slow     3.506 (3.407 to 3.635) ns    3.466 (3.375 to 3.594) ns
-``ring_clk``  typ      2.222 ns                     2.211 ns
-``ring_clk``  fast     1.516 (1.429 to 1.592) ns    1.522 (1.472 to 1.581) ns
+``clk``       slow     2.964 (2.850 to 3.063) ns    2.957 (2.860 to 3.088) ns
+``clk``       typ      1.877 ns                     1.873 ns
+``clk``       fast     1.274 (1.228 to 1.344) ns    1.273 (1.221 to 1.354) ns
+``ring_clk``  slow     3.604 (3.484 to 3.702) ns    3.506 (3.407 to 3.635) ns
+``ring_clk``  typ      2.280 ns                     2.222 ns
+``ring_clk``  fast     1.554 (1.476 to 1.603) ns    1.516 (1.429 to 1.592) ns
 ============  =======  ===========================  ===========================
 
 The typical means are sign-off's reference arrivals in the same run, which
-equal the hold map's means at slow and fast to the picosecond. Release 1.4
-keeps both clocks' insertion delay within 0.04 ns of release 1.3's, so the
-top's timing view moves little (release 1.3 added 0.65 ns at slow to
-``ring_clk`` against release 1.2). A ``ring_clk`` output of the top comes
-later and an input's setup is easier by about that amount, within each
-port's budget, since the budgets count from these means.
+equal the hold map's means at slow and fast to the picosecond.
+
+Port budget reference
+~~~~~~~~~~~~~~~~~~~~~
+
+These means are the reference that the port budgets count from (the
+interface specification, section Timing reference of the port budgets).
+Flat timing of run release-8's final layout found the reference register of
+each clock at each corner below, the same in the functional and the shift
+mode. The last column is the mean over every register of the chip, the
+partitions' included.
+
+========  ======  ========  ===============================================  ==============
+Clock     Corner  Mean      Reference register (clock pin)                   All registers
+========  ======  ========  ===============================================  ==============
+clk       slow    2.964 ns  ``u_model0.u_code.sum[50]_reg``                  2.969 ns
+clk       fast    1.274 ns  ``u_rx_fifo0.g_entry[3].word[6]_reg``            1.283 ns
+ring_clk  slow    3.604 ns  ``u_regs.hold_code_r[180]_reg``                  3.597 ns
+ring_clk  fast    1.554 ns  ``u_regs.g_chan[1].u_code_a.value[3]_reg``       1.557 ns
+========  ======  ========  ===============================================  ==============
+
+Release 1.5's ``ring_clk`` insertion is 0.10 ns later at slow than
+release 1.4's (``clk``'s 0.007 ns); the cause was not looked into. A ``ring_clk`` output of the top comes later and
+an input's setup is easier by about that amount, within each port's
+budget, since the budgets count from these means.
 
 The top's tree is built as it is routed (the plan, section Top clock
 tree). The tree builder builds a tree under each of the top's 106 clock
 gates, and clusters the clock gate pins into groups of at most 4 within
 100 um. The tree step then sizes every tree buffer for the wire that it
 drives, at most 25 um per unit of drive, and puts loads beyond a
-``sg13g2_buf_16``'s 400 um behind chains; in run release-7 it upsized 225
-buffers and chained 27 nets. It rebuilds the builder's delay chains from
-the smallest ``sg13g2_buf_2``, ``_4`` or ``_8`` that give each chain's
-delay again within 0.03 ns (release 1.4; release 1.3 left them as
-``sg13g2_buf_16``). It meets the ECO's clock slew rule of 0.14 ns before it
-balances, times every register on placement parasitics with the
-extraction's values for the trunk's Metal4 and Metal5, and puts small
-buffers ahead of each subtree whose registers come early
-(``flow/clock_balance.tcl``). Both ECO rounds balance again on the
-extracted wires (``flow/clock_rebalance.tcl``): they take pads out of
-subtrees that came late, pad those that came early, and pad or speed up
-each partition and memory clock pin that is off.
+``sg13g2_buf_16``'s 400 um behind chains; in run release-8 it upsized 253
+buffers and chained 30 nets in its first pass (5 more in its second). It
+rebuilds the builder's delay chains from the smallest ``sg13g2_buf_2``,
+``_4`` or ``_8`` that give each chain's delay again within 0.03 ns. It
+meets the ECO's clock slew rule of 0.14 ns before it balances, times every
+register on placement parasitics with the extraction's values for the
+trunk's Metal4 and Metal5, and puts small buffers ahead of each subtree
+whose registers come early (``flow/clock_balance.tcl``). Both ECO rounds
+balance again on the extracted wires (``flow/clock_rebalance.tcl``): they
+take pads out of subtrees that came late, pad those that came early, and
+pad or speed up each partition and memory clock pin that is off.
 
 ==========================================  ====================  ====================
-Spread at slow                              Release 1.4           Release 1.3
+Spread at slow                              Release 1.5           Release 1.4
 ==========================================  ====================  ====================
-``clk``: tree step, placement parasitics    0.200 ns              0.207 ns
-``clk``: routed, before the ECO rounds      0.232 ns              0.317 ns
-``clk``: after ECO round 1                  0.226 ns              0.218 ns
-``clk``: final                              0.228 ns              0.222 ns
-``ring_clk``: tree, routed, ECO 1, final    0.172, 0.302, 0.229,  0.172, 0.217, 0.220,
-                                            0.228 ns              0.219 ns
+``clk``: tree step, placement parasitics    0.216 ns              0.200 ns
+``clk``: routed, before the ECO rounds      0.330 ns              0.232 ns
+``clk``: after ECO round 1                  0.211 ns              0.226 ns
+``clk``: final                              0.213 ns              0.228 ns
+``ring_clk``: tree, routed, ECO 1, final    0.166, 0.236, 0.220,  0.172, 0.302, 0.229,
+                                            0.219 ns              0.228 ns
 tree buffers upsized by the ECO's slew      0                     0
 repair
 ==========================================  ====================  ====================
 
-At fast the two clocks spread over 0.133 and 0.164 ns (0.122 and
-0.109 ns in release 1.3). From the tree step to the routed tree the
+At fast the two clocks spread over 0.117 and 0.127 ns (0.133 and
+0.164 ns in release 1.4). From the tree step to the routed tree the
 ``clk`` registers moved against the mean by a standard deviation of
-0.039 ns (0.044 ns in release 1.3); the largest moves are the models'
-gated banks, which came up to 0.10 ns late once routed. ``ring_clk``'s 193
-registers without a clock gate came 0.154 ns early once routed: they hang
-below a delay chain that the tree step rebuilt from 18 ``sg13g2_buf_2``
-and timed on placement parasitics, and the first ECO round padded them
-back (run release-7).
+0.033 ns (0.039 ns in release 1.4); the largest moves are again the
+models' gated banks, up to +0.069 ns on average under
+``u_model1.u_change_gate``. The ECO rounds took 15 ``clk`` and 12
+``ring_clk`` pads out and added 4 and 3 in round 1, and none in round 2
+(the top's ``reports/7_eco.txt`` and ``7_eco2.txt``); the moves by cause
+are in ``runs/release-8/clock_moves.txt``.
 
 Each partition's clock pins hang at the tree node that brings its
 registers to the top's mean, chosen on the worse of the slow and fast
-errors, and the ECO rounds correct them on the routed wires. In release 1.4
-every partition's registers lie within 0.06 ns of the top's mean at slow
+errors, and the ECO rounds correct them on the routed wires. In release 1.5
+every partition's registers lie within 0.07 ns of the top's mean at slow
 and at fast:
 
 =========  ========  ===============  ===============
 Partition  Clock     Slow difference  Fast difference
 =========  ========  ===============  ===============
-u_chan0    clk       -0.044 ns        +0.007 ns
-u_chan0    ring_clk  +0.013 ns        +0.005 ns
-u_chan1    clk       -0.010 ns        +0.010 ns
-u_chan1    ring_clk  -0.007 ns        +0.008 ns
-u_chan2    clk       -0.004 ns        +0.012 ns
-u_chan2    ring_clk  +0.018 ns        +0.050 ns
-u_chan3    clk       -0.006 ns        +0.027 ns
-u_chan3    ring_clk  +0.015 ns        +0.056 ns
+u_chan0    clk       -0.010 ns        +0.024 ns
+u_chan0    ring_clk  -0.034 ns        -0.019 ns
+u_chan1    clk       +0.013 ns        +0.019 ns
+u_chan1    ring_clk  +0.015 ns        +0.019 ns
+u_chan2    clk       +0.040 ns        +0.032 ns
+u_chan2    ring_clk  -0.040 ns        +0.032 ns
+u_chan3    clk       +0.009 ns        +0.035 ns
+u_chan3    ring_clk  +0.035 ns        +0.068 ns
 =========  ========  ===============  ===============
 
 The difference is the partition's mean register arrival less the top's. The
 history memories' clock pins each hang from a chain of ``sg13g2_buf_16``
-and lead the top's registers by 0.454 to 0.536 ns at slow and by 0.189 to
-0.222 ns at fast (release 1.3: 0.451 to 0.542 ns at slow).
+and lead the top's registers by 0.448 to 0.540 ns at slow and by 0.173 to
+0.237 ns at fast (release 1.4: 0.454 to 0.536 ns at slow).
 
 Clock power
 ~~~~~~~~~~~
 
-At typical with sign-off's workload the top draws 223.5 mW in run
-release-7 (224.4 mW in release 1.3), of which 201.2 mW are the memories
-and the partitions and 11.12 mW the clock network (12.10 mW). ``make
+At typical with sign-off's workload the top draws 224.6 mW in run
+release-8 (223.5 mW in release 1.4), of which 201.7 mW are the memories
+and the partitions and 11.73 mW the clock network (11.12 mW). ``make
 clock-roles`` splits the clock network by role on the final top; in
-release 1.4 the trunk draws 2.22 mW, the leaf drivers 2.03 mW, the wire
-2.79 mW, the reach chains 0.91 mW, the hang chains to partition and memory
-pins 0.76 mW, the builder's delay chains 0.96 mW and the balance pads
-0.93 mW (``runs/release-7/clock_roles.txt``). Each partition draws 41.0 mW
-in its own sign-off, 15.8 mW of it in its clock network. The clock network
+release 1.5 the trunk draws 2.64 mW, the leaf drivers 1.96 mW, the wire
+3.03 mW, the reach chains 0.95 mW, the hang chains to partition and memory
+pins 0.77 mW, the builder's delay chains 0.88 mW and the balance pads
+1.12 mW (``runs/release-8/clock_roles.txt``). Each partition draws 41.1 mW
+in its own sign-off, 15.9 mW of it in its clock network. The clock network
 is on whenever the clocks run: the clock gates stop only their banks.
 
 How far the top's timing view moved
@@ -1023,54 +1039,67 @@ Known weaknesses
 ----------------
 
 Both levels give SIGNOFF PASS, recorded and under ``--release``, in run
-release-7 (release 1.4, commit c663a8d), and every own check passes, the
-top's ``clock_spread`` included. The README, section Status, gives the
+release-8 (release 1.5, commit 801011e), and every own check passes, the
+top's ``clock_spread`` included, with one net of the top on the strict
+antenna list (see below). The README, section Status, gives the
 state of the latest release. These weaknesses remain:
 
-- The top's clock network draws 11.12 mW at typical in run release-7,
-  over release 1.4's bar of at most 9.16 mW (release 1.2's figure). The
-  trunk, the leaf drivers, the reach chains and the wire run all the time
-  and draw 7.95 mW of it; the reach rule that holds release 1.3's spread
-  sizes them. The rebuilt delay chains and the balance pads draw 1.90 mW
-  and the hang chains 0.76 mW. Delay chains spaced along the trunk were
-  not tried (run power-1).
+- The top's clock network draws 11.73 mW at typical in run release-8
+  (11.12 mW in release 1.4), over release 1.4's bar of at most 9.16 mW
+  (release 1.2's figure). The trunk, the leaf drivers, the reach chains
+  and the wire run all the time and draw 8.58 mW of it; the reach rule
+  that holds release 1.3's spread sizes them. The rebuilt delay chains and
+  the balance pads draw 2.00 mW and the hang chains 0.77 mW. Delay chains
+  spaced along the trunk were not tried (run power-1).
+- The top draws 224.6 mW at typical in run release-8, over release 1.1's
+  bar of staying below 224.2 mW, which release 1.4 met at 223.5 mW. On
+  the new placement the clock network draws 0.61 mW more (trunk +0.42 mW,
+  wire +0.24 mW) and the memories and partitions 0.5 mW more. No attempt
+  at it was made.
+- The strict antenna deck reads the scan input ``SCD`` of
+  ``u_history2.read_data[3]_reg`` (net ``u_history2.read_data[9]``) at
+  201.45 from Metal4 up, over the rule's 200. The router reads 199.00 and
+  the kit's deck passes it, and ``signoff/antenna_allowed.toml`` lets it
+  stand with that reason. A diode beside the pin would clear it; none was
+  added, and why the two readings differ was not looked into.
 - A delay chain that the tree step rebuilds from ``sg13g2_buf_2`` is timed
   on placement parasitics, and the routed wires can move it: ``ring_clk``'s
   193 ungated registers, below such a chain of 18, came 0.154 ns early
   against the mean once routed in run release-7 (0.052 ns in release 1.3),
-  and the routed ``ring_clk`` spread was 0.302 ns. The first ECO round
-  padded them back, so the final spread (0.228 ns) depends on the ECO
-  rounds' balancing.
+  and the routed ``ring_clk`` spread was 0.302 ns (0.236 ns in run
+  release-8). The first ECO round padded them back, so the final spread
+  depends on the ECO rounds' balancing.
 - A partition pin hung from a node of a rebuilt delay chain can end late,
-  and the ECO rounds cannot speed a late pin up. In run release-7
-  ``u_chan3``'s ``ring_clk`` registers end +0.056 ns against the top's
-  mean at fast, within the 0.10 ns (design review, P4). The tree step's
-  slew rule also gave 17 register clock pins a buffer beside them on slews
-  read before the timer had caught up with the rebuilt chains (P5).
+  and the ECO rounds cannot speed a late pin up. In run release-8
+  ``u_chan3``'s ``ring_clk`` registers end +0.068 ns against the top's
+  mean at fast, within the 0.10 ns (+0.056 ns in run release-7; design
+  review, P4). The tree step's slew rule also gave 6 register clock pins a
+  buffer beside them (17 in run release-7) on slews read before the timer
+  had caught up with the rebuilt chains (P5).
 - The credit loop of a lag word is 10 cycles against the 8 credits of a
   receive FIFO, so one channel alone sends 8 lag words in every 10 cycles.
   The head register of release 1.2 (run readout-1) adds a word of room but
   no credit. No word is lost, and the rate costs nothing while several
   channels share ``rdo_*``.
 - The tree step balances the top's clock on placement parasitics, and the
-  routed wires then move whole gated subtrees. In run release-7 the
-  models' gated banks came up to +0.098 ns late once routed
-  (``u_model3.u_sum_gate``, 276 registers; +0.10 ns in run release-6),
+  routed wires then move whole gated subtrees. In run release-8 the
+  models' gated banks came up to +0.069 ns late once routed
+  (``u_model1.u_change_gate``; +0.098 ns in run release-7),
   over the 0.05 ns that the plan asks, because the placement estimate leaves out about 200 ohm of vias a net and takes
   Metal5's resistance low (run clock-5). The ECO rounds balance again on
   the routed wires, timing each edit before its new wires are extracted, so
-  the final spread (0.228 ns) depends on that second balancing.
+  the final spread (0.213 ns) depends on that second balancing.
 - The ECO rounds can pad a partition or memory clock pin but cannot hang
   a late memory pin again. The tree step reports, and does not stop on, a
-  net beyond its driver's reach (14 in run release-7, 13 in run
-  release-6) or a hang outside its tolerance.
+  net beyond its driver's reach (22 in run release-8, 14 in run
+  release-7) or a hang outside its tolerance.
 - The history memories' inputs are the slowest edges of the top: the worst
-  reads 0.541 ns (``u_history3`` ``A_DIN[20]``) against its 0.595 ns limit
-  at slow in run release-7 (0.536 ns in release-6).
+  reads 0.519 ns (``u_history1`` ``A_ADDR[6]``) against its 0.595 ns limit
+  at slow in run release-8 (0.541 ns in run release-7).
 - Sign-off times each level without its fill. The own check
   ``fill_timing`` extracts the fill as ground, which overstates its
-  coupling, and in run release-7 gives setup +0.103, +0.214 and +0.214 ns
-  at slow and hold +0.046, +0.064 and +0.064 ns at fast for the partition,
+  coupling, and in run release-8 gives setup +0.077, +0.127 and +0.127 ns
+  at slow and hold +0.051, +0.064 and +0.051 ns at fast for the partition,
   the top and the flat design (section Fill and density). Floating fill is
   not modelled, and the top alone is timed with partition views that hold
   no fill.

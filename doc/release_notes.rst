@@ -7,37 +7,87 @@ checkout with ``make -j2 signoff`` and then ``make -j2 release``. Each
 release below names that commit and the run that built it, and the runs
 that led to it or tried to improve on it. The records are in ``runs/``.
 
-The five releases beside each other. Setup is at slow_1p08V_125C and hold
+The six releases beside each other. Setup is at slow_1p08V_125C and hold
 at fast_1p32V_m40C. The spreads, leads and hold buffers are from ``make
 hold-map`` on each release's final top, the other figures from sign-off and
 the own checks of the same run.
 
-==========================================  ==================  ==================  ==================  ==================  ==================
-Figure                                      1.0                 1.1                 1.2                 1.3                 1.4
-==========================================  ==================  ==================  ==================  ==================  ==================
-commit                                      cee7fbb             8462aa4             c1ad859             0fdaf41             c663a8d
-run                                         release-1           release-3           release-4           release-6           release-7
-partition setup                             +0.397 ns           +0.397 ns           +0.361 ns           +0.361 ns           +0.361 ns
-top setup, func                             +0.092 ns           +0.070 ns           +0.249 ns           +0.315 ns           +0.354 ns
-top setup with the fill as ground           not measured        -0.103 ns           +0.169 ns           +0.166 ns           +0.214 ns
+==========================================  ==================  ==================  ==================  ==================  ==================  ==================
+Figure                                      1.0                 1.1                 1.2                 1.3                 1.4                 1.5
+==========================================  ==================  ==================  ==================  ==================  ==================  ==================
+commit                                      cee7fbb             8462aa4             c1ad859             0fdaf41             c663a8d             801011e
+run                                         release-1           release-3           release-4           release-6           release-7           release-8
+partition setup                             +0.397 ns           +0.397 ns           +0.361 ns           +0.361 ns           +0.361 ns           +0.308 ns
+top setup, func                             +0.092 ns           +0.070 ns           +0.249 ns           +0.315 ns           +0.354 ns           +0.241 ns
+top setup with the fill as ground           not measured        -0.103 ns           +0.169 ns           +0.166 ns           +0.214 ns           +0.127 ns
                                                                 (run fill-2)
-partition hold, func                        +0.039 ns           +0.039 ns           +0.037 ns           +0.037 ns           +0.037 ns
-top hold, func                              +0.063 ns           +0.070 ns           +0.068 ns           +0.063 ns           +0.066 ns
-top ``clk`` register spread                 0.649 ns            0.254 ns            0.399 ns            0.222 ns            0.228 ns
-top ``ring_clk`` register spread            0.504 ns            0.260 ns            0.222 ns            0.219 ns            0.228 ns
-history memory clock leads                  0.495 to 0.831 ns   0.475 to 0.544 ns   0.418 to 0.549 ns   0.451 to 0.542 ns   0.454 to 0.536 ns
-top hold buffers (on scan paths)            3,226 (2,039)       1,049 (8)           1,408 (434)         949 (182)           1,203 (194)
-worst slew at a history memory input        0.589 ns            0.532 ns            0.511 ns            0.536 ns            0.541 ns
-longest top scan link between two flops     not measured        3,025 um            487 um              893 um              759 um
-scan cells on the 20 chains                 26,647              26,647              26,911              26,911              26,911
-spare groups, partition and top             none                none                32 and 40           32 and 40           32 and 40
-partition utilization                       51.62%              51.62%              52.18%              52.18%              52.18%
-IR drop of both levels, VDD and VSS         0.602%, 0.554%      0.602%, 0.554%      0.589%, 0.530%      0.591%, 0.531%      0.590%, 0.530%
-top power, workload at typical              224.2 mW            223.6 mW            221.5 mW            224.4 mW            223.5 mW
-``make -j2 signoff``                        3 h 07 min          3 h 14 min          4 h 03 min, on a    3 h 27 min, beside  3 h 21 min, beside
+partition hold, func                        +0.039 ns           +0.039 ns           +0.037 ns           +0.037 ns           +0.037 ns           +0.047 ns
+top hold, func                              +0.063 ns           +0.070 ns           +0.068 ns           +0.063 ns           +0.066 ns           +0.064 ns
+top ``clk`` register spread                 0.649 ns            0.254 ns            0.399 ns            0.222 ns            0.228 ns            0.213 ns
+top ``ring_clk`` register spread            0.504 ns            0.260 ns            0.222 ns            0.219 ns            0.228 ns            0.219 ns
+history memory clock leads                  0.495 to 0.831 ns   0.475 to 0.544 ns   0.418 to 0.549 ns   0.451 to 0.542 ns   0.454 to 0.536 ns   0.448 to 0.540 ns
+top hold buffers (on scan paths)            3,226 (2,039)       1,049 (8)           1,408 (434)         949 (182)           1,203 (194)         1,316 (180)
+worst slew at a history memory input        0.589 ns            0.532 ns            0.511 ns            0.536 ns            0.541 ns            0.519 ns
+longest top scan link between two flops     not measured        3,025 um            487 um              893 um              759 um              690 um
+scan cells on the 20 chains                 26,647              26,647              26,911              26,911              26,911              26,911
+spare groups, partition and top             none                none                32 and 40           32 and 40           32 and 40           32 and 40
+partition utilization                       51.62%              51.62%              52.18%              52.18%              52.18%              52.17%
+IR drop of both levels, VDD and VSS         0.602%, 0.554%      0.602%, 0.554%      0.589%, 0.530%      0.591%, 0.531%      0.590%, 0.530%      0.590%, 0.538%
+top power, workload at typical              224.2 mW            223.6 mW            221.5 mW            224.4 mW            223.5 mW            224.6 mW
+``make -j2 signoff``                        3 h 07 min          3 h 14 min          4 h 03 min, on a    3 h 27 min, beside  3 h 21 min, beside  2 h 49 min
                                                                                     shared machine      two trial runs      a trial run
-sign-off, recorded and ``--release``        PASS, both levels   PASS, both levels   PASS, both levels   PASS, both levels   PASS, both levels
-==========================================  ==================  ==================  ==================  ==================  ==================
+sign-off, recorded and ``--release``        PASS, both levels   PASS, both levels   PASS, both levels   PASS, both levels   PASS, both levels   PASS, both levels
+==========================================  ==================  ==================  ==================  ==================  ==================  ==================
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 801011e. Run release-8 built it on 28 and 29
+December 2026 from a clean clone of commit 4cb0621, whose build inputs
+are the same: the two commits between them change only documents and the
+strict antenna list, which no flow stage reads. ``make -j2 signoff`` ran
+from 20:05 to 22:54 UTC, then ``make hold-map``, ``make -j2 release``,
+``make views``, ``make views-check`` and ``make spare-eco-test`` in the
+same checkout and build folder. Both levels gave SIGNOFF PASS recorded (30
+passed each) and under ``--release`` (31 passed each). Of the own checks
+only ``antenna_strict`` failed, on one net of the top at 201.45 against
+200. Commit 801011e lists that net in the strict antenna list with its
+reason, and ``make -j2 signoff`` in the same checkout at 801011e, with no
+flow stage run, then passed every sign-off run and own check (run
+release-8, section Verdicts).
+
+Release 1.5 repairs the channel node's commit decode: a broadcast
+``COMMIT`` (node 7) is now a commit at every named channel, as it was at
+the top (interface specification, sections Register ring and Commit). The
+partition's RTL changed, so both levels were laid out again with release
+1.4's flow, outline, ports, pins and pin order and constraints. The
+testbench's ``+test=commit`` now sends a broadcast commit; it fails on
+release 1.4's RTL and passes on 1.5's.
+
+========================================================  ==========================  ==========================
+Figure at slow unless stated                              1.4 (release-7)             1.5 (release-8)
+========================================================  ==========================  ==========================
+partition setup, hold                                     +0.361, +0.037 ns           +0.308, +0.047 ns
+top setup, hold                                           +0.354, +0.066 ns           +0.241, +0.064 ns
+``clk`` spread: tree step, routed, ECO round 1, final     0.200, 0.232, 0.226,        0.216, 0.330, 0.211,
+                                                          0.228 ns                    0.213 ns
+``ring_clk`` spread: the same stages                      0.172, 0.302, 0.229,        0.166, 0.236, 0.220,
+                                                          0.228 ns                    0.219 ns
+partitions against the top's mean, slow and fast          0.044, 0.056 ns             0.040, 0.068 ns
+clock network power, workload at typical                  11.12 mW                    11.73 mW
+top power, workload at typical                            223.5 mW                    224.6 mW
+========================================================  ==========================  ==========================
+
+Release 1.5 misses two release targets. The top's power at typical is
+224.6 mW against release 1.1's bar of staying below 224.2 mW, which
+release 1.4 met at 223.5 mW: the clock network draws 0.61 mW more (its
+trunk 0.42 mW and wire 0.24 mW more on the new placement) and the
+memories 0.5 mW more. The clock network, 11.73 mW, misses release 1.4's
+bar of at most 9.16 mW. Neither was worked on in this release.
+
+Not run in release 1.5: the top's extra rule decks, as at every release of
+the top, and a metal-only change signed off in full on its layouts (run
+spare-eco-3 did that on release 1.3's, at commit 0fdaf41).
 
 Release 1.4
 -----------

@@ -104,6 +104,10 @@ release-7      olc_chan  filled GDS        +0.361      0.000      +0.133 slow,  
                          (1.4 build)                              +0.037 fast
 release-7      olc_top   filled GDS        +0.354      0.000      +0.219 slow,      0         0      1,203 hold buffers,
                          (1.4 build)                              +0.066 fast                        clk spread 0.228 ns
+release-8      olc_chan  filled GDS        +0.308      0.000      +0.136 slow,      0         0      583,625, 52.17%
+                         (1.5 build)                              +0.047 fast
+release-8      olc_top   filled GDS        +0.241      0.000      +0.170 slow,      0         0      1,316 hold buffers,
+                         (1.5 build)                              +0.064 fast                        clk spread 0.213 ns
 =============  ========  ================  ==========  =========  ==============  ========  =====  ==========================
 
 Records: ``synth-1-lags.rst`` (the lag count), ``place-1.rst`` (first
@@ -183,3 +187,10 @@ placement), ``release-7.rst`` (release 1.4, from one ``make signoff`` on a
 clean checkout, then ``signoff run --release``, the views and the spare
 ECO cases: both levels SIGNOFF PASS recorded and released, every own check
 passing; the top's clock network power target missed).
+``release-8.rst`` (release 1.5, the channel node's broadcast commit
+repaired, both levels laid out again from one ``make signoff`` on a clean
+checkout, then ``signoff run --release``, the views and the spare ECO
+cases, and a second ``make signoff`` at the release commit with one net on
+the strict antenna list: both levels SIGNOFF PASS recorded and released,
+every own check passing in the second; the top's power and clock network
+power targets missed).
