@@ -18,7 +18,9 @@ Release 1.5 is commit 801011e, built in run release-8 (`runs/release-8.rst`)
 from a clean checkout of commit 4cb0621, whose build inputs are the same.
 Both levels give SIGNOFF PASS, recorded (30 passed each) and under
 `--release` (31 passed each), every own check of `make signoff` passes,
-`clock_spread` included, and the hand-off views read back. The design is
+`clock_spread` included (in a second `make signoff` at 801011e on the same
+layouts; the first, at 4cb0621, failed only the strict antenna check), and
+the hand-off views read back. The design is
 signed off. One net of the top stands on the strict antenna list at 201.45
 against the rule's 200 (below). Two release targets are open: the top's
 power, 224.6 mW at typical, is above release 1.1's bar of 224.2 mW, and its
