@@ -150,7 +150,7 @@ clone with an empty home and no other run on the machine, at 7fcce5a in
 780 s beside a sign-off run, and at cd2a219, with the residual latency
 test, in 808 s, at 11cf08c, the record of release 1.4, in 771 s, and at
 4cb0621, the commit that release 1.5 was built from, in 821 s beside that
-build (run ci-1).
+build, and at fb300fd, the record of release 1.5, in 691 s (run ci-1).
 
 ## Sign-off
 
